@@ -1,0 +1,393 @@
+.. ===========================================================================
+.. specification.rst : r2c block specification
+.. ===========================================================================
+
+=======================
+r2c block specification
+=======================
+
+1 Function
+==========
+
+``r2c`` converts binary rows from the DMA engine into nested columns for the
+filter engine of the query-offload accelerator. The accelerator holds four
+copies, one per scan pipeline. Rows arrive on a 256-bit AXI4-Stream and are
+written into an eight-bank row buffer. Four walkers read the rows back, one row
+at a time each, and extract the leaf columns that the schema selects, in passes
+of sibling leaves. The column builder packs the leaf values, list offsets and
+validity bits into 16-word blocks of the column buffers, and the drain sends
+each block as one packet on a second 256-bit AXI4-Stream. The schema and the
+control registers are loaded over a 32-bit AHB-Lite port.
+
+The block is one level, placed flat with 19 SRAM macros in ASAP7 with RVT and
+LVT cells only, at 900 MHz (1111 ps) at the SS corner. The ports, the row
+format, the descriptor format, the block format, the registers and the resets
+are given in the *r2c interface* document, which this specification does not
+repeat.
+
+2 Clocks, resets and modes
+==========================
+
+The table below lists the clocks. They are asynchronous to each other.
+
+============  =====================  =======  ======  =====================================
+Clock         Period                 Setup    Hold    Loads
+                                     uncert.  uncert.
+============  =====================  =======  ======  =====================================
+``core_clk``  1111 ps (10 ns shift)  33 ps    8 ps    datapath, registers, all 19 macros
+``hclk``      2222 ps (10 ns shift)  67 ps    8 ps    AHB-Lite state machine, request side
+============  =====================  =======  ======  =====================================
+
+Two modes are timed. In ``func`` the scan inputs are 0. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. There are
+eight scan chains: chains 0 to 6 hold ``core_clk`` flops and chain 7 holds
+``hclk`` flops, so no chain crosses a clock domain, and no chain ends on a
+synchronizer's first stage. Every flop is a scan flop except the stages of the
+reset and clock-domain synchronizers. Clock gates are the kit's ICG cell (ICGx4
+or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the test enable
+driven by ``test_mode``.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer (``r2c_reset_sync``) in its own domain. The ASAP7 scan flops have
+no asynchronous reset, so every other flop is reset synchronously from the
+synchronized reset. ``row_tready`` and ``col_tvalid`` are also gated by the
+raw ``core_rst_n``. With ``test_mode`` at 1 the synchronized reset is taken
+from the port.
+
+Every AHB-Lite access crosses into the core domain by a four-phase request and
+acknowledge handshake with two-stage synchronizers (``r2c_sync``). The address,
+write flag and write data are held stable by the hclk side while the request
+is up, and the read data and response by the core side while the acknowledge
+is up. These registers have no reset and are loaded only when a new transfer
+starts with the previous handshake returned to zero, so a reset of one domain
+never changes a value that the other is about to sample. They cross as
+qualified data under ``set_max_delay`` of one core_clk period. A
+synchronized copy of the core reset tells the hclk side to answer ERROR while
+the core is in reset.
+
+The minimum reset length (8 hclk and 16 core_clk cycles) covers the two
+synchronizer stages of the own domain, the two stages of the status copy in
+the other domain, and the return of any handshake to zero.
+
+3 Units
+=======
+
+The table below lists the units. Each is one module file. SRAMs, clock gates
+and synchronizers are behind wrappers (``r2c_sram_256x64``,
+``r2c_sram_128x64``, ``r2c_sram_64x28``, ``r2c_clock_gate``, ``r2c_sync``,
+``r2c_reset_sync``). Shared types are in ``r2c_pkg``.
+
+=================  ================  =============================================================
+Unit               Module            Function
+=================  ================  =============================================================
+Ingest             ``r2c_ingest``    Accepts rows, reads each header, assigns rows to lanes,
+                                     stages words and writes the row buffer. Closes groups.
+Row buffer         ``r2c_rowbuf``    Eight banks, the address steering into each bank and the
+                                     read data select towards the walkers.
+Walker             ``r2c_walker``    One dereference context with a four-level stack and its
+                                     output FIFO. ``NUM_WALKERS`` instances (4).
+Walk control       ``r2c_walk_ctrl`` Bank hand-over between ingest and walkers, group records,
+                                     pass formation and descriptor fetch for all walkers.
+Column builder     ``r2c_colbuild``  Merges walker output in row order and packs the streams.
+Column buffer      ``r2c_colbuf``    Eight value and offset banks, two validity banks, block
+                                     allocation and the closed-block queue.
+Drain              ``r2c_drain``     Sends closed blocks on the column output and frees them.
+Schema store       ``r2c_schema``    The 64x28 descriptor SRAM and its access arbitration.
+Configuration      ``r2c_ahb``       AHB-Lite subordinate, the handshake, the core-domain
+                                     registers and counters.
+=================  ================  =============================================================
+
+The instance names in ``r2c`` are ``u_ingest``, ``u_rowbuf`` (banks
+``g_bank[0..7].u_sram``), ``g_walker[0..3].u_walker``, ``u_walk_ctrl``,
+``u_colbuild``, ``u_colbuf`` (banks ``g_value[0..7].u_sram`` and
+``g_valid[0..1].u_sram``), ``u_drain``, ``u_schema`` (``u_sram``) and
+``u_ahb``. Each SRAM wrapper names its macro ``u_macro``. The layout scripts
+find objects by these names.
+
+3.1 Row buffer and lanes
+------------------------
+
+The row buffer has four lanes of two banks each: banks w and w + 4 form lane w,
+and bank side s (0 or 1) of lane w is bank w + 4s. Row i, counted from reset
+across groups, goes to lane i mod 4 and is stored whole in one bank of that
+lane, from the bank's next free word on. The ingest fills one bank of a lane
+while walker w reads the other, so reads and writes never meet in a bank. Each
+lane is handed over on its own. Walker w takes its new bank as soon as the
+lane's last row of the group is written and it has finished the old bank, and
+the ingest takes a bank back as soon as its walker has left it. A lane that
+receives no row of a group keeps its fill bank.
+
+The ingest knows the row length from the header in the first beat. It closes
+a group after G rows, after a row with ``row_tuser``, or before a row that does
+not fit the free words of its lane's fill bank. A discarded row is stored as
+one header word with bit 63 set and L = 1, which the walker reads as a null row.
+When the length mismatch is seen only at ``row_tlast``, the ingest rewrites the
+stored header and takes back the words it wrote.
+
+The ingest receives four words of a row per cycle, and a bank takes one word
+per cycle, so up to four rows are written into the four lanes in parallel from
+a staging store. With 128-byte rows each lane receives one word per cycle on
+average, so a lane has no spare write cycle and the staging must hold the words
+that wait for a bank at a hand-over. It is sized for 28 words, the figure with
+one cycle between arrival and write.
+
+3.2 Walk
+--------
+
+A walker holds, for each of four levels, the object base, its count, the
+current element index and the current bitmap word. It walks every row of its
+bank once per pass, row after row, and every pass of the group in order. The
+walk of one row in one pass reads, in this order:
+
+1. the row header (L and N);
+2. for each level k below the leaf level, the bitmap word and the slot of the
+   node (a field index), or, for the array step, each element's bitmap word
+   (once per 64 elements) and slot in turn; for a node that is an object, its
+   count word and its first bitmap word when needed;
+3. at the leaf level, the bitmap word (when not held already) and the slot of
+   each leaf of the pass in descriptor order, or each element for the array
+   step.
+
+A null node, a field index at or beyond its count, and a failed check read
+nothing beneath the node. Every word read counts one in ``READS``. The
+reference model (model/) gives the exact order.
+
+Each walker completes one read per two cycles. The loop runs from the bank
+address back to itself:
+
+- W1: the bank read (218 ps after the clock), the lane's bank select, and the
+  extraction of offset, length, count, bitmap bit or leaf value;
+- W2: the add of the child's word offset to the row base, and the steering of
+  the next address into the walker's bank.
+
+The 32-bit bounds checks run in W3, outside the loop. A walk that has issued a
+read beneath a node whose check then fails discards that read's result. A
+failed check makes the node null with its error flag set and counts one in
+``ERRORS`` in each pass that meets it.
+
+Each walker writes its output items into its own FIFO of 16 entries: a leaf
+value with its validity bit (``ITEM_VALUE``), an ancestor validity bit
+(``ITEM_VALID``), a list element count (``ITEM_COUNT``) and an end of row
+(``ITEM_ROW_END``), each with its leaf or level index and an error flag.
+
+3.3 Passes and descriptor fetch
+-------------------------------
+
+Walk control reads the descriptors of the next pass from the schema store, one
+per cycle, and forms the pass by the rule of the interface document (section
+3.3). It offers the pass to the four walkers and the column builder, which take
+it at the start of the pass, and fetches the following pass once all five have
+taken it. Passes follow each other cyclically: after the last pass of the
+schema (the first ``COLUMNS`` descriptors), the first pass follows for the next
+group. A walker with no row in a group still takes each of the group's
+passes, so every taker sees the same sequence. An accepted write of a
+descriptor or of ``COLUMNS`` is only possible while idle and restarts the
+sequence at the first pass.
+
+3.4 Column build and drain
+--------------------------
+
+The column buffers are a pool of 16-word blocks: 128 blocks in the eight value
+and offset banks and 16 in the two validity banks. A value or offset block
+lies across the four banks of one set (banks 0 to 3 or 4 to 7), with word j of
+the block in bank j mod 4 of its set at line j / 4, so the drain reads one line
+of four words per cycle. A validity block takes 16 consecutive words of one
+validity bank.
+
+For each pass the builder takes row r of the group from walker (f + r) mod 4,
+where f is the lane of the group's first row, so rows leave in stream order
+without tags. It accepts up to two items per cycle, the full output rate of four
+walkers. Each stream of the pass owns one open block, allocated at its first
+word. A full block stays open until its stream's next word arrives, so that
+the last flag is known when it is queued. At the end of the pass every stream
+queues its open block with last set, and a stream that has written nothing
+queues an empty block. The header (column, kind, level, word count, last,
+error) of each closed block goes into the closed-block queue, which the drain
+follows, reading one line per cycle, sending it as one beat, and returning the
+block to the free list. The builder waits only for a free block, and the drain
+always frees blocks, so no schema or row mix deadlocks the buffers.
+
+3.5 Unit interfaces
+-------------------
+
+The tables below give the signals between the units. ``w`` is a walker and
+lane index (0 to 3), ``s`` a bank side. All are in the core clock domain.
+
+Ingest to row buffer, for each lane. The outputs are registers.
+
+=====================  ======  ==============================================
+Signal                 Width   Meaning
+=====================  ======  ==============================================
+``write[w]``           1       write one word into lane w
+``write_side[w]``      1       bank side s (bank w + 4s)
+``write_addr[w]``      8       word address in the bank
+``write_data[w]``      64      the word
+=====================  ======  ==============================================
+
+Walker to row buffer. The address comes straight from the walker's W2 logic,
+and the read data reaches the walker in the next cycle straight from the bank
+through the lane's side select.
+
+=====================  ======  ==============================================
+Signal                 Width   Meaning
+=====================  ======  ==============================================
+``read[w]``            1       read one word from lane w
+``read_side[w]``       1       bank side
+``read_addr[w]``       8       word address in the bank
+``read_data[w]``       64      the word, one cycle after ``read``
+=====================  ======  ==============================================
+
+Walk control and ingest. A lane's closing record is given once the lane's
+last row of the group is completely written (at once when the lane has no row
+in the group).
+
+=======================  ======  =======  ====================================
+Signal                   Width   From     Meaning
+=======================  ======  =======  ====================================
+``fill_side[w]``         1       ctrl     bank side that the ingest fills
+``fill_ready[w]``        1       ctrl     that bank is free to be written
+``lane_close[w]``        1       ingest   pulse: lane's part of a group is written
+``lane_rows[w]``         5       ingest   its row count, 0 to 16
+``group_close``          1       ingest   pulse: a group is closed
+``group_rows``           7       ingest   its row count, 1 to 64
+``group_first_lane``     2       ingest   lane of its first row
+=======================  ======  =======  ====================================
+
+Walk control and walker w. A job is one bank of one group. The walker owns
+the bank from ``job_take`` to ``job_done``.
+
+=======================  ======  =======  ====================================
+Signal                   Width   From     Meaning
+=======================  ======  =======  ====================================
+``job_valid[w]``         1       ctrl     a job is waiting
+``job_side[w]``          1       ctrl     its bank side
+``job_rows[w]``          5       ctrl     its rows, 0 to 16
+``job_take[w]``          1       walker   pulse: job taken
+``job_done[w]``          1       walker   pulse: every pass of the job walked
+``pass_valid``           1       ctrl     ``pass`` holds the next pass
+``pass``                 pass_t  ctrl     the pass (``r2c_pkg``)
+``pass_take[w]``         1       walker   pulse: pass taken
+=======================  ======  =======  ====================================
+
+Walker w to column builder. The builder sees the two oldest items and pops up
+to two per cycle.
+
+=======================  ======  =======  ====================================
+Signal                   Width   From     Meaning
+=======================  ======  =======  ====================================
+``item_count[w]``        2       walker   items visible: 0, 1 or 2
+``item_head[w][0..1]``   item_t  walker   the oldest two items
+``item_pop[w]``          2       builder  items taken this cycle, 0 to 2
+=======================  ======  =======  ====================================
+
+Walk control and column builder: the builder is the fifth taker of
+``pass`` (``pass_take_build``), and takes the group records (``group_valid``,
+``group_rows``, ``group_first_lane``, ``group_take``) in close order.
+
+Walk control and schema store: ``desc_read`` and ``desc_index`` (6 bits), with
+``desc_data`` (28 bits) one cycle later. The schema store gives walk control
+priority over the configuration port, whose request waits a cycle.
+
+The configuration unit gives ``cfg_enable``, ``cfg_group`` (7 bits),
+``cfg_columns`` (7 bits) and the pulse ``cfg_changed`` on every accepted write
+of ``GROUP``, ``COLUMNS`` or a descriptor. It takes the idle flags of the
+ingest, walk control, builder and drain and the counter pulses
+(``count_row``, ``count_discard``, ``count_error``, ``count_block`` and
+``count_read``; the last two may add up to four in a cycle).
+
+4 Throughput
+============
+
+Ingest takes four beats of a 128-byte row, so it accepts one row per four
+cycles. On the reference workload (*r2c interface*, section 7) each row takes
+eight reads, and a walker completes one read per two cycles, so one walker
+needs 16 cycles per row and four walkers need 16 / 4 = 4 cycles per row. Each
+lane's bank then alternates 256 cycles of writing (16 rows of 16 words) and 256
+cycles of reading, exactly two groups' arrival time. There is no slack, so a
+change of row, pass or group must add no idle walker cycle, and the builder
+must take the walkers' full output of 1.75 items per cycle (six values and an
+end of row per row). The testbench prints ``FIGURE cycles_per_row`` as the
+number of cycles from the first accepted beat of the first row to the last
+accepted beat of the last row, plus one, divided by the number of rows, and
+``FIGURE reads_per_row`` from ``READS``. The limit on cycles per row is 4.0.
+
+5 Memories
+==========
+
+The 19 macros are the kit's fakeram views. The table below gives their use.
+
+=====================  =====  ===================  ===============  ========================
+Use                    Count  Kit macro            Size (um)        Pins
+=====================  =====  ===================  ===============  ========================
+Row buffer banks       8      ``fakeram_256x64``   16.72 x 42.00    one 42 um edge, M4
+Value and offset       8      ``fakeram_256x64``   16.72 x 42.00    one 42 um edge, M4
+Validity               2      ``fakeram7_128x64``  16.72 x 21.60    one 21.6 um edge, M4
+Schema descriptors     1      ``fakeram7_64x28``   14.63 x 6.00     the 6 um edge, M4
+=====================  =====  ===================  ===============  ========================
+
+The macro area is 12,046 um2. Each macro has a typical view only, read data
+218 ps after the clock, and 50 ps setup and hold on its inputs, and sign-off
+derates them by 10%. The kit ships empty models for the 128x64 and 64x28
+macros, and its 256x64 model ORs each write into the old word, so the project
+keeps its own behavioural models of all three in tb/models/.
+
+6 Size
+======
+
+``NUM_WALKERS`` is 4. The ingest spreads its rows evenly over the four lanes,
+so five or six walkers would share lanes and add cells without adding rate,
+and three would miss the throughput limit. The parameter keeps the range 3 to
+6 in the RTL, and only 4 is built and verified. The planned size is about
+50,000 cells, of which roughly 9,000 flops, plus about 3,000 hold buffers on
+the macro inputs. The first synthesis gives the measured count (runs/).
+
+7 Floorplan and clocking
+========================
+
+The outline is a rectangle of about 1.5 to 1, taller than wide, with the row
+input on the west edge, the column output on the east edge, AHB-Lite on the
+north edge and the test ports on the south edge. It is derived from 52%
+starting utilization (standard cells, taps and macros over the core) and
+fixed at RTL freeze from the measured cell area. The data flow runs west to
+east: the row-buffer banks stand in two columns near the west edge with the
+ingest between them and the row pins, each walker sits beside its lane's two
+banks, and the column builder, the value and offset banks and the drain follow
+towards the east edge. The validity banks and the schema SRAM sit in the
+north-east near the AHB-Lite pins. Each macro faces the logic that uses it
+with its pin edge, and the hold buffers of the macro inputs are placed in rows
+next to the pin edges. Signals route on M1 to M7, and M8 and M9 carry the
+power mesh, fed over the block's M9 pins.
+
+``core_clk`` enters at the middle of the west edge and is carried to the centre
+of the core, from where a balanced tree on M5 and above reaches every flop and
+all 19 macros. The limits are 350 ps of insertion delay and 80 ps of skew at
+the SS corner. Every clock cell is LVT. The row-buffer macros are clocked
+together with the walker registers or slightly later, never earlier, because
+an early macro clock takes time from W2, the tight path, and gives it to W1.
+Hold at the macro inputs is met with buffers on the short paths, mainly the
+write path.
+
+8 Timing budget
+===============
+
+W2 is the tight path. At SS with 5% OCV it holds a register's clock-to-output,
+an 8-bit add of the word offset to the row's base, the steering mux, the wire to
+the bank and the 50 ps macro setup, within 1111 - 33 = 1078 ps. W1 holds the
+218 ps macro read plus 10% derate, the wire back, the side select and the word
+extract. The walkers therefore sit within about 60 um of their banks.
+
+The port budgets below apply in ``func``. Each counts from the mean clock
+arrival at the port registers, and every port is registered directly inside the
+block, except ``row_tready`` and ``col_tvalid``, which also pass the reset gate.
+
+===========  =================  ==================  ===========
+Ports        Input delay (max)  Output delay (max)  Clock
+===========  =================  ==================  ===========
+``row_*``    500 ps             445 ps              ``core_clk``
+``col_*``    500 ps             445 ps              ``core_clk``
+``ahb_*``    1000 ps            1000 ps             ``hclk``
+===========  =================  ==================  ===========
+
+Minimum delays are 0 ps. Every port is driven by ``BUFx4_ASAP7_75t_R`` and
+loaded with 10 fF. Crossings between ``core_clk`` and ``hclk`` are bounded by
+``set_max_delay`` of 1111 ps with the hold check removed.
