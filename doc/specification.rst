@@ -152,6 +152,58 @@ A null node, a field index at or beyond its count, and a failed check read
 nothing beneath the node. Every word read counts one in ``READS``. The
 reference model (model/) gives the exact order.
 
+The walk below is exact. It fixes the order of reads, the items and the
+error counts, and the reference model implements the same steps. A pass has
+depth D, shared steps ``step[0..D-2]``, n leaves with ``leaf_step[j]`` and
+``leaf_width[j]``, and ARRAY = 63.
+
+::
+
+    A pass P has: D = depth (1..4); shared steps step[0..D-2]; n leaves (1..8) with leaf_step[j] (the step at level D-1) and leaf_width[j] (0 = 8 bytes, 1 = 4, 2 = 2, 3 = 1); first_column; ARRAY = 63. If a leaf_step is ARRAY the pass has exactly one leaf. is_list(k) for k < D-1 is true when the step at level k+1 (step[k+1] if k+1 < D-1, else leaf_step[0]) is ARRAY.
+
+    An object is (base word address in the bank, count N, B = ceil(N/64) bitmap words); slot i is at base + 1 + B + i; null bit i is bit (i mod 64) of word base + 1 + i/64 (1 = null). The row is the object at its own base with N from the header.
+
+    walk_row(row_base):
+      h = READ(row_base)                                   # always the first read
+      if h[63] == 1:  L = 1; row_err = 1; row_present = 0   # discarded row, stored as one header word; not counted again
+      else: L = h[15:0]; N = h[47:32]; B = ceil(N/64)
+            if 1 + B + N <= L: row_err = 0; row_present = 1
+            else:              row_err = 1; row_present = 0; ERRORS += 1
+      root = object(row_base, N, B)
+      visit(0, root, row_present, err_here = row_err)
+      emit ROW_END                                          # next row's base = row_base + L
+    visit(k, obj, present, err_here):                       # applies the step at level k to obj
+      if k < D-1:
+        if step[k] != ARRAY:
+          (p, child, e) = child_object(obj, present, step[k])
+          emit VALID(level k, present p, error e or err_here)
+          if is_list(k): emit COUNT(level k, count = p ? child.N : 0, error e or err_here)
+          visit(k+1, child, p, 0)
+        else if present:
+          for i in 0 .. obj.N-1:
+            (p, child, e) = child_object(obj, 1, i)
+            emit VALID(level k, p, e); if is_list(k): emit COUNT(level k, p ? child.N : 0, e)
+            visit(k+1, child, p, 0)
+      else:                                                 # leaf level
+        if leaf_step[0] != ARRAY:
+          for j in 0 .. n-1: (p, v) = leaf_value(obj, present, leaf_step[j], leaf_width[j]); emit VALUE(leaf j, p, v, error err_here)
+        else if present:
+          for i in 0 .. obj.N-1: (p, v) = leaf_value(obj, 1, i, leaf_width[0]); emit VALUE(leaf 0, p, v, error 0)
+    is_null(obj, i): reads word obj.base + 1 + i/64 unless that word of that same object instance is the bitmap word already held for it (one bitmap word is held for each object on the current path: the row and each object beneath it; a new object instance starts with none held), then tests bit i mod 64
+    child_object(obj, present, i):
+      if not present or i >= obj.N: return (0, none, 0)     # no read, no error
+      if is_null(obj, i): return (0, none, 0)
+      s = READ(obj.base + 1 + obj.B + i); O = s[31:0]; S = s[63:32]
+      if O mod 8 != 0 or S mod 8 != 0 or O < 8 or S < 8 or O + S > 8L (33-bit sum): ERRORS += 1; return (0, none, 1)
+      c = READ(row_base + O/8); Nc = c[31:0]; Bc = ceil(Nc/64)
+      if 8 * (1 + Bc + Nc) > S (wide enough arithmetic, Nc up to 2^32-1): ERRORS += 1; return (0, none, 1)
+      return (1, object(row_base + O/8, Nc, Bc), 0)
+    leaf_value(obj, present, i, width):
+      if not present or i >= obj.N or is_null(obj, i): return (0, 0)   # value 0 when null
+      s = READ(obj.base + 1 + obj.B + i); return (1, s masked to its low 8/4/2/1 bytes)
+    Every READ counts one in READS. A read whose word lies beyond the bank (address over 255) reads the wrapped address; it can only happen after a check that fails, whose result is then dropped, or inside a row that passed its checks, so it cannot matter.
+    Reference count: a row of the reference workload (header L=16, N=14, no nulls, six depth-1 leaves 0..5 of width 8) takes exactly 8 reads: header, bitmap word, six slots.
+
 Each walker completes one read per two cycles. The loop runs from the bank
 address back to itself:
 
