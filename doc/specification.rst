@@ -443,3 +443,39 @@ Ports        Input delay (max)  Output delay (max)  Clock
 Minimum delays are 0 ps. Every port is driven by ``BUFx4_ASAP7_75t_R`` and
 loaded with 10 fF. Crossings between ``core_clk`` and ``hclk`` are bounded by
 ``set_max_delay`` of 1111 ps with the hold check removed.
+
+9 Verification
+==============
+
+The reference model (model/) turns a configuration and a row stream into the
+expected column blocks and counters. Its generator writes each test case as a
+folder tests/cases/NAME/ of three files, which the testbench reads with
+``$readmemh``. The files hold data only.
+
+``stim.hex`` holds one record per line, exactly 76 hex digits (304 bits), and
+ends with a record of type 0. The table below gives the records.
+
+=====  ===================  ====================================================
+Type   Record               Fields
+=====  ===================  ====================================================
+0      end of stimulus
+1      row beat             ``[289]`` row_tuser, ``[288]`` row_tlast,
+                            ``[287:256]`` row_tkeep, ``[255:0]`` row_tdata
+2      register write       ``[11:0]`` byte address, ``[63:32]`` write data,
+                            ``[64]`` 1 when the write must end in ERROR
+3      wait until idle      every expected block so far received and
+                            ``STATUS.idle`` read as 1
+=====  ===================  ====================================================
+
+The type is in bits ``[303:300]``.
+
+``expect.hex`` holds one column beat per line, exactly 80 hex digits (320
+bits), in the model's order, and ends with a line of type 0. Bits
+``[319:316]`` hold the type (0 end, 1 beat), ``[309:304]`` col_tid,
+``[303:296]`` col_tuser, ``[288]`` col_tlast, ``[287:256]`` col_tkeep and
+``[255:0]`` col_tdata. The order among the streams of one pass is free, so the
+testbench compares the beats of each stream key (col_tid, kind, level) in
+order and checks that exactly the expected set arrives.
+
+``counts.hex`` holds five lines of 8 hex digits: the expected final ``ROWS``,
+``DISCARDS``, ``ERRORS``, ``BLOCKS`` and ``READS``.
