@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ===========================================================================
+
+====================
+r2c design review
+====================
+
+1 Method
+========
+
+The plan was reviewed against the requirements alone, before design work,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Only faults that could be shown with a
+failing case were kept. A second reading of the plan added the cases S1 to
+S6. Every fix below is in the specification and the interface document.
+
+2 Findings
+==========
+
+The table below lists each finding with its failing case, severity, fix, and
+the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Handing over the row buffer by halves: with G = 64 the last row of a
+       group is written 12 cycles after the walkers would need its half, so
+       the ingest stalls about 12 cycles a group (4.09 cycles per row, 4.38
+       at G = 16).
+     - high
+     - Each lane is handed over on its own, rows are assigned to lanes from
+       reset across groups, and the staging is sized from the write latency.
+     - ``test=workload`` (cycles per row at most 4.0); ``test=batch16``
+       (rate reported).
+   * - R2
+     - Five or six walkers share lanes (6.4 and 5.33 cycles per row), three
+       miss the rate (5.33).
+     - high
+     - ``NUM_WALKERS`` is 4 and rows go to lane i mod 4. The RTL keeps the
+       range 3 to 6 but only 4 is built.
+     - First synthesis run record (cell count with four walkers).
+   * - R3
+     - Walking each leaf column alone from the root re-reads shared words
+       (14 reads instead of 8 for a five-leaf row).
+     - high
+     - Up to eight sibling leaves form one pass, and the walker descends once
+       per pass.
+     - ``test=workload`` (reads per row equal to 8).
+   * - R4
+     - Fixed column sets per group overflow with deep or wide schemas, and
+       the builder then waits for space that is never freed.
+     - high
+     - The column buffers are a pool of 16-word blocks. Each open stream owns
+       one block, and the drain frees every block it sends.
+     - ``test=deep`` and ``test=wide`` with long back-pressure.
+   * - R5
+     - A descriptor write between two walkers' fetches of the same pass mixes
+       two schemas in one column.
+     - medium
+     - Walk control fetches each pass once for all walkers. Schema, group and
+       column writes are accepted only while idle and end in ERROR otherwise.
+     - ``test=ahb`` (write while busy, write while idle); ``test=ahb_reset``.
+   * - R6
+     - Without the row length at the first beat, a row that does not fit the
+       bank wraps or hangs the ingest.
+     - high
+     - The header carries the length. The ingest closes the group before a
+       row that does not fit and discards rows over 256 words or with a
+       wrong length, which then appear as null rows.
+     - ``test=malformed``; ``fits`` case.
+   * - R7
+     - A core reset just after a beat lets the next beat complete while the
+       ingest is in reset, and the rest of the row is parsed as a new row.
+     - high
+     - The asserted reset itself forces ``row_tready`` and ``col_tvalid``
+       low, and both streams restart at a packet boundary.
+     - ``test=core_reset`` (every beat position of a row and of a column
+       packet, a transfer in the first cycle after release).
+   * - R8
+     - An array whose count word exceeds its length passes the offset check,
+       and the walker iterates far beyond the row.
+     - high
+     - W3 also holds the count, bitmap and slots within the object's length.
+     - ``test=malformed`` (count, offset and length beyond the row).
+   * - R9
+     - From a north entry the far corners are 320 um away, and RVT clock
+       cells give 314 to 398 ps before any branching.
+     - high
+     - ``core_clk`` enters mid-west and is taken to the centre. Every clock
+       cell is LVT, clock gates are ICGx4 or larger, and the tree is on M5
+       and above.
+     - Trial clock tree run record (insertion and skew at SS and FF).
+   * - R10
+     - 1,366 macro inputs need 2 to 5 hold buffers each, with no rows near
+       the pins and W2 paying for them.
+     - medium
+     - About 3,000 hold buffers are in the cell budget, in rows next to the
+       pin edges, and hold is met on the write path ahead of the steering.
+     - First full pass run record (hold buffers, W2 slack).
+   * - R11
+     - The 64x28 macro has its 65 pins on its 6 um edge, not a long edge.
+     - low
+     - The memory table gives each macro's pin edge.
+     - Floorplan check (macro orientation and pin sides).
+   * - S1
+     - A null struct and a struct with a null field give the same output,
+       because struct levels had no validity stream.
+     - high
+     - Every level on the leaf's path has its own validity stream, sent once
+       per pass.
+     - Reference model self-test; ``test=random``.
+   * - S2
+     - A stream ending exactly on a full block, or an empty stream, could
+       never carry the last flag.
+     - high
+     - A full block stays open until the next word or the stream's end. An
+       empty stream sends one beat with ``col_tkeep`` 0 and last set.
+     - Reference model self-test; column builder unit test;
+       ``test=random``.
+   * - S3
+     - Rows of an open group wait in the banks while the core reports idle,
+       so a schema write is accepted and applied to them.
+     - high
+     - Idle also requires no open group and all eight banks empty.
+     - ``test=ahb`` (a write after rows of an open group ends in ERROR).
+   * - S4
+     - A reset of one domain clears handshake registers that the other is
+       about to sample, so a wrong register can be written.
+     - high
+     - Address, write flag, write data and read data registers have no
+       reset and load only when a new transfer starts with the previous
+       handshake back at zero.
+     - AHB unit test; ``test=ahb_reset``.
+   * - S5
+     - Clocking the row-buffer macros early takes the time from W2, the
+       tight path, and not from W1.
+     - medium
+     - The macros are clocked together with the walker registers or
+       slightly later. Hold at their inputs is met with buffers.
+     - Trial clock tree run record (macro clock arrival against the walker
+       registers).
+   * - S6
+     - Descriptors fetched ahead become stale when the schema is changed
+       between batches.
+     - medium
+     - Every accepted descriptor or ``COLUMNS`` write discards the fetched
+       pass and restarts at the first pass.
+     - ``schema_change`` case in ``test=ahb``.
