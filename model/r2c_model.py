@@ -378,6 +378,8 @@ class Model:
         self.records = []
         self.blocks = []
         self.group_rows = []
+        self.group_ends = dict.fromkeys(("size", "user", "fit"), 0)
+        self.walk_hook = None
         self.group = None
         self.row_index = 0
         self.row_words = []
@@ -491,7 +493,7 @@ class Model:
         elif self.group.used[lane] + fit_words > BANK_WORDS:
             if discard and self.group.used[lane] + 1 <= BANK_WORDS:
                 self.unsettled("a discarded row decides a group end by its header length")
-            self.close_group()
+            self.close_group("fit")
             self.open_group()
 
         stored = [DISCARDED_ROW] if discard else list(words)
@@ -503,8 +505,10 @@ class Model:
             self.count("DISCARDS")
             self.count("ERRORS")
 
-        if len(self.group.rows) == self.group.size or user:
-            self.close_group()
+        if user:
+            self.close_group("user")
+        elif len(self.group.rows) == self.group.size:
+            self.close_group("size")
 
     # -------------------------------------------------------------------------
     # Groups
@@ -518,15 +522,18 @@ class Model:
             self.unsettled("a row group with COLUMNS at 0")
         self.group = Group(self.group_size, form_passes(words))
 
-    def close_group(self):
+    def close_group(self, reason):
         group, self.group = self.group, None
         self.group_rows.append(len(group.rows))
+        self.group_ends[reason] += 1
         for walk_pass in group.passes:
             build = PassBuild(walk_pass)
             for words in group.rows:
                 walk = Walk(words, walk_pass).run()
                 self.count("READS", walk.reads)
                 self.count("ERRORS", walk.errors)
+                if self.walk_hook is not None:
+                    self.walk_hook(walk_pass, walk)
                 for item in walk.items:
                     build.take(item)
             closed = build.finish()

@@ -18,15 +18,21 @@ WIDTH_CODES = {8: 0, 4: 1, 2: 2, 1: 3}
 # apart.
 
 class Obj:
-    """An object with optional overrides of its count, offset or length."""
+    """An object with optional overrides of its count, offset or length.
 
-    def __init__(self, items, count=None, offset=None, length=None, slack=0, span=False):
+    span makes the length cover the nested objects too, slack adds unused
+    words, and adjust maps the (offset, length) pair of the slot.
+    """
+
+    def __init__(self, items, count=None, offset=None, length=None, slack=0, span=False,
+                 adjust=None):
         self.items = list(items)
         self.count = count
         self.offset = offset
         self.length = length
         self.slack = slack
         self.span = span
+        self.adjust = adjust
 
 
 class Null:
@@ -78,6 +84,8 @@ class RowWriter:
         size = 8 * (len(self.words) - base if item.span else own + item.slack)
         offset = 8 * base if item.offset is None else item.offset
         size = size if item.length is None else item.length
+        if item.adjust is not None:
+            offset, size = item.adjust(offset, size)
         return (offset & MASK32) | (size & MASK32) << 32
 
 
@@ -122,6 +130,3 @@ def configure(model, leaves, group=None):
     if any(errors):
         raise ValueError("schema write refused")
 
-
-def path_string(path):
-    return ".".join("*" if step == ARRAY else str(step) for step in path)

@@ -10,8 +10,10 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from r2c_model import ARRAY, REG_CONTROL, REG_COLUMNS, REG_DESC, REG_GROUP, REG_STATUS
-from r2c_model import Model, UnsettledCase, form_passes
-from r2c_rows import Obj, configure, encode_row, schema
+from r2c_model import WIDTH_BYTES, Model, UnsettledCase, Walk, form_passes
+from r2c_rows import Null, Obj, configure, encode_row, schema
+
+import gen_cases
 
 HEADER_16_14 = 16 | 14 << 32
 REFERENCE    = [0x0123456789ABCDEF, 0x1111111111111111, 0x2222222222222222,
@@ -352,6 +354,151 @@ class Configuration(unittest.TestCase):
         model.row(encode_row([1]))
         with self.assertRaises(UnsettledCase):
             model.finish()
+
+
+# =============================================================================
+# Walk against the nested values
+# =============================================================================
+
+def field(node, index):
+    if node is None or index >= len(node):
+        return None
+    value = node[index]
+    return None if value is None or isinstance(value, Null) else value
+
+
+def members(value):
+    if value is None:
+        return None
+    return value.items if isinstance(value, Obj) else value
+
+
+def value_items(row, walk_pass):
+    """Walk items computed from the nested values, without the encoding."""
+    items = []
+
+    def visit(level, node):
+        if level < walk_pass.depth - 1:
+            step = walk_pass.step(level)
+            if step != ARRAY:
+                children = [field(node, step)]
+            else:
+                children = [field(node, index) for index in range(len(node or []))]
+            for child in children:
+                child = members(child)
+                items.append(("valid", level, int(child is not None), 0))
+                if walk_pass.is_list(level):
+                    items.append(("count", level, len(child or []), 0))
+                visit(level + 1, child)
+            return
+
+        first = walk_pass.leaves[0]
+        if first.step != ARRAY:
+            chosen = [(number, leaf.step, leaf.width) for number, leaf in enumerate(walk_pass.leaves)]
+        else:
+            chosen = [(0, index, first.width) for index in range(len(node or []))]
+        for number, index, width in chosen:
+            value = field(node, index)
+            mask = (1 << (8 * WIDTH_BYTES[width])) - 1
+            items.append(("value", number, int(value is not None),
+                          0 if value is None else value & mask, 0))
+
+    visit(0, row)
+    items.append(("end",))
+    return items
+
+
+class NestedValues(unittest.TestCase):
+
+    def check(self, rng, root, leaves, shape, rows):
+        passes = form_passes(schema(leaves))
+        for _ in range(rows):
+            row, words = gen_cases.random_items(rng, root, shape)
+            for walk_pass in passes:
+                walk = Walk(words, walk_pass).run()
+                self.assertEqual(walk.errors, 0)
+                self.assertEqual(walk.items, value_items(row, walk_pass))
+
+    def test_random_schemas(self):
+        for seed in range(40):
+            rng = gen_cases.random.Random(seed)
+            root, leaves = gen_cases.random_schema(rng, 6, True, seed % 2 == 0)
+            self.check(rng, root, leaves, gen_cases.Shape(null=0.15), 20)
+
+    def test_root_list(self):
+        rng = gen_cases.random.Random(99)
+        root = gen_cases.ListType(gen_cases.StructType(
+            [gen_cases.LeafType(4), gen_cases.ListType(gen_cases.LeafType(2)), None]))
+        leaves = [((ARRAY, 0), 4), ((ARRAY, 1, ARRAY), 2)]
+        self.check(rng, root, leaves, gen_cases.Shape(null=0.2, length=6), 50)
+
+
+# =============================================================================
+# Committed case files
+# =============================================================================
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+def hex_lines(path, digits):
+    with open(path) as handle:
+        lines = handle.read().split()
+    for line in lines:
+        if len(line) != digits:
+            raise AssertionError("%s: line of %d digits" % (path, len(line)))
+    return [int(line, 16) for line in lines]
+
+
+class CaseFiles(unittest.TestCase):
+
+    def test_every_case(self):
+        names = [name for name, _, _ in gen_cases.CASES]
+        self.assertEqual(sorted(entry for entry in os.listdir(CASES_DIR)
+                                if entry != "README.rst"), sorted(names))
+        for name in names:
+            with self.subTest(case=name):
+                self.check_case(os.path.join(CASES_DIR, name), name)
+
+    def check_case(self, folder, name):
+        stimulus = hex_lines(os.path.join(folder, "stim.hex"), 76)
+        expect = hex_lines(os.path.join(folder, "expect.hex"), 80)
+        totals = dict(zip(("ROWS", "DISCARDS", "ERRORS", "BLOCKS", "READS"),
+                          hex_lines(os.path.join(folder, "counts.hex"), 8)))
+        self.assertEqual(len(totals), 5)
+
+        # Stimulus records
+        self.assertEqual(stimulus[-1], 0)
+        kinds = [record >> 300 for record in stimulus[:-1]]
+        self.assertTrue(set(kinds) <= {1, 2, 3})
+        self.assertEqual(kinds[-1], 3)
+        rows = sum(1 for record in stimulus[:-1] if record >> 300 == 1 and record >> 288 & 1)
+        self.assertEqual(rows, totals["ROWS"])
+
+        # Expected beats and their blocks
+        self.assertEqual(expect[-1], 0)
+        streams = {}
+        blocks = 0
+        previous = None
+        for line in expect[:-1]:
+            self.assertEqual(line >> 316, 1)
+            column = line >> 304 & 0x3F
+            user = line >> 296 & 0xFF
+            last = line >> 288 & 1
+            keep = line >> 256 & 0xFFFFFFFF
+            self.assertEqual(user >> 6, 0)
+            self.assertIn(keep, (0, 0xFF, 0xFFFF, 0xFFFFFF, 0xFFFFFFFF))
+            if previous is not None:
+                self.assertEqual(previous[:2], (column, user))
+                self.assertEqual(previous[2], 0xFFFFFFFF)
+            previous = None if last else (column, user, keep)
+            if last:
+                blocks += 1
+                streams[(column, user & 0xF)] = user >> 4 & 1
+        self.assertIsNone(previous)
+        self.assertEqual(blocks, totals["BLOCKS"])
+        self.assertTrue(all(streams.values()))
+        if name == "workload":
+            self.assertEqual(totals["READS"], 8 * totals["ROWS"])
 
 
 if __name__ == "__main__":
