@@ -1,0 +1,571 @@
+// ============================================================================
+// r2c_ingest.sv : row acceptance, lane staging and bank writes
+// ============================================================================
+
+module r2c_ingest
+  import r2c_pkg::NUM_LANES;
+#(
+  parameter int STAGE_DEPTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 row_tvalid,
+  output logic                 row_tready,
+  input  logic [255:0]         row_tdata,
+  input  logic [31:0]          row_tkeep,
+  input  logic                 row_tlast,
+  input  logic                 row_tuser,
+
+  input  logic                 cfg_enable,
+  input  logic [6:0]           cfg_group,
+
+  output logic [3:0]           write,
+  output logic [3:0]           write_side,
+  output logic [3:0][7:0]      write_addr,
+  output logic [3:0][63:0]     write_data,
+
+  input  logic [3:0]           fill_side,
+  input  logic [3:0]           fill_ready,
+  output logic [3:0]           lane_close,
+  output logic [3:0][4:0]      lane_rows,
+  output logic                 group_close,
+  output logic [6:0]           group_rows,
+  output logic [1:0]           group_first_lane,
+
+  output logic                 idle,
+  output logic                 count_row,
+  output logic                 count_discard
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int SLOT_BITS   = (STAGE_DEPTH > 1) ? $clog2(STAGE_DEPTH) : 1;
+  localparam int COUNT_BITS  = $clog2(STAGE_DEPTH + 1);
+  localparam int CLOSE_DEPTH = 4;
+
+  localparam logic [COUNT_BITS-1:0] STAGE_FULL = COUNT_BITS'(STAGE_DEPTH);
+  localparam logic [63:0]           NULL_ROW   = {1'b1, 47'd0, 16'd1};
+
+  typedef struct packed {
+    logic [3:0][63:0] data;
+    logic [3:0]       present;
+    logic             last;
+    logic             user;
+  } beat_t;
+
+  // ==========================================================================
+  // Input skid
+  // ==========================================================================
+  // row_tready comes from a register, so a beat can arrive in the cycle after
+  // the decode stalls; the skid register takes it and room_q drops.
+  beat_t port_beat;
+  beat_t main_q;
+  beat_t skid_q;
+  logic  main_valid_q;
+  logic  skid_valid_q;
+  logic  room_q;
+  logic  port_row_q;
+  logic  accept;
+  logic  take;
+  logic  main_free;
+
+  always_comb begin
+    port_beat.data = row_tdata;
+    for (int k = 0; k < 4; k++) begin
+      port_beat.present[k] = row_tkeep[8*k];
+    end
+    port_beat.last = row_tlast;
+    port_beat.user = row_tuser;
+  end
+
+  // Clearing cfg_enable closes the port at once, except inside a row.
+  assign row_tready = room_q && (cfg_enable || port_row_q);
+  assign accept     = row_tvalid && row_tready;
+  assign main_free  = !main_valid_q || take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      room_q       <= 1'b0;
+      port_row_q   <= 1'b0;
+    end else begin
+      if (accept) begin
+        port_row_q <= !row_tlast;
+      end
+      if (main_free) begin
+        main_valid_q <= skid_valid_q || accept;
+        skid_valid_q <= 1'b0;
+        room_q       <= 1'b1;
+      end else if (accept) begin
+        skid_valid_q <= 1'b1;
+        room_q       <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_free) begin
+      main_q <= skid_valid_q ? skid_q : port_beat;
+    end
+    if (!main_free && accept) begin
+      skid_q <= port_beat;
+    end
+  end
+
+  // ==========================================================================
+  // Decode state
+  // ==========================================================================
+  logic                  in_row_q;
+  logic                  drop_q;
+  logic                  discard_q;
+  logic [5:0]            beat_q;
+  logic [7:0]            final_q;
+  logic [1:0]            row_lane_q;
+  logic [1:0]            next_lane_q;
+  logic [8:0]            row_free_q;
+
+  logic                  group_open_q;
+  logic [6:0]            group_count_q;
+  logic [6:0]            group_size_q;
+  logic [1:0]            first_lane_q;
+  logic [3:0][4:0]       lane_count_q;
+  logic [3:0][8:0]       free_q;
+
+  // staging and close queue occupancy, owned by the lanes below
+  logic [3:0][3:0][COUNT_BITS-1:0] stage_count;
+  logic [3:0][2:0]                 close_count;
+
+  // ==========================================================================
+  // Decode of the beat in main_q
+  // ==========================================================================
+  logic        first;
+  logic [15:0] length;
+  logic        bad_length;
+  logic [8:0]  size;
+  logic [1:0]  lane;
+  logic        fits;
+  logic        close_before;
+  logic [7:0]  final_index;
+  logic [5:0]  beat_index;
+  logic [1:0]  top_word;
+  logic        ends_here;
+  logic        mismatch;
+  logic        discard_first;
+  logic        discard_late;
+  logic        row_ends;
+  logic        row_discarded;
+  logic        store_end;
+  logic [1:0]  last_word;
+  logic [3:0]  push;
+  logic [3:0][63:0] push_data;
+  logic [6:0]  count_now;
+  logic [6:0]  size_now;
+  logic [3:0][4:0] lane_count_now;
+  logic        close_after;
+  logic        lane_room;
+  logic        close_room;
+  logic        close_fire;
+  logic        stall;
+
+  assign first      = !in_row_q;
+  assign length     = main_q.data[0][15:0];
+  assign bad_length = (length == 16'd0) || (length > 16'd256);
+  assign size       = bad_length ? 9'd1 : length[8:0];
+  assign lane       = first ? next_lane_q : row_lane_q;
+  assign fits       = size <= free_q[next_lane_q];
+
+  assign close_before = main_valid_q && first && group_open_q && !fits;
+
+  // Word L-1 is final_index; it lies in this beat when its upper bits match.
+  assign final_index = first ? 8'(length - 16'd1) : final_q;
+  assign beat_index  = first ? 6'd0 : beat_q;
+  assign ends_here   = final_index[7:2] == beat_index;
+
+  always_comb begin
+    top_word = 2'd3;
+    if (main_q.last) begin
+      top_word = 2'd0;
+      for (int k = 1; k < 4; k++) begin
+        if (main_q.present[k]) begin
+          top_word = 2'(k);
+        end
+      end
+    end
+  end
+
+  // tlast must come with word L-1
+  assign mismatch = main_q.last ? !(ends_here && (top_word == final_index[1:0]))
+                                : ends_here;
+
+  assign discard_first = first && (bad_length || mismatch);
+  assign discard_late  = !first && !drop_q && mismatch;
+  assign row_ends      = main_q.last;
+  assign row_discarded = discard_first || discard_late || (!first && discard_q);
+  assign store_end     = main_q.last || mismatch || discard_first;
+
+  // Stored words of the beat
+  always_comb begin
+    last_word = top_word;
+    if (ends_here && (final_index[1:0] < top_word)) begin
+      last_word = final_index[1:0];
+    end
+    if (discard_first) begin
+      last_word = 2'd0;
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      push[k]      = !(drop_q && !first) && (2'(k) <= last_word);
+      push_data[k] = main_q.data[k];
+    end
+    if (first) begin
+      push_data[0] = discard_first ? NULL_ROW : {1'b0, main_q.data[0][62:0]};
+    end
+  end
+
+  // Group counts including this row when it is the first beat
+  always_comb begin
+    count_now      = group_count_q;
+    size_now       = group_size_q;
+    lane_count_now = lane_count_q;
+    if (first) begin
+      if (!group_open_q) begin
+        count_now      = 7'd1;
+        size_now       = cfg_group;
+        lane_count_now = '0;
+      end else begin
+        count_now = group_count_q + 7'd1;
+      end
+      lane_count_now[lane] = lane_count_now[lane] + 5'd1;
+    end
+  end
+
+  assign close_after = row_ends && ((count_now == size_now) || main_q.user);
+
+  always_comb begin
+    lane_room = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (stage_count[lane][k] == STAGE_FULL) begin
+        lane_room = 1'b0;
+      end
+    end
+    close_room = 1'b1;
+    for (int w = 0; w < 4; w++) begin
+      if (close_count[w] == 3'(CLOSE_DEPTH)) begin
+        close_room = 1'b0;
+      end
+    end
+  end
+
+  // A close before the row takes a cycle of its own, so at most one group
+  // closes per cycle.
+  assign stall = close_before
+              || ((|push) && !lane_room)
+              || (close_after && !close_room);
+  assign take       = main_valid_q && !stall;
+  assign close_fire = (close_before && close_room) || (take && close_after);
+
+  // ==========================================================================
+  // Decode registers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_row_q      <= 1'b0;
+      drop_q        <= 1'b0;
+      discard_q     <= 1'b0;
+      next_lane_q   <= 2'd0;
+      group_open_q  <= 1'b0;
+      group_count_q <= 7'd0;
+      lane_count_q  <= '0;
+      free_q        <= {4{9'd256}};
+    end else begin
+      if (take) begin
+        in_row_q <= !row_ends;
+
+        if (first) begin
+          next_lane_q   <= next_lane_q + 2'd1;
+          group_open_q  <= 1'b1;
+          group_count_q <= count_now;
+          lane_count_q  <= lane_count_now;
+          free_q[lane]  <= free_q[lane] - (discard_first ? 9'd1 : size);
+          drop_q        <= discard_first;
+          discard_q     <= discard_first;
+        end else begin
+          if (discard_late) begin
+            free_q[lane] <= row_free_q - 9'd1;
+            drop_q       <= 1'b1;
+            discard_q    <= 1'b1;
+          end
+        end
+      end
+
+      if (close_fire) begin
+        group_open_q  <= 1'b0;
+        group_count_q <= 7'd0;
+        lane_count_q  <= '0;
+        free_q        <= {4{9'd256}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_q <= beat_index + 6'd1;
+      if (first) begin
+        final_q    <= final_index;
+        row_lane_q <= lane;
+        row_free_q <= free_q[lane];
+        if (!group_open_q) begin
+          group_size_q <= cfg_group;
+          first_lane_q <= lane;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Group record and counters
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_close   <= 1'b0;
+      count_row     <= 1'b0;
+      count_discard <= 1'b0;
+    end else begin
+      group_close   <= close_fire;
+      count_row     <= take && row_ends;
+      count_discard <= take && row_ends && row_discarded;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (close_fire) begin
+      if (close_before) begin
+        group_rows       <= group_count_q;
+        group_first_lane <= first_lane_q;
+      end else begin
+        group_rows       <= count_now;
+        group_first_lane <= (first && !group_open_q) ? lane : first_lane_q;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lanes: staging columns, close queue and bank writer
+  // ==========================================================================
+  // Word k of a beat goes to column k of its lane, so a column is written
+  // straight from main_q without a write multiplexer. The writer reads the
+  // columns in turn and starts again at column 0 after the last word of a row.
+  logic [3:0] lane_busy;
+
+  for (genvar w = 0; w < NUM_LANES; w++) begin : g_lane
+
+    logic [3:0][63:0] column_data;
+    logic [3:0]       column_last;
+    logic [3:0]       column_rewrite;
+    logic [3:0]       column_ready;
+
+    logic [4:0] close_rows_q [CLOSE_DEPTH];
+    logic [1:0] close_put_q;
+    logic [1:0] close_get_q;
+    logic [2:0] close_count_q;
+
+    logic [1:0] column_q;
+    logic [7:0] pointer_q;
+    logic [7:0] base_q;
+    logic       row_start_q;
+    logic       pending_q;
+    logic [4:0] rows_done_q;
+    logic       flip_wait_q;
+    logic       closed_side_q;
+    logic       write_q;
+    logic       close_q;
+    logic       side_q;
+    logic [7:0]  addr_q;
+    logic [63:0] word_q;
+    logic [4:0]  rows_q;
+
+    logic        lane_push;
+    logic        bank_ok;
+    logic        close_valid;
+    logic [4:0]  close_rows;
+    logic        group_done;
+    logic        pop;
+    logic        fix;
+    logic        complete;
+    logic [4:0]  rows_done_next;
+    logic        fire;
+
+    assign lane_push = take && (lane == 2'(w));
+
+    // Staging columns
+    for (genvar k = 0; k < 4; k++) begin : g_column
+      logic [63:0]           data_q    [STAGE_DEPTH];
+      logic                  last_q    [STAGE_DEPTH];
+      logic                  rewrite_q [STAGE_DEPTH];
+      logic [SLOT_BITS-1:0]  put_q;
+      logic [SLOT_BITS-1:0]  get_q;
+      logic [COUNT_BITS-1:0] count_q;
+      logic                  column_pop;
+      logic                  column_push;
+
+      assign column_pop  = pop && (column_q == 2'(k));
+      assign column_push = lane_push && push[k];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          put_q   <= '0;
+          get_q   <= '0;
+          count_q <= '0;
+        end else begin
+          if (column_push) begin
+            put_q <= (put_q == SLOT_BITS'(STAGE_DEPTH - 1)) ? '0 : put_q + 1'b1;
+          end
+          if (column_pop) begin
+            get_q <= (get_q == SLOT_BITS'(STAGE_DEPTH - 1)) ? '0 : get_q + 1'b1;
+          end
+          count_q <= count_q + COUNT_BITS'(column_push) - COUNT_BITS'(column_pop);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (column_push) begin
+          data_q[put_q]    <= push_data[k];
+          last_q[put_q]    <= store_end && (2'(k) == last_word);
+          rewrite_q[put_q] <= discard_late && (2'(k) == last_word);
+        end
+      end
+
+      assign column_data[k]    = data_q[get_q];
+      assign column_last[k]    = last_q[get_q];
+      assign column_rewrite[k] = rewrite_q[get_q];
+      assign column_ready[k]   = count_q != '0;
+      assign stage_count[w][k] = count_q;
+
+      column_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+        column_push |-> (count_q != STAGE_FULL));
+      column_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+        column_pop |-> (count_q != '0));
+    end
+
+    // Close queue
+    assign close_valid    = close_count_q != 3'd0;
+    assign close_rows     = close_rows_q[close_get_q];
+    assign close_count[w] = close_count_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        close_put_q   <= 2'd0;
+        close_get_q   <= 2'd0;
+        close_count_q <= 3'd0;
+      end else begin
+        if (close_fire) begin
+          close_put_q <= close_put_q + 2'd1;
+        end
+        if (fire) begin
+          close_get_q <= close_get_q + 2'd1;
+        end
+        close_count_q <= close_count_q + 3'(close_fire) - 3'(fire);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (close_fire) begin
+        close_rows_q[close_put_q] <= close_before ? lane_count_q[w] : lane_count_now[w];
+      end
+    end
+
+    // Writer
+    // After a close with rows, fill_ready counts only once fill_side has moved.
+    assign bank_ok    = fill_ready[w] && !(flip_wait_q && (fill_side[w] == closed_side_q));
+    assign group_done = close_valid && (rows_done_q == close_rows);
+
+    assign fix      = pending_q && bank_ok;
+    assign pop      = !pending_q && column_ready[column_q] && bank_ok && !group_done;
+    assign complete = (pop && column_last[column_q] && !column_rewrite[column_q]) || fix;
+    assign rows_done_next = rows_done_q + 5'(complete);
+    assign fire     = close_valid && (rows_done_next == close_rows);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        column_q      <= 2'd0;
+        pointer_q     <= 8'd0;
+        row_start_q   <= 1'b1;
+        pending_q     <= 1'b0;
+        rows_done_q   <= 5'd0;
+        flip_wait_q   <= 1'b0;
+        closed_side_q <= 1'b0;
+        write_q       <= 1'b0;
+        close_q       <= 1'b0;
+      end else begin
+        write_q <= pop || fix;
+        close_q <= fire;
+
+        if (pop) begin
+          column_q    <= column_last[column_q] ? 2'd0 : column_q + 2'd1;
+          pointer_q   <= pointer_q + 8'd1;
+          row_start_q <= column_last[column_q];
+          pending_q   <= column_rewrite[column_q];
+        end
+        if (fix) begin
+          pointer_q <= base_q + 8'd1;
+          pending_q <= 1'b0;
+        end
+
+        if (flip_wait_q && (fill_side[w] != closed_side_q)) begin
+          flip_wait_q <= 1'b0;
+        end
+
+        rows_done_q <= rows_done_next;
+        if (fire) begin
+          rows_done_q <= 5'd0;
+          if (close_rows != 5'd0) begin
+            pointer_q     <= 8'd0;
+            flip_wait_q   <= 1'b1;
+            closed_side_q <= fill_side[w];
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop && row_start_q) begin
+        base_q <= pointer_q;
+      end
+      if (fire) begin
+        rows_q <= close_rows;
+      end
+      side_q <= fill_side[w];
+      addr_q <= fix ? base_q : pointer_q;
+      word_q <= fix ? NULL_ROW : column_data[column_q];
+    end
+
+    assign write[w]      = write_q;
+    assign write_side[w] = side_q;
+    assign write_addr[w] = addr_q;
+    assign write_data[w] = word_q;
+    assign lane_close[w] = close_q;
+    assign lane_rows[w]  = rows_q;
+
+    assign lane_busy[w] = (|column_ready) || close_valid || pending_q || write_q;
+
+    close_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+      close_fire |-> (close_count_q != 3'(CLOSE_DEPTH)));
+    rows_in_order : assert property (@(posedge clk) disable iff (!rst_n)
+      close_valid |-> (rows_done_q <= close_rows));
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  assign idle = !port_row_q && !main_valid_q && !skid_valid_q && !in_row_q
+             && !group_open_q && !(|lane_busy);
+
+  group_size_legal : assert property (@(posedge clk) disable iff (!rst_n)
+    (take && first && !group_open_q) |-> ((cfg_group != 7'd0) && (cfg_group <= 7'd64)));
+  lane_rows_limit : assert property (@(posedge clk) disable iff (!rst_n)
+    take |-> (lane_count_now[lane] <= 5'd16));
+
+endmodule
