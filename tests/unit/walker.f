@@ -1,0 +1,5 @@
+rtl/r2c_pkg.sv
+rtl/r2c_clock_gate.sv
+tests/unit/models/ICGx4_ASAP7_75t_L.sv
+rtl/r2c_walker.sv
+tests/unit/walker_tb.sv
