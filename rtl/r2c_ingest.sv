@@ -61,6 +61,7 @@ module r2c_ingest
   // row_tready comes from a register, so a beat can arrive in the cycle after
   // the decode stalls; the skid register takes it and room_q drops.
   beat_t port_beat;
+  beat_t main_next;
   beat_t main_q;
   beat_t skid_q;
   logic  main_valid_q;
@@ -106,9 +107,21 @@ module r2c_ingest
     end
   end
 
+  // The header length is decoded on the way into main_q.
+  logic [15:0] next_length;
+  logic        bad_length_q;
+  logic [8:0]  size_q;
+  logic [7:0]  length_final_q;
+
+  assign main_next   = skid_valid_q ? skid_q : port_beat;
+  assign next_length = main_next.data[0][15:0];
+
   always_ff @(posedge clk) begin
     if (main_free) begin
-      main_q <= skid_valid_q ? skid_q : port_beat;
+      main_q         <= main_next;
+      bad_length_q   <= (next_length == 16'd0) || (next_length > 16'd256);
+      size_q         <= ((next_length == 16'd0) || (next_length > 16'd256)) ? 9'd1 : next_length[8:0];
+      length_final_q <= 8'(next_length - 16'd1);
     end
     if (!main_free && accept) begin
       skid_q <= port_beat;
@@ -126,6 +139,8 @@ module r2c_ingest
   logic [1:0]            row_lane_q;
   logic [1:0]            next_lane_q;
   logic [8:0]            row_free_q;
+  logic                  spend_q;
+  logic [8:0]            spend_size_q;
 
   logic                  group_open_q;
   logic [6:0]            group_count_q;
@@ -142,9 +157,6 @@ module r2c_ingest
   // Decode of the beat in main_q
   // ==========================================================================
   logic        first;
-  logic [15:0] length;
-  logic        bad_length;
-  logic [8:0]  size;
   logic [1:0]  lane;
   logic        fits;
   logic        close_before;
@@ -162,7 +174,6 @@ module r2c_ingest
   logic [3:0]  push;
   logic [3:0][63:0] push_data;
   logic [6:0]  count_now;
-  logic [6:0]  size_now;
   logic [3:0][4:0] lane_count_now;
   logic        close_after;
   logic        lane_room;
@@ -170,17 +181,23 @@ module r2c_ingest
   logic        close_fire;
   logic        stall;
 
-  assign first      = !in_row_q;
-  assign length     = main_q.data[0][15:0];
-  assign bad_length = (length == 16'd0) || (length > 16'd256);
-  assign size       = bad_length ? 9'd1 : length[8:0];
-  assign lane       = first ? next_lane_q : row_lane_q;
-  assign fits       = size <= free_q[next_lane_q];
+  assign first = !in_row_q;
+  assign lane  = first ? next_lane_q : row_lane_q;
+  // compare every lane, then select
+  logic [3:0] fits_lane;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      fits_lane[w] = size_q <= free_q[w];
+    end
+  end
+
+  assign fits = fits_lane[next_lane_q];
 
   assign close_before = main_valid_q && first && group_open_q && !fits;
 
   // Word L-1 is final_index; it lies in this beat when its upper bits match.
-  assign final_index = first ? 8'(length - 16'd1) : final_q;
+  assign final_index = first ? length_final_q : final_q;
   assign beat_index  = first ? 6'd0 : beat_q;
   assign ends_here   = final_index[7:2] == beat_index;
 
@@ -200,7 +217,7 @@ module r2c_ingest
   assign mismatch = main_q.last ? !(ends_here && (top_word == final_index[1:0]))
                                 : ends_here;
 
-  assign discard_first = first && (bad_length || mismatch);
+  assign discard_first = first && (bad_length_q || mismatch);
   assign discard_late  = !first && !drop_q && mismatch;
   assign row_ends      = main_q.last;
   assign row_discarded = discard_first || discard_late || (!first && discard_q);
@@ -228,12 +245,10 @@ module r2c_ingest
   // Group counts including this row when it is the first beat
   always_comb begin
     count_now      = group_count_q;
-    size_now       = group_size_q;
     lane_count_now = lane_count_q;
     if (first) begin
       if (!group_open_q) begin
         count_now      = 7'd1;
-        size_now       = cfg_group;
         lane_count_now = '0;
       end else begin
         count_now = group_count_q + 7'd1;
@@ -242,7 +257,14 @@ module r2c_ingest
     end
   end
 
-  assign close_after = row_ends && ((count_now == size_now) || main_q.user);
+  // G reached, with the compares made from registers for both beat kinds
+  logic size_hit;
+
+  assign size_hit = !first        ? (group_count_q == group_size_q)
+                  : group_open_q  ? ((group_count_q + 7'd1) == group_size_q)
+                  :                 (cfg_group == 7'd1);
+
+  assign close_after = row_ends && (size_hit || main_q.user);
 
   always_comb begin
     lane_room = 1'b1;
@@ -260,10 +282,9 @@ module r2c_ingest
   end
 
   // A close before the row takes a cycle of its own, so at most one group
-  // closes per cycle.
-  assign stall = close_before
-              || ((|push) && !lane_room)
-              || (close_after && !close_room);
+  // closes per cycle. The room tests use registered counts only and may hold
+  // a beat that would push or close nothing.
+  assign stall = close_before || !lane_room || !close_room;
   assign take       = main_valid_q && !stall;
   assign close_fire = (close_before && close_room) || (take && close_after);
 
@@ -280,7 +301,15 @@ module r2c_ingest
       group_count_q <= 7'd0;
       lane_count_q  <= '0;
       free_q        <= {4{9'd256}};
+      spend_q       <= 1'b0;
     end else begin
+      // The row's words leave its lane's free count a cycle after its first
+      // beat; the next row of that lane comes three beats later at the soonest.
+      spend_q <= take && first;
+      if (spend_q) begin
+        free_q[row_lane_q] <= free_q[row_lane_q] - spend_size_q;
+      end
+
       if (take) begin
         in_row_q <= !row_ends;
 
@@ -289,7 +318,6 @@ module r2c_ingest
           group_open_q  <= 1'b1;
           group_count_q <= count_now;
           lane_count_q  <= lane_count_now;
-          free_q[lane]  <= free_q[lane] - (discard_first ? 9'd1 : size);
           drop_q        <= discard_first;
           discard_q     <= discard_first;
         end else begin
@@ -317,6 +345,7 @@ module r2c_ingest
         final_q    <= final_index;
         row_lane_q <= lane;
         row_free_q <= free_q[lane];
+        spend_size_q <= discard_first ? 9'd1 : size_q;
         if (!group_open_q) begin
           group_size_q <= cfg_group;
           first_lane_q <= lane;
@@ -368,9 +397,8 @@ module r2c_ingest
     logic [3:0]       column_ready;
 
     logic [4:0] close_rows_q [CLOSE_DEPTH];
-    logic [1:0] close_put_q;
-    logic [1:0] close_get_q;
     logic [2:0] close_count_q;
+    logic [4:0] close_new;
 
     logic [1:0] column_q;
     logic [7:0] pointer_q;
@@ -392,6 +420,9 @@ module r2c_ingest
     logic        close_valid;
     logic [4:0]  close_rows;
     logic        group_done;
+    logic        one_short;
+    logic        row_ending;
+    logic        can_pop;
     logic        pop;
     logic        fix;
     logic        complete;
@@ -430,8 +461,10 @@ module r2c_ingest
         end
       end
 
+      // The entry under put_q is free unless the column is full, so it is
+      // written every cycle and only the push moves put_q past it.
       always_ff @(posedge clk) begin
-        if (column_push) begin
+        if (count_q != STAGE_FULL) begin
           data_q[put_q]    <= push_data[k];
           last_q[put_q]    <= store_end && (2'(k) == last_word);
           rewrite_q[put_q] <= discard_late && (2'(k) == last_word);
@@ -450,43 +483,50 @@ module r2c_ingest
         column_pop |-> (count_q != '0));
     end
 
-    // Close queue
+    // Close queue, head in entry 0 so the writer sees it without a multiplexer
     assign close_valid    = close_count_q != 3'd0;
-    assign close_rows     = close_rows_q[close_get_q];
+    assign close_rows     = close_rows_q[0];
     assign close_count[w] = close_count_q;
+    assign close_new      = close_before ? lane_count_q[w] : lane_count_now[w];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        close_put_q   <= 2'd0;
-        close_get_q   <= 2'd0;
         close_count_q <= 3'd0;
       end else begin
-        if (close_fire) begin
-          close_put_q <= close_put_q + 2'd1;
-        end
-        if (fire) begin
-          close_get_q <= close_get_q + 2'd1;
-        end
         close_count_q <= close_count_q + 3'(close_fire) - 3'(fire);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (close_fire) begin
-        close_rows_q[close_put_q] <= close_before ? lane_count_q[w] : lane_count_now[w];
+      for (int i = 0; i < CLOSE_DEPTH; i++) begin
+        if (fire) begin
+          if (close_fire && (close_count_q == 3'(i + 1))) begin
+            close_rows_q[i] <= close_new;
+          end else if (i < CLOSE_DEPTH - 1) begin
+            close_rows_q[i] <= close_rows_q[i + 1];
+          end
+        end else if (close_fire && (close_count_q == 3'(i))) begin
+          close_rows_q[i] <= close_new;
+        end
       end
     end
 
     // Writer
     // After a close with rows, fill_ready counts only once fill_side has moved.
     assign bank_ok    = fill_ready[w] && !(flip_wait_q && (fill_side[w] == closed_side_q));
+    // Everything but bank_ok comes from registers, so the late fill_side and
+    // fill_ready inputs meet the close decision at its last gate.
     assign group_done = close_valid && (rows_done_q == close_rows);
+    assign one_short  = close_valid && ((rows_done_q + 5'd1) == close_rows);
+    assign row_ending = pending_q
+                     || (column_ready[column_q] && column_last[column_q] && !column_rewrite[column_q]);
+    assign can_pop    = !pending_q && column_ready[column_q] && !group_done;
 
     assign fix      = pending_q && bank_ok;
-    assign pop      = !pending_q && column_ready[column_q] && bank_ok && !group_done;
-    assign complete = (pop && column_last[column_q] && !column_rewrite[column_q]) || fix;
+    assign pop      = can_pop && bank_ok;
+    assign complete = row_ending && bank_ok && !group_done;
     assign rows_done_next = rows_done_q + 5'(complete);
-    assign fire     = close_valid && (rows_done_next == close_rows);
+    assign fire     = group_done || (one_short && row_ending && bank_ok);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -406,7 +406,7 @@ module r2c_ingest_tb;
         seen_fit_close++;
       end
       if (u_ingest.close_fire && !u_ingest.close_before) begin
-        if (u_ingest.count_now == u_ingest.size_now) begin
+        if (u_ingest.size_hit) begin
           seen_size_close++;
         end
         if (u_ingest.main_q.user) begin
