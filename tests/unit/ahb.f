@@ -1,0 +1,5 @@
+rtl/r2c_pkg.sv
+rtl/r2c_sync.sv
+rtl/r2c_reset_sync.sv
+rtl/r2c_ahb.sv
+tests/unit/ahb_tb.sv
