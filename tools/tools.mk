@@ -6,7 +6,14 @@ SYNTH_EXE    ?= gatesyn
 SYNTH_SCRIPT ?= $(R2C_ROOT)/tools/synth.tcl
 
 # Place and route (the flow's OPENROAD_EXE), and the program that draws
-# pictures and runs the checks that need no laypnr command of its own
+# the layout picture
 PNR_EXE      ?= /usr/local/bin/laypnr
 PNR_FLAGS    ?= -exit -no_init
-VIEW_EXE     ?= openroad
+VIEW_EXE     ?= klayout
+
+# Clock tree options of laypnr's builder: it spends skew on timing unless
+# -max_skew bounds it, and the specification allows 80 ps in all, of which
+# the SRAMs' earlier clock takes part. Replaces CTS_BUF_LIST and the rest.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+  -max_skew 30
