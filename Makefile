@@ -30,7 +30,7 @@ endif
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts ci-flow clock-report slvt-count check-floorplan clean-flow clean
+.PHONY: all synth floorplan place cts ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: cts
 
 #------------------------------------------------------------------------------
@@ -79,7 +79,7 @@ STAGE_HOOKS := \
   2_2_floorplan_macro.odb:flow/macro_place.tcl \
   2_4_floorplan_pdn.odb:flow/pdn.tcl \
   3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/scan_enable_tree.tcl,flow/check_placed.tcl \
-  4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl
+  4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,tools/tools.mk
 
 .PHONY: flow-inputs
 flow-inputs: $(SYNTH)/r2c.v $(LIBRARY_LISTS)
@@ -103,11 +103,27 @@ floorplan: flow-inputs
 
 place: flow-inputs
 	$(ORFS) place
-	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan placed-timing
+
+placed-timing: $(LIBRARY_LISTS)
+	R2C_ODB=$(RESULTS)/3_place.odb R2C_REPORT=$(REPORTS)/placed_timing.txt \
+	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/timing_report.tcl > $(LOGS)/placed_timing.log
+	head -4 $(REPORTS)/placed_timing.txt
+
+cts-timing: $(LIBRARY_LISTS)
+	R2C_ODB=$(RESULTS)/4_cts.odb R2C_REPORT=$(REPORTS)/cts_timing.txt R2C_PROPAGATED=1 \
+	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/timing_report.tcl > $(LOGS)/cts_timing.log
+	head -4 $(REPORTS)/cts_timing.txt
+
+picture:
+	R2C_ODB=$(RESULTS)/3_place.odb R2C_BOXES=$(REPORTS)/placed_boxes.txt $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/layout_boxes.tcl > /dev/null
+	$(VIEW_EXE) -zz -r scripts/layout_image.py -rd boxes=$(REPORTS)/placed_boxes.txt -rd image=$(REPORTS)/placed.png
 
 cts: flow-inputs
 	$(ORFS) cts
-	$(MAKE) --no-print-directory clock-report slvt-count
+	$(MAKE) --no-print-directory -k cts-timing clock-report slvt-count
 
 #------------------------------------------------------------------------------
 # Own checks
@@ -115,8 +131,15 @@ cts: flow-inputs
 check-floorplan:
 	R2C_ODB=$(RESULTS)/3_3_place_gp.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
-clock-report:
-	R2C_ODB=$(RESULTS)/4_cts.odb R2C_REPORT=$(REPORTS)/clock_report.txt $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/clock_report.tcl
+clock-report: $(LIBRARY_LISTS)
+	rm -f $(REPORTS)/clock_report.txt
+	status=0; \
+	for corner in SS:slow FF:fast; do \
+	  R2C_ODB=$(RESULTS)/4_cts.odb R2C_REPORT=$(REPORTS)/clock_report.txt R2C_CORNER=$${corner%%:*} \
+	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
+	    $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/clock_report.tcl > $(LOGS)/clock_report_$${corner%%:*}.log || status=1; \
+	done; \
+	grep -E "insertion|PASS|FAIL" $(REPORTS)/clock_report.txt; exit $$status
 
 slvt-count:
 	R2C_ODB=$(RESULTS)/4_cts.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/slvt_count.tcl

@@ -69,6 +69,27 @@ proc r2c_clock_root {iterm} {
   return ""
 }
 
+# Whether a clock pin is reached through a clock gate.
+proc r2c_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [r2c_driver $net]
+    if {$driver eq "NULL" || [string match *dbBTerm* $driver]} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set input [r2c_pass_input $inst]
+    if {$input eq "CLK"} {
+      return 1
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return 0
+}
+
 # The flop whose output reaches a net through buffers and inverters only.
 proc r2c_source_flop {net} {
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {

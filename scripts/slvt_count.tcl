@@ -1,0 +1,26 @@
+#==============================================================================
+# slvt_count.tcl : SLVT instances (limit 0) and the Vt mix
+#==============================================================================
+# R2C_ODB=DB laypnr -exit scripts/slvt_count.tcl
+read_db $::env(R2C_ODB)
+set counts {RVT 0 LVT 0 SLVT 0 other 0}
+set slvt {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  switch -regexp -- $name {
+    {_SL$}  { dict incr counts SLVT; lappend slvt [$inst getName] }
+    {_L$}   { dict incr counts LVT }
+    {_R$}   { dict incr counts RVT }
+    default { dict incr counts other }
+  }
+}
+set cells [expr {[dict get $counts RVT] + [dict get $counts LVT] + [dict get $counts SLVT]}]
+puts [format "slvt_count: %d SLVT instances (limit 0); RVT %d (%.1f%%), LVT %d (%.1f%%), macros and others %d" \
+  [dict get $counts SLVT] [dict get $counts RVT] [expr {100.0 * [dict get $counts RVT] / $cells}] \
+  [dict get $counts LVT] [expr {100.0 * [dict get $counts LVT] / $cells}] [dict get $counts other]]
+foreach name [lrange $slvt 0 9] {
+  puts "slvt_count: SLVT $name"
+}
+if {[dict get $counts SLVT]} {
+  exit 1
+}
