@@ -2,18 +2,11 @@
 # r2c_common.sdc : clocks, ports and exceptions shared by every mode
 #==============================================================================
 # Units are the kit's: ps and fF. The mode file sets r2c_mode (func or
-# shift), which port budgets apply (r2c_interface_ports, r2c_scan_ports) and,
-# for sign-off, r2c_test_value. The flow reads this file with neither test
-# input held and both sets of budgets, so that shift paths are repaired too.
+# shift) and, for sign-off, r2c_test_value; the flow reads this file with
+# neither test input held, so that shift paths are repaired too.
 
 if {![info exists r2c_mode]} {
   set r2c_mode func
-}
-if {![info exists r2c_interface_ports]} {
-  set r2c_interface_ports 1
-}
-if {![info exists r2c_scan_ports]} {
-  set r2c_scan_ports 1
 }
 
 #------------------------------------------------------------------------------
@@ -60,45 +53,41 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set ahb_reference  [at_mean_arrival hclk]
 
-if {$r2c_interface_ports} {
-  # row input, west edge
-  set row_inputs  [get_ports {row_tvalid row_tdata[*] row_tkeep[*] row_tlast row_tuser}]
-  set row_outputs [get_ports row_tready]
-  set_input_delay  {*}$core_reference -max 500 $row_inputs
-  set_input_delay  {*}$core_reference -min 0   $row_inputs
-  set_output_delay {*}$core_reference -max 445 $row_outputs
-  set_output_delay {*}$core_reference -min 0   $row_outputs
+# row input, west edge
+set row_inputs  [get_ports {row_tvalid row_tdata[*] row_tkeep[*] row_tlast row_tuser}]
+set row_outputs [get_ports row_tready]
+set_input_delay  {*}$core_reference -max 500 $row_inputs
+set_input_delay  {*}$core_reference -min 0   $row_inputs
+set_output_delay {*}$core_reference -max 445 $row_outputs
+set_output_delay {*}$core_reference -min 0   $row_outputs
 
-  # column output, east edge
-  set col_inputs  [get_ports col_tready]
-  set col_outputs [get_ports {col_tvalid col_tdata[*] col_tkeep[*] col_tlast col_tid[*] col_tuser[*]}]
-  set_input_delay  {*}$core_reference -max 500 $col_inputs
-  set_input_delay  {*}$core_reference -min 0   $col_inputs
-  set_output_delay {*}$core_reference -max 445 $col_outputs
-  set_output_delay {*}$core_reference -min 0   $col_outputs
+# column output, east edge
+set col_inputs  [get_ports col_tready]
+set col_outputs [get_ports {col_tvalid col_tdata[*] col_tkeep[*] col_tlast col_tid[*] col_tuser[*]}]
+set_input_delay  {*}$core_reference -max 500 $col_inputs
+set_input_delay  {*}$core_reference -min 0   $col_inputs
+set_output_delay {*}$core_reference -max 445 $col_outputs
+set_output_delay {*}$core_reference -min 0   $col_outputs
 
-  # AHB-Lite, north edge
-  set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-  set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
-  set_input_delay  {*}$ahb_reference -max 1000 $ahb_inputs
-  set_input_delay  {*}$ahb_reference -min 0    $ahb_inputs
-  set_output_delay {*}$ahb_reference -max 1000 $ahb_outputs
-  set_output_delay {*}$ahb_reference -min 0    $ahb_outputs
-}
+# AHB-Lite, north edge
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_input_delay  {*}$ahb_reference -max 1000 $ahb_inputs
+set_input_delay  {*}$ahb_reference -min 0    $ahb_inputs
+set_output_delay {*}$ahb_reference -max 1000 $ahb_outputs
+set_output_delay {*}$ahb_reference -min 0    $ahb_outputs
 
-if {$r2c_scan_ports} {
-  # test, south edge; chains 0 to 6 are core_clk, chain 7 is hclk
-  set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-  set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-  set_input_delay  {*}$core_reference -max 500 $core_scan_inputs
-  set_input_delay  {*}$core_reference -min 0   $core_scan_inputs
-  set_output_delay {*}$core_reference -max 445 $core_scan_outputs
-  set_output_delay {*}$core_reference -min 0   $core_scan_outputs
-  set_input_delay  {*}$ahb_reference  -max 1000 [get_ports {scan_in[7]}]
-  set_input_delay  {*}$ahb_reference  -min 0    [get_ports {scan_in[7]}]
-  set_output_delay {*}$ahb_reference  -max 1000 [get_ports {scan_out[7]}]
-  set_output_delay {*}$ahb_reference  -min 0    [get_ports {scan_out[7]}]
-}
+# test, south edge; chains 0 to 6 are core_clk, chain 7 is hclk
+set core_scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_reference -max 500 $core_scan_inputs
+set_input_delay  {*}$core_reference -min 0   $core_scan_inputs
+set_output_delay {*}$core_reference -max 445 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0   $core_scan_outputs
+set_input_delay  {*}$ahb_reference  -max 1000 [get_ports {scan_in[7]}]
+set_input_delay  {*}$ahb_reference  -min 0    [get_ports {scan_in[7]}]
+set_output_delay {*}$ahb_reference  -max 1000 [get_ports {scan_out[7]}]
+set_output_delay {*}$ahb_reference  -min 0    [get_ports {scan_out[7]}]
 
 # test controls: held by case analysis in sign-off, timed in the flow
 if {![info exists r2c_test_value]} {
