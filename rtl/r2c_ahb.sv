@@ -46,6 +46,7 @@ module r2c_ahb #(
   // unit status
   input  logic                   ingest_idle,
   input  logic                   walk_idle,
+  input  logic [NUM_WALKERS-1:0] walker_idle,
   input  logic                   build_idle,
   input  logic                   drain_idle,
 
@@ -255,7 +256,7 @@ module r2c_ahb #(
   logic [6:0]  columns_q;
   logic        changed_q;
   logic        schema_request_q;
-  logic        idle_q;
+  logic        idle;
 
   logic [31:0] rows_q;
   logic [31:0] discards_q;
@@ -302,7 +303,7 @@ module r2c_ahb #(
       REG_CONTROL:  register_value = {31'd0, enable_q};
       REG_GROUP:    register_value = {25'd0, group_q};
       REG_COLUMNS:  register_value = {25'd0, columns_q};
-      REG_STATUS:   register_value = {31'd0, idle_q};
+      REG_STATUS:   register_value = {31'd0, idle};
       REG_ROWS:     register_value = rows_q;
       REG_DISCARDS: register_value = discards_q;
       REG_ERRORS:   register_value = errors_q;
@@ -314,7 +315,7 @@ module r2c_ahb #(
     if (!command_size_ok_q) begin
       command_error = 1'b1;
     end else if (is_descriptor) begin
-      command_error = command_write_q && !idle_q;
+      command_error = command_write_q && !idle;
     end else if (!is_register) begin
       command_error = 1'b1;
     end else if (command_write_q) begin
@@ -323,11 +324,11 @@ module r2c_ahb #(
           accept_control = 1'b1;
         end
         REG_GROUP: begin
-          accept_group  = idle_q && (write_value != 7'd0) && (write_value <= MAX_GROUP);
+          accept_group  = idle && (write_value != 7'd0) && (write_value <= MAX_GROUP);
           command_error = !accept_group;
         end
         REG_COLUMNS: begin
-          accept_columns = idle_q && (write_value <= MAX_COLUMNS);
+          accept_columns = idle && (write_value <= MAX_COLUMNS);
           command_error  = !accept_columns;
         end
         default: begin
@@ -420,6 +421,8 @@ module r2c_ahb #(
   // ==========================================================================
   // Status and counters
   // ==========================================================================
+  assign idle = ingest_idle && walk_idle && (&walker_idle) && build_idle && drain_idle;
+
   logic       row_step_q;
   logic       discard_step_q;
   logic [2:0] error_step_q;
@@ -441,14 +444,12 @@ module r2c_ahb #(
   // event sums, one cycle ahead of the counters
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_q         <= 1'b1;
       row_step_q     <= 1'b0;
       discard_step_q <= 1'b0;
       error_step_q   <= 3'd0;
       block_step_q   <= 1'b0;
       read_step_q    <= 3'd0;
     end else begin
-      idle_q         <= ingest_idle && walk_idle && build_idle && drain_idle;
       row_step_q     <= count_row;
       discard_step_q <= count_discard;
       error_step_q   <= error_events;

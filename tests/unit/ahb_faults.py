@@ -26,7 +26,7 @@ FAULTS = [
     ("change pulse on a descriptor read",
      "changed_q        <= command_write_q;", "changed_q        <= 1'b1;"),
     ("descriptor written while busy",
-     "command_error = command_write_q && !idle_q;", "command_error = 1'b0;"),
+     "command_error = command_write_q && !idle;", "command_error = 1'b0;"),
     ("ERROR response of one cycle",
      "          hreadyout_q <= 1'b1;\n          hresp_q     <= 1'b1;\n        end\n      endcase",
      "          hreadyout_q <= 1'b1;\n          hresp_q     <= 1'b0;\n        end\n      endcase"),
@@ -39,6 +39,8 @@ FAULTS = [
      "error_events = {2'd0, count_discard};", "error_events = 3'd0;"),
     ("STATUS without the drain",
      "build_idle && drain_idle;", "build_idle;"),
+    ("STATUS without the walkers",
+     "(&walker_idle) && ", ""),
 ]
 
 

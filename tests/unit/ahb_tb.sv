@@ -112,7 +112,7 @@ module ahb_tb;
   logic        cfg_ack = 1'b0;
   logic [27:0] cfg_rdata = '0;
 
-  logic [3:0]  unit_idle = 4'hF;
+  logic [7:0]  unit_idle = 8'hFF;
 
   logic                   count_row         = 1'b0;
   logic                   count_discard     = 1'b0;
@@ -149,6 +149,7 @@ module ahb_tb;
     .cfg_rdata         (cfg_rdata),
     .ingest_idle       (unit_idle[0]),
     .walk_idle         (unit_idle[1]),
+    .walker_idle       (unit_idle[7:4]),
     .build_idle        (unit_idle[2]),
     .drain_idle        (unit_idle[3]),
     .count_row         (count_row),
@@ -635,8 +636,8 @@ module ahb_tb;
     end
 
     // ------------------------------------------------------------- not idle
-    for (int flag = 0; flag < 4; flag++) begin
-      unit_idle = ~(4'b0001 << flag);
+    for (int flag = 0; flag < 8; flag++) begin
+      unit_idle = ~(8'b0000_0001 << flag);
       repeat (3) @(posedge core_clk);
       pulses_before = changed_pulses;
       read_expect(ADDR_STATUS, 32'd0, 1'b0);
@@ -651,7 +652,7 @@ module ahb_tb;
       check(cfg_group == 7'd5 && cfg_columns == 7'd13, "configuration changed while not idle");
       check(changed_pulses == pulses_before, "change pulse while not idle");
     end
-    unit_idle = 4'hF;
+    unit_idle = 8'hFF;
     repeat (3) @(posedge core_clk);
     read_expect(ADDR_STATUS, 32'd1, 1'b0);
 
