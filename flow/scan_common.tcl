@@ -109,19 +109,26 @@ proc r2c_source_flop {net} {
   return NULL
 }
 
-# Synchronizer stages, by structure: a first stage takes its data straight
-# from a flop of the other clock, a second stage straight from a first stage.
-# Returns a dict of instance name -> 1 or 2.
+# Synchronizer stages, by the register names of the synchronizer wrappers
+# (stage1_q, stage2_q), and by structure where a first stage takes its data
+# straight from a flop of the other clock and a second stage straight from a
+# first stage. Returns a dict of instance name -> 1 or 2.
 proc r2c_synchronizer_stages {block} {
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {![r2c_is_flop [$inst getMaster]]} continue
+    if {[regexp {\.stage([12])_q(\\?\[\d+\\?\])?(\$|$)} [$inst getName] -> stage]} {
+      dict set stages [$inst getName] $stage
+    }
+  }
   set clock_of {}
   foreach inst [$block getInsts] {
     if {[r2c_is_flop [$inst getMaster]]} {
       dict set clock_of [$inst getName] [r2c_clock_root [$inst findITerm CLK]]
     }
   }
-  set stages {}
   foreach inst [$block getInsts] {
-    if {![r2c_is_flop [$inst getMaster]]} continue
+    if {![r2c_is_flop [$inst getMaster]] || [dict exists $stages [$inst getName]]} continue
     set data [$inst findITerm D]
     if {$data eq "NULL"} continue
     set source [r2c_source_flop [$data getNet]]
