@@ -305,7 +305,8 @@ module r2c_ingest
     end else begin
       // The row's words leave its lane's free count a cycle after its first
       // beat; the next row of that lane comes three beats later at the soonest.
-      spend_q <= take && first;
+      // A row of one beat that closes its group spends nothing of the next.
+      spend_q <= take && first && !close_fire;
       if (spend_q) begin
         free_q[row_lane_q] <= free_q[row_lane_q] - spend_size_q;
       end

@@ -625,6 +625,31 @@ module r2c_ingest_tb;
     add_bad_rows(300);
     run_test("header_length", 40000, 0);
 
+    // words taken back after a mismatch count as free: the second row of
+    // lanes 0 and 1 fits only if they do
+    start_test(64, 1, 3, 0);
+    add_row(200, 12, 3, 0);
+    add_row(240, 300, 3, 0);
+    add_row(5, 5, 1, 0);
+    add_row(5, 5, 1, 0);
+    add_row(250, 250, 4, 0);
+    add_row(255, 255, 4, 0);
+    add_row(5, 5, 1, 0);
+    add_row(5, 5, 1, 0);
+    add_row(5, 5, 1, 0);
+    add_row(1, 1, 0, 1);
+    run_test("take_back", 20000, 0);
+
+    // a one-beat row closing its group leaves the next group's lane empty
+    start_test(64, 1, 3, 0);
+    add_row(4, 4, 1, 1);
+    add_row(5, 5, 1, 0);
+    add_row(5, 5, 1, 0);
+    add_row(5, 5, 1, 0);
+    add_row(256, 256, 8, 0);
+    add_row(3, 3, 1, 1);
+    run_test("short_row_close", 20000, 0);
+
     // close on G, on row_tuser and before a row that does not fit
     start_test(7, 2, 5, 0);
     for (int i = 0; i < 20; i++) begin
