@@ -111,6 +111,16 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - low
      - The memory table gives each macro's pin edge.
      - Floorplan check (macro orientation and pin sides).
+   * - R12
+     - Found by the ingest's unit test after R1's fix: with 256 cycles of
+       writing and 256 of reading per bank there is no slack, so every cycle
+       of hand-over latency is lost for good (4.01 cycles per row at one
+       cycle, 4.08 at six).
+     - high
+     - The walker reads its next row's header in the free bank cycle of the
+       two-cycle loop, so a reference row takes 14 cycles and a bank about
+       226, leaving about 30 cycles a group for the hand-over.
+     - Ingest unit test (rate against hand-over latency); ``test=workload``.
    * - S1
      - A null struct and a struct with a null field give the same output,
        because struct levels had no validity stream.

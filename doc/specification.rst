@@ -212,6 +212,13 @@ address back to itself:
 - W2: the add of the child's word offset to the row base, and the steering of
   the next address into the walker's bank.
 
+The loop uses the bank on every second cycle only. In the free cycle the walker
+reads the header of its next row (the next row of the pass, or the first row of
+the next pass), whose address (row base plus L) is known once the current
+header is read. The next row then starts with its header in hand, so a row
+of the reference workload takes 14 cycles instead of 16. The order of the
+reads changes but not their count.
+
 The 32-bit bounds checks run in W3, outside the loop. A walk that has issued a
 read beneath a node whose check then fails discards that read's result. A
 failed check makes the node null with its error flag set and counts one in
@@ -355,10 +362,16 @@ cycles. On the reference workload (*r2c interface*, section 7) each row takes
 eight reads, and a walker completes one read per two cycles, so one walker
 needs 16 cycles per row and four walkers need 16 / 4 = 4 cycles per row. Each
 lane's bank then alternates 256 cycles of writing (16 rows of 16 words) and 256
-cycles of reading, exactly two groups' arrival time. There is no slack, so a
-change of row, pass or group must add no idle walker cycle, and the builder
-must take the walkers' full output of 1.75 items per cycle (six values and an
-end of row per row). The testbench prints ``FIGURE cycles_per_row`` as the
+cycles of reading, exactly two groups' arrival time. With no slack, every cycle
+between the last write of a bank and the walker's first read, and between the
+walker's last read and the ingest's next write, is lost for good, because a lane
+writes exactly as fast as its rows arrive. The ingest's unit test measured 4.01
+cycles per row with one cycle of hand-over and 4.08 with six. The walker
+therefore reads the next row's header in the free cycle of its loop (section
+3.2), so a reference row takes 14 cycles and a bank of 16 rows about 226,
+which leaves about 30 cycles a group for the hand-over. The builder must take
+the walkers' output of up to two items per cycle (six values and an end of
+row per row). The testbench prints ``FIGURE cycles_per_row`` as the
 number of cycles from the first accepted beat of the first row to the last
 accepted beat of the last row, plus one, divided by the number of rows, and
 ``FIGURE reads_per_row`` from ``READS``. The limit on cycles per row is 4.0.
