@@ -8,10 +8,12 @@ set block [ord::get_db_block]
 #------------------------------------------------------------------------------
 # SRAM clock pins
 #------------------------------------------------------------------------------
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from
-# the net one level above the nearest leaf of ungated core_clk flops. It is
-# then clocked about one leaf load ahead of those flops, which eases hold at
-# its inputs for some of its read path.
+# Each SRAM gets a clock buffer of its own, fed from the net two levels
+# above the nearest leaf of ungated core_clk flops and standing beside that
+# leaf's buffer, so that it drives the wire to the SRAM (25 fF of clock pin)
+# and the tree's own nets keep their load. One level up was not enough: the
+# SRAMs came 10 to 15 ps after the flops. Two levels up clocks them ahead of
+# those flops, which eases hold at their inputs for some of the read path.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
@@ -25,7 +27,7 @@ foreach inst [$block getInsts] {
   dict set leaves [$buffer getName] [list $buffer $x $y]
 }
 
-set clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set clock_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
 foreach entry $::r2c_macro_clocks {
   lassign $entry clock_pin net_name
@@ -47,13 +49,18 @@ foreach entry $::r2c_macro_clocks {
     }
   }
   set upstream [[$best findITerm A] getNet]
+  set driver [r2c_driver $upstream]
+  if {$driver ne "NULL" && ![string match *dbBTerm* $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set upstream [[[$driver getInst] findITerm A] getNet]
+  }
   set sram_buffer [odb::dbInst_create $block $clock_buffer "sram_clkbuf_$index"]
   set sram_net [odb::dbNet_create $block "sram_clknet_$index"]
   $sram_net setSigType CLOCK
   [$sram_buffer findITerm A] connect $upstream
   [$sram_buffer findITerm Y] connect $sram_net
   $clock_pin connect $sram_net
-  $sram_buffer setLocation $px $py
+  lassign [$best getLocation] bx by
+  $sram_buffer setLocation $bx $by
   $sram_buffer setPlacementStatus PLACED
   incr index
   puts [format "post_cts: %s clocked from %s, %.1f um from its leaf buffer" [[$clock_pin getInst] getName] [$upstream getName] [expr {$best_distance / 1000.0}]]
