@@ -161,6 +161,38 @@ foreach inst $macros {
 }
 
 #------------------------------------------------------------------------------
+# Walkers beside their lanes: register centre within 60 um of banks w, w+4
+#------------------------------------------------------------------------------
+set walker_points {}
+set row_banks {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ ""} [$inst getName]]
+  if {[regexp {^g_walker\[(\d+)\]\.u_walker\.} $name -> walker] && [string match SDF* [[$inst getMaster] getName]]} {
+    dict lappend walker_points $walker [$inst getLocation]
+  }
+  if {[[$inst getMaster] isBlock] && [regexp {u_rowbuf.*g_bank\[(\d+)\]} $name -> bank]} {
+    dict set row_banks $bank [box_list [$inst getBBox]]
+  }
+}
+if {[dict size $walker_points] != 4} {
+  lappend faults "walkers: found [dict size $walker_points], planned 4"
+}
+set walker_distances {}
+dict for {walker points} $walker_points {
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double([llength $points])}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points])}]
+  foreach bank [list $walker [expr {$walker + 4}]] {
+    if {![dict exists $row_banks $bank]} continue
+    lassign [dict get $row_banks $bank] x0 y0 x1 y1
+    set distance [um [expr {hypot($x - ($x0 + $x1) / 2.0, $y - ($y0 + $y1) / 2.0)}]]
+    lappend walker_distances [format "%d-%d %.0f" $walker $bank $distance]
+    if {$distance > 60.0} {
+      lappend faults [format "walker %d: %.1f um from row bank %d, planned 60" $walker $distance $bank]
+    }
+  }
+}
+
+#------------------------------------------------------------------------------
 # Pin sides
 #------------------------------------------------------------------------------
 set sides {
@@ -327,6 +359,7 @@ foreach bterm [$block getBTerms] {
 #------------------------------------------------------------------------------
 puts [format "check_floorplan: utilization %.1f%%, core %.2f x %.2f um, %d macros, chains %s" \
   $utilization [um [$core dx]] [um [$core dy]] [llength $macros] $lengths]
+puts "check_floorplan: walker to bank centres (um) [join $walker_distances {, }]"
 foreach fault $faults {
   puts "check_floorplan: FAIL $fault"
 }
