@@ -1,0 +1,32 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Times are in ps
+at the SS corner in func mode, with wires estimated from placement (no
+routing yet, so overflow and DRC counts are not available). Rows marked
+*provisional top* ran on a top written for flow development before the
+RTL existed; it was not kept.
+
+=====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
+Run    RTL                 Stage      WNS     TNS      Hold   Overflow   DRC     Area                              Record
+=====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
+r01    provisional top     place      +45.9   0        +1.7   n/a        n/a     core 140.8 x 211.7 um, 52.5 %     `r01_value_banks.rst`_
+r02    provisional top     cts        +10.6   0        +27.9  n/a        n/a     core 140.8 x 211.7 um             `r02_gated_sram_clocks.rst`_
+r03    94,808 cells        synth      --      --       --     --         --      25,857 um2 (cells and SRAMs)      `r03_first_synthesis.rst`_
+r04    94,808 cells        place      -93.8   -3495.5  -6.8   n/a        n/a     core 189.6 x 285.1 um, 53.2 %     `r04_first_placement.rst`_
+r05    86,685 cells        cts        -32.7   -207.9   +29.2  n/a        n/a     core 189.2 x 283.0 um             `r05_sram_clocks.rst`_
+r06    93,457 cells        cts        -11.6   -15.4    +32.9  n/a        n/a     core 189.2 x 283.0 um, 53.5 %     `r06_trial_clock_tree.rst`_
+r07    93,457 cells        place      --      --       --     n/a        n/a     core 189.2 x 283.0 um, 53.5 %     `r07_floorplan_check_case.rst`_
+=====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
+
+.. _r01_value_banks.rst: r01_value_banks.rst
+.. _r02_gated_sram_clocks.rst: r02_gated_sram_clocks.rst
+.. _r03_first_synthesis.rst: r03_first_synthesis.rst
+.. _r04_first_placement.rst: r04_first_placement.rst
+.. _r05_sram_clocks.rst: r05_sram_clocks.rst
+.. _r06_trial_clock_tree.rst: r06_trial_clock_tree.rst
+.. _r07_floorplan_check_case.rst: r07_floorplan_check_case.rst
+
+The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
+blue with their pin edge red, ports red.

@@ -1,0 +1,33 @@
+===============================================
+r07: the floorplan check fails on a bad layout
+===============================================
+
+``scripts/check_floorplan.tcl`` was run on the first placement of r06 as
+it is, and again with ``tests/cases/check_floorplan_bad.tcl``, which turns
+row bank 0 to face the west edge, moves ``row_tvalid`` to the east edge
+and allows signals up to M9 in the settings. The first run passed and the
+second failed with exit code 1::
+
+  check_floorplan: utilization 53.5%, core 189.22 x 282.96 um, 19 macros, chains 3120 3120 3121 3120 3121 3120 3121 96
+  check_floorplan: PASS
+
+  check_floorplan: FAIL macro u_rowbuf.g_bank\[0\].u_sram.u_macro: a row enters its halo
+  check_floorplan: FAIL macro u_rowbuf.g_bank\[0\].u_sram.u_macro: no rows in front of its pin edge (west)
+  check_floorplan: FAIL macro u_rowbuf.g_bank\[0\].u_sram.u_macro: pin edge west, but its logic lies at (+13.4, +187.0) um
+  check_floorplan: FAIL pin row_tvalid: on the east edge, planned west
+  check_floorplan: FAIL setting MAX_ROUTING_LAYER is M9, planned M7
+  check_floorplan: 5 faults
+
+Each edit was caught. The turned bank also moved, because a mirrored
+orientation keeps the same origin, which the halo check saw as well.
+
+To repeat::
+
+  R2C_CASE=tests/cases/check_floorplan_bad.tcl R2C_ODB=build/flow/results/asap7/r2c/base/3_3_place_gp.odb \
+    laypnr -exit -no_init scripts/check_floorplan.tcl
+
+The placed-design check in the flow (``flow/check_placed.tcl``) was seen
+to fail once too, on the provisional top, when the scan_en buffers were
+added without ``global_connect``::
+
+  check_placed: supply: scan_en_tree_0_0/VDD is not connected
