@@ -115,7 +115,11 @@ cts-timing: $(LIBRARY_LISTS)
 	R2C_ODB=$(RESULTS)/4_cts.odb R2C_REPORT=$(REPORTS)/cts_timing.txt R2C_PROPAGATED=1 \
 	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/timing_report.tcl > $(LOGS)/cts_timing.log
+	R2C_ODB=$(RESULTS)/4_cts.odb R2C_REPORT=$(REPORTS)/cts_timing_ff.txt R2C_PROPAGATED=1 R2C_CORNER=FF \
+	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk fast-libs)" \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/timing_report.tcl > $(LOGS)/cts_timing_ff.log
 	head -4 $(REPORTS)/cts_timing.txt
+	head -4 $(REPORTS)/cts_timing_ff.txt
 
 picture:
 	R2C_ODB=$(RESULTS)/3_place.odb R2C_BOXES=$(REPORTS)/placed_boxes.txt $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/layout_boxes.tcl > /dev/null

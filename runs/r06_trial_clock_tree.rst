@@ -52,6 +52,9 @@ W1 worst              +72.2       +64.8
 W2 worst              -3.6        -0.6
 ====================  ==========  ==========
 
+At FF after the tree, hold is met by 7.9 ps in func mode and by 7.9 ps in
+shift mode; shift setup at SS is met by 10.2 ps.
+
 After the tree the worst path is again walker to column builder
 (``g_walker[1].fifo_read_q[0]`` to ``u_colbuild.slot[95]``, 26 cells).
 
@@ -60,6 +63,5 @@ register, so each picosecond of lead comes off W2, while W1 gains it.
 W2 is the tight path of the loop, so the lead should be dropped or held
 small once hold at the SRAM inputs is known at FF.
 
-Not checked: routing, extraction, the fast corner's hold after repair,
-and the slew at ``scan_out[7]`` (470 ps: the hclk chain ends near the north
+Not checked: routing, extraction, and the slew at ``scan_out[7]`` (470 ps: the hclk chain ends near the north
 edge and its port is on the south edge).

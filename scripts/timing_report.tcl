@@ -1,9 +1,10 @@
 #==============================================================================
 # timing_report.tcl : placed timing at SS, and the dereference loop paths
 #==============================================================================
-# R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE laypnr -exit scripts/timing_report.tcl
-# Func mode (scan_en and test_mode at 0), wires estimated from placement, or
-# from the tree's clock after CTS (R2C_PROPAGATED=1). W1: row-buffer read
+# R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE [R2C_CORNER=SS] [R2C_MODE=func]
+#   laypnr -exit scripts/timing_report.tcl
+# A sign-off mode's SDC (func by default), wires estimated from placement,
+# clocks ideal or, after CTS, propagated (R2C_PROPAGATED=1). W1: row-buffer read
 # data to walker registers. W2: walker registers to row-buffer addresses.
 
 foreach lib $::env(R2C_LIBS) {
@@ -13,7 +14,8 @@ read_db $::env(R2C_ODB)
 if {[info exists ::env(R2C_PROPAGATED)] && $::env(R2C_PROPAGATED)} {
   set ::clock_tree_built 1
 }
-read_sdc constraints/r2c_func.sdc
+set mode [expr {[info exists ::env(R2C_MODE)] ? $::env(R2C_MODE) : "func"}]
+read_sdc constraints/r2c_$mode.sdc
 source flow/layer_rc.tcl
 estimate_parasitics -placement
 
@@ -45,7 +47,8 @@ with_output_to_variable worst {
   report_checks -path_delay max -digits 1 -fields {fanout cap slew}
 }
 set channel [open $::env(R2C_REPORT) w]
-puts $channel "== summary (func, SS)\n$summary"
+set corner [expr {[info exists ::env(R2C_CORNER)] ? $::env(R2C_CORNER) : "SS"}]
+puts $channel "== summary ($mode, $corner)\n$summary"
 puts $channel "== W1: row-buffer read data to walker registers\n$w1"
 puts $channel "== W2: walker registers to row-buffer addresses\n$w2"
 puts $channel "== worst paths\n$worst"
