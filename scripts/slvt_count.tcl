@@ -1,7 +1,9 @@
 #==============================================================================
-# slvt_count.tcl : SLVT instances (limit 0) and the Vt mix
+# slvt_count.tcl : SLVT instances, Vt mix and clock-cell Vt
 #==============================================================================
 # R2C_ODB=DB laypnr -exit scripts/slvt_count.tcl
+# Fails on any SLVT instance, and on a clock buffer, inverter or gate that
+# is not LVT (cells that drive a clock net).
 read_db $::env(R2C_ODB)
 set counts {RVT 0 LVT 0 SLVT 0 other 0}
 set slvt {}
@@ -21,6 +23,26 @@ puts [format "slvt_count: %d SLVT instances (limit 0); RVT %d (%.1f%%), LVT %d (
 foreach name [lrange $slvt 0 9] {
   puts "slvt_count: SLVT $name"
 }
-if {[dict get $counts SLVT]} {
+set clock_cells 0
+set not_lvt {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      incr clock_cells
+      if {![string match *_L [$master getName]]} {
+        lappend not_lvt "[$inst getName] ([$master getName])"
+      }
+    }
+  }
+}
+puts "slvt_count: $clock_cells clock cells, [llength $not_lvt] of them not LVT"
+foreach name [lrange $not_lvt 0 9] {
+  puts "slvt_count: clock cell not LVT: $name"
+}
+if {[dict get $counts SLVT] || [llength $not_lvt]} {
   exit 1
 }
