@@ -71,7 +71,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 FLOORPLAN_HOOKS := flow/config.mk flow/layer_rc.tcl flow/floorplan_outline.tcl flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/scan_common.tcl flow/pins.tcl $(SDC_FILES)
+  flow/scan_swap.tcl flow/scan_common.tcl flow/pins.tcl
 comma := ,
 space := $(subst ,, )
 STAGE_HOOKS := \
@@ -89,6 +89,11 @@ flow-inputs: $(SYNTH)/r2c.v $(LIBRARY_LISTS)
 	  cp constraints/r2c_flow.sdc $(RESULTS)/1_2_yosys.sdc; \
 	  rm -f $(RESULTS)/1_synth.*; \
 	fi
+	for sdc in $(SDC_FILES); do \
+	  if [ -f $(RESULTS)/1_synth.odb ] && [ $$sdc -nt $(RESULTS)/1_synth.odb ]; then \
+	    echo "$$sdc changed: 1_synth again"; rm -f $(RESULTS)/1_synth.*; \
+	  fi; \
+	done
 	for entry in $(STAGE_HOOKS); do \
 	  stage=$${entry%%:*}; hooks=$$(echo $${entry#*:} | tr , ' '); \
 	  if [ -f $(RESULTS)/$$stage ]; then \
