@@ -26,8 +26,18 @@ To repeat::
   R2C_CASE=tests/cases/check_floorplan_bad.tcl R2C_ODB=build/flow/results/asap7/r2c/base/3_3_place_gp.odb \
     laypnr -exit -no_init scripts/check_floorplan.tcl
 
-The placed-design check in the flow (``flow/check_placed.tcl``) was seen
-to fail once too, on the provisional top, when the scan_en buffers were
-added without ``global_connect``::
+The placed-design check of the flow (``flow/check_placed.tcl``) was run
+the same way on this placement with ``tests/cases/check_placed_bad.sdc``
+as the flow's SDC, which adds a delay on a port that does not exist and
+removes the output delay of ``col_tlast``. It failed on both::
+
+  check_placed: constraints: 'get_ports col_tlast_typo' matches nothing
+  check_placed: timing: Warning: There is 1 unconstrained endpoint.
+
+It had also failed once in the flow, on the provisional top, when the
+scan_en buffers were added without ``global_connect``::
 
   check_placed: supply: scan_en_tree_0_0/VDD is not connected
+
+Not seen failing: the illegal-macro part of ``check_placed.tcl``, which
+has had no bad case yet.
