@@ -188,6 +188,9 @@ module r2c_colbuf (
       end
     end
 
+    queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      queued[bank] <= (POINTER+1)'(DEPTH));
+
     assign read_address   = bank < VALUE_BANKS ? value_read_address : validity_read_address;
     assign urgent[bank]   = queued[bank] >= (POINTER+1)'(URGENT);
     assign full[bank]     = queued[bank] == (POINTER+1)'(DEPTH);
@@ -501,7 +504,7 @@ module r2c_colbuf (
   // ==========================================================================
   // Invariants
   // ==========================================================================
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  closed_bound: assert property (@(posedge clk) disable iff (!rst_n)
     queue_used <= 6'(QUEUE));
 
   pop_nonempty: assert property (@(posedge clk) disable iff (!rst_n)
