@@ -59,7 +59,7 @@ $(SYNTH)/r2c.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(LIBRA
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(SYNTH)/synth.log
 
 #------------------------------------------------------------------------------
-# Layout flow (ORFS with laypnr)
+# Layout flow (ORFS)
 #------------------------------------------------------------------------------
 # The netlist and SDC go in as the flow's synthesis results, which make -o
 # keeps it from rebuilding; a new netlist removes the database made from the

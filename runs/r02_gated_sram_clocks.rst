@@ -15,7 +15,7 @@ skew, that clocked those SRAMs by a gated clock.
 
 Bounding the builder with ``-max_skew 30`` (``tools/tools.mk``) changed
 nothing here, since its own skew was already 9 ps; the bound stays as a
-guard, because laypnr's builder spends skew on timing when unbounded. The
+guard, because the tree builder spends skew on timing when unbounded. The
 commit that added it gave the gated branch as the cause wrongly.
 
 The cure was in the SRAM hook-up: only ungated leaves are used. Hanging

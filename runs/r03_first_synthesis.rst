@@ -14,10 +14,10 @@ cell and SRAM area       20,046 um2  25,857 um2
 logic cell area          8,000 um2   13,811 um2
 =======================  ==========  ==========
 
-From ``build/synth/synth.log``::
-
-  Note: [FLOW-040] 94808 cells, 21820 of them registers, area 25857.1; the clock of 1111 ps is met with 4 ps to spare, by an estimate of the layout
-  Note: [FLOW-046] the latest path runs from g_walker[1].u_walker.fifo_read_q[0]$_DFF_P_/QN to u_colbuild.slot[92]$_DFFE_PP_/D
+The synthesis log's summary lines are kept in
+``tools/logs/first_synthesis.txt``. Its estimate put the latest path from
+``g_walker[1].u_walker.fifo_read_q[0]`` to ``u_colbuild.slot[92]``, the
+walker-to-builder merge that also limits the placed design (r06).
 
 The count is 1.9 times the estimate and near the limit of 100,000 cells.
 Flops make up 6,362 um2 before the scan swap; each walker alone holds

@@ -23,8 +23,7 @@ orientation keeps the same origin, which the halo check saw as well.
 
 To repeat::
 
-  R2C_CASE=tests/cases/check_floorplan_bad.tcl R2C_ODB=build/flow/results/asap7/r2c/base/3_3_place_gp.odb \
-    laypnr -exit -no_init scripts/check_floorplan.tcl
+  R2C_CASE=tests/cases/check_floorplan_bad.tcl make check-floorplan
 
 The placed-design check of the flow (``flow/check_placed.tcl``) was run
 the same way on this placement with ``tests/cases/check_placed_bad.sdc``

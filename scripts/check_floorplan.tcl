@@ -1,8 +1,8 @@
 #==============================================================================
 # check_floorplan.tcl : floorplan and scan targets on a placed design
 #==============================================================================
-# R2C_ODB=3_3_place_gp.odb [R2C_CONFIG=flow/config.mk] [R2C_CASE=bad.tcl]
-#   laypnr -exit scripts/check_floorplan.tcl
+# R2C_ODB=3_3_place_gp.odb [R2C_CONFIG=flow/config.mk] [R2C_CASE=bad.tcl],
+# run by make check-floorplan (in the place-and-route tool)
 # Holds the first global placement and the flow's settings to the plan:
 # utilization, halos, pin sides, macro pin edges, scan chains and routing
 # layers. R2C_CASE names a script that edits the design first (a bad case).

@@ -2,7 +2,7 @@
 # clock_report.tcl : core_clk insertion delay and skew at one corner
 #==============================================================================
 # R2C_ODB=4_cts.odb R2C_CORNER=SS R2C_LIBS="..." R2C_REPORT=FILE
-#   laypnr -exit scripts/clock_report.tcl
+#   make clock-report (in the place-and-route tool)
 # Arrival of the core_clk edge at every flop and at the 19 SRAM clock pins,
 # from the port, with the tree's wires estimated on M5 and no OCV derate.
 # Limits: 350 ps of insertion and 80 ps of skew. Appends to the report.

@@ -1,7 +1,7 @@
 #==============================================================================
 # layout_boxes.tcl : outlines of a placed layout, for its picture
 #==============================================================================
-# R2C_ODB=IN.odb R2C_BOXES=OUT.txt laypnr -exit scripts/layout_boxes.tcl
+# R2C_ODB=IN.odb R2C_BOXES=OUT.txt, run by make picture (place-and-route tool)
 # One line a shape in um: kind x0 y0 x1 y1 (die, core, macro, cell, tap,
 # pin); a macro line also names its pin edge.
 read_db $::env(R2C_ODB)

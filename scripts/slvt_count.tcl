@@ -1,7 +1,7 @@
 #==============================================================================
 # slvt_count.tcl : SLVT instances, Vt mix and clock-cell Vt
 #==============================================================================
-# R2C_ODB=DB laypnr -exit scripts/slvt_count.tcl
+# R2C_ODB=DB, run by make slvt-count (in the place-and-route tool)
 # Fails on any SLVT instance, and on a clock buffer, inverter or gate that
 # is not LVT (cells that drive a clock net).
 read_db $::env(R2C_ODB)

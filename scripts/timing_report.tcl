@@ -2,7 +2,7 @@
 # timing_report.tcl : placed timing at SS, and the dereference loop paths
 #==============================================================================
 # R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE [R2C_CORNER=SS] [R2C_MODE=func]
-#   laypnr -exit scripts/timing_report.tcl
+#   run by make placed-timing and cts-timing (in the place-and-route tool)
 # A sign-off mode's SDC (func by default), wires estimated from placement,
 # clocks ideal or, after CTS, propagated (R2C_PROPAGATED=1). W1: row-buffer read
 # data to walker registers. W2: walker registers to row-buffer addresses.
