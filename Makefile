@@ -65,7 +65,7 @@ $(SYNTH)/r2c.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(LIBRA
 # keeps it from rebuilding; a new netlist removes the database made from the
 # old one. A changed hook removes the database of its stage, so the flow
 # starts again from there.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/flow/config.mk WORK_HOME=$(FLOW) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
