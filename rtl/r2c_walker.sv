@@ -77,6 +77,7 @@ module r2c_walker
   logic [2:0]       leaf_q;
   logic [4:0]       rows_left_q;
   logic             job_active_q;
+  logic             pass_seen_q;
   logic             job_side_q;
   logic [4:0]       job_rows_q;
   logic [1:0]       stage_count_q;
@@ -171,7 +172,19 @@ module r2c_walker
   logic [7:0]       bitmap_addr;
   logic [7:0]       slot_addr;
 
+  // Element and field tests are made for every level and then selected, to
+  // keep the level select off the 16-bit compares.
+  logic [MAX_DEPTH-1:0] element_in_range;
+  logic [MAX_DEPTH-1:0] element_hit;
+  logic [MAX_DEPTH-1:0] count_wide;
+
   always_comb begin
+    for (int level = 0; level < MAX_DEPTH; level++) begin
+      element_in_range[level] = level_element[level] <= level_last[level];
+      element_hit[level] = held_index[level] == level_element[level][15:6];
+      count_wide[level] = level_last[level][15:6] != 10'd0;
+    end
+
     at_leaf = level_q == last_level;
     if (at_leaf) step_here = leaf_steps_q[0];
     else if (level_q == 2'd0) step_here = pass_step[0];
@@ -179,10 +192,17 @@ module r2c_walker
     else step_here = pass_step[2];
     array_here = step_here == STEP_ARRAY;
     index_here = array_here ? level_element[level_q] : {10'd0, step_here};
-    in_range = level_present[level_q] && !level_empty[level_q] && (index_here <= level_last[level_q]);
-    held_hit = held_valid[level_q] && (held_index[level_q] == index_here[15:6]);
+
+    if (array_here) begin
+      in_range = element_in_range[level_q];
+      held_hit = held_valid[level_q] && element_hit[level_q];
+    end else begin
+      in_range = count_wide[level_q] || (step_here <= level_last[level_q][5:0]);
+      held_hit = held_valid[level_q] && (held_index[level_q] == 10'd0);
+    end
+    in_range = in_range && level_present[level_q] && !level_empty[level_q];
     held_null = held_word[level_q][index_here[5:0]];
-    bitmap_addr = level_base[level_q] + 8'd1 + {index_here[13:6]};
+    bitmap_addr = level_base[level_q] + 8'd1 + index_here[13:6];
     slot_addr = level_slots[level_q] + index_here[7:0];
   end
 
@@ -586,7 +606,7 @@ module r2c_walker
         pass_rows = job_rows;
         read_side = job_side;
       end
-      if (pass_valid) begin
+      if (pass_valid && !pass_seen_q) begin
         pass_take = 1'b1;
         if (pass_rows != 5'd0) begin
           read = 1'b1;
@@ -678,6 +698,7 @@ module r2c_walker
       leaf_q <= 3'd0;
       rows_left_q <= 5'd0;
       job_active_q <= 1'b0;
+      pass_seen_q <= 1'b0;
       job_side_q <= 1'b0;
       job_rows_q <= 5'd0;
       stage_count_q <= 2'd0;
@@ -693,6 +714,9 @@ module r2c_walker
       leaf_q <= leaf_next;
       rows_left_q <= rows_left_next;
       job_active_q <= job_active_next;
+      // One pass stays offered until every taker has it, and pass_valid drops
+      // for a cycle before the next one, so a pass is taken once per offer.
+      pass_seen_q <= (pass_seen_q || pass_take) && pass_valid;
       if (job_take) begin
         job_side_q <= job_side;
         job_rows_q <= job_rows;

@@ -582,7 +582,10 @@ module walker_tb;
   // ==========================================================================
   // Drivers
   // ==========================================================================
+  // After a take the pass stays offered for a few cycles, as it does while
+  // the other takers are late, and then drops for at least one cycle.
   int pass_gap = 0;
+  int pass_hold = 0;
 
   always @(negedge clk) begin
     if (rst_n) begin
@@ -598,7 +601,9 @@ module walker_tb;
           jobs_offered++;
         end
       end
-      if (pass_gap > 0) begin
+      if (pass_hold > 0) begin
+        pass_valid <= 1'b1;
+      end else if (pass_gap > 0) begin
         pass_valid <= 1'b0;
       end else if (pass_queue.size() != 0) begin
         pass_valid <= 1'b1;
@@ -642,8 +647,12 @@ module walker_tb;
       end
       if (pass_take) begin
         if (!pass_valid) fail("pass taken while none is offered");
+        if (pass_hold > 0) fail("pass taken twice in one offer");
         void'(pass_queue.pop_front());
-        pass_gap <= (pick(100) < offer_gap_percent) ? pick(4) : 0;
+        pass_hold <= (pick(100) < 50) ? pick(6) : 0;
+        pass_gap <= 1 + ((pick(100) < offer_gap_percent) ? pick(4) : 0);
+      end else if (pass_hold > 0) begin
+        pass_hold <= pass_hold - 1;
       end else if (pass_gap > 0) begin
         pass_gap <= pass_gap - 1;
       end
