@@ -140,24 +140,31 @@ module r2c_walker
   // ==========================================================================
   // Pass decode
   // ==========================================================================
+  // Decoded from the pass input and registered with it at the take.
+  logic [1:0]       take_last_level;
+  logic             take_leaf_array;
+  logic [2:0]       take_upper_array;
+  logic [3:0]       take_list_level;
+  logic [5:0]       take_root_step;
   logic [1:0]       last_level;
   logic             leaf_array;
   logic [2:0]       upper_array;
   logic [3:0]       list_level;
   logic [5:0]       root_step;
 
-  assign last_level = pass_last_level;
-  assign leaf_array = pass_leaf_step[0] == STEP_ARRAY;
-  assign root_step  = (last_level == 2'd0) ? pass_leaf_step[0] : pass_step[0];
-
   always_comb begin
-    list_level[3] = 1'b0;
+    take_last_level = pass.depth[1:0] - 2'd1;
+    take_leaf_array = pass.leaf_step[0] == STEP_ARRAY;
+    take_root_step = (take_last_level == 2'd0) ? pass.leaf_step[0] : pass.step[0];
+    take_list_level[3] = 1'b0;
     for (int k = 0; k < 3; k++) begin
-      upper_array[k] = (2'(k) < last_level) && (pass_step[k] == STEP_ARRAY);
-      if (2'(k + 1) == last_level) list_level[k] = (2'(k) < last_level) && leaf_array;
-      else list_level[k] = (2'(k) < last_level) && (k < 2) && (pass_step[(k + 1) % 3] == STEP_ARRAY);
+      take_upper_array[k] = (2'(k) < take_last_level) && (pass.step[k] == STEP_ARRAY);
+      if (2'(k + 1) == take_last_level) take_list_level[k] = take_leaf_array;
+      else take_list_level[k] = (2'(k + 1) < take_last_level) && (pass.step[(k + 1) % 3] == STEP_ARRAY);
     end
   end
+
+  assign last_level = pass_last_level;
 
   // ==========================================================================
   // Current level
@@ -786,7 +793,11 @@ module r2c_walker
 
     // pass and row start
     if (pass_take) begin
-      pass_last_level <= pass.depth[1:0] - 2'd1;
+      pass_last_level <= take_last_level;
+      leaf_array <= take_leaf_array;
+      upper_array <= take_upper_array;
+      list_level <= take_list_level;
+      root_step <= take_root_step;
       pass_leaves <= pass.leaves;
       pass_step <= pass.step;
       pass_leaf_step <= pass.leaf_step;
