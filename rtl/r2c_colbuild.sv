@@ -170,6 +170,8 @@ module r2c_colbuild
   logic         row_done;
   logic         take_pass;
   logic         take_group;
+  logic         pass_taken_q;
+  logic         pass_fresh;
   logic         close_issue;
   logic [2:0]   close_following;
   logic         close_final;
@@ -216,9 +218,20 @@ module r2c_colbuild
   end
 
   assign close_issue = phase == PHASE_CLOSE && !stall;
-  assign take_group  = phase == PHASE_IDLE && group_valid && pass_valid;
+  assign take_group  = phase == PHASE_IDLE && group_valid && pass_fresh;
   assign take_pass   = take_group
-                    || (phase == PHASE_NEXT && !slot_busy && !pass_last && pass_valid);
+                    || (phase == PHASE_NEXT && !slot_busy && !pass_last && pass_fresh);
+
+  // A pass stays offered until every taker has it, so take each offer once
+  always_ff @(posedge clk) begin
+    if (!rst_n || !pass_valid) begin
+      pass_taken_q <= 1'b0;
+    end else if (take_pass) begin
+      pass_taken_q <= 1'b1;
+    end
+  end
+
+  assign pass_fresh = pass_valid && !pass_taken_q;
 
   assign pass_take_build = take_pass;
   assign group_take      = take_group;
