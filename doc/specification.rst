@@ -219,10 +219,14 @@ header is read. The next row then starts with its header in hand, so a row
 of the reference workload takes 14 cycles instead of 16. The order of the
 reads changes but not their count.
 
-The 32-bit bounds checks run in W3, outside the loop. A walk that has issued a
-read beneath a node whose check then fails discards that read's result. A
-failed check makes the node null with its error flag set and counts one in
-``ERRORS`` in each pass that meets it.
+The 32-bit bounds checks of an object slot and of a count word run in a third
+stage (W3). The walker issues no read beneath an object before its check has
+passed, because such a read would count in ``READS`` although the walk does not
+make it. An object dereference therefore takes three cycles, and the add of the
+object's word offset to the row base moves into W3, so W2 only selects among
+registered addresses. The row check sits in W1 and costs no cycle. A failed
+check makes the node null with its error flag set and counts one in ``ERRORS``
+in each pass that meets it.
 
 Each walker writes its output items into its own FIFO of 16 entries: a leaf
 value with its validity bit (``ITEM_VALUE``), an ancestor validity bit
@@ -236,7 +240,10 @@ Walk control reads the descriptors of the next pass from the schema store, one
 per cycle, and forms the pass by the rule of the interface document (section
 3.3). It offers the pass to the four walkers and the column builder, which take
 it at the start of the pass, and fetches the following pass once all five have
-taken it. Passes follow each other cyclically: after the last pass of the
+taken it. ``pass_valid`` then falls for at least one cycle before the next
+offer, and each taker takes an offer at most once while ``pass_valid`` stays
+high. Walk control's idle flag leaves out the pass fetched ahead, which a
+schema write discards. Passes follow each other cyclically: after the last pass of the
 schema (the first ``COLUMNS`` descriptors), the first pass follows for the next
 group. A walker with no row in a group still takes each of the group's
 passes, so every taker sees the same sequence. An accepted write of a
@@ -436,8 +443,9 @@ write path.
 ===============
 
 W2 is the tight path. At SS with 5% OCV it holds a register's clock-to-output,
-an 8-bit add of the word offset to the row's base, the steering mux, the wire to
-the bank and the 50 ps macro setup, within 1111 - 33 = 1078 ps. W1 holds the
+the selection of the next address among registered ones (the add of an
+object's word offset sits in W3), the steering mux, the wire to the bank and
+the 50 ps macro setup, within 1111 - 33 = 1078 ps. W1 holds the
 218 ps macro read plus 10% derate, the wire back, the side select and the word
 extract. The walkers therefore sit within about 60 um of their banks.
 
