@@ -138,6 +138,7 @@ module r2c_ahb #(
   logic        hresp_q;
   logic [31:0] hrdata_q;
   logic        early_start_q;
+  logic        reset_idle_q;
 
   logic [11:0] address_q;
   logic        write_q;
@@ -170,13 +171,16 @@ module r2c_ahb #(
 
   // A reset abandons the access under way. An address phase taken while the
   // synchronized reset is still low (the first cycles after release) is kept
-  // and served once the reset ends, since the bus drives IDLE during reset.
+  // and served once the reset ends. The bus drives IDLE during reset, and an
+  // address phase counts only after an IDLE cycle under reset, so that one
+  // still driven on the first reset edge is dropped with its transfer.
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      request_q <= 1'b0;
-      hresp_q   <= 1'b0;
-      hrdata_q  <= '0;
-      if (address_phase) begin
+      request_q    <= 1'b0;
+      hresp_q      <= 1'b0;
+      hrdata_q     <= '0;
+      reset_idle_q <= !(ahb_hsel && ahb_htrans[1]);
+      if (address_phase && reset_idle_q) begin
         bus_state_q   <= BUS_WAIT;
         hreadyout_q   <= 1'b0;
         early_start_q <= 1'b1;
@@ -187,6 +191,7 @@ module r2c_ahb #(
       end
     end else begin
       early_start_q <= 1'b0;
+      reset_idle_q  <= 1'b0;
       hrdata_q      <= '0;
       case (bus_state_q)
         BUS_READY: begin

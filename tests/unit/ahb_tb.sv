@@ -303,9 +303,13 @@ module ahb_tb;
     queue_count++;
   endtask
 
+  // A manager with a synchronous reset drops to IDLE only after the first
+  // reset edge, which late_idle stands for.
+  bit late_idle = 1'b0;
+
   // The manager drives IDLE during hresetn, as AHB-Lite requires.
   task automatic present(input int index);
-    if (index < queue_count && hresetn) begin
+    if (index < queue_count && (hresetn || late_idle)) begin
       ahb_hsel   = 1'b1;
       ahb_htrans = 2'b10;
       ahb_haddr  = queue[index].addr;
@@ -321,7 +325,9 @@ module ahb_tb;
   endtask
 
   always @(negedge hresetn) begin
-    present(queue_count);
+    if (!late_idle) begin
+      present(queue_count);
+    end
   end
 
   // Runs the queue back to back, each address phase in the last cycle of the
@@ -353,6 +359,7 @@ module ahb_tb;
         if (data_index >= 0) begin
           queue[data_index].abandoned = 1'b1;
         end
+        #100;
         present(queue_count);
         break;
       end
@@ -813,10 +820,11 @@ module ahb_tb;
     whole = 0;
     none  = 0;
     for (int trial = 0; trial < 14; trial++) begin
-      old_value = descriptor[20];
-      value     = ~old_value;
-      pulses_before    = changed_pulses;
-      reset_delay = trial;
+      old_value     = descriptor[20];
+      value         = ~old_value;
+      pulses_before = changed_pulses;
+      reset_delay   = trial;
+      late_idle     = trial % 2;
       -> ahb_reset_request;
       access(1'b1, ADDR_DESC + 12'd80, 3'd2, {4'd0, value}, rdata, error);
       wait_reset_done();
