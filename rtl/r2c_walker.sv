@@ -44,7 +44,8 @@ module r2c_walker
   // ==========================================================================
   // Actions
   // ==========================================================================
-  // The _W1 actions wait for the bank data and register it, the _W3 actions
+  // The _W1 actions wait for the bank data and register it (a header goes to
+  // registers of its own, so ACT_HEADER_W1 only waits), the _W3 actions
   // register the 32-bit checks, ACT_PREPARE registers the tests of the next
   // field or element, and every other action decides the next step.
   typedef enum logic [3:0] {
@@ -87,6 +88,10 @@ module r2c_walker
   logic [4:0]       occupancy_q;
   logic             count_read_q;
   logic             count_error_q;
+  logic             header_wait_q;
+  logic             header_valid_q;
+  logic             header_loaded_q;
+  logic             bank_released_q;
 
   // pass and row, gated clock
   logic [1:0]       pass_last_level;
@@ -113,12 +118,17 @@ module r2c_walker
   logic [MAX_DEPTH-1:0][9:0]  held_index;
   logic [MAX_DEPTH-1:0][63:0] held_word;
 
+  // next row header, gated clock
+  logic [7:0]       header_base_q;
+  logic             header_discard_q;
+  logic [15:0]      header_length_q;
+  logic [15:0]      header_count_q;
+  logic             header_ok_q;
+  logic [7:0]       header_slots_q;
+
   // W1 and W3 results, gated clock
   logic [63:0]      word_q;
   logic             null_q;
-  logic             header_ok_q;
-  logic             header_first_q;
-  logic [7:0]       header_slots_q;
   logic             next_end_q;
   logic             next_go_q;
   logic [7:0]       next_slot_q;
@@ -231,6 +241,12 @@ module r2c_walker
     header_need = {1'b0, header_count} + {6'd0, header_bitmaps} + 17'd1;
   end
 
+  // first read of the held row
+  logic             header_first;
+
+  assign header_first = header_ok_q
+                     && ((root_step == STEP_ARRAY) ? (header_count_q != 16'd0) : ({10'd0, root_step} < header_count_q));
+
   // Next leaf from the held bitmap word. The current element is in range, so
   // the next one is too unless this is the last, and it shares the held word
   // unless it starts a new one.
@@ -307,10 +323,14 @@ module r2c_walker
   logic [2:0]       leaf_next;
   logic [4:0]       rows_left_next;
   logic             job_active_next;
+  logic             bank_released_next;
   logic             error_pulse;
 
-  logic             header_issue;
-  logic [7:0]       header_addr;
+  logic             loop_read;
+  logic             header_read;
+  logic [7:0]       header_read_addr;
+  logic             bank_free;
+  logic             row_header;
   logic             root_load;
   logic             descend;
   logic             child_present;
@@ -346,8 +366,10 @@ module r2c_walker
     leaf_next = leaf_q;
     rows_left_next = rows_left_q;
     job_active_next = job_active_q;
+    bank_released_next = bank_released_q;
     error_pulse = 1'b0;
 
+    loop_read = 1'b0;
     read = 1'b0;
     read_side = job_side_q;
     read_addr = row_addr_q;
@@ -355,8 +377,10 @@ module r2c_walker
     job_done = 1'b0;
     pass_take = 1'b0;
 
-    header_issue = 1'b0;
-    header_addr = row_addr_q;
+    header_read = 1'b0;
+    header_read_addr = row_addr_q;
+    bank_free = 1'b0;
+    row_header = 1'b0;
     root_load = 1'b0;
     descend = 1'b0;
     child_present = 1'b0;
@@ -379,6 +403,7 @@ module r2c_walker
     leaf_null = 1'b0;
     node_null = 1'b0;
     node_done = 1'b0;
+    array_above = upper_array & ((3'd1 << level_q) - 3'd1);
 
     // step actions
     unique case (action_q)
@@ -399,17 +424,7 @@ module r2c_walker
       end
 
       ACT_HEADER: begin
-        root_load = 1'b1;
-        error_pulse = !word_q[63] && !header_ok_q;
-        level_next = 2'd0;
-        leaf_next = 3'd0;
-        if (header_first_q) begin
-          read = 1'b1;
-          read_addr = level_base[0] + 8'd1;
-          action_next = ACT_BITMAP_W1;
-        end else begin
-          action_next = ACT_PREPARE;
-        end
+        row_header = 1'b1;
       end
 
       ACT_PREPARE: begin
@@ -430,12 +445,12 @@ module r2c_walker
               leaf_null = select_leaf_q;
               node_null = !select_leaf_q;
             end else begin
-              read = 1'b1;
+              loop_read = 1'b1;
               read_addr = select_slot_q;
               action_next = ACT_SLOT_W1;
             end
           end else begin
-            read = 1'b1;
+            loop_read = 1'b1;
             read_addr = select_bitmap_q;
             action_next = ACT_BITMAP_W1;
           end
@@ -452,7 +467,7 @@ module r2c_walker
             leaf_null = at_leaf;
             node_null = !at_leaf;
           end else begin
-            read = 1'b1;
+            loop_read = 1'b1;
             read_addr = select_slot_q;
             action_next = ACT_SLOT_W1;
           end
@@ -476,7 +491,7 @@ module r2c_walker
               leaf_advance = 1'b1;
             end
             if (next_go_q) begin
-              read = 1'b1;
+              loop_read = 1'b1;
               read_addr = next_slot_q;
               action_next = ACT_SLOT_W1;
             end else begin
@@ -497,7 +512,7 @@ module r2c_walker
             emit_node = 1'b1;
             node_failed = 1'b1;
           end else begin
-            read = 1'b1;
+            loop_read = 1'b1;
             read_addr = child_base_q;
             action_next = ACT_COUNT_W1;
           end
@@ -556,7 +571,6 @@ module r2c_walker
     end
 
     // return to the deepest array level above, or end the row
-    array_above = upper_array & ((3'd1 << level_q) - 3'd1);
     if (node_done) begin
       if (array_above[2]) begin
         element_level = 2'd2;
@@ -585,12 +599,14 @@ module r2c_walker
       else action_next = ACT_NEXT_ROW;
     end
     if (start_row) begin
+      bank_released_next = 1'b0;
       if (rows_left_q != 5'd0) begin
-        read = 1'b1;
-        read_addr = row_addr_q;
-        header_issue = 1'b1;
+        row_header = 1'b1;
         rows_left_next = rows_left_q - 5'd1;
-        action_next = ACT_HEADER_W1;
+      end else if (bank_released_q) begin
+        // job taken at the release, if any
+        seek_job = !job_active_q;
+        seek_pass = job_active_q;
       end else if (pass_last) begin
         job_done = 1'b1;
         job_active_next = 1'b0;
@@ -599,10 +615,39 @@ module r2c_walker
         seek_pass = 1'b1;
       end
     end
+
+    // root object from the held header
+    if (row_header) begin
+      root_load = 1'b1;
+      error_pulse = !header_discard_q && !header_ok_q;
+      level_next = 2'd0;
+      leaf_next = 3'd0;
+      if (header_first) begin
+        loop_read = 1'b1;
+        read_addr = header_base_q + 8'd1;
+        action_next = ACT_BITMAP_W1;
+      end else begin
+        action_next = ACT_PREPARE;
+      end
+    end
+
+    // Release the bank in the W1 cycle of the last leaf of the last row of
+    // the job, when no array level above can read again, and take the next
+    // job at once. Any other job releases its bank where its last row ends.
+    bank_free = (action_q == ACT_SLOT_W1) && at_leaf && next_end && (array_above == 3'd0)
+             && (rows_left_q == 5'd0) && pass_last && job_active_q && !bank_released_q;
+    if (bank_free) begin
+      job_done = 1'b1;
+      job_active_next = 1'b0;
+      bank_released_next = 1'b1;
+    end
+
+    if ((seek_job || bank_free) && job_valid) begin
+      job_take = 1'b1;
+      job_active_next = 1'b1;
+    end
     if (seek_job) begin
       if (job_valid) begin
-        job_take = 1'b1;
-        job_active_next = 1'b1;
         seek_pass = 1'b1;
       end else begin
         action_next = ACT_NO_JOB;
@@ -611,24 +656,40 @@ module r2c_walker
     if (seek_pass) begin
       if (job_take) begin
         pass_rows = job_rows;
-        read_side = job_side;
       end
       if (pass_valid && !pass_seen_q) begin
         pass_take = 1'b1;
-        if (pass_rows != 5'd0) begin
-          read = 1'b1;
-          read_addr = 8'd0;
-          header_issue = 1'b1;
-          header_addr = 8'd0;
-          rows_left_next = pass_rows - 5'd1;
-          action_next = ACT_HEADER_W1;
-        end else begin
+        if (pass_rows == 5'd0) begin
           rows_left_next = 5'd0;
           action_next = ACT_NEXT_ROW;
+        end else begin
+          rows_left_next = pass_rows - 5'd1;
+          action_next = (header_valid_q || header_wait_q) ? ACT_HEADER : ACT_HEADER_W1;
         end
       end else begin
         action_next = ACT_NO_PASS;
       end
+    end
+
+    // Header reads take the cycles that the loop leaves free: the cycle after
+    // a row start reads the next row or the first row for the next pass, and
+    // a job take reads the first row of its bank.
+    if (header_loaded_q && ((rows_left_q != 5'd0) || !pass_last)) begin
+      header_read = 1'b1;
+      header_read_addr = (rows_left_q != 5'd0) ? row_addr_q : 8'd0;
+    end
+    if (job_take && (job_rows != 5'd0)) begin
+      header_read = 1'b1;
+      header_read_addr = 8'd0;
+    end
+
+    // read port
+    read = loop_read || header_read;
+    if (header_read) begin
+      read_addr = header_read_addr;
+    end
+    if (job_take) begin
+      read_side = job_side;
     end
   end
 
@@ -685,8 +746,9 @@ module r2c_walker
   // ==========================================================================
   // Clock gate
   // ==========================================================================
-  // The stage drains one cycle after the last push of a job.
-  assign gate_enable = job_active_q || job_valid || (stage_count_q != 2'd0);
+  // A released bank still leaves the rest of its last row to walk, and the
+  // stage drains one cycle after the last push of a job.
+  assign gate_enable = job_active_q || bank_released_q || job_valid || (stage_count_q != 2'd0);
 
   r2c_clock_gate u_clock_gate (
     .clk       (clk),
@@ -715,6 +777,10 @@ module r2c_walker
       occupancy_q <= 5'd0;
       count_read_q <= 1'b0;
       count_error_q <= 1'b0;
+      header_wait_q <= 1'b0;
+      header_valid_q <= 1'b0;
+      header_loaded_q <= 1'b0;
+      bank_released_q <= 1'b0;
     end else begin
       action_q <= action_next;
       level_q <= level_next;
@@ -735,6 +801,10 @@ module r2c_walker
       occupancy_q <= occupancy_q + {3'd0, push_count} - {3'd0, item_pop};
       count_read_q <= read;
       count_error_q <= error_pulse;
+      header_wait_q <= header_read;
+      header_valid_q <= header_wait_q || (header_valid_q && !root_load);
+      header_loaded_q <= root_load;
+      bank_released_q <= bank_released_next;
     end
   end
 
@@ -744,14 +814,6 @@ module r2c_walker
   always_ff @(posedge gated_clk) begin
     // W1 capture
     unique case (action_q)
-      ACT_HEADER_W1: begin
-        word_q <= read_data;
-        header_ok_q <= !header_discard && (header_need <= {1'b0, header_length});
-        header_first_q <= !header_discard
-                       && (header_need <= {1'b0, header_length})
-                       && ((root_step == STEP_ARRAY) ? (header_count != 16'd0) : ({10'd0, root_step} < header_count));
-        header_slots_q <= level_base[0] + 8'd1 + header_bitmaps[7:0];
-      end
       ACT_PREPARE: begin
         select_in_range_q <= in_range;
         select_hit_q <= held_hit;
@@ -804,13 +866,23 @@ module r2c_walker
       pass_leaf_width <= pass.leaf_width;
       pass_last <= pass.last;
     end
-    if (header_issue) begin
-      level_base[0] <= header_addr;
+
+    // Every header read lands here, away from the W1 registers of the loop,
+    // because most are issued while the loop waits for its own data.
+    if (header_read) begin
+      header_base_q <= header_read_addr;
+    end
+    if (header_wait_q) begin
+      header_discard_q <= header_discard;
+      header_length_q <= header_length;
+      header_count_q <= header_count;
+      header_ok_q <= !header_discard && (header_need <= {1'b0, header_length});
+      header_slots_q <= header_base_q + 8'd1 + header_bitmaps[7:0];
     end
 
     // The leaf list is reloaded while the walk is above the leaf level or
-    // reads a header, so that the reload does not wait for the decision.
-    if ((level_q != last_level) || (action_q == ACT_HEADER_W1)) begin
+    // starts a row, so that the reload does not wait for the decision.
+    if ((level_q != last_level) || root_load) begin
       leaf_steps_q <= pass_leaf_step;
       leaf_widths_q <= pass_leaf_width;
       leaves_left_q <= pass_leaves;
@@ -822,10 +894,11 @@ module r2c_walker
 
     // root object from the header
     if (root_load) begin
-      row_length_q <= word_q[63] ? 16'd1 : word_q[15:0];
-      row_addr_q <= level_base[0] + (word_q[63] ? 8'd1 : word_q[7:0]);
-      level_last[0] <= word_q[47:32] - 16'd1;
-      level_empty[0] <= word_q[47:32] == 16'd0;
+      row_length_q <= header_discard_q ? 16'd1 : header_length_q;
+      row_addr_q <= header_base_q + (header_discard_q ? 8'd1 : header_length_q[7:0]);
+      level_base[0] <= header_base_q;
+      level_last[0] <= header_count_q - 16'd1;
+      level_empty[0] <= header_count_q == 16'd0;
       level_slots[0] <= header_slots_q;
       level_present[0] <= header_ok_q;
       level_error[0] <= !header_ok_q;
@@ -885,7 +958,11 @@ module r2c_walker
       assert ({3'd0, stage_count_q} + fifo_count_q <= FIFO_DEPTH);
       assert ({3'd0, stage_count_q} + fifo_count_q == occupancy_q);
       assert ((push_count == 2'd0) || gate_enable);
-      assert (!read || !count_read_q);
+      assert (!loop_read || (action_next inside {ACT_BITMAP_W1, ACT_SLOT_W1, ACT_COUNT_W1}));
+      assert (!loop_read || !header_read);
+      assert (!header_read || (!header_wait_q && !header_valid_q));
+      assert (!root_load || (header_valid_q && !header_wait_q));
+      assert ((action_q != ACT_HEADER_W1) || header_wait_q);
       assert (!job_take || !job_active_q || job_done);
       assert (!pass_take || ((pass.leaves != 4'd0) && (pass.leaves <= 4'(MAX_LEAVES)) && (pass.depth != 3'd0)));
       assert (INDEX < NUM_LANES);

@@ -112,6 +112,7 @@ module walker_tb;
   longint      model_errors = 0;
   longint      model_row_base;
   longint      model_row_length;
+  longint      model_final_read = -1;
   item_t       expect_queue [$];
 
   // coverage of the listed cases
@@ -231,6 +232,15 @@ module walker_tb;
     if (count == 65) cover_array[level][3]++;
   endfunction
 
+  // The walker can release its bank right after a slot read of the last leaf
+  // when no array level above it can read again.
+  function automatic bit model_array_above(int level);
+    for (int above = 0; above < level; above++) begin
+      if (model_pass.step[above] == STEP_ARRAY) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void model_visit(int level, inout object_t object, input bit present, input bit error_here);
     bit          child_present;
     bit          child_error;
@@ -260,12 +270,14 @@ module walker_tb;
           model_leaf(object, present, longint'(model_pass.leaf_step[leaf]), int'(model_pass.leaf_width[leaf]), level,
                      value_present, value);
           model_emit(ITEM_VALUE, leaf, value_present, error_here, value);
+          if (value_present && leaf == int'(model_pass.leaves) - 1 && !model_array_above(level)) model_final_read = model_reads;
         end
       end else if (present) begin
         cover_array_size(level, object.count);
         for (longint index = 0; index < object.count; index++) begin
           model_leaf(object, 1'b1, index, int'(model_pass.leaf_width[0]), level, value_present, value);
           model_emit(ITEM_VALUE, 0, value_present, 1'b0, value);
+          if (value_present && index == object.count - 1 && !model_array_above(level)) model_final_read = model_reads;
         end
       end
     end
@@ -512,6 +524,8 @@ module walker_tb;
     pass_t       passes [$];
     longint      reads;
     longint      errors;
+    bit [255:0]  headers;
+    bit          final_leaf;
   } job_t;
 
   job_t        jobs [$];
@@ -526,7 +540,23 @@ module walker_tb;
   longint      expect_errors = 0;
   longint      seen_reads = 0;
   longint      seen_errors = 0;
-  longint      read_cycles [$];
+
+  // reads and bank release
+  typedef struct {
+    longint cycle;
+    int     address;
+  } read_t;
+
+  read_t       read_log [$];
+  longint      last_read [$];
+  int          read_job;
+  bit          read_header;
+  bit          header_before = 1'b0;
+  bit          read_before = 1'b0;
+  bit          loop_read_before = 1'b0;
+  int          done_late = 0;
+  int          done_late_most = 0;
+  int          done_checked = 0;
 
   // a job of rows laid out by the generator; row_kind 0 plain, 1 discarded, 2 failed row check
   function automatic void add_job(int rows, pass_t passes [$], int spoil_row, int spoil_kind);
@@ -570,13 +600,18 @@ module walker_tb;
     longint reads_before = model_reads;
     longint errors_before = model_errors;
     image = jobs[n].words;
+    jobs[n].headers = '0;
     foreach (jobs[n].passes[p]) begin
       model_pass = jobs[n].passes[p];
       base = 0;
-      for (int row = 0; row < jobs[n].rows; row++) base = model_row(base);
+      for (int row = 0; row < jobs[n].rows; row++) begin
+        jobs[n].headers[base & 255] = 1'b1;
+        base = model_row(base);
+      end
     end
     jobs[n].reads = model_reads - reads_before;
     jobs[n].errors = model_errors - errors_before;
+    jobs[n].final_leaf = (model_reads != reads_before) && (model_final_read == model_reads);
   endfunction
 
   // ==========================================================================
@@ -656,12 +691,45 @@ module walker_tb;
       end else if (pass_gap > 0) begin
         pass_gap <= pass_gap - 1;
       end
+      // The loop reads at most every second cycle, so that its W1 registers
+      // never take the data of another read. Every other read is a header.
+      if (u_walker.loop_read && loop_read_before) fail("loop read in two consecutive cycles");
+      loop_read_before = u_walker.loop_read;
       if (read) begin
-        read_cycles.push_back(cycle);
+        read_job = job_take ? jobs_taken : jobs_taken - 1;
+        read_log.push_back(read_t'{cycle: cycle, address: int'(read_addr)});
         if (job_take) begin
           if (read_side !== job_side) fail("read from the wrong side at a job start");
         end else if (held_side < 0 || int'(read_side) != held_side) begin
           fail("read without a job or from the wrong side");
+        end
+        if (read_job >= 0 && read_job < jobs.size()) begin
+          read_header = jobs[read_job].headers[read_addr];
+          while (last_read.size() <= read_job) last_read.push_back(-1);
+          last_read[read_job] = cycle;
+        end else begin
+          read_header = 1'b0;
+        end
+        if (read_before && (read_header == header_before)) begin
+          fail($sformatf("reads in consecutive cycles at %0d, not one header and one other", read_addr));
+        end
+      end
+      read_before = read;
+      header_before = read && read_header;
+
+      // Job n releases its bank after its last read, and one cycle after it
+      // when that read is the last leaf with no array above. Other jobs have
+      // walk steps after the last read that the walker cannot foresee, so
+      // their delay is only counted.
+      if (job_done && jobs_done < last_read.size() && last_read[jobs_done] >= 0) begin
+        done_checked++;
+        if (cycle - last_read[jobs_done] < 1) fail($sformatf("job %0d done in the cycle of its last read", jobs_done));
+        if (jobs[jobs_done].final_leaf && cycle - last_read[jobs_done] != 1) begin
+          fail($sformatf("job %0d done %0d cycles after its last read, a final leaf", jobs_done, cycle - last_read[jobs_done]));
+        end
+        if (cycle - last_read[jobs_done] > 1) begin
+          done_late++;
+          if (cycle - last_read[jobs_done] > done_late_most) done_late_most = int'(cycle - last_read[jobs_done]);
         end
       end
       if (count_read) seen_reads <= seen_reads + 1;
@@ -691,18 +759,58 @@ module walker_tb;
     repeat (3) @(posedge clk);
   endtask
 
-  task automatic check_cadence(string name, longint rows);
-    longint first = read_cycles[0];
-    longint last = read_cycles[read_cycles.size() - 1];
-    for (int n = 1; n < read_cycles.size(); n++) begin
-      if (read_cycles[n] - read_cycles[n - 1] != 2) begin
-        fail($sformatf("%s: read gap of %0d cycles at read %0d", name, read_cycles[n] - read_cycles[n - 1], n));
+  // Every read of the reference jobs at its expected cycle. The first row
+  // after an idle walker reads its header two cycles before the bitmap word.
+  // Every later header is read in a free cycle of the loop: the cycle after
+  // the bitmap read of the row before, or, at a job start, the cycle after
+  // the last read of the job before. A row then takes 14 cycles, and 15 when
+  // it starts a later pass or job.
+  task automatic check_reference(string name);
+    read_t  planned [$];
+    longint first;
+    longint bitmap = read_log[0].cycle + 2;
+    longint last = 0;
+    longint base;
+    int     rows = 0;
+    int     first_leaf;
+    for (int n = 0; n < jobs.size(); n++) begin
+      foreach (jobs[n].passes[p]) begin
+        first_leaf = int'(jobs[n].passes[p].leaf_step[0]);
+        for (int row = 0; row < jobs[n].rows; row++) begin
+          base = 16 * row;
+          if (p == 0 && row == 0) begin
+            if (n > 0) bitmap = last + 3;
+            planned.push_back(read_t'{cycle: bitmap - 2, address: 0});
+          end else begin
+            bitmap = bitmap + ((row == 0) ? 15 : 14);
+          end
+          planned.push_back(read_t'{cycle: bitmap, address: int'(base) + 1});
+          if (row < jobs[n].rows - 1) planned.push_back(read_t'{cycle: bitmap + 1, address: int'(base) + 16});
+          else if (p < jobs[n].passes.size() - 1) planned.push_back(read_t'{cycle: bitmap + 1, address: 0});
+          for (int leaf = 0; leaf < 6; leaf++) begin
+            planned.push_back(read_t'{cycle: bitmap + 2 + 2 * leaf, address: int'(base) + 2 + first_leaf + leaf});
+          end
+          last = bitmap + 12;
+          rows++;
+        end
+      end
+    end
+    planned.sort with (item.cycle);
+    if (read_log.size() != planned.size()) begin
+      fail($sformatf("%s: %0d reads, expected %0d", name, read_log.size(), planned.size()));
+    end
+    foreach (planned[n]) begin
+      if (n >= read_log.size()) break;
+      if (read_log[n].cycle != planned[n].cycle || read_log[n].address != planned[n].address) begin
+        fail($sformatf("%s: read %0d of word %0d at cycle %0d, expected word %0d at cycle %0d", name, n,
+                       read_log[n].address, read_log[n].cycle, planned[n].address, planned[n].cycle));
         break;
       end
     end
-    $display("%s: %0d rows, %0d reads, %0d cycles from the first read to one past the last, %0.2f cycles per row",
-             name, rows, read_cycles.size(), last - first + 2, real'(last - first + 2) / real'(rows));
-    if (last - first + 2 != 16 * rows) fail($sformatf("%s: %0d cycles for %0d rows", name, last - first + 2, rows));
+    first = read_log[0].cycle;
+    last = read_log[read_log.size() - 1].cycle;
+    $display("%s: %0d rows, %0d reads, %0d cycles from the first read to the end of the last row, %0.2f cycles per row",
+             name, rows, read_log.size(), last + 2 - first, real'(last + 2 - first) / real'(rows));
   endtask
 
   function automatic pass_t directed_pass(int depth, int step0, int step1, int step2, int leaves, int first_leaf, bit last);
@@ -736,17 +844,16 @@ module walker_tb;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
 
-    // reference rows, one read every two cycles across rows, passes and jobs
+    // reference rows across rows, passes and jobs
     add_reference_job(16, 1);
     add_reference_job(16, 1);
     add_reference_job(16, 2);
     add_reference_job(16, 3);
     add_reference_job(16, 1);
     run_until_done(20000);
-    check_cadence("reference rows", 16 * (1 + 1 + 2 + 3 + 1));
+    check_reference("reference rows");
 
     // jobs of no rows between others
-    read_cycles = {};
     add_reference_job(0, 2);
     add_reference_job(5, 1);
     add_reference_job(0, 1);
@@ -824,6 +931,8 @@ module walker_tb;
     $display("walked %0d jobs, %0d reads, %0d errors; discarded %0d, row fails %0d, object fails %0d %0d %0d %0d %0d %0d %0d",
              jobs.size(), seen_reads, seen_errors, cover_discard, cover_row_fail, cover_fail[0], cover_fail[1],
              cover_fail[2], cover_fail[3], cover_fail[4], cover_fail[5], cover_fail[6]);
+    $display("bank released one cycle after the last read in %0d of %0d jobs with reads, later in %0d (at most %0d cycles)",
+             done_checked - done_late, done_checked, done_late, done_late_most);
     if (seen_reads != model_reads) fail($sformatf("READS %0d, expected %0d", seen_reads, model_reads));
     if (seen_errors != model_errors) fail($sformatf("ERRORS %0d, expected %0d", seen_errors, model_errors));
     if (fails != 0) $fatal(1, "walker_tb FAILED with %0d mismatches", fails);
