@@ -42,7 +42,11 @@ if {[info exists r2c_test_value]} {
 #------------------------------------------------------------------------------
 # Drivers and loads
 #------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing models are written without the driving cell (r2c_ideal_drivers), as
+# the next level puts its own driver in front of each port.
+if {![info exists r2c_ideal_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 #------------------------------------------------------------------------------
@@ -89,10 +93,14 @@ set_input_delay  {*}$ahb_reference  -min 0    [get_ports {scan_in[7]}]
 set_output_delay {*}$ahb_reference  -max 1000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ahb_reference  -min 0    [get_ports {scan_out[7]}]
 
-# test controls: held by case analysis in sign-off, timed in the flow
+# test controls: held by case analysis in sign-off, timed in the flow. They
+# change only between modes, so the flow gives them no budget of the func
+# period: at 500 ps they reached the hclk registers against the one-period
+# crossing bound and the repair spent 2,000 buffers on paths that sign-off
+# never times.
 if {![info exists r2c_test_value]} {
-  set_input_delay  {*}$core_reference -max 500 [get_ports {scan_en test_mode}]
-  set_input_delay  {*}$core_reference -min 0   [get_ports {scan_en test_mode}]
+  set_input_delay  {*}$core_reference -max 0 [get_ports {scan_en test_mode}]
+  set_input_delay  {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
 }
 
 # resets, asserted asynchronously
