@@ -5,11 +5,12 @@
 SYNTH_EXE    ?= gatesyn
 SYNTH_SCRIPT ?= $(R2C_ROOT)/tools/synth.tcl
 
-# Place and route (the flow's OPENROAD_EXE), and the program that draws
-# the layout picture
+# Place and route (the flow's OPENROAD_EXE), and the programs that draw
+# the placed and the routed layout
 PNR_EXE      ?= /usr/local/bin/laypnr
 PNR_FLAGS    ?= -exit -no_init
 VIEW_EXE     ?= klayout
+IMAGE_EXE    ?= openroad
 
 # Clock tree options of laypnr's builder: it spends skew on timing unless
 # -max_skew bounds it, and the specification allows 80 ps in all, of which
@@ -17,3 +18,6 @@ VIEW_EXE     ?= klayout
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list "BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
   -max_skew 30
+
+# ECO on the routed database, in laypnr's own commands
+ECO_SCRIPT   ?= $(R2C_ROOT)/tools/eco.tcl
