@@ -59,7 +59,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(R2C_ROOT)/flow/post_global_place.tcl
 
 #------------------------------------------------------------------------------
-# Clock tree (trial), LVT clock cells on M5 and above
+# Clock tree, LVT clock cells on M5 and above
 #------------------------------------------------------------------------------
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
@@ -74,3 +74,20 @@ export SETUP_SLACK_MARGIN   = 0
 #------------------------------------------------------------------------------
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+export FASTROUTE_TCL        = $(R2C_ROOT)/flow/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(R2C_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(R2C_ROOT)/flow/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(R2C_ROOT)/flow/detail_route.tcl
+
+# Detailed routing starts only with no global-route overflow and setup
+# within this much of the period (ps, SS).
+export R2C_ROUTE_WNS_FLOOR  = -60
+
+#------------------------------------------------------------------------------
+# Finishing
+#------------------------------------------------------------------------------
+# Fillers of both Vt, so that every gap matches its neighbours' implant.
+export FILL_CELLS           = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R \
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L

@@ -86,15 +86,20 @@ proc r2c_place {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Stacked macros stand 0.96 um apart (on the M4 pitch): abutted, the pins at
+# their corners came closer than the M4 spacing and the router left shorts.
+set stack_gap 0.96
+set bank_pitch [expr {$bank_height + $stack_gap}]
+
 for {set lane 0} {$lane < 4} {incr lane} {
-  set y [expr {$core_y0 + $lane * $bank_height}]
+  set y [expr {$core_y0 + $lane * $bank_pitch}]
   r2c_place [dict get $row_banks $lane]            $row_west_x   $y MY
   r2c_place [dict get $row_banks [expr {$lane + 4}]] $row_east_x $y R0
   r2c_place [dict get $value_banks $lane]          $value_west_x $y R0
   r2c_place [dict get $value_banks [expr {$lane + 4}]] $value_east_x $y R0
 }
 
-set valid_y [expr {$core_y0 + 4 * $bank_height}]
+set valid_y [expr {$core_y0 + 4 * $bank_pitch}]
 r2c_place [dict get $valid_banks 0] $value_west_x $valid_y R0
 r2c_place [dict get $valid_banks 1] $value_east_x $valid_y R0
 

@@ -5,7 +5,9 @@
 # M9 with the block's supply pins on M9. The M9 pitch for each net (14.4 um)
 # is below the narrowest macro (14.63 um), and M7 (10.8 um) as well, so every
 # macro has straps of both nets over it. The macros' supply pins are M4
-# stripes, joined by M5 and M6 straps of their own grid.
+# stripes, joined by M5 and M6 straps of their own grid. Over the macros M6
+# is the only free horizontal layer, so their M6 straps are kept to a 5.76 um
+# pitch; at 2.88 the value banks' channel overflowed in global routing.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -48,7 +50,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells [dict keys $macro_masters] \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid sram -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.88 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078

@@ -69,10 +69,17 @@ r2c_spread {core_clk core_rst_n} west [expr {$middle - 1.0}] [expr {$middle + 1.
 r2c_spread [lrange $row_ports $half end] west [expr {$middle + 2.0}] [expr {$die_y1 - $corner}]
 
 #------------------------------------------------------------------------------
-# East: column output
+# East: column output, above the value columns
 #------------------------------------------------------------------------------
+# Over the SRAMs only M6 runs horizontally. With the pins down the whole
+# edge, the drain spread along it and the value banks' traffic to it
+# overflowed M6 over the east column; above the stack (four value banks and
+# a validity bank, 0.96 um apart, see macro_place.tcl) every layer is free.
+set db [ord::get_db]
+set stack_top [expr {double([[$block getCoreArea] yMin]) / $units + 0.96 * 5 + \
+  (4 * [[$db findMaster fakeram_256x64] getHeight] + [[$db findMaster fakeram7_128x64] getHeight]) / double($units)}]
 set col_ports [r2c_ports $block {col_tvalid col_tready col_tlast col_tid* col_tuser* col_tkeep* col_tdata*}]
-r2c_spread $col_ports east [expr {$die_y0 + $corner}] [expr {$die_y1 - $corner}]
+r2c_spread $col_ports east [expr {$stack_top + $corner}] [expr {$die_y1 - $corner}]
 
 #------------------------------------------------------------------------------
 # North: AHB-Lite with hclk and hresetn, over the east part near the schema

@@ -3,8 +3,9 @@
 #==============================================================================
 # Chains 0 to 6 take the core_clk scan flops, chain 7 the hclk ones. The
 # core_clk flops are cut into seven vertical bands of equal count, and each
-# band is walked up its west half and down its east half, so that a chain
-# starts and ends near its scan pins on the south edge. SDFH has QN only, so
+# part of a band between SRAM columns is walked up its west half and down
+# its east half, so that a chain starts and ends near its scan pins on the
+# south edge. SDFH has QN only, so
 # every chain inverts at each stage.
 
 source $::env(R2C_ROOT)/flow/scan_common.tcl
@@ -25,7 +26,7 @@ foreach clock [dict keys $flops] {
   }
 }
 
-# A U-shaped order over one band: up the west half, down the east half.
+# A U-shaped order over one group: up the west half, down the east half.
 proc r2c_u_order {entries} {
   set entries [lsort -integer -index 1 $entries]
   set half [expr {[llength $entries] / 2}]
@@ -33,6 +34,33 @@ proc r2c_u_order {entries} {
   set east [lsort -integer -decreasing -index 2 [lrange $entries $half end]]
   return [concat $west $east]
 }
+
+# A band is first split where its flops leave a gap of over 5 um in x (an
+# SRAM column), and each part gets its own U. One U over the whole band put
+# neighbours on both sides of a column next in the chain, and those links
+# overflowed M6, the only horizontal layer over the SRAMs.
+proc r2c_band_order {entries gap} {
+  set entries [lsort -integer -index 1 $entries]
+  set parts {}
+  set part {}
+  set last_x ""
+  foreach entry $entries {
+    set x [lindex $entry 1]
+    if {$last_x ne "" && $x - $last_x > $gap} {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $entry
+    set last_x $x
+  }
+  lappend parts $part
+  set order {}
+  foreach part $parts {
+    lappend order {*}[r2c_u_order $part]
+  }
+  return $order
+}
+set column_gap [expr {5 * [$block getDbUnitsPerMicron]}]
 
 # Hook a chain of flops between scan_in[index] and scan_out[index].
 proc r2c_stitch {block index entries} {
@@ -79,7 +107,7 @@ set lengths {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set first [expr {$chain * $total / $core_chains}]
   set last  [expr {($chain + 1) * $total / $core_chains - 1}]
-  lappend lengths [r2c_stitch $block $chain [r2c_u_order [lrange $core_flops $first $last]]]
+  lappend lengths [r2c_stitch $block $chain [r2c_band_order [lrange $core_flops $first $last] $column_gap]]
 }
 
 #------------------------------------------------------------------------------
