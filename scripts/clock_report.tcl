@@ -1,11 +1,13 @@
 #==============================================================================
 # clock_report.tcl : core_clk insertion delay and skew at one corner
 #==============================================================================
-# R2C_ODB=4_cts.odb R2C_CORNER=SS R2C_LIBS="..." R2C_REPORT=FILE
+# R2C_ODB=4_cts.odb R2C_CORNER=SS R2C_LIBS="..." R2C_REPORT=FILE [R2C_EXTRACT=1]
 #   make clock-report (in the place-and-route tool)
 # Arrival of the core_clk edge at every flop and at the 19 SRAM clock pins,
-# from the port, with the tree's wires estimated on M5 and no OCV derate.
-# Limits: 350 ps of insertion and 80 ps of skew. Appends to the report.
+# from the port, with no OCV derate. Wires are estimated on M5, or extracted
+# from a routed database with R2C_EXTRACT=1. Limits: 350 ps of insertion and
+# 80 ps of skew, and no row-buffer bank clocked before the mean of its
+# lane's walker registers. Appends to the report.
 
 set insertion_limit 350.0
 set skew_limit      80.0
@@ -18,7 +20,11 @@ set ::clock_tree_built 1
 read_sdc constraints/r2c_func.sdc
 source flow/layer_rc.tcl
 unset_timing_derate
-estimate_parasitics -placement
+if {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set flops  {}
 set macros {}
@@ -54,7 +60,27 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $flops] 0 4] {
 foreach entry [lrange [lsort -real -index 1 [concat $flops $macros]] 0 4] {
   lappend lines [format "%s   earliest %7.1f ps  %s" $corner [lindex $entry 1] [lindex $entry 0]]
 }
-set verdict [expr {[llength $macros] == 19 && $insertion <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+# row-buffer banks against their lane's walker registers (lane w: banks w, w+4)
+set early_banks 0
+foreach entry [lsort -index 0 $macros] {
+  lassign $entry name arrival
+  if {![regexp {u_rowbuf\.g_bank\[(\d+)\]} [string map {\\ ""} $name] -> bank]} continue
+  set lane [expr {$bank % 4}]
+  set walker {}
+  foreach flop $flops {
+    if {[string match "g_walker\\\[$lane\\\].u_walker.*" [string map {\\ ""} [lindex $flop 0]]]} {
+      lappend walker [lindex $flop 1]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$walker] / double([llength $walker])}]
+  set offset [expr {$arrival - $mean}]
+  if {$offset < 0} {
+    incr early_banks
+  }
+  lappend lines [format "%s   row bank %d %+6.1f ps after walker %d (mean %.1f ps over %d registers)" \
+    $corner $bank $offset $lane $mean [llength $walker]]
+}
+set verdict [expr {[llength $macros] == 19 && $insertion <= $insertion_limit && $skew <= $skew_limit && !$early_banks ? "PASS" : "FAIL"}]
 lappend lines "$corner core_clk: $verdict"
 
 set channel [open $::env(R2C_REPORT) a]
