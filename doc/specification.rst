@@ -305,13 +305,16 @@ Signal                 Width   Meaning
 
 Walk control and ingest. A lane's closing record is given once the lane's
 last row of the group is completely written (at once when the lane has no row
-in the group).
+in the group). The ingest's writer goes on into the other bank in the cycle after a
+close when ``other_ready`` shows it free, without waiting for ``fill_side`` to
+move, because a lane has no write cycle to spare on the reference workload.
 
 =======================  ======  =======  ====================================
 Signal                   Width   From     Meaning
 =======================  ======  =======  ====================================
 ``fill_side[w]``         1       ctrl     bank side that the ingest fills
 ``fill_ready[w]``        1       ctrl     that bank is free to be written
+``other_ready[w]``       1       ctrl     the other bank of the lane is free
 ``lane_close[w]``        1       ingest   pulse: lane's part of a group is written
 ``lane_rows[w]``         5       ingest   its row count, 0 to 16
 ``group_close``          1       ingest   pulse: a group is closed

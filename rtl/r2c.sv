@@ -101,6 +101,7 @@ module r2c
   logic [3:0][63:0]             write_data;
   logic [3:0]                   fill_side;
   logic [3:0]                   fill_ready;
+  logic [3:0]                   other_ready;
   logic [3:0]                   lane_close;
   logic [3:0][4:0]              lane_rows;
   logic                         group_close;
@@ -205,6 +206,7 @@ module r2c
     .write_data       (write_data),
     .fill_side        (fill_side),
     .fill_ready       (fill_ready),
+    .other_ready      (other_ready),
     .lane_close       (lane_close),
     .lane_rows        (lane_rows),
     .group_close      (group_close),
@@ -265,6 +267,7 @@ module r2c
     .cfg_changed            (cfg_changed),
     .fill_side              (fill_side),
     .fill_ready             (fill_ready),
+    .other_ready            (other_ready),
     .lane_close             (lane_close),
     .lane_rows              (lane_rows),
     .group_close            (group_close),

@@ -27,6 +27,7 @@ module r2c_ingest
 
   input  logic [3:0]           fill_side,
   input  logic [3:0]           fill_ready,
+  input  logic [3:0]           other_ready,
   output logic [3:0]           lane_close,
   output logic [3:0][4:0]      lane_rows,
   output logic                 group_close,
@@ -418,6 +419,7 @@ module r2c_ingest
 
     logic        lane_push;
     logic        bank_ok;
+    logic        flip_pending;
     logic        close_valid;
     logic [4:0]  close_rows;
     logic        group_done;
@@ -513,8 +515,11 @@ module r2c_ingest
     end
 
     // Writer
-    // After a close with rows, fill_ready counts only once fill_side has moved.
-    assign bank_ok    = fill_ready[w] && !(flip_wait_q && (fill_side[w] == closed_side_q));
+    // After a close with rows the writer goes on into the other bank at once,
+    // while walk control is still moving fill_side, so a hand-over costs no
+    // write cycle: the lane has none to spare on the reference workload.
+    assign flip_pending = flip_wait_q && (fill_side[w] == closed_side_q);
+    assign bank_ok      = flip_pending ? other_ready[w] : fill_ready[w];
     // Everything but bank_ok comes from registers, so the late fill_side and
     // fill_ready inputs meet the close decision at its last gate.
     assign group_done = close_valid && (rows_done_q == close_rows);
@@ -578,7 +583,7 @@ module r2c_ingest
       if (fire) begin
         rows_q <= close_rows;
       end
-      side_q <= fill_side[w];
+      side_q <= flip_pending ? !fill_side[w] : fill_side[w];
       addr_q <= fix ? base_q : pointer_q;
       word_q <= fix ? NULL_ROW : column_data[column_q];
     end

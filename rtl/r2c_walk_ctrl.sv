@@ -14,6 +14,7 @@ module r2c_walk_ctrl
   // ingest
   output logic [3:0]           fill_side,
   output logic [3:0]           fill_ready,
+  output logic [3:0]           other_ready,
   input  logic [3:0]           lane_close,
   input  logic [3:0][4:0]      lane_rows,
   input  logic                 group_close,
@@ -70,6 +71,7 @@ module r2c_walk_ctrl
     for (int w = 0; w < NUM_LANES; w++) begin
       fill_side[w] = fill_side_q[w];
       fill_ready[w] = !bank_full_q[w][fill_side_q[w]] && !(walking_q[w] && (walking_side_q[w] == fill_side_q[w]));
+      other_ready[w] = !bank_full_q[w][!fill_side_q[w]] && !(walking_q[w] && (walking_side_q[w] != fill_side_q[w]));
       job_valid[w] = job_count_q[w] != 5'd0;
       job_side[w] = job_queue_q[w][job_read_q[w]][5];
       job_rows[w] = job_queue_q[w][job_read_q[w]][4:0];

@@ -26,6 +26,7 @@ module r2c_ingest_tb;
   logic [3:0][63:0] write_data;
   logic [3:0]       fill_side;
   logic [3:0]       fill_ready;
+  logic [3:0]       other_ready;
   logic [3:0]       lane_close;
   logic [3:0][4:0]  lane_rows;
   logic             group_close;
@@ -268,6 +269,10 @@ module r2c_ingest_tb;
 
   assign fill_side  = side_model ^ flip_now;
   assign fill_ready = ready_model | flip_now;
+
+  // The other bank is taken as busy, so the writer waits for the model's flip
+  // and the hand-over latency of each test shows in the rate.
+  assign other_ready = '0;
 
   task automatic check_lane(int w, int rows);
     int length;

@@ -43,6 +43,7 @@ module walk_ctrl_tb;
   logic            cfg_changed = 1'b0;
   logic [3:0]      fill_side;
   logic [3:0]      fill_ready;
+  logic [3:0]      other_ready;
   logic [3:0]      lane_close = '0;
   logic [3:0][4:0] lane_rows = '0;
   logic            group_close = 1'b0;
@@ -79,6 +80,7 @@ module walk_ctrl_tb;
     .cfg_changed            (cfg_changed),
     .fill_side              (fill_side),
     .fill_ready             (fill_ready),
+    .other_ready            (other_ready),
     .lane_close             (lane_close),
     .lane_rows              (lane_rows),
     .group_close            (group_close),
@@ -293,6 +295,7 @@ module walk_ctrl_tb;
           // the ingest writes only a free bank, after the side has moved
           can_close = can_close && fill_ready[w] && (int'(fill_side[w]) != flip_side[w]);
           if (pending[w] && fill_ready[w] && int'(fill_side[w]) == held_side[w]) fail($sformatf("lane %0d offers the bank its walker holds", w));
+          if (other_ready[w] && int'(!fill_side[w]) == held_side[w]) fail($sformatf("lane %0d offers its other bank while its walker holds it", w));
         end
         if (can_close) begin
           pending[w] = 1'b0;
