@@ -1,5 +1,5 @@
 #==============================================================================
-# Makefile : r2c build, from RTL to a trial clock tree
+# Makefile : r2c build, from RTL to GDS and sign-off
 #==============================================================================
 # Every tool runs on 8 threads pinned to cpus 0-7; results go under build/.
 
@@ -30,8 +30,8 @@ endif
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
-all: cts
+.PHONY: all synth floorplan place cts route eco finish final-checks utilization routed-picture views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+all: finish
 
 #------------------------------------------------------------------------------
 # Libraries without SLVT
@@ -43,11 +43,31 @@ $(LIBRARY_LISTS): flow/library_lists.tcl
 	tclsh flow/library_lists.tcl $@
 
 #------------------------------------------------------------------------------
+# Content stamps
+#------------------------------------------------------------------------------
+# A stamp holds the hashes of a step's inputs and is rewritten only when
+# they change, so that steps follow content, not file dates. A fresh
+# checkout has no stamps and builds everything.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+#------------------------------------------------------------------------------
 # Synthesis
 #------------------------------------------------------------------------------
 synth: $(SYNTH)/r2c.v
 
-$(SYNTH)/r2c.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(LIBRARY_LISTS)
+SYNTH_INPUTS := $(RTL_FILES) constraints/r2c_flow.sdc constraints/r2c_common.sdc tools/synth.tcl tools/tools.mk
+
+$(SYNTH)/inputs.sha: $(LIBRARY_LISTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS) $(LIBRARY_LISTS))
+
+$(SYNTH)/r2c.v: $(SYNTH)/inputs.sha
 	@test -n "$(RTL_FILES)" || { echo "no RTL: rtl/ is empty and design.json is missing"; exit 1; }
 	mkdir -p $(SYNTH)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $(SYNTH)/files.list
@@ -63,23 +83,28 @@ $(SYNTH)/r2c.v: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(LIBRA
 #------------------------------------------------------------------------------
 # The netlist and SDC go in as the flow's synthesis results, which make -o
 # keeps it from rebuilding; a new netlist removes the database made from the
-# old one. A changed hook removes the database of its stage, so the flow
-# starts again from there.
+# old one. Each stage below has a stamp of its hooks and settings beside its
+# database, and a changed stamp removes that database, so the flow starts
+# again from there.
 ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/flow/config.mk WORK_HOME=$(FLOW) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_HOOKS := flow/config.mk flow/layer_rc.tcl flow/floorplan_outline.tcl flow/floorplan.tcl \
-  flow/scan_swap.tcl flow/scan_common.tcl flow/pins.tcl
+FLOW_SDC_FILES  := constraints/r2c_flow.sdc constraints/r2c_common.sdc
+FLOORPLAN_HOOKS := flow/config.mk flow/library_lists.tcl flow/layer_rc.tcl flow/floorplan_outline.tcl \
+  flow/floorplan.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/pins.tcl flow/fastroute.tcl
 comma := ,
 space := $(subst ,, )
 STAGE_HOOKS := \
+  1_synth.odb:$(subst $(space),$(comma),$(FLOW_SDC_FILES)) \
   2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS))) \
   2_2_floorplan_macro.odb:flow/macro_place.tcl \
   2_4_floorplan_pdn.odb:flow/pdn.tcl \
   3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/scan_enable_tree.tcl,flow/check_placed.tcl \
-  4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,tools/tools.mk
+  4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl,tools/tools.mk \
+  5_1_grt.odb:flow/pre_global_route.tcl,flow/global_route.tcl \
+  5_2_route.odb:flow/detail_route.tcl
 
 .PHONY: flow-inputs
 flow-inputs: $(SYNTH)/r2c.v $(LIBRARY_LISTS)
@@ -89,17 +114,15 @@ flow-inputs: $(SYNTH)/r2c.v $(LIBRARY_LISTS)
 	  cp constraints/r2c_flow.sdc $(RESULTS)/1_2_yosys.sdc; \
 	  rm -f $(RESULTS)/1_synth.*; \
 	fi
-	for sdc in $(SDC_FILES); do \
-	  if [ -f $(RESULTS)/1_synth.odb ] && [ $$sdc -nt $(RESULTS)/1_synth.odb ]; then \
-	    echo "$$sdc changed: 1_synth again"; rm -f $(RESULTS)/1_synth.*; \
-	  fi; \
-	done
 	for entry in $(STAGE_HOOKS); do \
 	  stage=$${entry%%:*}; hooks=$$(echo $${entry#*:} | tr , ' '); \
-	  if [ -f $(RESULTS)/$$stage ]; then \
-	    for hook in $$hooks; do \
-	      if [ $$hook -nt $(RESULTS)/$$stage ]; then echo "$$hook changed: $$stage again"; rm -f $(RESULTS)/$$stage; break; fi; \
-	    done; \
+	  sha256sum $$hooks > $(RESULTS)/$$stage.sha.new || exit 1; \
+	  if cmp -s $(RESULTS)/$$stage.sha.new $(RESULTS)/$$stage.sha; then \
+	    rm $(RESULTS)/$$stage.sha.new; \
+	  else \
+	    [ ! -f $(RESULTS)/$$stage ] || echo "$$stage: hooks or settings changed, stage again"; \
+	    rm -f $(RESULTS)/$$stage; [ $$stage != 1_synth.odb ] || rm -f $(RESULTS)/1_synth.*; \
+	    mv $(RESULTS)/$$stage.sha.new $(RESULTS)/$$stage.sha; \
 	  fi; \
 	done
 
@@ -135,23 +158,110 @@ cts: flow-inputs
 	$(MAKE) --no-print-directory -k cts-timing clock-report slvt-count
 
 #------------------------------------------------------------------------------
+# Routing, ECO and finishing
+#------------------------------------------------------------------------------
+route: flow-inputs
+	$(ORFS) route
+
+# The ECO reads the filled route and its result takes the place of
+# 5_route.odb, which finishing reads. Being newer than the fill it was
+# copied from, the flow keeps it until the route is made again.
+$(RESULTS)/5_4_eco.sha: FORCE
+	$(call stamp,$(ECO_SCRIPT) flow/layer_rc.tcl flow/config.mk)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_4_eco.sha
+	R2C_IN=$(RESULTS)/5_3_fillcell.odb R2C_SDC=$(RESULTS)/5_route.sdc R2C_OUT=$@.tmp R2C_REPORTS=$(REPORTS) \
+	  R2C_SLOW_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  R2C_FAST_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk fast-libs)" \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) $(ECO_SCRIPT) > $(LOGS)/5_4_eco.log 2>&1 || { tail -20 $(LOGS)/5_4_eco.log; exit 1; }
+	mv $@.tmp $@
+	cp $@ $(RESULTS)/5_route.odb
+	grep -E "^eco:" $(LOGS)/5_4_eco.log
+
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
+
+FINAL := $(FLOW)/final
+
+finish: eco
+	$(ORFS) finish
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/r2c.def
+	cp $(RESULTS)/6_final.gds $(FINAL)/r2c.gds
+	cp $(RESULTS)/6_final.v $(FINAL)/r2c.v
+
+#------------------------------------------------------------------------------
 # Own checks
 #------------------------------------------------------------------------------
 check-floorplan:
 	R2C_ODB=$(RESULTS)/3_3_place_gp.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
+# The database under check: the tree by default, the routed block with
+# extracted wires from final-checks.
+CHECK_ODB     ?= $(RESULTS)/4_cts.odb
+CHECK_EXTRACT ?= 0
+CLOCK_REPORT  ?= $(REPORTS)/clock_report.txt
+
 clock-report: $(LIBRARY_LISTS)
-	rm -f $(REPORTS)/clock_report.txt
+	rm -f $(CLOCK_REPORT)
 	status=0; \
 	for corner in SS:slow FF:fast; do \
-	  R2C_ODB=$(RESULTS)/4_cts.odb R2C_REPORT=$(REPORTS)/clock_report.txt R2C_CORNER=$${corner%%:*} \
+	  R2C_ODB=$(CHECK_ODB) R2C_REPORT=$(CLOCK_REPORT) R2C_CORNER=$${corner%%:*} R2C_EXTRACT=$(CHECK_EXTRACT) \
 	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
 	    $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/clock_report.tcl > $(LOGS)/clock_report_$${corner%%:*}.log || status=1; \
 	done; \
-	grep -E "insertion|PASS|FAIL" $(REPORTS)/clock_report.txt; exit $$status
+	grep -E "insertion|row bank|PASS|FAIL" $(CLOCK_REPORT); exit $$status
 
 slvt-count:
-	R2C_ODB=$(RESULTS)/4_cts.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/slvt_count.tcl
+	R2C_ODB=$(CHECK_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/slvt_count.tcl
+
+utilization:
+	R2C_ODB=$(CHECK_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/utilization.tcl
+
+final-checks: $(LIBRARY_LISTS)
+	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization \
+	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(REPORTS)/final_clock_report.txt
+
+routed-picture: $(LIBRARY_LISTS)
+	R2C_DEF=$(FINAL)/r2c.def R2C_IMAGE=$(REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
+	  R2C_LEFS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk lefs)" \
+	  $(PIN) $(IMAGE_EXE) -no_init -exit scripts/routed_image.tcl > $(LOGS)/routed_image.log 2>&1
+
+#------------------------------------------------------------------------------
+# Hand-off views, each in a session of its own
+#------------------------------------------------------------------------------
+VIEWS := $(FLOW)/views
+VIEW   = R2C_ODB=$(RESULTS)/6_final.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/views.tcl
+
+views: $(LIBRARY_LISTS)
+	mkdir -p $(VIEWS)
+	R2C_VIEW=lef R2C_OUT=$(VIEWS)/r2c.lef $(VIEW) > $(LOGS)/views_lef.log
+	for corner in ss:slow tt:typical ff:fast; do \
+	  R2C_VIEW=lib R2C_CORNER=$${corner%%:*} R2C_OUT=$(VIEWS)/r2c_$${corner%%:*}.lib \
+	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
+	    $(VIEW) > $(LOGS)/views_lib_$${corner%%:*}.log || exit 1; \
+	done
+	R2C_VIEW=spef R2C_OUT=$(VIEWS)/r2c.spef R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  $(VIEW) > $(LOGS)/views_spef.log
+	for mode in func shift; do \
+	  R2C_VIEW=sdc R2C_MODE=$$mode R2C_OUT=$(VIEWS)/r2c_$$mode.sdc \
+	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	    $(VIEW) > $(LOGS)/views_sdc_$$mode.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.v $(VIEWS)/r2c.v
+	ls -l $(VIEWS)
+
+#------------------------------------------------------------------------------
+# Sign-off
+#------------------------------------------------------------------------------
+# Rebuilds what changed up to the GDS, then runs the own checks and the
+# sign-off command, each to its end; either one failing fails the target.
+signoff: finish
+	checks=0; $(MAKE) --no-print-directory -k final-checks > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
+	grep -E "^(check_floorplan|slvt_count|utilization):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	verdict=0; $(PIN) signoff run signoff/r2c.toml || verdict=1; \
+	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
+	[ $$checks = 0 ] && [ $$verdict = 0 ]
 
 ci-flow: place
 

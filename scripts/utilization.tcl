@@ -1,0 +1,31 @@
+#==============================================================================
+# utilization.tcl : cell, tap and macro area over the core
+#==============================================================================
+# R2C_ODB=DB, run by make utilization (in the place-and-route tool)
+# Fillers and decaps are left out, as at the first placement.
+read_db $::env(R2C_ODB)
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+set areas {cells 0.0 taps 0.0 macros 0.0}
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[regexp {^(FILLER|DECAP)} $name]} continue
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
+  if {[$master isBlock]} {
+    dict set areas macros [expr {[dict get $areas macros] + $area}]
+  } elseif {[string match TAPCELL* $name]} {
+    dict set areas taps [expr {[dict get $areas taps] + $area}]
+  } else {
+    dict set areas cells [expr {[dict get $areas cells] + $area}]
+    incr count
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($units * $units)}]
+set used [tcl::mathop::+ {*}[dict values $areas]]
+puts [format "utilization: %.1f%% of a %.0f um2 core; %d cells %.0f um2, taps %.0f um2, macros %.0f um2 (%s)" \
+  [expr {100.0 * $used / $core_area}] $core_area $count [dict get $areas cells] [dict get $areas taps] \
+  [dict get $areas macros] [file tail $::env(R2C_ODB)]]
