@@ -1,10 +1,11 @@
 #==============================================================================
 # synth.tcl : gatesyn synthesis of r2c at the slow corner
 #==============================================================================
-# gatesyn tools/synth.tcl TOP FILELIST LIBLIST LEFLIST SDC NETLIST REPORTS
-# FILELIST, LIBLIST and LEFLIST are files with one path a line.
+# gatesyn tools/synth.tcl TOP FILELIST LIBLIST LEFLIST SDC NETLIST REPORTS [STAGES]
+# FILELIST, LIBLIST and LEFLIST are files with one path a line. STAGES, when
+# given, receives the inner stages that guide eqcheck.
 
-lassign $argv top file_list lib_list lef_list sdc netlist reports
+lassign $argv top file_list lib_list lef_list sdc netlist reports stages
 
 proc read_list {path} {
   set channel [open $path r]
@@ -46,7 +47,11 @@ set_design_rules -same_polarity
 read_rtl -top $top [read_list $file_list]
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+if {$stages ne ""} {
+  synthesize -stages $stages
+} else {
+  synthesize
+}
 
 file mkdir $reports
 write_netlist $netlist
