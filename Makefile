@@ -74,7 +74,7 @@ $(SYNTH)/r2c.v: $(SYNTH)/inputs.sha
 	$(MAKE) --no-print-directory -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs > $(SYNTH)/libs.list
 	$(MAKE) --no-print-directory -s -f $(LIBRARY_LISTS) -f flow/lists.mk lefs > $(SYNTH)/lefs.list
 	$(PIN) $(SYNTH_EXE) $(SYNTH_SCRIPT) r2c $(SYNTH)/files.list $(SYNTH)/libs.list $(SYNTH)/lefs.list \
-	  constraints/r2c_flow.sdc $@.tmp $(SYNTH) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	  constraints/r2c_flow.sdc $@.tmp $(SYNTH) $(SYNTH)/stages > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
 	mv $@.tmp $@
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(SYNTH)/synth.log
 
@@ -274,3 +274,29 @@ clean:
 #==============================================================================
 # Simulation, model and bench targets
 #==============================================================================
+include model/model.mk
+
+.PHONY: bench placed-def early eqcheck ci
+
+# Every run of the testbench in the simulator that sign-off uses
+bench:
+	bash tb/run.sh verilator
+
+# The placed design as DEF, for the early sign-off run
+PLACED_DEF := $(FLOW)/placed/r2c.def
+
+placed-def:
+	mkdir -p $(dir $(PLACED_DEF))
+	R2C_ODB=$(RESULTS)/3_place.odb R2C_DEF=$(PLACED_DEF) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/write_def.tcl > $(FLOW)/placed/write_def.log
+
+early: placed-def
+	signoff run signoff/r2c.toml --early $(PLACED_DEF)
+
+# The placed netlist against the RTL, with the hints of its synthesis
+eqcheck:
+	R2C_CPUS=$(CPUS) R2C_THREADS=$(THREADS) bash tools/equivalence.sh $(RESULTS)/3_place.odb \
+	  $(SYNTH)/stages $(SYNTH)/libs.list $(BUILD)/equivalence
+
+# The checks of every landing
+ci:
+	bash scripts/ci.sh

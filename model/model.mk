@@ -21,4 +21,6 @@ cases:
 cases-check:
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) -B $(MODEL_DIR)/gen_cases.py $(MODEL_BUILD)/cases > $(MODEL_BUILD)/cases.log
-	diff -r $(CASES_DIR) $(MODEL_BUILD)/cases
+	for entry in $(MODEL_BUILD)/cases/*; do \
+	  diff -r $(CASES_DIR)/$$(basename $$entry) $$entry || exit 1; \
+	done

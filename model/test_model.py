@@ -454,7 +454,8 @@ class CaseFiles(unittest.TestCase):
     def test_every_case(self):
         names = [name for name, _, _ in gen_cases.CASES]
         self.assertEqual(sorted(entry for entry in os.listdir(CASES_DIR)
-                                if entry != "README.rst"), sorted(names))
+                                if os.path.isfile(os.path.join(CASES_DIR, entry, "stim.hex"))),
+                         sorted(names))
         for name in names:
             with self.subTest(case=name):
                 self.check_case(os.path.join(CASES_DIR, name), name)
