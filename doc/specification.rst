@@ -412,9 +412,31 @@ keeps its own behavioural models of all three in tb/models/.
 ``NUM_WALKERS`` is 4. The ingest spreads its rows evenly over the four lanes,
 so five or six walkers would share lanes and add cells without adding rate,
 and three would miss the throughput limit. The parameter keeps the range 3 to
-6 in the RTL, and only 4 is built and verified. The planned size is about
-50,000 cells, of which roughly 9,000 flops, plus about 3,000 hold buffers on
-the macro inputs. The first synthesis gives the measured count (runs/).
+6 in the RTL, and only 4 is built and verified.
+
+The first estimate was about 50,000 cells, of which roughly 9,000 flops, plus
+about 3,000 hold buffers on the macro inputs. The first synthesis with four
+walkers (run r03) gave 94,808 cells with 21,820 registers and 13,811 um2 of
+logic, so the planned size is corrected to about 95,000 cells and 22,000
+flops, within the ceiling of 100,000 cells. The table below gives where the
+registers lie, from the synthesis of each unit alone.
+
+==========================  ======  =========
+Unit                        Cells   Registers
+==========================  ======  =========
+Walker (each of four)       9,572   2,204
+Ingest                      19,529  5,525
+Column builder              10,002  2,136
+Column buffer               18,137  4,042
+Walk control                3,492   868
+Configuration               1,393   367
+Drain                       1,275   389
+==========================  ======  =========
+
+The walkers' 16-item output FIFOs, the ingest's staging of 16 words per lane
+and the column buffer's bank write queues hold most of the registers. Each
+was sized for the rate on the reference workload: the column buffer with
+two-entry queues reached only 4.72 cycles per row in its unit test.
 
 7 Floorplan and clocking
 ========================
