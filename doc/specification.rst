@@ -128,8 +128,10 @@ The ingest receives four words of a row per cycle, and a bank takes one word
 per cycle, so up to four rows are written into the four lanes in parallel from
 a staging store. With 128-byte rows each lane receives one word per cycle on
 average, so a lane has no spare write cycle and the staging must hold the words
-that wait for a bank at a hand-over. It is sized for 28 words, the figure with
-one cycle between arrival and write.
+that wait for a bank at a hand-over. The steady state needs 28 words in all
+with one cycle between arrival and write, but a store shared at word level
+would need four 28-to-1 read multiplexers, so each lane has a store of its own
+of 16 words (four columns of four, word k of a beat in column k).
 
 3.2 Walk
 --------
