@@ -300,3 +300,4 @@ eqcheck:
 # The checks of every landing
 ci:
 	bash scripts/ci.sh
+include scripts/checks.mk

@@ -1,0 +1,74 @@
+#==============================================================================
+# checks.mk : scan flush check
+#==============================================================================
+# The checks read the flow's results and write under build/checks only.
+
+CHECKS      := $(BUILD)/checks
+CHECK_CPUS  ?= 8-11
+CHECK_PIN   := taskset -c $(CHECK_CPUS)
+SIMULATE    ?= $(R2C_ROOT)/tools/simulate.sh
+export R2C_SIM_THREADS := 4
+
+.PHONY: own-checks scan-flush checks-bad-inputs
+
+own-checks:
+	@scan=PASS; \
+	$(MAKE) --no-print-directory scan-flush || scan=FAIL; \
+	echo "own-checks: scan-flush $$scan"; \
+	[ $$scan = PASS ]
+
+#------------------------------------------------------------------------------
+# Scan shift through every chain
+#------------------------------------------------------------------------------
+# NETLIST or ODB picks the layout under check. By default it is the final
+# netlist when it is newer than the placed database, else the placed
+# database. The chain lengths are checked against the stitch step's log.
+FINAL_NETLIST := $(RESULTS)/6_final.v
+PLACED_ODB    := $(RESULTS)/3_place.odb
+STITCH_LOG    ?= $(LOGS)/3_3_place_gp.log
+SCAN_WORK     := $(CHECKS)/scan
+
+scan-flush:
+	@rm -rf $(SCAN_WORK); mkdir -p $(SCAN_WORK)
+	@netlist="$(NETLIST)"; odb="$(ODB)"; \
+	if [ -z "$$netlist" ] && [ -z "$$odb" ]; then \
+	  if [ -f $(FINAL_NETLIST) ] && [ $(FINAL_NETLIST) -nt $(PLACED_ODB) ]; then netlist=$(FINAL_NETLIST); \
+	  else odb=$(PLACED_ODB); fi; \
+	fi; \
+	if [ -n "$$odb" ]; then \
+	  cp "$$odb" $(SCAN_WORK)/r2c.odb || { echo "scan-flush: FAIL no database $$odb"; exit 1; }; \
+	  R2C_ODB=$(SCAN_WORK)/r2c.odb R2C_NETLIST=$(SCAN_WORK)/r2c.v \
+	    $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/write_netlist.tcl > $(SCAN_WORK)/write_netlist.log 2>&1 \
+	    || { echo "scan-flush: FAIL no netlist from $$odb, see $(SCAN_WORK)/write_netlist.log"; exit 1; }; \
+	  echo "database $$odb"; \
+	else \
+	  cp "$$netlist" $(SCAN_WORK)/r2c.v || { echo "scan-flush: FAIL no netlist $$netlist"; exit 1; }; \
+	  echo "netlist $$netlist"; \
+	fi; \
+	$(CHECK_PIN) python3 scripts/scan_flush.py --netlist $(SCAN_WORK)/r2c.v --stitch-log $(STITCH_LOG) \
+	  --work $(SCAN_WORK) --simulate $(SIMULATE)
+
+#------------------------------------------------------------------------------
+# Bad inputs, each of which must fail its check
+#------------------------------------------------------------------------------
+BAD_WORK := $(CHECKS)/bad
+
+checks-bad-inputs:
+	@rm -rf $(BAD_WORK); mkdir -p $(BAD_WORK)
+	@status=0; \
+	$(MAKE) --no-print-directory scan-flush SCAN_WORK=$(BAD_WORK)/scan_good > $(BAD_WORK)/scan_good.log 2>&1; \
+	for case in "si:fault: chain 3: 3152 flops" "se:chain 5: length 3154, .* ([1-9][0-9]* mismatches|[1-9][0-9]* unknown)" \
+	    "clock:fault: chain 7: flop 50 .* clocked by core_clk" "sync:fault: chain 7: chain ends on synchronizer stage"; do \
+	  fault=$${case%%:*}; expected=$${case#*:}; \
+	  python3 tests/scan/make_bad_netlist.py $$fault $(BAD_WORK)/scan_good $(BAD_WORK)/netlist_$$fault.v \
+	    || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory scan-flush NETLIST=$(BAD_WORK)/netlist_$$fault.v \
+	    SCAN_WORK=$(BAD_WORK)/scan_$$fault > $(BAD_WORK)/scan_$$fault.log 2>&1; \
+	  if grep -q '^scan-flush: FAIL' $(BAD_WORK)/scan_$$fault.log && grep -Eq "$$expected" $(BAD_WORK)/scan_$$fault.log; then \
+	    echo "bad netlist ($$fault): $$(grep -E '^scan-flush:' $(BAD_WORK)/scan_$$fault.log)"; \
+	  else \
+	    echo "bad netlist ($$fault): scan-flush did not fail as expected, see $(BAD_WORK)/scan_$$fault.log"; status=1; \
+	  fi; \
+	done; \
+	echo "checks-bad-inputs: $$([ $$status = 0 ] && echo PASS every bad input failed its check || echo FAIL)"; \
+	exit $$status
