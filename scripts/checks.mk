@@ -1,5 +1,5 @@
 #==============================================================================
-# checks.mk : scan flush check
+# checks.mk : scan flush and reset X checks
 #==============================================================================
 # The checks read the flow's results and write under build/checks only.
 
@@ -9,13 +9,14 @@ CHECK_PIN   := taskset -c $(CHECK_CPUS)
 SIMULATE    ?= $(R2C_ROOT)/tools/simulate.sh
 export R2C_SIM_THREADS := 4
 
-.PHONY: own-checks scan-flush checks-bad-inputs
+.PHONY: own-checks scan-flush xcheck checks-bad-inputs
 
 own-checks:
-	@scan=PASS; \
+	@scan=PASS; x=PASS; \
 	$(MAKE) --no-print-directory scan-flush || scan=FAIL; \
-	echo "own-checks: scan-flush $$scan"; \
-	[ $$scan = PASS ]
+	$(MAKE) --no-print-directory xcheck || x=FAIL; \
+	echo "own-checks: scan-flush $$scan, xcheck $$x"; \
+	[ $$scan$$x = PASSPASS ]
 
 #------------------------------------------------------------------------------
 # Scan shift through every chain
@@ -49,6 +50,26 @@ scan-flush:
 	  --work $(SCAN_WORK) --simulate $(SIMULATE)
 
 #------------------------------------------------------------------------------
+# Control outputs known after reset, RTL and synthesized netlist
+#------------------------------------------------------------------------------
+XCHECK_NETLIST ?= $(SYNTH)/r2c.v
+
+xcheck:
+	@rm -rf $(CHECKS)/xcheck_rtl $(CHECKS)/xcheck_netlist; mkdir -p $(CHECKS)/xcheck_netlist
+	@rtl=PASS; netlist=PASS; \
+	$(CHECK_PIN) python3 scripts/xcheck.py --work $(CHECKS)/xcheck_rtl --simulate $(SIMULATE) || rtl=FAIL; \
+	if cp $(XCHECK_NETLIST) $(CHECKS)/xcheck_netlist/r2c.v; then \
+	  echo "netlist $(XCHECK_NETLIST)"; \
+	  $(CHECK_PIN) python3 scripts/xcheck.py --work $(CHECKS)/xcheck_netlist --simulate $(SIMULATE) \
+	    --netlist $(CHECKS)/xcheck_netlist/r2c.v || netlist=FAIL; \
+	else \
+	  echo "xcheck netlist: FAIL no synthesized netlist $(XCHECK_NETLIST)"; netlist=FAIL; \
+	fi; \
+	verdict=$$([ $$rtl$$netlist = PASSPASS ] && echo PASS || echo FAIL); \
+	echo "xcheck: $$verdict RTL $$rtl, synthesized netlist $$netlist"; \
+	[ $$verdict = PASS ]
+
+#------------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check
 #------------------------------------------------------------------------------
 BAD_WORK := $(CHECKS)/bad
@@ -70,5 +91,13 @@ checks-bad-inputs:
 	    echo "bad netlist ($$fault): scan-flush did not fail as expected, see $(BAD_WORK)/scan_$$fault.log"; status=1; \
 	  fi; \
 	done; \
+	python3 tests/xcheck/make_bad_rtl.py $(BAD_WORK)/rtl || status=1; \
+	$(CHECK_PIN) python3 scripts/xcheck.py --work $(BAD_WORK)/xcheck --simulate $(SIMULATE) \
+	  --sources $(BAD_WORK)/rtl/sources.list > $(BAD_WORK)/xcheck.log 2>&1; \
+	if grep -q '^xcheck rtl: FAIL' $(BAD_WORK)/xcheck.log && grep -q '^xcheck: col_tlast .*unknown in' $(BAD_WORK)/xcheck.log; then \
+	  echo "bad RTL: $$(grep -E '^xcheck: .*unknown in' $(BAD_WORK)/xcheck.log | tr -s ' ' | paste -sd ';')"; \
+	else \
+	  echo "bad RTL: xcheck did not report col_tlast, see $(BAD_WORK)/xcheck.log"; status=1; \
+	fi; \
 	echo "checks-bad-inputs: $$([ $$status = 0 ] && echo PASS every bad input failed its check || echo FAIL)"; \
 	exit $$status
