@@ -54,10 +54,14 @@ scan-flush:
 #------------------------------------------------------------------------------
 XCHECK_NETLIST ?= $(SYNTH)/r2c.v
 
+# ahb_start_tb starts the bus side in one power-up state that X hides,
+# BUS_WAIT with an early start, and checks the bus outputs in reset.
 xcheck:
-	@rm -rf $(CHECKS)/xcheck_rtl $(CHECKS)/xcheck_netlist; mkdir -p $(CHECKS)/xcheck_netlist
-	@rtl=PASS; netlist=PASS; \
+	@rm -rf $(CHECKS)/xcheck_rtl $(CHECKS)/xcheck_netlist $(CHECKS)/xcheck_start; mkdir -p $(CHECKS)/xcheck_netlist
+	@rtl=PASS; netlist=PASS; start=PASS; \
 	$(CHECK_PIN) python3 scripts/xcheck.py --work $(CHECKS)/xcheck_rtl --simulate $(SIMULATE) || rtl=FAIL; \
+	$(CHECK_PIN) python3 scripts/xcheck.py --work $(CHECKS)/xcheck_start --simulate $(SIMULATE) \
+	  --bench ahb_start_tb || start=FAIL; \
 	if cp $(XCHECK_NETLIST) $(CHECKS)/xcheck_netlist/r2c.v; then \
 	  echo "netlist $(XCHECK_NETLIST)"; \
 	  $(CHECK_PIN) python3 scripts/xcheck.py --work $(CHECKS)/xcheck_netlist --simulate $(SIMULATE) \
@@ -65,8 +69,8 @@ xcheck:
 	else \
 	  echo "xcheck netlist: FAIL no synthesized netlist $(XCHECK_NETLIST)"; netlist=FAIL; \
 	fi; \
-	verdict=$$([ $$rtl$$netlist = PASSPASS ] && echo PASS || echo FAIL); \
-	echo "xcheck: $$verdict RTL $$rtl, synthesized netlist $$netlist"; \
+	verdict=$$([ $$rtl$$netlist$$start = PASSPASSPASS ] && echo PASS || echo FAIL); \
+	echo "xcheck: $$verdict RTL $$rtl, synthesized netlist $$netlist, RTL from BUS_WAIT $$start"; \
 	[ $$verdict = PASS ]
 
 #------------------------------------------------------------------------------

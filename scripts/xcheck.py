@@ -2,7 +2,7 @@
 # ============================================================================
 # xcheck.py : four-state reset check of the RTL or a netlist
 # ============================================================================
-"""xcheck.py --work DIR --simulate CMD [--sources LIST | --netlist V]
+"""xcheck.py --work DIR --simulate CMD [--sources LIST | --netlist V] [--bench TB]
 
 Without --netlist the RTL runs, from design.json's files or from LIST (one
 path a line). Exit 0 only when the testbench sees every control output known.
@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--sources")
     parser.add_argument("--netlist")
+    parser.add_argument("--bench", default="xcheck_tb")
     options = parser.parse_args()
 
     start = time.time()
@@ -55,7 +56,7 @@ def main():
 
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        for name in [f"{ROOT}/tests/xcheck/xcheck_tb.sv"] + design + macros:
+        for name in [f"{ROOT}/tests/xcheck/{options.bench}.sv"] + design + macros:
             handle.write(name + "\n")
         for name in cells:
             handle.write(f"-v {name}\n")
@@ -63,15 +64,18 @@ def main():
     # Simulation
     log = os.path.join(work, "simulation.log")
     mode = "netlist" if options.netlist else "rtl"
-    status = subprocess.call([options.simulate, mode, file_list, "xcheck_tb", log])
+    status = subprocess.call([options.simulate, mode, file_list, options.bench, log])
     text = open(log, errors="replace").read() if os.path.isfile(log) else ""
-    for line in re.findall(r"^xcheck: .*(?:unknown in|under core_rst_n).*$", text, flags=re.M):
+    for line in re.findall(r"^xcheck: .*(?:unknown in|under core_rst_n|hresetn|no access).*$", text, flags=re.M):
         print(line)
     passed = re.search(r"^xcheck: PASS (.*)$", text, flags=re.M)
     failed = re.search(r"xcheck: FAIL (\d+) unknown samples, (\d+) forced", text)
-    verdict = "PASS" if status == 0 and passed and not failed else "FAIL"
+    other = re.search(r"xcheck: FAIL (.*)$", text, flags=re.M)
+    verdict = "PASS" if status == 0 and passed and not other else "FAIL"
     if passed:
         summary = passed.group(1)
+    elif other and not failed:
+        summary = other.group(1)
     elif failed:
         outputs = re.findall(r"^xcheck: (\w+) +unknown in (\d+) samples", text, flags=re.M)
         summary = (f"{failed.group(1)} unknown samples ({', '.join(f'{name} {count}' for name, count in outputs)}), "
@@ -80,7 +84,7 @@ def main():
         summary = f"simulator exit {status} and no verdict, see {log}"
         for line in [line for line in text.splitlines() if re.search(r"\berror\b|fatal", line, flags=re.I)][:5]:
             print(f"  {line}")
-    print(f"xcheck {mode}: {verdict} {label}: {summary}, {time.time() - start:.0f} s")
+    print(f"xcheck {mode}: {verdict} {options.bench} on {label}: {summary}, {time.time() - start:.0f} s")
     return 0 if verdict == "PASS" else 1
 
 
