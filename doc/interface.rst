@@ -72,17 +72,17 @@ and ``col_tvalid`` are forced low by the asserted ``core_rst_n`` itself, without
 waiting for a clock edge, so neither stream completes a transfer at the edge on
 which the reset is first seen.
 
-=================  ===========================  ===================
+=================  ===========================  ============================
 Output             ``core_rst_n`` low           ``hresetn`` low
-=================  ===========================  ===================
+=================  ===========================  ============================
 ``row_tready``     0                            unchanged behaviour
 ``col_tvalid``     0                            unchanged behaviour
 ``col_*`` others   any value, no beat is valid  unchanged behaviour
-``ahb_hreadyout``  1 between accesses           1
+``ahb_hreadyout``  1 between accesses           1 from the third hclk edge
 ``ahb_hresp``      ERROR response (5.3)         0
 ``ahb_hrdata``     0                            0
 ``scan_out``       0 (functional mode)          0 (functional mode)
-=================  ===========================  ===================
+=================  ===========================  ============================
 
 2 Row input
 ===========

@@ -137,7 +137,8 @@ module r2c_ahb #(
   logic        hreadyout_q;
   logic        hresp_q;
   logic [31:0] hrdata_q;
-  logic        early_start_q;
+  logic [1:0]  early_start_q;
+  logic        early_capture;
   logic        reset_idle_q;
 
   logic [11:0] address_q;
@@ -173,24 +174,27 @@ module r2c_ahb #(
   // synchronized reset is still low (the first cycles after release) is kept
   // and served once the reset ends. The bus drives IDLE during reset, and an
   // address phase counts only after an IDLE cycle under reset, so that one
-  // still driven on the first reset edge is dropped with its transfer.
+  // still driven on the first reset edge is dropped with its transfer. An
+  // early start is held for two reset cycles at most, so that a state that
+  // the flops power up in is cleared within the minimum reset length.
+  assign early_capture = address_phase && reset_idle_q;
+
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      request_q    <= 1'b0;
-      hresp_q      <= 1'b0;
-      hrdata_q     <= '0;
-      reset_idle_q <= !(ahb_hsel && ahb_htrans[1]);
-      if (address_phase && reset_idle_q) begin
-        bus_state_q   <= BUS_WAIT;
-        hreadyout_q   <= 1'b0;
-        early_start_q <= 1'b1;
-      end else if (!(bus_state_q == BUS_WAIT && early_start_q)) begin
-        bus_state_q   <= BUS_READY;
-        hreadyout_q   <= 1'b1;
-        early_start_q <= 1'b0;
+      request_q     <= 1'b0;
+      hresp_q       <= 1'b0;
+      hrdata_q      <= '0;
+      reset_idle_q  <= !(ahb_hsel && ahb_htrans[1]);
+      early_start_q <= {early_start_q[0], early_capture};
+      if (early_capture) begin
+        bus_state_q <= BUS_WAIT;
+        hreadyout_q <= 1'b0;
+      end else if (!(bus_state_q == BUS_WAIT && (|early_start_q))) begin
+        bus_state_q <= BUS_READY;
+        hreadyout_q <= 1'b1;
       end
     end else begin
-      early_start_q <= 1'b0;
+      early_start_q <= '0;
       reset_idle_q  <= 1'b0;
       hrdata_q      <= '0;
       case (bus_state_q)
