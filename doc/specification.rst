@@ -28,15 +28,15 @@ repeat.
 2 Clocks, resets and modes
 ==========================
 
-The table below lists the clocks. They are asynchronous to each other.
+The table below lists the clocks with their setup and hold uncertainty. They
+are asynchronous to each other.
 
-============  =====================  =======  ======  =====================================
-Clock         Period                 Setup    Hold    Loads
-                                     uncert.  uncert.
-============  =====================  =======  ======  =====================================
-``core_clk``  1111 ps (10 ns shift)  33 ps    8 ps    datapath, registers, all 19 macros
-``hclk``      2222 ps (10 ns shift)  67 ps    8 ps    AHB-Lite state machine, request side
-============  =====================  =======  ======  =====================================
+============  =====================  =====  =====  =====================================
+Clock         Period                 Setup  Hold   Loads
+============  =====================  =====  =====  =====================================
+``core_clk``  1111 ps (10 ns shift)  33 ps  8 ps   datapath, registers, all 19 macros
+``hclk``      2222 ps (10 ns shift)  67 ps  8 ps   AHB-Lite state machine, request side
+============  =====================  =====  =====  =====================================
 
 Two modes are timed. In ``func`` the scan inputs are 0. In ``shift``,
 ``scan_en`` and ``test_mode`` are 1 and both clocks run at 100 MHz. There are
