@@ -77,25 +77,25 @@ and synchronizers are behind wrappers (``r2c_sram_256x64``,
 ``r2c_sram_128x64``, ``r2c_sram_64x28``, ``r2c_clock_gate``, ``r2c_sync``,
 ``r2c_reset_sync``). Shared types are in ``r2c_pkg``.
 
-=================  ================  =============================================================
-Unit               Module            Function
-=================  ================  =============================================================
-Ingest             ``r2c_ingest``    Accepts rows, reads each header, assigns rows to lanes,
-                                     stages words and writes the row buffer. Closes groups.
-Row buffer         ``r2c_rowbuf``    Eight banks, the address steering into each bank and the
-                                     read data select towards the walkers.
-Walker             ``r2c_walker``    One dereference context with a four-level stack and its
-                                     output FIFO. ``NUM_WALKERS`` instances (4).
-Walk control       ``r2c_walk_ctrl`` Bank hand-over between ingest and walkers, group records,
-                                     pass formation and descriptor fetch for all walkers.
-Column builder     ``r2c_colbuild``  Merges walker output in row order and packs the streams.
-Column buffer      ``r2c_colbuf``    Eight value and offset banks, two validity banks, block
-                                     allocation and the closed-block queue.
-Drain              ``r2c_drain``     Sends closed blocks on the column output and frees them.
-Schema store       ``r2c_schema``    The 64x28 descriptor SRAM and its access arbitration.
-Configuration      ``r2c_ahb``       AHB-Lite subordinate, the handshake, the core-domain
-                                     registers and counters.
-=================  ================  =============================================================
+=================  =================  =============================================================
+Unit               Module             Function
+=================  =================  =============================================================
+Ingest             ``r2c_ingest``     Accepts rows, reads each header, assigns rows to lanes,
+                                      stages words and writes the row buffer. Closes groups.
+Row buffer         ``r2c_rowbuf``     Eight banks, the address steering into each bank and the
+                                      read data select towards the walkers.
+Walker             ``r2c_walker``     One dereference context with a four-level stack and its
+                                      output FIFO. ``NUM_WALKERS`` instances (4).
+Walk control       ``r2c_walk_ctrl``  Bank hand-over between ingest and walkers, group records,
+                                      pass formation and descriptor fetch for all walkers.
+Column builder     ``r2c_colbuild``   Merges walker output in row order and packs the streams.
+Column buffer      ``r2c_colbuf``     Eight value and offset banks, two validity banks, block
+                                      allocation and the closed-block queue.
+Drain              ``r2c_drain``      Sends closed blocks on the column output and frees them.
+Schema store       ``r2c_schema``     The 64x28 descriptor SRAM and its access arbitration.
+Configuration      ``r2c_ahb``        AHB-Lite subordinate, the handshake, the core-domain
+                                      registers and counters.
+=================  =================  =============================================================
 
 The instance names in ``r2c`` are ``u_ingest``, ``u_rowbuf`` (banks
 ``g_bank[0..7].u_sram``), ``g_walker[0..3].u_walker``, ``u_walk_ctrl``,
