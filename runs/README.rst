@@ -2,9 +2,12 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Times are in ps
-at the SS corner in func mode, with wires estimated from placement (no
-routing yet, so overflow and DRC counts are not available). Rows marked
+Each row is one run of the flow that decided something. Up to r07, times
+are in ps at the SS corner in func mode, with wires estimated from
+placement (no routing yet, so overflow and DRC counts are not available).
+From r08 on the layout is routed: WNS, TNS and hold are the sign-off run's
+worst over its corners and modes on extracted wires, overflow is that of
+global routing, and DRC counts the sign-off deck's markers. Rows marked
 *provisional top* ran on a top written for flow development before the
 RTL existed; it was not kept.
 
@@ -18,6 +21,7 @@ r04    94,808 cells        place      -93.8   -3495.5  -6.8   n/a        n/a    
 r05    86,685 cells        cts        -32.7   -207.9   +29.2  n/a        n/a     core 189.2 x 283.0 um             `r05_sram_clocks.rst`_
 r06    93,457 cells        cts        -11.6   -15.4    +32.9  n/a        n/a     core 189.2 x 283.0 um, 53.5 %     `r06_trial_clock_tree.rst`_
 r07    93,457 cells        place      --      --       --     n/a        n/a     core 189.2 x 283.0 um, 53.5 %     `r07_floorplan_check_case.rst`_
+r08    95,400 cells        GDS        +36.4   0        +12.5  0          0       core 190.1 x 285.1 um, 54.6 %     `r08_first_route.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -27,6 +31,19 @@ r07    93,457 cells        place      --      --       --     n/a        n/a    
 .. _r05_sram_clocks.rst: r05_sram_clocks.rst
 .. _r06_trial_clock_tree.rst: r06_trial_clock_tree.rst
 .. _r07_floorplan_check_case.rst: r07_floorplan_check_case.rst
+.. _r08_first_route.rst: r08_first_route.rst
+
+The table below gives the clock and size figures of the routed runs, from
+the own checks on the final database with extracted wires (insertion and
+skew over every flop and the 19 SRAM clock pins, W2 at SS in func mode).
+
+=====  ============  ===========  ==================  ==================  ======================  ===============
+Run    Hold buffers  W2 slack     core_clk SS         core_clk FF         Vt mix (logic cells)    Utilization
+                                  insertion, skew     insertion, skew                             first, final
+=====  ============  ===========  ==================  ==================  ======================  ===============
+r08    7,921         +24.9 ps     308.1 ps, 52.0 ps   202.8 ps, 45.0 ps   RVT 88.7 %, LVT 11.3 %  53.2 %, 54.6 %
+=====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
-blue with their pin edge red, ports red.
+blue with their pin edge red, ports red. The routed layout of r08 is in
+``r08_routed.png``.
