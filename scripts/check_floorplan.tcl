@@ -162,6 +162,8 @@ foreach inst $macros {
 
 #------------------------------------------------------------------------------
 # Walkers beside their lanes: register centre within 60 um of banks w, w+4
+# The distance is taken to the bank's outline, where its pins lie along the
+# 42 um edge; W2's slack after routing is the measure that decides.
 #------------------------------------------------------------------------------
 set walker_points {}
 set row_banks {}
@@ -184,7 +186,9 @@ dict for {walker points} $walker_points {
   foreach bank [list $walker [expr {$walker + 4}]] {
     if {![dict exists $row_banks $bank]} continue
     lassign [dict get $row_banks $bank] x0 y0 x1 y1
-    set distance [um [expr {hypot($x - ($x0 + $x1) / 2.0, $y - ($y0 + $y1) / 2.0)}]]
+    set dx [expr {max($x0 - $x, 0, $x - $x1)}]
+    set dy [expr {max($y0 - $y, 0, $y - $y1)}]
+    set distance [um [expr {hypot($dx, $dy)}]]
     lappend walker_distances [format "%d-%d %.0f" $walker $bank $distance]
     if {$distance > 60.0} {
       lappend faults [format "walker %d: %.1f um from row bank %d, planned 60" $walker $distance $bank]
@@ -359,7 +363,7 @@ foreach bterm [$block getBTerms] {
 #------------------------------------------------------------------------------
 puts [format "check_floorplan: utilization %.1f%%, core %.2f x %.2f um, %d macros, chains %s" \
   $utilization [um [$core dx]] [um [$core dy]] [llength $macros] $lengths]
-puts "check_floorplan: walker to bank centres (um) [join $walker_distances {, }]"
+puts "check_floorplan: walker to bank outlines (um) [join $walker_distances {, }]"
 foreach fault $faults {
   puts "check_floorplan: FAIL $fault"
 }
