@@ -72,8 +72,10 @@ while {[llength $loads] > 1} {
     set ys [lmap entry $group { lindex $entry 2 }]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    # instance and net must differ in name: a netlist reader refuses a cell
+    # named like a wire
     set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$count"]
-    set net [odb::dbNet_create $block "scan_en_tree_${level}_$count"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$count"]
     foreach entry $group {
       set iterm [lindex $entry 0]
       $iterm disconnect
