@@ -48,6 +48,9 @@ export MACRO_PLACEMENT_TCL  = $(R2C_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO     = 1.08 1.08
 export MACRO_ROWS_HALO_X    = 1.08
 export MACRO_ROWS_HALO_Y    = 1.08
+# gap between stacked SRAMs, on the M4 pitch; at 0.96 um the gap between
+# value banks 5 and 6 overflowed by one track in global routing
+export R2C_STACK_GAP        = 1.92
 export PDN_TCL              = $(R2C_ROOT)/flow/pdn.tcl
 
 #------------------------------------------------------------------------------

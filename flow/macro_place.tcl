@@ -86,9 +86,11 @@ proc r2c_place {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Stacked macros stand 0.96 um apart (on the M4 pitch): abutted, the pins at
-# their corners came closer than the M4 spacing and the router left shorts.
-set stack_gap 0.96
+# Stacked macros stand R2C_STACK_GAP apart (on the M4 pitch): abutted, the
+# pins at their corners came closer than the M4 spacing and the router left
+# shorts, and the gaps carry the horizontal wires that cross a column on M2
+# and M4.
+set stack_gap $::env(R2C_STACK_GAP)
 set bank_pitch [expr {$bank_height + $stack_gap}]
 
 for {set lane 0} {$lane < 4} {incr lane} {

@@ -74,9 +74,10 @@ r2c_spread [lrange $row_ports $half end] west [expr {$middle + 2.0}] [expr {$die
 # Over the SRAMs only M6 runs horizontally. With the pins down the whole
 # edge, the drain spread along it and the value banks' traffic to it
 # overflowed M6 over the east column; above the stack (four value banks and
-# a validity bank, 0.96 um apart, see macro_place.tcl) every layer is free.
+# a validity bank, R2C_STACK_GAP apart, see macro_place.tcl) every layer is
+# free.
 set db [ord::get_db]
-set stack_top [expr {double([[$block getCoreArea] yMin]) / $units + 0.96 * 5 + \
+set stack_top [expr {double([[$block getCoreArea] yMin]) / $units + $::env(R2C_STACK_GAP) * 5 + \
   (4 * [[$db findMaster fakeram_256x64] getHeight] + [[$db findMaster fakeram7_128x64] getHeight]) / double($units)}]
 set col_ports [r2c_ports $block {col_tvalid col_tready col_tlast col_tid* col_tuser* col_tkeep* col_tdata*}]
 r2c_spread $col_ports east [expr {$stack_top + $corner}] [expr {$die_y1 - $corner}]

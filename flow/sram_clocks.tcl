@@ -3,20 +3,26 @@
 #==============================================================================
 # Each SRAM gets a clock buffer of its own beside the nearest leaf buffer of
 # ungated core_clk flops, fed from that leaf buffer's input net. The buffer
-# is then sized until the SRAM's clock arrives at SS between 0 and 15 ps
+# is then sized until the SRAM's clock arrives at SS between 12 and 24 ps
 # after the mean of its reference registers: for a row-buffer bank those of
 # its lane's walker (lane w holds banks w and w+4), else the leaf's own
 # flops. An earlier row-bank clock would take its lead from W2 and give it
-# to W1. Where the largest buffer is still late, the buffer moves one level
-# up the tree and starts again from the smallest.
+# to W1. The window stands 12 ps above zero because on the routed wires the
+# banks came 3 to 11 ps earlier against their walkers than on these
+# estimates. At the fast corner the banks came earlier against their
+# walkers than at SS, so they must also come 8 ps after them there (early
+# arrivals). Where the
+# largest buffer is still late, the buffer moves one level up the tree and
+# starts again from the smallest.
 
 source $::env(R2C_ROOT)/flow/scan_common.tcl
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set sram_window_low  0.0
-set sram_window_high 15.0
+set sram_window_low  12.0
+set sram_window_high 24.0
+set sram_fast_low    8.0
 set sram_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 
 proc r2c_plain {name} {
@@ -96,13 +102,15 @@ global_connect
 #------------------------------------------------------------------------------
 # Sizing against the reference registers
 #------------------------------------------------------------------------------
-# Arrivals come from the slow corner with the tree's wires estimated on M5.
+# Late arrivals come from the slow corner and early ones from the fast
+# corner, with the tree's wires estimated on M5.
 proc r2c_clock_arrivals {} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock == true"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    dict set arrivals [r2c_plain [get_full_name $pin]] $arrival
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late eq "" || $late eq "INF" || $early eq "" || $early eq "INF"} continue
+    dict set arrivals [r2c_plain [get_full_name $pin]] [list $late $early]
   }
   return $arrivals
 }
@@ -111,20 +119,26 @@ proc r2c_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# Offsets of an SRAM against its reference registers, late and early.
+proc r2c_offsets {arrivals macro flops} {
+  set offsets {}
+  foreach index {0 1} {
+    set mean [r2c_mean [lmap flop $flops { lindex [dict get $arrivals "$flop/CLK"] $index }]]
+    lappend offsets [expr {[lindex [dict get $arrivals "$macro/clk"] $index] - $mean}]
+  }
+  return $offsets
+}
+
 set_propagated_clock [all_clocks]
 set rounds 12
 for {set round 0} {$round <= $rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [r2c_clock_arrivals]
-  set walker_means {}
-  for {set lane 0} {$lane < 4} {incr lane} {
-    set values {}
-    dict for {name arrival} $arrivals {
-      if {[string match "g_walker\\\[$lane\\\].u_walker.*" $name]} {
-        lappend values $arrival
-      }
+  set walker_flops {}
+  foreach name [dict keys $arrivals] {
+    if {[regexp {^(g_walker\[(\d)\]\.u_walker\..*)/CLK$} $name -> flop lane]} {
+      dict lappend walker_flops $lane $flop
     }
-    dict set walker_means $lane [r2c_mean $values]
   }
 
   set changed 0
@@ -132,25 +146,24 @@ for {set round 0} {$round <= $rounds} {incr round} {
   for {set index 0} {$index < [llength $srams]} {incr index} {
     set sram [lindex $srams $index]
     set macro [dict get $sram macro]
-    set arrival [dict get $arrivals "$macro/clk"]
     set reference [dict get $sram reference]
     if {[regexp {^walker (\d)} $reference -> lane]} {
-      set mean [dict get $walker_means $lane]
+      set flops [dict get $walker_flops $lane]
     } else {
-      set mean [r2c_mean [lmap flop [dict get $sram flops] { dict get $arrivals "$flop/CLK" }]]
+      set flops [dict get $sram flops]
     }
-    set offset [expr {$arrival - $mean}]
+    lassign [r2c_offsets $arrivals $macro $flops] late early
     set size [dict get $sram size]
-    lappend lines [format "sram_clocks: %-40s %-8s %6.1f ps after %s (%.1f um from its leaf, fed by %s)" \
-      $macro [lindex $sram_sizes $size] $offset $reference [dict get $sram distance] \
+    lappend lines [format "sram_clocks: %-40s %-8s %6.1f ps (fast %5.1f ps) after %s (%.1f um from its leaf, fed by %s)" \
+      $macro [lindex $sram_sizes $size] $late $early $reference [dict get $sram distance] \
       [[[[dict get $sram buffer] findITerm A] getNet] getName]]
     if {$round == $rounds} continue
     set buffer [dict get $sram buffer]
-    if {$offset < $sram_window_low && $size > 0} {
+    if {($late < $sram_window_low || $early < $sram_fast_low) && $size > 0} {
       incr size -1
-    } elseif {$offset > $sram_window_high && $size < [llength $sram_sizes] - 1} {
+    } elseif {$late > $sram_window_high && $early > $sram_fast_low && $size < [llength $sram_sizes] - 1} {
       incr size
-    } elseif {$offset > $sram_window_high} {
+    } elseif {$late > $sram_window_high && $early > $sram_fast_low} {
       # one level up: the input net of the buffer that drives the feed
       set feed [[$buffer findITerm A] getNet]
       set driver [r2c_driver $feed]
