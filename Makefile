@@ -30,7 +30,7 @@ endif
 
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan place cts route eco finish final-checks utilization routed-picture views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+.PHONY: all synth floorplan place cts route eco finish final-checks utilization routed-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -47,10 +47,11 @@ $(LIBRARY_LISTS): flow/library_lists.tcl
 #------------------------------------------------------------------------------
 # A stamp holds the hashes of a step's inputs and is rewritten only when
 # they change, so that steps follow content, not file dates. A fresh
-# checkout has no stamps and builds everything.
+# checkout has no stamps and builds everything. Only file names are kept
+# beside the hashes, so that another build folder gives the same stamp.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed 's|  .*/|  |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
@@ -101,7 +102,7 @@ STAGE_HOOKS := \
   2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS))) \
   2_2_floorplan_macro.odb:flow/macro_place.tcl \
   2_4_floorplan_pdn.odb:flow/pdn.tcl \
-  3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/scan_enable_tree.tcl,flow/check_placed.tcl \
+  3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/scan_enable_tree.tcl,flow/port_buffers.tcl,flow/check_placed.tcl \
   4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl,tools/tools.mk \
   5_1_grt.odb:flow/pre_global_route.tcl,flow/global_route.tcl \
   5_2_route.odb:flow/detail_route.tcl
@@ -148,6 +149,14 @@ cts-timing: $(LIBRARY_LISTS)
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/timing_report.tcl > $(LOGS)/cts_timing_ff.log
 	head -4 $(REPORTS)/cts_timing.txt
 	head -4 $(REPORTS)/cts_timing_ff.txt
+
+routed-timing: $(LIBRARY_LISTS)
+	for corner in SS:slow FF:fast; do \
+	  R2C_ODB=$(RESULTS)/6_final.odb R2C_REPORT=$(REPORTS)/routed_timing_$${corner%%:*}.txt R2C_PROPAGATED=1 R2C_EXTRACT=1 \
+	    R2C_CORNER=$${corner%%:*} R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
+	    $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/timing_report.tcl > $(LOGS)/routed_timing_$${corner%%:*}.log || exit 1; \
+	  head -4 $(REPORTS)/routed_timing_$${corner%%:*}.txt; \
+	done
 
 picture:
 	R2C_ODB=$(RESULTS)/3_place.odb R2C_BOXES=$(REPORTS)/placed_boxes.txt $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/layout_boxes.tcl > /dev/null
@@ -219,7 +228,7 @@ utilization:
 	R2C_ODB=$(CHECK_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/utilization.tcl
 
 final-checks: $(LIBRARY_LISTS)
-	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization routed-timing \
 	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(REPORTS)/final_clock_report.txt
 
 routed-picture: $(LIBRARY_LISTS)
@@ -256,10 +265,13 @@ views: $(LIBRARY_LISTS)
 #------------------------------------------------------------------------------
 # Rebuilds what changed up to the GDS, then runs the own checks and the
 # sign-off command, each to its end; either one failing fails the target.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	checks=0; $(MAKE) --no-print-directory -k final-checks > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
 	grep -E "^(check_floorplan|slvt_count|utilization):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
-	verdict=0; $(PIN) signoff run signoff/r2c.toml || verdict=1; \
+	verdict=0; $(PIN) signoff run signoff/r2c.toml $(SIGNOFF_FLAGS) || verdict=1; \
 	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
 	[ $$checks = 0 ] && [ $$verdict = 0 ]
 

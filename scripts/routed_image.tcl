@@ -22,7 +22,7 @@ proc r2c_routed_image {} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  save_image -resolution [expr {$height / 600.0}] $::env(R2C_IMAGE)
+  save_image -resolution [expr {$height / 500.0}] $::env(R2C_IMAGE)
 }
 gui::show r2c_routed_image false
 if {![file exists $::env(R2C_IMAGE)]} {

@@ -5,10 +5,15 @@
 # Fails on any SLVT instance, and on a clock buffer, inverter or gate that
 # is not LVT (cells that drive a clock net).
 read_db $::env(R2C_ODB)
-set counts {RVT 0 LVT 0 SLVT 0 other 0}
+set counts {RVT 0 LVT 0 SLVT 0 other 0 physical 0}
 set slvt {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
+  # fillers, decaps and taps stay out of the mix, but not out of the SLVT count
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $name] && ![regexp {_SL$} $name]} {
+    dict incr counts physical
+    continue
+  }
   switch -regexp -- $name {
     {_SL$}  { dict incr counts SLVT; lappend slvt [$inst getName] }
     {_L$}   { dict incr counts LVT }
@@ -17,9 +22,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set cells [expr {[dict get $counts RVT] + [dict get $counts LVT] + [dict get $counts SLVT]}]
-puts [format "slvt_count: %d SLVT instances (limit 0); RVT %d (%.1f%%), LVT %d (%.1f%%), macros and others %d" \
+puts [format "slvt_count: %d SLVT instances (limit 0); RVT %d (%.1f%%), LVT %d (%.1f%%), macros and others %d, fillers, decaps and taps %d" \
   [dict get $counts SLVT] [dict get $counts RVT] [expr {100.0 * [dict get $counts RVT] / $cells}] \
-  [dict get $counts LVT] [expr {100.0 * [dict get $counts LVT] / $cells}] [dict get $counts other]]
+  [dict get $counts LVT] [expr {100.0 * [dict get $counts LVT] / $cells}] [dict get $counts other] [dict get $counts physical]]
 foreach name [lrange $slvt 0 9] {
   puts "slvt_count: SLVT $name"
 }

@@ -2,10 +2,13 @@
 # timing_report.tcl : placed timing at SS, and the dereference loop paths
 #==============================================================================
 # R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE [R2C_CORNER=SS] [R2C_MODE=func]
-#   run by make placed-timing and cts-timing (in the place-and-route tool)
-# A sign-off mode's SDC (func by default), wires estimated from placement,
-# clocks ideal or, after CTS, propagated (R2C_PROPAGATED=1). W1: row-buffer read
-# data to walker registers. W2: walker registers to row-buffer addresses.
+#   [R2C_PROPAGATED=1] [R2C_EXTRACT=1]
+#   run by make placed-timing, cts-timing and routed-timing (in the
+#   place-and-route tool)
+# A sign-off mode's SDC (func by default), wires estimated from placement or,
+# on a routed database, extracted; clocks ideal or, after CTS, propagated.
+# W1: row-buffer read data to walker registers. W2: walker registers to
+# row-buffer addresses.
 
 foreach lib $::env(R2C_LIBS) {
   read_liberty $lib
@@ -17,7 +20,11 @@ if {[info exists ::env(R2C_PROPAGATED)] && $::env(R2C_PROPAGATED)} {
 set mode [expr {[info exists ::env(R2C_MODE)] ? $::env(R2C_MODE) : "func"}]
 read_sdc constraints/r2c_$mode.sdc
 source flow/layer_rc.tcl
-estimate_parasitics -placement
+if {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 set walker_registers [get_cells -filter "is_sequential == true" {*g_walker*u_walker*}]
 set row_macros       [get_cells -filter "ref_name =~ fakeram*" {*u_rowbuf*}]

@@ -9,10 +9,15 @@ set units [$block getDbUnitsPerMicron]
 
 set areas {cells 0.0 taps 0.0 macros 0.0}
 set count 0
+set hold_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[regexp {^(FILLER|DECAP)} $name]} continue
+  # the repair names its hold buffers hold<N>
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr hold_buffers
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($units * $units)}]
   if {[$master isBlock]} {
     dict set areas macros [expr {[dict get $areas macros] + $area}]
@@ -26,6 +31,6 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($units * $units)}]
 set used [tcl::mathop::+ {*}[dict values $areas]]
-puts [format "utilization: %.1f%% of a %.0f um2 core; %d cells %.0f um2, taps %.0f um2, macros %.0f um2 (%s)" \
-  [expr {100.0 * $used / $core_area}] $core_area $count [dict get $areas cells] [dict get $areas taps] \
+puts [format "utilization: %.1f%% of a %.0f um2 core; %d cells %.0f um2 (%d hold buffers), taps %.0f um2, macros %.0f um2 (%s)" \
+  [expr {100.0 * $used / $core_area}] $core_area $count [dict get $areas cells] $hold_buffers [dict get $areas taps] \
   [dict get $areas macros] [file tail $::env(R2C_ODB)]]
