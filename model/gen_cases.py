@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from r2c_model import ARRAY, BANK_WORDS
+from r2c_model import ARRAY, BANK_WORDS, BLOCK_WORDS, LANES, MASK64, RECORD_BEAT
 from r2c_model import REG_CONTROL, REG_COLUMNS, REG_DESC, REG_GROUP, Model
 from r2c_rows import Null, Obj, configure, encode_row
 
@@ -340,6 +340,60 @@ def case_deep(model):
     return model
 
 
+def fanout_items(rng, fields, outer, middle, inner, nulls):
+    """Fields of a row whose slots share objects, so that its walk meets
+    far more leaf instances than the row has words.
+
+    Every top-level field is the same list of outer elements, every outer
+    element the same list of middle lists, and every middle element the
+    same list of inner leaves. Some outer elements and inner leaves are
+    null.
+    """
+    leaves = [rng.getrandbits(64) for _ in range(inner)]
+    for index in rng.sample(range(inner), nulls):
+        leaves[index] = None
+    inner_list = Obj(leaves)
+    middle_list = Obj([inner_list] * middle)
+    elements = [middle_list] * outer
+    for index in rng.sample(range(outer), nulls):
+        elements[index] = Null(rng.getrandbits(64))
+    return [Obj(elements)] * fields
+
+
+def case_fanout(model):
+    rng = random.Random(7009)
+
+    # A depth-2 pass under the root list and a depth-4 pass through field
+    # 0, each with over 2048 leaf instances in every group
+    leaves = [((ARRAY, ARRAY), 1), ((0, ARRAY, ARRAY, ARRAY), 2)]
+    start(model, leaves, 3)
+    for index in range(9):
+        items = fanout_items(rng, rng.randint(17, 20), rng.randint(40, 44), 2, rng.randint(9, 10),
+                             rng.randint(0, 2))
+        send(model, rng, encode_row(items), user=index == 8)
+    model.wait_idle()
+    return model
+
+
+def case_closing(model):
+    rng = random.Random(7010)
+    root = StructType([ListType(StructType([LeafType(WIDTHS[index % 4]) for index in range(8)])),
+                       ListType(StructType([LeafType(8)] * 6)),
+                       ListType(StructType([LeafType(2)] * 5)),
+                       LeafType(4)]
+                      + [LeafType(WIDTHS[index % 4]) for index in range(7)])
+    leaves = check_leaves(list(leaf_paths(root)))
+
+    # Mostly empty lists in small groups, so that a pass closes many empty
+    # streams at once and the closed blocks queue up
+    start(model, leaves, 2)
+    shape = Shape(null=0.1, empty=0.75, long=0.0, length=2, truncate=0.0, extra=0.0)
+    for index in range(120):
+        send(model, rng, random_row(rng, root, shape), user=index == 119 or rng.random() < 0.1)
+    model.wait_idle()
+    return model
+
+
 def case_fits(model):
     rng = random.Random(7006)
     leaves = [((0,), 8), ((1,), 8), ((2,), 8), ((3,), 8), ((4, ARRAY), 4)]
@@ -478,6 +532,16 @@ def case_malformed(model):
         send(model, rng, encode_row(good()), user=True)
         model.wait_idle()
 
+    # Length mismatches that show after the first beat, on every lane and at
+    # many word addresses of its bank
+    for index in range(40):
+        words = encode_row(good(), tail=rng.randint(0, 6))
+        if index % 5 != 4:
+            length = len(words) + rng.choice((-3, -2, -1, 1, 2, 5, 7))
+            words[0] = (words[0] & ~0xFFFF) | length
+        send(model, rng, words, user=index == 39)
+    model.wait_idle()
+
     # Discarded row that ends a batch
     send(model, rng, encode_row(good()))
     send(model, rng, [0] * 9, user=True)
@@ -531,7 +595,9 @@ GOALS = {
                    long_lists=1, widest=8),
     "deep": dict(null_levels={0, 1, 2, 3}, error_levels={1, 2}, empty_lists=1, long_lists=1),
     "wide": dict(null_levels={0, 1}, long_lists=1, widest=8),
-    "malformed": dict(error_levels={0, 1}),
+    "malformed": dict(error_levels={0, 1}, fewest_late=8),
+    "closing": dict(widest=8, empty_wide_passes=40),
+    "fanout": dict(full_leaf_validity={2, 4}),
 }
 
 CASES = [
@@ -544,13 +610,17 @@ CASES = [
     ("deep", case_deep,
      "depth-4 paths through lists and structs, long inner arrays"),
     ("malformed", case_malformed,
-     "discarded rows and every failing check between good rows"),
+     "discarded rows, every failing check, late length mismatches on every lane"),
     ("batch16", case_batch16,
      "reference rows with row_tuser on every 16th row"),
     ("schema_change", case_schema_change,
      "refused writes, then a new schema, COLUMNS and G while idle"),
     ("fits", case_fits,
      "row lengths that end groups before a row that does not fit"),
+    ("closing", case_closing,
+     "passes of five to eight leaves over mostly empty lists, in groups of two"),
+    ("fanout", case_fanout,
+     "slots that share objects, over 1024 leaf instances per group"),
 ]
 
 
@@ -567,9 +637,12 @@ class Tally:
         self.empty_lists = 0
         self.long_lists = 0
         self.widest = 0
+        self.late_rows = [0] * LANES
+        self.leaf_entries = {}
 
     def __call__(self, walk_pass, walk):
         self.widest = max(self.widest, len(walk_pass.leaves))
+        entries = self.leaf_entries.setdefault(walk_pass, [0] * len(walk_pass.leaves))
         for item in walk.items:
             if item[0] == "valid":
                 if not item[2]:
@@ -577,6 +650,7 @@ class Tally:
                 if item[3]:
                     self.error_levels.add(item[1])
             elif item[0] == "value":
+                entries[item[1]] += 1
                 if not item[2]:
                     self.null_levels.add(walk_pass.depth - 1)
                 if item[4]:
@@ -586,6 +660,40 @@ class Tally:
                     self.empty_lists += 1
                 if item[2] > 64:
                     self.long_lists += 1
+
+    # Each group walks its own pass objects, so the entries are per group
+    @property
+    def full_leaf_validity(self):
+        """Depths of passes with a leaf validity stream over one block in a group."""
+        return {walk_pass.depth for walk_pass, entries in self.leaf_entries.items()
+                if max(entries) > BLOCK_WORDS * 64}
+
+    @property
+    def empty_wide_passes(self):
+        """Groups in which a pass of five or more leaves has no leaf entry."""
+        return sum(1 for entries in self.leaf_entries.values() if len(entries) >= 5 and not any(entries))
+
+    @property
+    def fewest_late(self):
+        """Rows of the lane with the fewest length mismatches seen after the first beat."""
+        return min(self.late_rows)
+
+    def note_rows(self, model):
+        """Counts per lane the rows whose length mismatch shows after the first beat."""
+        words = []
+        rows = 0
+        for record in model.records:
+            if record >> 300 != RECORD_BEAT:
+                continue
+            keep = record >> 256 & 0xFFFFFFFF
+            words += [record >> (64 * position) & MASK64 for position in range(4)
+                      if keep >> (8 * position) & 1]
+            if record >> 288 & 1:
+                length = words[0] & 0xFFFF
+                if 5 <= length <= BANK_WORDS and len(words) >= 5 and len(words) != length:
+                    self.late_rows[rows % LANES] += 1
+                rows += 1
+                words = []
 
 
 def check_goals(name, tally):
@@ -653,7 +761,8 @@ generator refuses stimulus whose outcome would depend on timing, such as a
 register write after a closed group without an idle wait, or a group left open
 at the end. It also fails when a case no longer meets its coverage goals (the
 levels that hold nulls and failed checks, empty and long lists, the widest
-pass).
+pass, leaf validity streams of more than one block, wide passes with no leaf
+entry, and length mismatches seen after the first beat on every lane).
 
 2 Cases
 =======
@@ -713,6 +822,7 @@ def main():
         model.walk_hook = tally
         build(model)
         model.finish()
+        tally.note_rows(model)
         check_goals(name, tally)
 
         folder = os.path.join(options.folder, name)

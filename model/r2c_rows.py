@@ -21,7 +21,9 @@ class Obj:
     """An object with optional overrides of its count, offset or length.
 
     span makes the length cover the nested objects too, slack adds unused
-    words, and adjust maps the (offset, length) pair of the slot.
+    words, and adjust maps the (offset, length) pair of the slot. An Obj
+    that appears in several slots of one row is stored once, and every
+    such slot points to it.
     """
 
     def __init__(self, items, count=None, offset=None, length=None, slack=0, span=False,
@@ -53,6 +55,7 @@ class RowWriter:
 
     def __init__(self):
         self.words = []
+        self.placed = {}
 
     def fields(self, base, items):
         count = len(items)
@@ -72,7 +75,9 @@ class RowWriter:
             return item & MASK64
         if not isinstance(item, Obj):
             item = Obj(item)
-        return self.place(item)
+        if id(item) not in self.placed:
+            self.placed[id(item)] = (item, self.place(item))
+        return self.placed[id(item)][1]
 
     def place(self, item):
         base = len(self.words)

@@ -434,6 +434,65 @@ class NestedValues(unittest.TestCase):
 
 
 # =============================================================================
+# Shared objects and case goals
+# =============================================================================
+
+class SharedObjects(unittest.TestCase):
+
+    def test_one_copy(self):
+        shared = Obj([7, 8])
+        words = encode_row([shared, 5, shared])
+        self.assertEqual(len(words), 5 + 4)
+        self.assertEqual(words[2], words[4])
+        self.assertEqual(words[2], 8 * 5 | 8 * 4 << 32)
+
+    def test_fanout_walk(self):
+        rng = gen_cases.random.Random(5)
+        items = gen_cases.fanout_items(rng, 3, 6, 2, 4, 1)
+        words = encode_row(items)
+        walk_pass = form_passes(schema([((0, ARRAY, ARRAY, ARRAY), 2)]))[0]
+        walk = Walk(words, walk_pass).run()
+        self.assertEqual(walk.errors, 0)
+        self.assertEqual(walk.items, value_items(items, walk_pass))
+        self.assertEqual(sum(1 for item in walk.items if item[0] == "value"), 5 * 2 * 4)
+
+
+class CaseGoals(unittest.TestCase):
+
+    def tally(self, leaves, rows, group=64):
+        model = start(leaves, group)
+        tally = gen_cases.Tally()
+        model.walk_hook = tally
+        for index, words in enumerate(rows):
+            model.row(words, user=index == len(rows) - 1)
+        model.finish()
+        tally.note_rows(model)
+        return tally
+
+    def test_late_rows_per_lane(self):
+        good = encode_row(list(range(6)))
+        early = [len(good) + 2] + good[1:]
+        late = [len(good) - 2] + good[1:]
+        first = [len(good) - 6] + good[1:]
+        tally = self.tally([((0,), 8)], [early, good, late, good, first, early, late, late])
+        self.assertEqual(tally.late_rows, [1, 1, 2, 1])
+        self.assertEqual(tally.fewest_late, 1)
+
+    def test_full_leaf_validity(self):
+        shared = Obj(list(range(100)))
+        leaves = [((ARRAY, ARRAY), 1)]
+        self.assertEqual(self.tally(leaves, [encode_row([shared] * 11)]).full_leaf_validity, {2})
+        self.assertEqual(self.tally(leaves, [encode_row([shared] * 10)] * 3, group=1).full_leaf_validity,
+                         set())
+
+    def test_empty_wide_passes(self):
+        leaves = [((0, ARRAY, field), 8) for field in range(5)]
+        rows = [encode_row([[]]), encode_row([[]]), encode_row([[list(range(5))]])]
+        self.assertEqual(self.tally(leaves, rows, group=1).empty_wide_passes, 2)
+        self.assertEqual(self.tally(leaves[:4], rows, group=1).empty_wide_passes, 0)
+
+
+# =============================================================================
 # Committed case files
 # =============================================================================
 
