@@ -53,9 +53,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # ----------------------------------------------------------------------------
 # Scan ports in func keep the budgets of the interface whose clock they
 # share (chains 0 to 6 core_clk, chain 7 hclk), as the constraints give them.
-# A ? stands for each bracket of scan_in[7], which a pattern reads as a set.
 [[timing.port]]
-name      = ["scan_in?7?", "scan_out?7?"]
+name      = ["scan_in[7]", "scan_out[7]"]
 modes     = ["func"]
 input_ns  = [0.0, 1.000]
 output_ns = [0.0, 1.000]
@@ -68,7 +67,7 @@ output_ns = [0.0, 0.445]
 
 # In shift every port keeps its func budget against the 10 ns clocks.
 [[timing.port]]
-name      = ["ahb_*", "scan_in?7?", "scan_out?7?"]
+name      = ["ahb_*", "scan_in[7]", "scan_out[7]"]
 modes     = ["shift"]
 input_ns  = [0.0, 1.000]
 output_ns = [0.0, 1.000]
