@@ -128,7 +128,8 @@ An array or struct object has the same layout as the row without its header:
 word 0 holds its count N in ``[31:0]`` (elements of an array, fields of a
 struct; other bits 0), followed by B = ceil(N / 64) bitmap words (bit 1 is
 null) and N slots. The row and every object may hold more slots than the
-schema selects. Fields that the schema does not name are not read.
+schema selects. Fields that the schema does not name are not read. Several
+slots may reach the same object, and each is walked on its own.
 
 2.3 Discarded and malformed rows
 --------------------------------
