@@ -28,7 +28,7 @@ step() {
 # Programs that the machine must hold
 step installed  bash tools/installed.sh
 step model      make model-test cases-check
-step signoff    signoff run signoff/r2c.toml --only lock,design,bench,mutants --out build/signoff/ci
+step signoff    signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step flow       make ci-flow
 step eqcheck    make eqcheck
 step early      make early
