@@ -315,25 +315,23 @@ to do and the drain has sent every block. ``STATUS.idle`` is that state.
 ------------
 
 The table below gives the outcome of every access. A write that ends in ERROR
-changes nothing.
+changes nothing, except a descriptor write cut by a core reset.
 
-==============================================  ==========================================
-Access                                          Outcome
-==============================================  ==========================================
-read of a register or descriptor                OKAY with its value
-write to ``CONTROL``                            OKAY, takes effect at once
-write to ``GROUP``, ``COLUMNS`` or a
-descriptor while idle                           OKAY
-the same write while not idle                   ERROR, nothing changes
-write of G = 0 or G > 64, or C > 64             ERROR, nothing changes
-write to a read-only register                   ERROR
-any access to an unused address                 ERROR
-``ahb_hsize`` other than 2                      ERROR
-any access while ``core_rst_n`` is asserted     ERROR
-an access under way when ``core_rst_n`` falls   ERROR
-an access under way when ``hresetn`` falls      abandoned, the write takes effect whole or
-                                                not at all
-==============================================  ==========================================
+==========================================================  =========================================================
+Access                                                      Outcome
+==========================================================  =========================================================
+read of a register or descriptor                            OKAY with its value
+write to ``CONTROL``                                        OKAY, takes effect at once
+write to ``GROUP``, ``COLUMNS`` or a descriptor while idle  OKAY
+the same write while not idle                               ERROR, nothing changes
+write of G = 0 or G > 64, or C > 64                         ERROR, nothing changes
+write to a read-only register                               ERROR
+any access to an unused address                             ERROR
+``ahb_hsize`` other than 2                                  ERROR
+any access while ``core_rst_n`` is asserted                 ERROR
+an access under way when ``core_rst_n`` falls               ERROR, and a descriptor write may have taken effect whole
+an access under way when ``hresetn`` falls                  abandoned, a write takes effect whole or not at all
+==========================================================  =========================================================
 
 The group size and the column count are latched at the start of each group, so
 ``CONTROL`` is the only register that acts on a group already open. Clearing
