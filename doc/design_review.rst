@@ -24,13 +24,14 @@ the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 27
+   :widths: 5 26 7 26 18 18
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - Result
    * - R1
      - Handing over the row buffer by halves: with G = 64 the last row of a
        group is written 12 cycles after the walkers would need its half, so
@@ -41,6 +42,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        reset across groups, and the staging is sized from the write latency.
      - ``test=workload`` (cycles per row at most 4.0); ``test=batch16``
        (rate reported).
+     - 4.0000 cycles per row (workload); 4.0000 with an end of batch every 16 rows (batch16).
    * - R2
      - Five or six walkers share lanes (6.4 and 5.33 cycles per row), three
        miss the rate (5.33).
@@ -48,6 +50,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - ``NUM_WALKERS`` is 4 and rows go to lane i mod 4. The RTL keeps the
        range 3 to 6 but only 4 is built.
      - First synthesis run record (cell count with four walkers).
+     - 94,808 cells with four walkers (r03); the planned size is corrected to 95,000.
    * - R3
      - Walking each leaf column alone from the root re-reads shared words
        (14 reads instead of 8 for a five-leaf row).
@@ -55,6 +58,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Up to eight sibling leaves form one pass, and the walker descends once
        per pass.
      - ``test=workload`` (reads per row equal to 8).
+     - 8.0000 reads per row (workload).
    * - R4
      - Fixed column sets per group overflow with deep or wide schemas, and
        the builder then waits for space that is never freed.
@@ -62,6 +66,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - The column buffers are a pool of 16-word blocks. Each open stream owns
        one block, and the drain frees every block it sends.
      - ``test=deep`` and ``test=wide`` with long back-pressure.
+     - Both runs pass against the model, with holds of 1,000 to 3,000 cycles.
    * - R5
      - A descriptor write between two walkers' fetches of the same pass mixes
        two schemas in one column.
@@ -69,6 +74,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Walk control fetches each pass once for all walkers. Schema, group and
        column writes are accepted only while idle and end in ERROR otherwise.
      - ``test=ahb`` (write while busy, write while idle); ``test=ahb_reset``.
+     - Both runs pass.
    * - R6
      - Without the row length at the first beat, a row that does not fit the
        bank wraps or hangs the ingest.
@@ -77,6 +83,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        row that does not fit and discards rows over 256 words or with a
        wrong length, which then appear as null rows.
      - ``test=malformed``; ``fits`` case.
+     - Passes.
    * - R7
      - A core reset just after a beat lets the next beat complete while the
        ingest is in reset, and the rest of the row is parsed as a new row.
@@ -85,12 +92,14 @@ the test or run that covers it. Bench runs are named by their plusargs.
        low, and both streams restart at a packet boundary.
      - ``test=core_reset`` (every beat position of a row and of a column
        packet, a transfer in the first cycle after release).
+     - Passes, each beat position twice.
    * - R8
      - An array whose count word exceeds its length passes the offset check,
        and the walker iterates far beyond the row.
      - high
      - W3 also holds the count, bitmap and slots within the object's length.
      - ``test=malformed`` (count, offset and length beyond the row).
+     - Passes.
    * - R9
      - From a north entry the far corners are 320 um away, and RVT clock
        cells give 314 to 398 ps before any branching.
@@ -99,6 +108,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        cell is LVT, clock gates are ICGx4 or larger, and the tree is on M5
        and above.
      - Trial clock tree run record (insertion and skew at SS and FF).
+     - Insertion 308.1 ps, skew 52.0 ps at SS; 202.8 ps and 45.0 ps at FF (r08, routed).
    * - R10
      - 1,366 macro inputs need 2 to 5 hold buffers each, with no rows near
        the pins and W2 paying for them.
@@ -106,11 +116,13 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - About 3,000 hold buffers are in the cell budget, in rows next to the
        pin edges, and hold is met on the write path ahead of the steering.
      - First full pass run record (hold buffers, W2 slack).
+     - 7,921 hold buffers; W2 slack +24.9 ps at SS after routing (r08).
    * - R11
      - The 64x28 macro has its 65 pins on its 6 um edge, not a long edge.
      - low
      - The memory table gives each macro's pin edge.
      - Floorplan check (macro orientation and pin sides).
+     - The floorplan check passes on the placed design.
    * - R12
      - Found by the ingest's unit test after R1's fix: with 256 cycles of
        writing and 256 of reading per bank there is no slack, so every cycle
@@ -121,6 +133,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        two-cycle loop, so a reference row takes 14 cycles and a bank about
        226, leaving about 30 cycles a group for the hand-over.
      - Ingest unit test (rate against hand-over latency); ``test=workload``.
+     - 4.0000 cycles per row (workload); 14 cycles per reference row in the walker's unit test.
    * - S1
      - A null struct and a struct with a null field give the same output,
        because struct levels had no validity stream.
@@ -128,6 +141,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Every level on the leaf's path has its own validity stream, sent once
        per pass.
      - Reference model self-test; ``test=random``.
+     - Passes.
    * - S2
      - A stream ending exactly on a full block, or an empty stream, could
        never carry the last flag.
@@ -136,12 +150,14 @@ the test or run that covers it. Bench runs are named by their plusargs.
        empty stream sends one beat with ``col_tkeep`` 0 and last set.
      - Reference model self-test; column builder unit test;
        ``test=random``.
+     - Passes.
    * - S3
      - Rows of an open group wait in the banks while the core reports idle,
        so a schema write is accepted and applied to them.
      - high
      - Idle also requires no open group and all eight banks empty.
      - ``test=ahb`` (a write after rows of an open group ends in ERROR).
+     - Passes.
    * - S4
      - A reset of one domain clears handshake registers that the other is
        about to sample, so a wrong register can be written.
@@ -150,6 +166,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        reset and load only when a new transfer starts with the previous
        handshake back at zero.
      - AHB unit test; ``test=ahb_reset``.
+     - Passes; cut writes land whole or not at all.
    * - S5
      - Clocking the row-buffer macros early takes the time from W2, the
        tight path, and not from W1.
@@ -158,6 +175,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        slightly later. Hold at their inputs is met with buffers.
      - Trial clock tree run record (macro clock arrival against the walker
        registers).
+     - Open: four row banks came 2 to 5 ps before their walkers at SS after routing (r08); the sizing window was moved for the next run.
    * - S6
      - Descriptors fetched ahead become stale when the schema is changed
        between batches.
@@ -165,3 +183,4 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Every accepted descriptor or ``COLUMNS`` write discards the fetched
        pass and restarts at the first pass.
      - ``schema_change`` case in ``test=ahb``.
+     - Passes.
