@@ -101,6 +101,11 @@ set_output_delay {*}$ahb_reference  -min 0    [get_ports {scan_out[7]}]
 if {![info exists r2c_test_value]} {
   set_input_delay  {*}$core_reference -max 0 [get_ports {scan_en test_mode}]
   set_input_delay  {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
+  # The layout holds each scan_out at 0 by an AND with scan_en. Both sign-off
+  # modes hold scan_en constant, so no path starts at it there; in the flow
+  # that gate path would be timed as a crossing into scan_out[7]'s hclk
+  # budget.
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
 # resets, asserted asynchronously

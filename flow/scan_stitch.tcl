@@ -79,7 +79,9 @@ proc r2c_stitch {block index entries} {
     }
   }
 
-  # scan_out is tied low in the RTL: drop the tie and take the last flop
+  # scan_out is tied low in the RTL, and the interface holds it at 0 in
+  # functional mode: drop the tie and take the last flop through an AND
+  # with scan_en
   set port [$block findBTerm "scan_out\[$index\]"]
   set old [$port getNet]
   if {$old ne "NULL"} {
@@ -94,7 +96,14 @@ proc r2c_stitch {block index entries} {
       odb::dbNet_destroy $old
     }
   }
-  $port connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_net_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [r2c_port_net $block scan_en]
+  [$gate findITerm Y] connect $gated
+  $port connect $gated
+  $gate setLocation {*}[[lindex $entries end 0] getLocation]
+  $gate setPlacementStatus PLACED
   return [llength $entries]
 }
 

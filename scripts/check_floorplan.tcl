@@ -252,7 +252,8 @@ foreach bterm [$block getBTerms] {
 #------------------------------------------------------------------------------
 set stages [r2c_synchronizer_stages $block]
 
-# The flop whose SI a net reaches through buffers, or the port.
+# The flop whose SI a net reaches through buffers, or the port (through the
+# gate that holds scan_out at 0 in functional mode).
 proc chain_next {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -261,7 +262,7 @@ proc chain_next {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
       lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
     }
   }
