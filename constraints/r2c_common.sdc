@@ -119,17 +119,22 @@ set_input_delay  {*}$ahb_reference  -min 0 [get_ports hresetn]
 #------------------------------------------------------------------------------
 # The resets assert asynchronously and are released through two-stage
 # synchronizers; core_rst_n also forces row_tready and col_tvalid low through
-# gates, so it reaches those ports too. Bound the whole assertion path to one
-# core_clk period instead of a clock edge, and drop the hold and removal checks.
+# gates, so it reaches those ports too.
+# Bound the whole assertion path to one core_clk period, not a clock edge.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
+# No hold or removal check on an asynchronous assertion.
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]
 
 # core_clk and hclk are asynchronous. Every crossing is a synchronized
 # request or acknowledge, or data held stable while the request is up, so the
 # bound is one core_clk period and there is no hold relation.
+# Bound core_clk to hclk crossings to one core_clk period.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+# Bound hclk to core_clk crossings to one core_clk period.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# No hold relation from core_clk to hclk.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# No hold relation from hclk to core_clk.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 
 #------------------------------------------------------------------------------
