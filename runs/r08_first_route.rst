@@ -111,8 +111,8 @@ global-route overflow, router markers       0, 0
 ==========================================  ============================
 
 The worst setup path is W2, from ``g_walker[0].u_walker.level_q[0]`` to
-the address of ``u_rowbuf.g_bank[0]``. The ECO added 1,606 hold buffers
-to take hold from +4.5 to +12.4 ps on the 10 ps margin of the flow.
+the address of ``u_rowbuf.g_bank[0]``. The ECO took hold from +4.5 to
++12.4 ps, on the flow's hold margin of 10 ps, with setup unchanged.
 
 The floorplan check failed on this RTL: walker 0's registers came 69.6
 um from row bank 0 (limit 60). Holding each walker's registers to its
