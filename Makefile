@@ -28,7 +28,7 @@ else
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 endif
 
-SDC_FILES := $(wildcard constraints/*.sdc)
+FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
 .PHONY: all synth floorplan place cts route eco finish final-checks utilization routed-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
@@ -63,7 +63,7 @@ FORCE:
 #------------------------------------------------------------------------------
 synth: $(SYNTH)/r2c.v
 
-SYNTH_INPUTS := $(RTL_FILES) constraints/r2c_flow.sdc constraints/r2c_common.sdc tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl tools/tools.mk
 
 $(SYNTH)/inputs.sha: $(LIBRARY_LISTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS) $(LIBRARY_LISTS))
@@ -92,7 +92,6 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOW_SDC_FILES  := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 FLOORPLAN_HOOKS := flow/config.mk flow/library_lists.tcl flow/layer_rc.tcl flow/floorplan_outline.tcl \
   flow/floorplan.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/pins.tcl flow/fastroute.tcl
 comma := ,
