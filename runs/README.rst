@@ -23,6 +23,7 @@ r06    93,457 cells        cts        -11.6   -15.4    +32.9  n/a        n/a    
 r07    93,457 cells        place      --      --       --     n/a        n/a     core 189.2 x 283.0 um, 53.5 %     `r07_floorplan_check_case.rst`_
 r08    95,400 cells        GDS        +36.4   0        +12.5  0          0       core 190.1 x 285.1 um, 54.6 %     `r08_first_route.rst`_
 r09    94,402 cells        GDS        +46.9   0        +14.7  0          0       core 189.6 x 285.1 um, 54.6 %     `r09_second_signoff.rst`_
+r10    94,402 cells        GDS        +48.5   0        +14.9  0          0       core 189.6 x 285.1 um, 54.6 %     `r10_clean_checks.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -34,6 +35,7 @@ r09    94,402 cells        GDS        +46.9   0        +14.7  0          0      
 .. _r07_floorplan_check_case.rst: r07_floorplan_check_case.rst
 .. _r08_first_route.rst: r08_first_route.rst
 .. _r09_second_signoff.rst: r09_second_signoff.rst
+.. _r10_clean_checks.rst: r10_clean_checks.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -45,8 +47,9 @@ Run    Hold buffers  W2 slack     core_clk SS         core_clk FF         Vt mix
 =====  ============  ===========  ==================  ==================  ======================  ===============
 r08    7,921         +24.9 ps     308.1 ps, 52.0 ps   202.8 ps, 45.0 ps   RVT 88.7 %, LVT 11.3 %  53.2 %, 54.6 %
 r09    7,045         +37.1 ps     297.3 ps, 30.0 ps   183.1 ps, 22.0 ps   RVT 91.6 %, LVT 8.4 %   53.3 %, 54.6 %
+r10    7,314         +50.8 ps     296.6 ps, 29.8 ps   188.9 ps, 26.0 ps   RVT 87.5 %, LVT 12.5 %  53.3 %, 54.6 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
-blue with their pin edge red, ports red. The routed layout of r08 is in
-``r08_routed.png``.
+blue with their pin edge red, ports red. The routed layouts of r08 and r10
+are in ``r08_routed.png`` and ``r10_routed.png``.
