@@ -10,16 +10,17 @@ into 16-word blocks, and a drain sends each block as one packet on a second
 32-bit AHB-Lite port. The block is built flat in ASAP7 with RVT and LVT cells
 only (no SLVT), at 900 MHz at the SS corner, with 19 SRAM macros.
 
-<img src="runs/r08_routed.png" alt="Routed layout" width="240">
+<img src="runs/r10_routed.png" alt="Routed layout" width="240">
 
-**Status: not signed off.** The whole sign-off run does not pass yet. Its open
-items stand in `signoff/pending` with their figures, and the table below
-shows each target. The RTL is frozen at the commit named in the section on
-the RTL freeze below.
+**Status: not signed off.** In the last whole sign-off run (r10) every check
+met its own items, and the seven checks that failed did so only on rows of
+`signoff/pending` under which nothing failed any more. Those rows are
+removed, and no whole run without them has yet given SIGNOFF PASS. The table
+below shows each target.
 
 ## Targets and results
 
-Each figure names the run that made it. Runs r03 to r09 are recorded in
+Each figure names the run that made it. Runs r03 to r10 are recorded in
 `runs/` (table in `runs/README.rst`); "bench" is `signoff run
 signoff/r2c.toml --only lock,design,bench,coverage,mutants` on the commit of
 this README.
@@ -31,24 +32,25 @@ this README.
 | Testbench runs                         | all pass                | 12 of 12                            | bench  |
 | Line and branch coverage               | at least 90 %           | 99.8 %, 98.1 %                      | bench  |
 | Mutants caught, all and control        | 26 of 30, 14 of 20      | 26 of 30, 19 of 20                  | bench  |
-| Setup and hold, every corner and mode  | slack at least 0        | +46.9 ps, +14.7 ps                  | r09    |
-| W2 (walker to row bank) at SS          | slack at least 0        | +37.1 ps                            | r09    |
-| core_clk insertion delay, SS and FF    | at most 350 ps          | 297.3 ps, 183.1 ps                  | r09    |
-| core_clk skew, SS and FF               | at most 80 ps           | 30.0 ps, 22.0 ps                    | r09    |
-| SLVT instances                         | 0                       | 0 (RVT 91.6 %, LVT 8.4 %)           | r09    |
-| Starting utilization                   | 52 %                    | 53.3 % (54.6 % final)               | r09    |
-| Outline                                | about 1.5:1, tall       | core 189.2 x 283.0 um, 1.50:1       | r09    |
-| Global-route overflow, router markers  | 0                       | 0, 0                                | r09    |
-| Cells after synthesis                  | ceiling 100,000         | 94,402                              | r09    |
-| Macro area                             | at least 12,000 um2     | 12,046 um2, 19 macros               | r09    |
-| Static IR drop per rail                | at most 3 %             | not measured yet (pending)          | r09    |
-| Whole sign-off run                     | SIGNOFF PASS            | FAIL, 19 checks passed              | r09    |
+| Setup and hold, every corner and mode  | slack at least 0        | +48.5 ps, +14.9 ps                  | r10    |
+| W2 (walker to row bank) at SS          | slack at least 0        | +50.8 ps                            | r10    |
+| core_clk insertion delay, SS and FF    | at most 350 ps          | 296.6 ps, 188.9 ps                  | r10    |
+| core_clk skew, SS and FF               | at most 80 ps           | 29.8 ps, 26.0 ps                    | r10    |
+| SLVT instances                         | 0                       | 0 (RVT 87.5 %, LVT 12.5 %)          | r10    |
+| Starting utilization                   | 52 %                    | 53.3 % (54.6 % final)               | r10    |
+| Outline                                | about 1.5:1, tall       | core 189.6 x 285.1 um, die 194.0 x 289.4 um | r10 |
+| Global-route overflow, router markers  | 0                       | 0, 0                                | r10    |
+| Cells after synthesis                  | ceiling 100,000         | 94,402                              | r10    |
+| Macro area                             | at least 12,000 um2     | 12,046 um2, 19 macros               | r10    |
+| Static IR drop, VSS and VDD            | at most 3 %             | 2.82 %, 2.13 %                      | r10    |
+| Power, func at TT on the workload      |                         | 135.7 mW                            | r10    |
+| Whole sign-off run                     | SIGNOFF PASS            | FAIL on stale pending rows only     | r10    |
 
 ## RTL freeze
 
-The RTL is frozen at the last commit that touches `rtl/` before this README.
-Later RTL changes need a reason from a report, a review or a failing test,
-written in the commit.
+The RTL is frozen at commit `f5cb5b8`, the last that touches `rtl/`. Later
+RTL changes need a reason from a report, a review or a failing test, written
+in the commit.
 
 ## Repository
 
