@@ -24,6 +24,7 @@ r07    93,457 cells        place      --      --       --     n/a        n/a    
 r08    95,400 cells        GDS        +36.4   0        +12.5  0          0       core 190.1 x 285.1 um, 54.6 %     `r08_first_route.rst`_
 r09    94,402 cells        GDS        +46.9   0        +14.7  0          0       core 189.6 x 285.1 um, 54.6 %     `r09_second_signoff.rst`_
 r10    94,402 cells        GDS        +48.5   0        +14.9  0          0       core 189.6 x 285.1 um, 54.6 %     `r10_clean_checks.rst`_
+r11    94,402 cells        sign-off   +48.5   0        +14.9  0          0       core 189.6 x 285.1 um, 54.6 %     `r11_signoff_pass.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -36,6 +37,7 @@ r10    94,402 cells        GDS        +48.5   0        +14.9  0          0      
 .. _r08_first_route.rst: r08_first_route.rst
 .. _r09_second_signoff.rst: r09_second_signoff.rst
 .. _r10_clean_checks.rst: r10_clean_checks.rst
+.. _r11_signoff_pass.rst: r11_signoff_pass.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
