@@ -227,7 +227,7 @@ utilization:
 	R2C_ODB=$(CHECK_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/utilization.tcl
 
 final-checks: $(LIBRARY_LISTS)
-	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization routed-timing \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization routed-timing own-checks \
 	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(REPORTS)/final_clock_report.txt
 
 routed-picture: $(LIBRARY_LISTS)
@@ -269,7 +269,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	checks=0; $(MAKE) --no-print-directory -k final-checks > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(check_floorplan|slvt_count|utilization):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	grep -E "^(check_floorplan|slvt_count|utilization|own-checks):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c.toml $(SIGNOFF_FLAGS) || verdict=1; \
 	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
 	[ $$checks = 0 ] && [ $$verdict = 0 ]

@@ -122,6 +122,20 @@ class Netlist:
         return None
 
 
+def from_port(netlist, net, port):
+    """Whether net is the port itself or comes from it through buffers alone."""
+    for _ in range(64):
+        source = netlist.driver(net)
+        if source is None:
+            return False
+        if source[0] == "port":
+            return source[1] == port
+        if source[0] == "constant" or not re.match(r"(BUF|HB)", netlist.cell(source[0])):
+            return False
+        net = netlist.pin(source[0], "A")
+    return False
+
+
 def trace(netlist, index):
     """Flops of chain index from scan_in to scan_out, inverter count, faults."""
     faults = []
@@ -149,6 +163,12 @@ def trace(netlist, index):
         elif cell.startswith("INV"):
             inverters += 1
             net = netlist.pin(name, "A")
+        elif cell.startswith("AND2") and from_port(netlist, netlist.pin(name, "B"), "scan_en"):
+            # The gate that holds scan_out at 0 in functional mode passes
+            # the chain while scan_en is 1.
+            net = netlist.pin(name, "A")
+        elif cell.startswith("AND2") and from_port(netlist, netlist.pin(name, "A"), "scan_en"):
+            net = netlist.pin(name, "B")
         elif cell.startswith("SDF") and pin == "QN":
             flops.append(name)
             inverters += 1
