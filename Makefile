@@ -287,7 +287,7 @@ clean:
 #==============================================================================
 include model/model.mk
 
-.PHONY: bench placed-def early eqcheck ci
+.PHONY: bench placed-def early equivalence ci
 
 # Every run of the testbench in the simulator that sign-off uses
 bench:
@@ -304,7 +304,7 @@ early: placed-def
 	signoff run signoff/r2c.toml --early $(PLACED_DEF)
 
 # The placed netlist against the RTL, with the hints of its synthesis
-eqcheck:
+equivalence:
 	R2C_CPUS=$(CPUS) R2C_THREADS=$(THREADS) bash tools/equivalence.sh $(RESULTS)/3_place.odb \
 	  $(SYNTH)/stages $(SYNTH)/libs.list $(BUILD)/equivalence
 

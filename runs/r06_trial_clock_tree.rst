@@ -60,7 +60,7 @@ After the tree the worst path is again walker to column builder
 
 The SRAMs' earlier clock costs W2, not W1: the SRAM is W2's capturing
 register, so each picosecond of lead comes off W2, while W1 gains it.
-W2 is the tight path of the loop, so the lead should be dropped or held
+W2 is the tight path of the loop, so the SRAMs' early clock should be dropped or held
 small once hold at the SRAM inputs is known at FF.
 
 Not checked: routing, extraction, and the slew at ``scan_out[7]`` (470 ps: the hclk chain ends near the north

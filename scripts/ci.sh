@@ -30,7 +30,7 @@ step installed  bash tools/installed.sh
 step model      make model-test cases-check
 step signoff    signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step flow       make ci-flow
-step eqcheck    make eqcheck
+step equivalence make equivalence
 step early      make early
 
 echo "$passed passed, $failed failed"
