@@ -39,9 +39,11 @@ export LAYER_PARASITICS_FILE = $(R2C_ROOT)/flow/layer_rc.tcl
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
+# Outline frozen with the RTL, from 52 % starting utilization of its
+# netlist (specification, section 7); the check holds the flow to it.
+export DIE_AREA             = 0 0 193.968 289.440
+export CORE_AREA            = 2.160 2.160 191.808 287.280
 export R2C_UTILIZATION      = 0.52
-export R2C_ASPECT           = 1.5
-export R2C_CORE_MARGIN      = 2.16
 export PRE_FLOORPLAN_TCL    = $(R2C_ROOT)/flow/floorplan_outline.tcl
 export POST_FLOORPLAN_TCL   = $(R2C_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(R2C_ROOT)/flow/macro_place.tcl

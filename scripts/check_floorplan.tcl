@@ -36,6 +36,26 @@ set core [$block getCoreArea]
 set die  [$block getDieArea]
 
 #------------------------------------------------------------------------------
+# Outline frozen at RTL freeze
+#------------------------------------------------------------------------------
+# The outline is fixed with the RTL (specification, section 7), so any other
+# die or core fails, in the database and in the flow's settings alike.
+set frozen_die  {0.000 0.000 193.968 289.440}
+set frozen_core {2.160 2.160 191.808 287.280}
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
+}
+foreach {name box frozen setting} [list die $die $frozen_die DIE_AREA core $core $frozen_core CORE_AREA] {
+  if {[box_um $box] ne $frozen} {
+    lappend faults "$name [box_um $box], frozen outline $frozen"
+  }
+  set given [expr {[dict exists $settings $setting] ? [dict get $settings $setting] : "unset"}]
+  if {[catch {lmap value $given { format %.3f $value }} formatted] || $formatted ne $frozen} {
+    lappend faults "setting $setting is '$given', frozen outline $frozen"
+  }
+}
+
+#------------------------------------------------------------------------------
 # Utilization at first placement: cells, taps and macros over the core
 #------------------------------------------------------------------------------
 set area 0.0
