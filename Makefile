@@ -30,7 +30,7 @@ endif
 
 FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
-.PHONY: all synth floorplan place cts route eco finish final-checks utilization routed-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+.PHONY: all synth floorplan place cts route eco finish final-checks utilization hold-buffers routed-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -102,7 +102,7 @@ STAGE_HOOKS := \
   2_2_floorplan_macro.odb:flow/macro_place.tcl \
   2_4_floorplan_pdn.odb:flow/pdn.tcl \
   3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/scan_enable_tree.tcl,flow/port_buffers.tcl,flow/check_placed.tcl \
-  4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl,tools/tools.mk \
+  4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl,flow/scan_order.tcl,tools/tools.mk \
   5_1_grt.odb:flow/pre_global_route.tcl,flow/global_route.tcl \
   5_2_route.odb:flow/detail_route.tcl
 
@@ -226,8 +226,11 @@ slvt-count:
 utilization:
 	R2C_ODB=$(CHECK_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/utilization.tcl
 
+hold-buffers:
+	R2C_ODB=$(CHECK_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/hold_buffers.tcl | grep "^hold_buffers:"
+
 final-checks: $(LIBRARY_LISTS)
-	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization routed-timing own-checks \
+	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization hold-buffers routed-timing own-checks \
 	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(REPORTS)/final_clock_report.txt
 
 routed-picture: $(LIBRARY_LISTS)
@@ -269,7 +272,7 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	checks=0; $(MAKE) --no-print-directory -k final-checks > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(check_floorplan|slvt_count|utilization|own-checks):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c.toml $(SIGNOFF_FLAGS) || verdict=1; \
 	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
 	[ $$checks = 0 ] && [ $$verdict = 0 ]

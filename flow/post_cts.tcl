@@ -1,7 +1,8 @@
 #==============================================================================
-# post_cts.tcl : SRAM clocks on the register tree, then timing repair
+# post_cts.tcl : SRAM clocks, scan order, then timing repair
 #==============================================================================
 source $::env(R2C_ROOT)/flow/sram_clocks.tcl
+source $::env(R2C_ROOT)/flow/scan_order.tcl
 
 #------------------------------------------------------------------------------
 # Constraints against the built tree, then repair
