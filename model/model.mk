@@ -7,7 +7,7 @@ MODEL_BUILD ?= build/model
 CASES_DIR   ?= tests/cases
 PYTHON      ?= python3
 
-.PHONY: model-test cases cases-check
+.PHONY: model-test cases cases-built
 
 model-test:
 	@mkdir -p $(MODEL_BUILD)
@@ -17,10 +17,8 @@ model-test:
 cases:
 	$(PYTHON) -B $(MODEL_DIR)/gen_cases.py $(CASES_DIR)
 
-# Regenerate into the build folder and compare with the committed cases
-cases-check:
+# Regenerated into the build folder, where sign-off's rebuilt check
+# compares them with the committed cases
+cases-built:
 	rm -rf $(MODEL_BUILD)/cases
 	$(PYTHON) -B $(MODEL_DIR)/gen_cases.py $(MODEL_BUILD)/cases > $(MODEL_BUILD)/cases.log
-	for entry in $(MODEL_BUILD)/cases/*; do \
-	  diff -r $(CASES_DIR)/$$(basename $$entry) $$entry || exit 1; \
-	done

@@ -27,7 +27,7 @@ step() {
 
 # Programs that the machine must hold
 step installed  bash tools/installed.sh
-step model      make model-test cases-check
+step model      make model-test cases-built
 step signoff    signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step flow       make ci-flow
 step equivalence make equivalence

@@ -8,10 +8,14 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The layout's folder; -D flow=FOLDER judges a trial layout built elsewhere
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/r2c.v"
-def   = "build/flow/final/r2c.def"
-gds   = "build/flow/final/r2c.gds"
+def   = "$flow/final/r2c.def"
+gds   = "$flow/final/r2c.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -139,6 +143,18 @@ reason = "read data and response are held by the core side while the acknowledge
 scheme = "other"
 from   = ["core_rst_n"]
 reason = "the raw reset also gates row_tready and col_tvalid (r2c block specification, section 2), and through both handshakes it reaches the stream registers; its assertion comes with the synchronized reset, which holds those registers, and its release passes the gates while the synchronized reset still holds them for two cycles"
+
+# ----------------------------------------------------------------------------
+# Generated files held equal to a fresh build
+# ----------------------------------------------------------------------------
+# Test cases written by the reference model (make cases-built)
+[[rebuilt]]
+committed = "tests/cases/*/*.hex"
+built     = "build/model/cases/*/*.hex"
+
+[[rebuilt]]
+committed = "tests/cases/README.rst"
+built     = "build/model/cases/README.rst"
 
 # ----------------------------------------------------------------------------
 # Power
