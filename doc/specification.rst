@@ -43,7 +43,10 @@ Two modes are timed. In ``func`` the scan inputs are 0. In ``shift``,
 eight scan chains: chains 0 to 6 hold ``core_clk`` flops and chain 7 holds
 ``hclk`` flops, so no chain crosses a clock domain, and no chain ends on a
 synchronizer's first stage. Every flop is a scan flop except the stages of the
-reset and clock-domain synchronizers. Clock gates are the kit's ICG cell (ICGx4
+reset and clock-domain synchronizers. The chains are stitched by place after
+the first global placement and reordered after the clock tree is built, so
+that the flops of one leaf buffer follow each other and a scan link rarely
+spans two leaves, which would need hold buffers. Clock gates are the kit's ICG cell (ICGx4
 or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the test enable
 driven by ``test_mode``.
 
@@ -445,9 +448,26 @@ two-entry queues reached only 4.72 cycles per row in its unit test.
 
 The outline is a rectangle of about 1.5 to 1, taller than wide, with the row
 input on the west edge, the column output on the east edge, AHB-Lite on the
-north edge and the test ports on the south edge. It is derived from 52%
-starting utilization (standard cells, taps and macros over the core) and
-fixed at RTL freeze from the measured cell area. The data flow runs west to
+north edge and the test ports on the south edge. It was derived at RTL freeze
+from 52% starting utilization (standard cells, taps and macros over the core)
+of the frozen netlist, and is now held fixed in the flow settings. The table
+below gives the derivation, with flops counted at the size of their scan
+twins and each port with its buffer.
+
+===============================  ===================
+Item                             Value
+===============================  ===================
+Standard cells                   15,769.0 um2
+Macros (19)                      12,045.9 um2
+Taps (about 9,500)               276.9 um2
+Core area at 52%                 54,022 um2
+Core, 1.5 to 1, on the grid      189.648 x 285.120 um
+Die, 2.16 um margin              193.968 x 289.440 um
+===============================  ===================
+
+The core width is a multiple of 0.432 um (sites and M5 tracks) and its height
+a multiple of 2.16 um (rows and the macros' M4 pin pitch), so that macros
+placed on that grid stay on track. The data flow runs west to
 east: the row-buffer banks stand in two columns near the west edge with the
 ingest between them and the row pins, each walker sits beside its lane's two
 banks, and the column builder, the value and offset banks and the drain follow

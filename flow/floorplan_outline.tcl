@@ -49,5 +49,5 @@ set taps        [expr {int($core_height / $row_height) * (2 + int($core_width / 
 set utilization [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
 
 puts [format "r2c outline: cells %.1f um2, macros %.1f um2, taps about %d (%.1f um2)" $cell_area $macro_area $taps [expr {$taps * $tap_area}]]
-puts [format "r2c outline: core %.3f x %.3f um, die %s, starting utilization %.1f%% (target %.0f%%)" \
-  $core_width $core_height [lrange $::env(DIE_AREA) 2 3] $utilization [expr {100.0 * $::env(R2C_UTILIZATION)}]]
+puts [format "r2c outline: core %.3f x %.3f um, die %s um, starting utilization %.1f%% (target %.0f%%)" \
+  $core_width $core_height [join [lrange $::env(DIE_AREA) 2 3] " x "] $utilization [expr {100.0 * $::env(R2C_UTILIZATION)}]]
