@@ -241,39 +241,23 @@ routed-picture: $(LIBRARY_LISTS)
 #------------------------------------------------------------------------------
 # Hand-off views, each in a session of its own
 #------------------------------------------------------------------------------
-VIEWS := $(FLOW)/views
-VIEW   = R2C_ODB=$(RESULTS)/6_final.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/views.tcl
-
-views: $(LIBRARY_LISTS)
-	mkdir -p $(VIEWS)
-	R2C_VIEW=lef R2C_OUT=$(VIEWS)/r2c.lef $(VIEW) > $(LOGS)/views_lef.log
-	for corner in ss:slow tt:typical ff:fast; do \
-	  R2C_VIEW=lib R2C_CORNER=$${corner%%:*} R2C_OUT=$(VIEWS)/r2c_$${corner%%:*}.lib \
-	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
-	    $(VIEW) > $(LOGS)/views_lib_$${corner%%:*}.log || exit 1; \
-	done
-	R2C_VIEW=spef R2C_OUT=$(VIEWS)/r2c.spef R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
-	  $(VIEW) > $(LOGS)/views_spef.log
-	for mode in func shift; do \
-	  R2C_VIEW=sdc R2C_MODE=$$mode R2C_OUT=$(VIEWS)/r2c_$$mode.sdc \
-	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
-	    $(VIEW) > $(LOGS)/views_sdc_$$mode.log || exit 1; \
-	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/r2c.v
-	ls -l $(VIEWS)
+include scripts/views.mk
 
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# Rebuilds what changed up to the GDS, then runs the own checks and the
-# sign-off command, each to its end; either one failing fails the target.
+# Rebuilds what changed up to the GDS and the hand-off views, then runs the
+# own checks (with the views read back) and the sign-off command, each to
+# its end; either one failing fails the target. The sign-off command holds
+# the committed views and test cases equal to the ones written here.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 
 signoff: finish
-	checks=0; $(MAKE) --no-print-directory -k final-checks > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
-	verdict=0; $(PIN) signoff run signoff/r2c.toml $(SIGNOFF_FLAGS) || verdict=1; \
+	$(MAKE) --no-print-directory views cases-built
+	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
+	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	verdict=0; $(PIN) signoff run signoff/r2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
 	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
 	[ $$checks = 0 ] && [ $$verdict = 0 ]
 

@@ -156,6 +156,19 @@ built     = "build/model/cases/*/*.hex"
 committed = "tests/cases/README.rst"
 built     = "build/model/cases/README.rst"
 
+# Hand-off views written by make views (make views-update copies them)
+[[rebuilt]]
+committed = "views/r2c.lef"
+built     = "build/flow/views/r2c.lef"
+
+[[rebuilt]]
+committed = "views/r2c_*.lib"
+built     = "build/flow/views/r2c_*.lib"
+
+[[rebuilt]]
+committed = "views/r2c_pin_order.csv"
+built     = "build/flow/views/r2c_pin_order.csv"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
