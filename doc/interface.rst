@@ -364,6 +364,47 @@ cycles, with both clocks running, so that the other domain sees it.
 
 In ``test_mode`` the synchronized resets are taken from the ports directly.
 
+6.1 First transfers after a release
+-----------------------------------
+
+Edges are counted from the release, the rising edge of the reset input. Edge 1
+is the first rising edge of the port's own clock after it (``core_clk`` for the
+row and column ports, ``hclk`` for AHB-Lite), so a transfer offered in the
+first cycle after the release is sampled, or is in its address phase, at
+edge 1. The synchronized core reset ends at ``core_clk`` edge 2, and the core
+acts from edge 3. The ``hclk`` side sees the core out of reset from hclk edge
+R, the second hclk edge after ``core_clk`` edge 2. At the nominal clocks R is
+hclk edge 2 when hclk edge 1 comes after ``core_clk`` edge 2, and hclk edge 3
+otherwise.
+
+The table below gives the first transfer of each port. Both resets count as
+released together when their inputs rise at the same time.
+
+====================  ============================================  ==============================  ============================================
+Release               Row input                                     Column output                   AHB-Lite
+====================  ============================================  ==============================  ============================================
+``core_rst_n`` alone  ``row_tready`` is 0 until ``CONTROL.enable``  ``col_tvalid`` is 0 until a     ERROR for an address phase before edge R,
+                      is set again. A waiting beat is taken at the  block of rows taken after the   OKAY from edge R on
+                      fifth ``core_clk`` edge after the hclk edge   release is queued
+                      that starts the handshake of that
+                      ``CONTROL`` write.
+``hresetn`` alone     Unchanged: a beat offered in the first cycle  Unchanged                       An address phase at edge 1 is taken and the
+                      is taken at edge 1 when the ingest has room                                   access served normally (OKAY when legal)
+                      and enable is set.
+Both together         As for ``core_rst_n`` alone                   As for ``core_rst_n`` alone     An address phase at edge 1 or 2 is answered
+                                                                                                    as one at edge 2 under ``core_rst_n`` alone,
+                                                                                                    so OKAY only when R is edge 2. From edge 3
+                                                                                                    on, OKAY.
+====================  ============================================  ==============================  ============================================
+
+The handshake of an access starts at the hclk edge after its address phase
+when the previous access has returned its handshake to zero, a few hclk
+cycles after its answer. The counts across the two clocks take
+the first stage of each synchronizer as sampling a new value at the first edge
+after it changes. In silicon a change close to an edge can be taken one edge
+later, so R and the first row beat can each come one edge of the receiving
+clock later.
+
 7 Throughput
 ============
 

@@ -55,7 +55,9 @@ synchronizer (``r2c_reset_sync``) in its own domain. The ASAP7 scan flops have
 no asynchronous reset, so every other flop is reset synchronously from the
 synchronized reset. ``row_tready`` and ``col_tvalid`` are also gated by the
 raw ``core_rst_n``. With ``test_mode`` at 1 the synchronized reset is taken
-from the port.
+from the port. The synchronized reset of a domain ends at the second edge of
+its clock after the reset input rises, and the hclk copy of the core reset
+two hclk edges after that (*r2c interface*, section 6.1).
 
 Every AHB-Lite access crosses into the core domain by a four-phase request and
 acknowledge handshake with two-stage synchronizers (``r2c_sync``). The address,
