@@ -184,3 +184,81 @@ the test or run that covers it. Bench runs are named by their plusargs.
        pass and restarts at the first pass.
      - ``schema_change`` case in ``test=ahb``.
      - Passes.
+
+3 Mutant survivors
+==================
+
+The sign-off mutant check on the bench before these tests caught 26 of the 30
+mutants drawn over all modules and 19 of the 20 drawn in control logic. The
+table below lists the five survivors by their number in the draw, with the
+case that each shows, its severity, and the test or proof that now covers it.
+Each proof in tests/proofs/ is run by its script together with a control that
+must fail, and no proof was left undecided. The results come from that script
+and from the sign-off check of bench, coverage and mutants on this testbench,
+which catches 27 of 30 and 20 of 20 and covers 99.9 % of the lines and 98.6 %
+of the branches. The sign-off check still lists mutants 18, 27 and 31 as
+survivors, because its own proof of each is undecided after about a minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Mutant
+     - Failing case
+     - Severity
+     - Test or proof
+     - Result
+   * - 5
+     - The first stage of the core reset synchronizer stuck at 1 ends the
+       core reset one core_clk cycle early. No port showed it: the reset
+       clears ``CONTROL.enable``, and no access was timed against the
+       release. A GROUP write at hclk edge 2, after a release that puts hclk
+       edge 1 between core_clk edges 1 and 2, ends in OKAY instead of ERROR.
+     - medium
+     - The first transfer of each port after each reset is given in the
+       interface document (section 6.1), and the testbench checks it
+       exactly: ``test=core_reset`` (16 releases over the hclk period with
+       writes at hclk edges 2 and 3, and the 16 pulses in traffic),
+       ``test=both_reset`` (20 releases with writes at edges 1 to 3),
+       ``test=ahb_reset`` (the AHB reset alone before a case's first beat).
+     - Caught by ``test=both_reset`` in the sign-off check, and by
+       ``test=core_reset`` and ``test=both_reset`` on a copy of the RTL with
+       the mutation. Every run passes on the RTL.
+   * - 18
+     - ``desc_read`` no longer blocked by ``cfg_changed``: walk control reads
+       a descriptor in the cycle of a schema change, which that cycle
+       discards. Only the macro's read register and the index of the read in
+       flight change, and both are loaded again before any use.
+     - low
+     - Proof ``ahb_changed`` (no schema request while ``cfg_changed`` is
+       high) and proof ``desc_read`` (walk control and schema store against
+       the mutant under that condition: every register equal, the two others
+       equal wherever used, and every output equal).
+     - Both proofs pass and both controls fail.
+   * - 27
+     - Validity bit 0 of slot 1 inverted in the valid flag of slot 1 where
+       the value and validity appends use it. A slot hits leaf 0 for values
+       and validity alike, so the flag differs only where it is not used.
+     - none
+     - Proof ``colbuild_slots`` (both appends equal to those of the mutant
+       after a reset).
+     - Proof passes, and its control fails.
+   * - 31
+     - The close flag of slot 0 ignored when the validity state of stream 5
+       is cleared. Stream 5 is odd, and odd streams are closed by slot 1
+       only.
+     - none
+     - Proof ``colbuild_slots`` (slot 0 never closes stream 5).
+     - Proof passes, and its control fails.
+   * - 100
+     - The load condition of the register answer inverted: the answer is
+       loaded again outside the decode, so a GROUP, COLUMNS or descriptor
+       write whose idle check changes before the answer crosses back reports
+       the later check, OKAY for a refused write or ERROR for one that took
+       effect.
+     - high
+     - ``test=ahb``: GROUP writes with a row taken 0 to 23 core_clk cycles
+       into each, and the register must agree with the answer.
+     - Caught by ``test=ahb`` in the sign-off check and on a copy of
+       the RTL with the mutation. On the RTL 21 writes end in OKAY and 3 in
+       ERROR, each agreeing with the register.
