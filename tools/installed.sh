@@ -3,7 +3,7 @@
 # installed.sh : fails when a program of the flow is missing
 # ============================================================================
 status=0
-for program in gatesyn laypnr eqcheck signoff verilator openroad klayout python3 tclsh; do
+for program in gatesyn laypnr eqcheck signoff verilator openroad klayout python3 tclsh yosys sby; do
   if ! command -v "$program" > /dev/null; then
     echo "$program is not installed"
     status=1
