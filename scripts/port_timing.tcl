@@ -60,6 +60,30 @@ proc worst {args} {
       set end $other
     }
   }
+  return [path_times $end]
+}
+
+# An output's clock-to-output is its latest (or earliest) arrival over every
+# register that reaches it. The path of worst slack need not be that one, as
+# clock reconvergence credits each launch path differently: on one layout
+# row_tready's worst-slack path arrived 14 ps before its latest.
+proc extreme {which args} {
+  set ends [find_timing_paths {*}$args -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint]
+  if {![llength $ends]} {
+    return {}
+  }
+  set end [lindex $ends 0]
+  foreach other $ends {
+    set arrival [get_property $other arrival]
+    if {($which eq "latest" && $arrival > [get_property $end arrival]) ||
+        ($which eq "earliest" && $arrival < [get_property $end arrival])} {
+      set end $other
+    }
+  }
+  return [path_times $end]
+}
+
+proc path_times {end} {
   set points [get_property $end points]
   return [list [get_property [lindex $points 0] arrival] [get_property [lindex $points end] arrival] \
     [get_property $end slack]]
@@ -87,8 +111,8 @@ foreach name $ports {
       }
     } else {
       foreach edge {rise fall} {
-        set late  [worst -from $clock_pins($clock) -${edge}_to $port -path_delay max]
-        set early [worst -from $clock_pins($clock) -${edge}_to $port -path_delay min]
+        set late  [extreme latest -from $clock_pins($clock) -${edge}_to $port -path_delay max]
+        set early [extreme earliest -from $clock_pins($clock) -${edge}_to $port -path_delay min]
         dict set figures late $edge [expr {[llength $late] ? [format %.2f [lindex $late 1]] : "-"}]
         dict set figures early $edge [expr {[llength $early] ? [format %.2f [lindex $early 1]] : "-"}]
       }
