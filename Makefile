@@ -274,7 +274,7 @@ clean:
 #==============================================================================
 include model/model.mk
 
-.PHONY: bench placed-def early equivalence ci
+.PHONY: bench placed-def early equivalence proofs ci
 
 # Every run of the testbench in the simulator that sign-off uses
 bench:
@@ -294,6 +294,10 @@ early: placed-def
 equivalence:
 	R2C_CPUS=$(CPUS) R2C_THREADS=$(THREADS) bash tools/equivalence.sh $(RESULTS)/3_place.odb \
 	  $(SYNTH)/stages $(SYNTH)/libs.list $(BUILD)/equivalence
+
+# The proofs that mutants of the sign-off draw change no output
+proofs:
+	$(PIN) bash tests/proofs/run.sh $(BUILD)/proofs
 
 # The checks of every landing
 ci:

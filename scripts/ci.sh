@@ -31,6 +31,7 @@ step model      make model-test cases-built
 step signoff    signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step flow       make ci-flow
 step equivalence make equivalence
+step proofs     make proofs
 step early      make early
 
 echo "$passed passed, $failed failed"
