@@ -9,74 +9,244 @@ r2c integration
 1 The block
 ===========
 
-``r2c`` is a hard block placed flat with its 19 SRAM macros. The accelerator
-holds four copies, one per scan pipeline. Each copy connects to a DMA engine
-on its row input, to a filter engine on its column output and to the fabric's
-AHB-Lite interconnect. The ports and registers are given in the *r2c
-interface* document.
+``r2c`` is a hard block placed flat with its 19 SRAM macros, 193.968 um wide
+and 289.440 um tall. The accelerator holds four copies, one per scan pipeline.
+Each copy connects to a DMA engine on its row input, to a filter engine on its
+column output and to the fabric's AHB-Lite interconnect. The ports and
+registers are given in the *r2c interface* document. Figures of the routed
+block in this note are those of run r11.
 
 2 Clocks
 ========
 
-The table below lists the clocks at the block's boundary.
+The table below lists the clocks at the block's boundary. They are
+asynchronous to each other, and both run at 100 MHz in scan shift.
 
-============  ===========  ==================================================
-Clock         Frequency    Source and notes
-============  ===========  ==================================================
-``core_clk``  900 MHz      shared root with the DMA and filter neighbours;
-                           insertion delay at most 350 ps and skew at most
-                           80 ps inside the block at SS
-``hclk``      450 MHz      from the fabric, asynchronous to ``core_clk``
-============  ===========  ==================================================
+============  =========  =================  ================  ==================================
+Clock         Frequency  Setup uncertainty  Hold uncertainty  Source
+============  =========  =================  ================  ==================================
+``core_clk``  900 MHz    33 ps              8 ps              root shared with the DMA and filter
+                                                                  neighbours, enters mid west edge
+``hclk``      450 MHz    67 ps              8 ps              fabric clock, enters on the north edge
+============  =========  =================  ================  ==================================
 
-Both clocks run at 100 MHz in scan shift. ``core_clk`` enters at the middle of
-the west edge. The stream ports' budgets (500 ps input, 445 ps output) count
-from the mean clock arrival at the block's port registers, so the neighbours
-must balance their own trees to that arrival.
+The timing models leave the clock uncertainty to the top. ``core_clk`` is carried from its port to the centre of the core and
+reaches every flop and the 19 SRAM clock pins through a balanced tree. The
+table below gives the arrival of its rising edge at those sinks in run r11,
+measured from the port on extracted wires without derate, as printed by
+``make handoff-tables``. The rows that hold the SRAM clock pins are estimates,
+because the macros have a typical view only and load the tree with it at every
+corner.
 
-3 Resets
+======  ==========================  ======  ============  ============  =========  ===========
+Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Mean (ps)  Spread (ps)
+======  ==========================  ======  ============  ============  =========  ===========
+SS      flops                       22,080         266.9         292.8      278.2         25.9
+SS      SRAM clock pins (estimate)      19         281.4         296.6      291.0         15.2
+SS      all sinks (estimate)        22,099         266.9         296.6      278.2         29.8
+FF      flops                       22,080         162.9         186.5      172.5         23.5
+FF      SRAM clock pins (estimate)      19         174.6         188.9      179.7         14.4
+FF      all sinks (estimate)        22,099         162.9         188.9      172.5         26.0
+======  ==========================  ======  ============  ============  =========  ===========
+
+The DMA and filter engines must clock their stream registers at the block's
+mean arrival at each corner, because the stream budgets below count from the
+mean arrival at the block's port registers. A neighbour clocked earlier or
+later than that mean spends the difference out of its own share of the
+period.
+
+3 Port budgets
+==============
+
+Each budget is the time that the top and the neighbour may use outside the
+block, counted from the mean arrival of the named clock at the block's port
+registers. The table below gives the maximum input and output delays in
+``func``. Every minimum delay is 0 ps, and ``shift`` keeps the same budgets
+against its 10 ns clocks.
+
+==========================================  ============  ===========  ============
+Ports                                       Clock         Input (max)  Output (max)
+==========================================  ============  ===========  ============
+``row_*``                                   ``core_clk``  500 ps       445 ps
+``col_*``                                   ``core_clk``  500 ps       445 ps
+``ahb_*``                                   ``hclk``      1000 ps      1000 ps
+``scan_in[6:0]``, ``scan_out[6:0]``         ``core_clk``  500 ps       445 ps
+``scan_in[7]``, ``scan_out[7]``             ``hclk``      1000 ps      1000 ps
+``core_rst_n``                              ``core_clk``  0 ps
+``hresetn``                                 ``hclk``      0 ps
+==========================================  ============  ===========  ============
+
+Every port is registered directly inside the block, except ``row_tready`` and
+``col_tvalid``, which also pass the gate of the raw core reset. ``scan_en`` and
+``test_mode`` are held at 0 in ``func`` and at 1 in ``shift`` and have no
+budget. The block was signed off with every input driven by
+``BUFx4_ASAP7_75t_R`` and every output loaded with 10 fF. Its timing models
+leave the driver out, so the top times its own drivers and loads with them,
+within the transition and capacitance limits that the models give.
+
+4 Resets
 ========
 
-``core_rst_n`` and ``hresetn`` are asynchronous, active low, and are released
-inside the block through two-stage synchronizers. Each must be held low for at
-least 8 hclk cycles and 16 core_clk cycles with both clocks running. The DMA
-engine's and the filter engine's stream ports must share ``core_rst_n`` with
-the block, because a core reset abandons the row and the column block in
-flight, and both streams restart at a packet boundary. ``hresetn`` alone leaves
-the core converting with its configuration.
+``core_rst_n`` and ``hresetn`` are asynchronous and active low, and each is
+released inside the block through a two-stage synchronizer of its own domain.
+Each must be held low for at least 8 ``hclk`` cycles and 16 ``core_clk``
+cycles, with both clocks running, so that the other domain sees it. The
+assertion path from either port is bounded inside the block by a maximum
+delay of one ``core_clk`` period (1111 ps) that ignores clock latency, with no
+hold or removal check.
 
-4 Pins and power
-================
+The table below gives what a reset of one domain alone does at the ports. The
+values while each reset is low and the behaviour after its release are given
+in the *r2c interface*, sections 1.2 and 6.
 
-The table below gives the pin sides.
+==================  ======================================================
+Reset alone         At the ports
+==================  ======================================================
+``core_rst_n`` low  ``row_tready`` and ``col_tvalid`` fall at once, without a
+                    clock edge. Every AHB-Lite access ends with ERROR. The
+                    row and the column block in flight are abandoned, so the
+                    DMA must send the next row from its first beat and the
+                    filter must take the next block from its first beat.
+``hresetn`` low     Only the AHB-Lite side is reset. ``ahb_hreadyout`` is 1
+                    from the third ``hclk`` edge, and both streams go on
+                    unchanged with the configuration kept.
+==================  ======================================================
 
-============================================  ========
-Pins                                          Edge
-============================================  ========
-``core_clk``, ``core_rst_n``, ``row_*``       West
-``col_*``                                     East
-``hclk``, ``hresetn``, ``ahb_*``              North
-``scan_en``, ``test_mode``, ``scan_*``        South
-============================================  ========
+The DMA engine's and the filter engine's stream ports must share
+``core_rst_n`` with the block, since a core reset restarts both streams at a
+packet boundary.
 
-Signals use M1 to M7. The supply nets ``VDD`` and ``VSS`` are brought out as
-M9 pins of the block's power mesh on M8 and M9, and the chip's grid connects
-to them on M9. The static IR drop limit of the block is 3% of the supply on
-each rail, with the macros at 3 mW per 256x64 macro, 1.5 mW per 128x64 macro
-and 0.5 mW for the schema macro. The chip's own drop comes on top of the
-block's.
-
-5 Test
+5 Pins
 ======
 
-Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-hold ``core_clk`` flops and chain 7 holds ``hclk`` flops. In shift mode
-``scan_en`` and ``test_mode`` are 1. Every flop is a scan flop except the
-reset and clock-domain synchronizer stages.
+Every signal pin lies on the block's edge, on M4 on the west and east edges
+and on M5 on the north and south edges. The table below gives the sides.
 
-6 Hand-off views
+============================================  ========  =====
+Pins                                          Edge      Count
+============================================  ========  =====
+``core_clk``, ``core_rst_n``, ``row_*``       West      294
+``hclk``, ``hresetn``, ``ahb_*``              North     88
+``col_*``                                     East      305
+``scan_en``, ``test_mode``, ``scan_*``        South     18
+============================================  ========  =====
+
+The file ``views/r2c_pin_order.csv`` lists every signal port with its side,
+layer and position along its edge, counted in um from the south-west corner.
+It is generated from the final DEF by ``scripts/pin_order.py`` in ``make
+views``, which fails when a port is not on its interface's edge. The
+neighbours should place their stream ports in the same order.
+
+6 Power and layers over the block
+=================================
+
+The supply nets ``VDD`` and ``VSS`` are brought out as the M9 straps of the
+block's power mesh, 1.6 um wide, which the abstract gives as pins. The top's
+grid lands on them on M9. The block draws 135.7 mW in ``func`` at TT on the
+reference workload (run r11).
+
+The static drop limit is 3 % of the supply on each rail, from the top's
+supply source to every cell, and the top and the block share it. The table
+below gives the block's own worst drop in run r11, with its M9 pins taken as
+ideal sources, and the share that remains for the top's grid up to those pins
+at 0.7 V.
+
+=====  ===============  ===============
+Rail   Block (run r11)  Left to the top
+=====  ===============  ===============
+VSS    2.82 %           0.18 % (1.2 mV)
+VDD    2.13 %           0.87 % (6.1 mV)
+=====  ===============  ===============
+
+The top must route no signal over the block. The abstract obstructs M1 to M7
+over the whole block and leaves M8 and M9 free for the top's supply, so the
+top's signals must stay on M7 and below, as the block's do. Over the block
+the top may draw supply on M9 over the block's own pins of the same net, and
+on M8 only over the block's own M8 straps of the same net, whose positions
+the block's DEF and GDS give.
+
+7 Test
+======
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and shift at
+100 MHz with ``scan_en`` and ``test_mode`` at 1. Every flop is a scan flop
+except the reset and clock-domain synchronizer stages, and no chain ends on
+a synchronizer's first stage. In functional mode each ``scan_out`` is held at
+0 by an AND with ``scan_en``. The table below gives the chains of run r11.
+
+=====  ===============================  ============  =====
+Chain  Ports                            Clock         Flops
+=====  ===============================  ============  =====
+0      ``scan_in[0]``, ``scan_out[0]``  ``core_clk``  3,153
+1      ``scan_in[1]``, ``scan_out[1]``  ``core_clk``  3,154
+2      ``scan_in[2]``, ``scan_out[2]``  ``core_clk``  3,154
+3      ``scan_in[3]``, ``scan_out[3]``  ``core_clk``  3,153
+4      ``scan_in[4]``, ``scan_out[4]``  ``core_clk``  3,154
+5      ``scan_in[5]``, ``scan_out[5]``  ``core_clk``  3,154
+6      ``scan_in[6]``, ``scan_out[6]``  ``core_clk``  3,154
+7      ``scan_in[7]``, ``scan_out[7]``  ``hclk``      98
+=====  ===============================  ============  =====
+
+8 Timing models
+===============
+
+Each Liberty model is written from the final database with extracted wires,
+in a session of its own corner and mode, from the sign-off constraints
+without the ports' driving cell, so that the top's own driver is timed once.
+The top must read them as follows.
+
+- Setup and hold checks include the block's 5 % derate and no clock
+  uncertainty. The top adds its own uncertainty and must not derate the
+  checks again.
+- Clock-to-output and combinational arcs carry no derate. The top derates
+  them as the block does, by 0.95 early and 1.05 late.
+- An output pin's capacitance is that of the net inside the block, and the
+  tables count it into the load.
+- The reset arcs restate the bound of section 4 as a setup to the capturing
+  clock with its latency counted, so they are looser than the block's own
+  bound by the capturing register's clock latency, which is close to the
+  insertion delay of section 2. The resets must meet the budgets of
+  section 3, not the arcs.
+
+``make views-check`` reads the views back. It fails when a port is missing
+from the abstract or from a model, when a pin's side, layer or position in the
+abstract differs from the final DEF, when ``VDD`` or ``VSS`` has no M9 pin, or
+when M1 to M7 are not obstructed. It also times every port of the final
+database in a session of each corner and mode, with the same constraints, ideal
+drivers, 10 fF loads and no clock uncertainty, and holds each setup, hold and
+clock-to-output of the models to that timing within 2 ps, the models' delay
+arcs derated as above. Setup and hold agree to the rounding. Clock-to-output
+is read from the models' tables between their load points and was up to
+0.91 ps off in run r11, so 2 ps leaves margin without hiding a changed arc.
+``make views-check-bad`` plants a moved pin, a ground pin off M9, a longer
+setup and a missing port in copies of the views, and a row input on the east
+edge in a copy of the pins, and passes only when each is reported.
+
+9 Hand-off files
 ================
 
-The Makefile builds the block's GDS, LEF abstract, Liberty timing models at
-the SS, TT and FF corners, the final netlist, the SPEF and the SDC of each
-mode. Each timing model is written in a session of its own corner.
+The table below lists the hand-off files. ``make views`` builds every one of
+them from the final database into ``build/flow/views/``, and ``make
+views-update`` copies the abstract, the models and the pin order into
+``views/``, where sign-off holds them equal to a fresh build.
+
+=====================================  =========================================  ================
+File                                   Content                                    Committed copy
+=====================================  =========================================  ================
+``r2c.lef``                            abstract with the M9 supply pins and M1    ``views/``
+                                       to M7 obstructed
+``r2c_func_ss.lib``                    timing model, ``func`` at SS               ``views/``
+``r2c_func_tt.lib``                    timing model, ``func`` at TT               ``views/``
+``r2c_func_ff.lib``                    timing model, ``func`` at FF               ``views/``
+``r2c_shift_ss.lib``                   timing model, ``shift`` at SS              ``views/``
+``r2c_shift_ff.lib``                   timing model, ``shift`` at FF              ``views/``
+``r2c_pin_order.csv``                  pin sides, layers and positions            ``views/``
+``r2c.v``                              final netlist                              none
+``r2c.spef``                           extracted parasitics                       none
+``r2c_func.sdc``, ``r2c_shift.sdc``    constraints of each mode, clocks           none
+                                       propagated
+``r2c.gds``                            layout, a copy of the flow's final GDS     none
+=====================================  =========================================  ================
+
+``make handoff-tables`` prints the clock table of section 2 and the tables of
+the *r2c hand-off note*, and leaves them in ``build/flow/views/check/handoff/``.
