@@ -43,8 +43,9 @@ Setup, hold after the ECO (flow, ps)      +50.3, +15.1   +35.9, +15.5    +38.2, 
 Areas are in um2. The scan flush passed on all eight chains of s2's final
 netlist (22,174 scan flops, 0 mismatches), and the equivalence of s2's
 placed netlist with the RTL ended EQUIVALENT. Setup lost 12 ps against
-r10, on W2 as before (``g_walker[3].u_walker.level_q[0]`` to the address
-of row bank 3); no path misses.
+r10 at the flow's last report, where the worst path is now the 32-bit
+``ROWS`` counter (``u_ahb.rows_q[31]``, +38.2 ps), followed by a walker's
+FIFO count (+50.8 ps) and W2 (+51.8 ps, r10 +50.8 ps); no path misses.
 
 2 Static drop at the schema SRAM
 ================================
