@@ -21,4 +21,5 @@ cases:
 # compares them with the committed cases
 cases-built:
 	rm -rf $(MODEL_BUILD)/cases
+	mkdir -p $(MODEL_BUILD)
 	$(PYTHON) -B $(MODEL_DIR)/gen_cases.py $(MODEL_BUILD)/cases > $(MODEL_BUILD)/cases.log
