@@ -121,7 +121,7 @@ flow-inputs: $(SYNTH)/r2c.v $(LIBRARY_LISTS)
 	    rm $(RESULTS)/$$stage.sha.new; \
 	  else \
 	    [ ! -f $(RESULTS)/$$stage ] || echo "$$stage: hooks or settings changed, stage again"; \
-	    rm -f $(RESULTS)/$$stage; [ $$stage != 1_synth.odb ] || rm -f $(RESULTS)/1_synth.*; \
+	    rm -f $(RESULTS)/$$stage; [ $$stage != 1_synth.odb ] || rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc; \
 	    mv $(RESULTS)/$$stage.sha.new $(RESULTS)/$$stage.sha; \
 	  fi; \
 	done
