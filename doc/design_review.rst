@@ -108,7 +108,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        cell is LVT, clock gates are ICGx4 or larger, and the tree is on M5
        and above.
      - Trial clock tree run record (insertion and skew at SS and FF).
-     - Insertion 296.6 ps, skew 29.8 ps at SS; 188.9 ps and 26.0 ps at FF (r10, routed).
+     - Insertion 280.6 ps, skew 26.5 ps at SS; 169.7 ps and 17.9 ps at FF (r13, routed).
    * - R10
      - 1,366 macro inputs need 2 to 5 hold buffers each, with no rows near
        the pins and W2 paying for them.
@@ -116,7 +116,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - About 3,000 hold buffers are in the cell budget, in rows next to the
        pin edges, and hold is met on the write path ahead of the steering.
      - First full pass run record (hold buffers, W2 slack).
-     - 7,314 hold buffers, of which about 4,500 on scan links and 595 on SRAM inputs; W2 slack +50.8 ps at SS after routing (r10).
+     - 2,700 hold buffers, of which 211 on scan links (chains reordered by clock leaf after the tree, r12), 516 on SRAM inputs and 1,973 on functional paths; W2 slack +51.8 ps at SS after routing (r13). r10 had 7,314, of which 4,498 on scan links.
    * - R11
      - The 64x28 macro has its 65 pins on its 6 um edge, not a long edge.
      - low
@@ -175,7 +175,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
        slightly later. Hold at their inputs is met with buffers.
      - Trial clock tree run record (macro clock arrival against the walker
        registers).
-     - Row banks 6.3 to 16.9 ps after their walkers at SS and 3.0 to 18.1 ps at FF after routing (r10).
+     - Row banks 5.7 to 11.3 ps after their walkers at SS and 2.1 to 9.7 ps at FF after routing (r13).
    * - S6
      - Descriptors fetched ahead become stale when the schema is changed
        between batches.
