@@ -9,7 +9,9 @@ From r08 on the layout is routed: WNS, TNS and hold are the sign-off run's
 worst over its corners and modes on extracted wires, overflow is that of
 global routing, and DRC counts the sign-off deck's markers. Rows marked
 *provisional top* ran on a top written for flow development before the
-RTL existed; it was not kept.
+RTL existed; it was not kept. The r12 row gives the flow's own figures of
+trial layout s2 after the ECO, as no whole sign-off run was made on it; r13
+rebuilt the same layout and judged it.
 
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 Run    RTL                 Stage      WNS     TNS      Hold   Overflow   DRC     Area                              Record
@@ -25,6 +27,8 @@ r08    95,400 cells        GDS        +36.4   0        +12.5  0          0      
 r09    94,402 cells        GDS        +46.9   0        +14.7  0          0       core 189.6 x 285.1 um, 54.6 %     `r09_second_signoff.rst`_
 r10    94,402 cells        GDS        +48.5   0        +14.9  0          0       core 189.6 x 285.1 um, 54.6 %     `r10_clean_checks.rst`_
 r11    94,402 cells        sign-off   +48.5   0        +14.9  0          0       core 189.6 x 285.1 um, 54.6 %     `r11_signoff_pass.rst`_
+r12    94,402 cells        GDS (s2)   +38.2   0        +14.6  0          0       core 189.6 x 285.1 um, 54.0 %     `r12_scan_order_and_grid.rst`_
+r13    94,402 cells        release    +44.3   0        +14.9  0          0       core 189.6 x 285.1 um, 54.0 %     `r13_release.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -38,6 +42,8 @@ r11    94,402 cells        sign-off   +48.5   0        +14.9  0          0      
 .. _r09_second_signoff.rst: r09_second_signoff.rst
 .. _r10_clean_checks.rst: r10_clean_checks.rst
 .. _r11_signoff_pass.rst: r11_signoff_pass.rst
+.. _r12_scan_order_and_grid.rst: r12_scan_order_and_grid.rst
+.. _r13_release.rst: r13_release.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -50,8 +56,11 @@ Run    Hold buffers  W2 slack     core_clk SS         core_clk FF         Vt mix
 r08    7,921         +24.9 ps     308.1 ps, 52.0 ps   202.8 ps, 45.0 ps   RVT 88.7 %, LVT 11.3 %  53.2 %, 54.6 %
 r09    7,045         +37.1 ps     297.3 ps, 30.0 ps   183.1 ps, 22.0 ps   RVT 91.6 %, LVT 8.4 %   53.3 %, 54.6 %
 r10    7,314         +50.8 ps     296.6 ps, 29.8 ps   188.9 ps, 26.0 ps   RVT 87.5 %, LVT 12.5 %  53.3 %, 54.6 %
+r13    2,700         +51.8 ps     280.6 ps, 26.5 ps   169.7 ps, 17.9 ps   RVT 90.4 %, LVT 9.6 %   53.3 %, 54.0 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
-blue with their pin edge red, ports red. The routed layouts of r08 and r10
-are in ``r08_routed.png`` and ``r10_routed.png``.
+blue with their pin edge red, ports red. The routed layouts of r08, r10 and r13
+are in ``r08_routed.png``, ``r10_routed.png`` and ``r13_routed.png``, and
+r12's drop maps in ``r12_drop_r10.png`` and ``r12_drop_s2.png``. The
+gate-level reset failure of r09 is traced in ``gatesim_core_reset.rst``.

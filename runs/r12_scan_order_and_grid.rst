@@ -89,6 +89,13 @@ each other.
 3 Not checked here
 ==================
 
-The whole sign-off run was not made on s1 or s2; r13 makes it on the
-rebuilt layout. The power figure rests on the SRAMs' typical-only Liberty
-and is an estimate.
+No whole sign-off run was made on s1 or s2; r13 makes it on the rebuilt
+layout. On s2, besides ``--only power,ir``, a run of every layout, logic
+and timing check (gatesim, size, equiv, rtl, structure, crossings,
+placement, macros, grid, routing, drc, lvs, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions) passed each of them, with
+setup +44.3 ps and hold +14.9 ps and no DRC marker; its goals check failed
+only because the bench, which measures two of the goals' figures, was left
+out of it. A second gatesim run with the bench of the mutant work passed
+too. The power figure rests on the SRAMs' typical-only Liberty and is an
+estimate.
