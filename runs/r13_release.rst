@@ -46,6 +46,14 @@ byte-identical to that of trial layout s2 (r12), and so are the views.
     SIGNOFF PASS r2c: 30 passed; not applicable: frozen, antenna, levels, faults
     figures: ... power_mw=135.37 period_ns=1.111 setup_slack_ns=0.044265 hold_slack_ns=0.014947
 
+The floorplan check passed on the layout and, run by hand with the bad
+case ``tests/cases/check_floorplan_bad.tcl`` on r10's placed database (same outline)
+(``R2C_CASE=tests/cases/check_floorplan_bad.tcl make check-floorplan``),
+failed on the frozen outline as on its other faults::
+
+  check_floorplan: FAIL die 0.000 0.000 199.968 289.440, frozen outline 0.000 0.000 193.968 289.440
+  check_floorplan: FAIL setting DIE_AREA is '0 0 199.968 289.440', frozen outline 0.000 0.000 193.968 289.440
+
 2 Results against r10
 =====================
 
