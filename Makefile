@@ -242,6 +242,7 @@ routed-picture: $(LIBRARY_LISTS)
 # Hand-off views, each in a session of its own
 #------------------------------------------------------------------------------
 include scripts/views.mk
+include scripts/power.mk
 
 #------------------------------------------------------------------------------
 # Sign-off
@@ -250,7 +251,8 @@ include scripts/views.mk
 # own checks (with the views read back) and the sign-off command, each to
 # its end; either one failing fails the target. The sign-off command holds
 # the committed views and test cases equal to the ones written here.
-# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run. The
+# power breakdown then reads the run's power results.
 SIGNOFF_FLAGS ?=
 
 signoff: finish
@@ -258,6 +260,8 @@ signoff: finish
 	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
 	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad > $(REPORTS)/power_checks.txt 2>&1 || checks=1; \
+	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)" $(REPORTS)/power_checks.txt; \
 	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
 	[ $$checks = 0 ] && [ $$verdict = 0 ]
 
