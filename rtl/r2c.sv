@@ -192,6 +192,7 @@ module r2c
   r2c_ingest u_ingest (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
     .row_tvalid       (row_tvalid),
     .row_tready       (ingest_ready),
     .row_tdata        (row_tdata),
@@ -219,6 +220,7 @@ module r2c
 
   r2c_rowbuf u_rowbuf (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .write      (write),
     .write_side (write_side),
     .write_addr (write_addr),
@@ -295,6 +297,7 @@ module r2c
   r2c_schema u_schema (
     .clk         (core_clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
     .desc_read   (desc_read),
     .desc_index  (desc_index),
     .desc_data   (desc_data),

@@ -253,7 +253,8 @@ module r2c_colbuf (
 
   for (genvar bank = 0; bank < VALUE_BANKS; bank++) begin : g_value
     r2c_sram_256x64 u_sram (
-      .clk    (clk),
+      .clk       (clk),
+      .test_mode (test_mode),
       .enable (reading[bank] || writing[bank]),
       .write  (writing[bank]),
       .addr   (reading[bank] ? value_read_address : entry_address[bank][head[bank]]),
@@ -264,7 +265,8 @@ module r2c_colbuf (
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_valid
     r2c_sram_128x64 u_sram (
-      .clk    (clk),
+      .clk       (clk),
+      .test_mode (test_mode),
       .enable (reading[VALUE_BANKS + bank] || writing[VALUE_BANKS + bank]),
       .write  (writing[VALUE_BANKS + bank]),
       .addr   (reading[VALUE_BANKS + bank] ? validity_read_address[6:0]

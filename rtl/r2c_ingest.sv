@@ -9,6 +9,7 @@ module r2c_ingest
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   input  logic                 row_tvalid,
   output logic                 row_tready,
@@ -436,9 +437,9 @@ module r2c_ingest
 
     // Staging columns
     for (genvar k = 0; k < 4; k++) begin : g_column
-      logic [63:0]           data_q    [STAGE_DEPTH];
-      logic                  last_q    [STAGE_DEPTH];
-      logic                  rewrite_q [STAGE_DEPTH];
+      logic [63:0]           slot_data    [STAGE_DEPTH];
+      logic                  slot_last    [STAGE_DEPTH];
+      logic                  slot_rewrite [STAGE_DEPTH];
       logic [SLOT_BITS-1:0]  put_q;
       logic [SLOT_BITS-1:0]  get_q;
       logic [COUNT_BITS-1:0] count_q;
@@ -465,18 +466,42 @@ module r2c_ingest
       end
 
       // The entry under put_q is free unless the column is full, so it is
-      // written every cycle and only the push moves put_q past it.
-      always_ff @(posedge clk) begin
-        if (count_q != STAGE_FULL) begin
-          data_q[put_q]    <= push_data[k];
-          last_q[put_q]    <= store_end && (2'(k) == last_word);
-          rewrite_q[put_q] <= discard_late && (2'(k) == last_word);
+      // written every cycle and only the push moves put_q past it. Each
+      // entry has its own clock gate, opened from registers only, so the
+      // other entries of the column hold without a clock.
+      for (genvar slot = 0; slot < STAGE_DEPTH; slot++) begin : g_slot
+        logic        slot_load;
+        logic        slot_clk;
+        logic [63:0] data_q;
+        logic        last_q;
+        logic        rewrite_q;
+
+        assign slot_load = (put_q == SLOT_BITS'(slot)) && (count_q != STAGE_FULL);
+
+        r2c_clock_gate u_slot_gate (
+          .clk       (clk),
+          .enable    (slot_load),
+          .test_mode (test_mode),
+          .gated_clk (slot_clk)
+        );
+
+        always_ff @(posedge slot_clk) begin
+          data_q    <= push_data[k];
+          last_q    <= store_end && (2'(k) == last_word);
+          rewrite_q <= discard_late && (2'(k) == last_word);
         end
+
+        assign slot_data[slot]    = data_q;
+        assign slot_last[slot]    = last_q;
+        assign slot_rewrite[slot] = rewrite_q;
+
+        slot_load_only_free : assert property (@(posedge clk) disable iff (!rst_n)
+          slot_load |-> ((put_q == SLOT_BITS'(slot)) && (count_q < STAGE_FULL)));
       end
 
-      assign column_data[k]    = data_q[get_q];
-      assign column_last[k]    = last_q[get_q];
-      assign column_rewrite[k] = rewrite_q[get_q];
+      assign column_data[k]    = slot_data[get_q];
+      assign column_last[k]    = slot_last[get_q];
+      assign column_rewrite[k] = slot_rewrite[get_q];
       assign column_ready[k]   = count_q != '0;
       assign stage_count[w][k] = count_q;
 

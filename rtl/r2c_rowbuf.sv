@@ -6,6 +6,7 @@ module r2c_rowbuf
   import r2c_pkg::NUM_LANES;
 (
   input  logic             clk,
+  input  logic             test_mode,
 
   input  logic [3:0]       write,
   input  logic [3:0]       write_side,
@@ -39,7 +40,8 @@ module r2c_rowbuf
     assign addr       = read_here ? read_addr[LANE] : write_addr[LANE];
 
     r2c_sram_256x64 u_sram (
-      .clk    (clk),
+      .clk       (clk),
+      .test_mode (test_mode),
       .enable (read_here || write_here),
       .write  (!read_here && write_here),
       .addr   (addr),

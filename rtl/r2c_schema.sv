@@ -5,6 +5,7 @@
 module r2c_schema (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // walk control, first in priority
   input  logic        desc_read,
@@ -79,7 +80,8 @@ module r2c_schema (
   assign sram_addr = desc_read ? desc_index : cfg_index;
 
   r2c_sram_64x28 u_sram (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (test_mode),
     .enable (sram_enable),
     .write  (sram_write),
     .addr   (sram_addr),

@@ -4,6 +4,7 @@
 
 module r2c_sram_256x64 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -11,8 +12,20 @@ module r2c_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro's model charges its clock power on every edge, enabled or not,
+  // so its clock stops in cycles without an access. The enable is the one
+  // that the macro samples on the same edge.
+  r2c_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .test_mode (test_mode),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -6,6 +6,7 @@
 module r2c_rowbuf_tb;
 
   logic             clk = 1'b0;
+  logic             test_mode = 1'b0;
   logic [3:0]       write = '0;
   logic [3:0]       write_side = '0;
   logic [3:0][7:0]  write_addr = '0;
@@ -54,10 +55,13 @@ module r2c_rowbuf_tb;
   // ==========================================================================
   // Stimulus
   // ==========================================================================
+  // Inputs change 0.1 ns after the edge, so that the banks' gated clocks,
+  // which rise a delta later, never take the next cycle's inputs.
   task automatic idle_cycle();
     write <= '0;
     read  <= '0;
     @(posedge clk);
+    #0.1;
   endtask
 
   task automatic fill_all();
@@ -71,6 +75,7 @@ module r2c_rowbuf_tb;
         end
         read <= '0;
         @(posedge clk);
+        #0.1;
       end
     end
   endtask
@@ -84,6 +89,7 @@ module r2c_rowbuf_tb;
       end
       write <= '0;
       @(posedge clk);
+      #0.1;
     end
   endtask
 
@@ -102,6 +108,7 @@ module r2c_rowbuf_tb;
         write_data[w] <= {$urandom(), $urandom()};
       end
       @(posedge clk);
+      #0.1;
     end
   endtask
 
@@ -135,6 +142,7 @@ module r2c_rowbuf_tb;
       read       <= 4'b0001;
       read_side  <= 4'b0001;
       @(posedge clk);
+      #0.1;
       idle_cycle();
     end
 

@@ -43,7 +43,8 @@ module wrappers_tb;
   logic [27:0] small_rdata;
 
   r2c_sram_256x64 u_sram_256x64 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (1'b0),
     .enable (big_enable),
     .write  (big_write),
     .addr   (big_addr),
@@ -52,7 +53,8 @@ module wrappers_tb;
   );
 
   r2c_sram_128x64 u_sram_128x64 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (1'b0),
     .enable (mid_enable),
     .write  (mid_write),
     .addr   (mid_addr),
@@ -61,7 +63,8 @@ module wrappers_tb;
   );
 
   r2c_sram_64x28 u_sram_64x28 (
-    .clk    (clk),
+    .clk       (clk),
+    .test_mode (1'b0),
     .enable (small_enable),
     .write  (small_write),
     .addr   (small_addr),
@@ -186,7 +189,6 @@ module wrappers_tb;
   // Test sequence
   // ==========================================================================
   int          seed;
-  logic        probe;
   logic [2:0]  history [4];
 
   initial begin : test_sequence
@@ -237,19 +239,14 @@ module wrappers_tb;
     #100;
     check(big_rdata === 64'd5 && mid_rdata === 64'd5 && small_rdata === 28'd5, "a write ORed into the old word");
 
-    // without enable the read data is unknown
-    probe = 1'bx;
-    if ($isunknown(probe)) begin
-      big_enable   = 1'b0;
-      mid_enable   = 1'b0;
-      small_enable = 1'b0;
-      @(posedge clk);
-      #100;
-      check($isunknown(big_rdata) && $isunknown(mid_rdata) && $isunknown(small_rdata),
-            "read data known after a cycle without enable");
-    end else begin
-      check(1'b0, "the unknown read data cannot be checked in a two-state simulator");
-    end
+    // without enable the clock stops, so the read data holds
+    big_enable   = 1'b0;
+    mid_enable   = 1'b0;
+    small_enable = 1'b0;
+    @(posedge clk);
+    #100;
+    check(big_rdata === 64'd5 && mid_rdata === 64'd5 && small_rdata === 28'd5,
+          "read data changed after a cycle without enable");
 
     // -------------------------------------------------------- clock gate
     gate_enable    = 1'b0;
