@@ -1,8 +1,9 @@
 #==============================================================================
 # sram_clocks.tcl : SRAM clock pins on the register tree, timed to the walkers
 #==============================================================================
-# Each SRAM gets a clock buffer of its own beside the nearest leaf buffer of
-# ungated core_clk flops, fed from that leaf buffer's input net. The buffer
+# Each SRAM's clock gate gets a clock buffer of its own beside the nearest
+# leaf buffer of ungated core_clk flops, fed from that leaf buffer's input
+# net. Arrivals are taken at the SRAM's clock pin, after its gate. The buffer
 # is then sized until the SRAM's clock arrives at SS between 12 and 24 ps
 # after the mean of its reference registers: for a row-buffer bank those of
 # its lane's walker (lane w holds banks w and w+4), else the leaf's own
@@ -11,9 +12,9 @@
 # banks came 3 to 11 ps earlier against their walkers than on these
 # estimates. At the fast corner the banks came earlier against their
 # walkers than at SS, so they must also come 8 ps after them there (early
-# arrivals). Where the
-# largest buffer is still late, the buffer moves one level up the tree and
-# starts again from the smallest.
+# arrivals). Where the largest buffer is still late, the buffer moves one
+# level up the tree and starts again from the smallest. Where the smallest
+# is still early, a second smallest buffer goes in series before the gate.
 
 source $::env(R2C_ROOT)/flow/scan_common.tcl
 
@@ -60,8 +61,8 @@ if {![dict size $leaves]} {
 set srams {}
 set index 0
 foreach entry $::r2c_macro_clocks {
-  lassign $entry clock_pin net_name
-  set macro_name [r2c_plain [[$clock_pin getInst] getName]]
+  lassign $entry clock_pin net_name macro_pin
+  set macro_name [r2c_plain [[$macro_pin getInst] getName]]
   set lane ""
   if {[regexp {u_rowbuf\..*g_bank\[(\d+)\]} $macro_name -> bank]} {
     set lane [expr {$bank % 4}]
@@ -94,7 +95,7 @@ foreach entry $::r2c_macro_clocks {
 
   set reference [expr {$lane ne "" ? "walker $lane" : "leaf $best"}]
   lappend srams [dict create macro $macro_name buffer $sram_buffer size 5 reference $reference \
-    flops [dict get $leaf flops] distance [expr {$best_distance / 1000.0}]]
+    flops [dict get $leaf flops] distance [expr {$best_distance / 1000.0}] pin $clock_pin lowered 0]
   incr index
 }
 global_connect
@@ -161,6 +162,21 @@ for {set round 0} {$round <= $rounds} {incr round} {
     set buffer [dict get $sram buffer]
     if {($late < $sram_window_low || $early < $sram_fast_low) && $size > 0} {
       incr size -1
+    } elseif {($late < $sram_window_low || $early < $sram_fast_low) && ![dict get $sram lowered]} {
+      # still early with the smallest buffer: a second one in series
+      set gate_pin [dict get $sram pin]
+      set feed [$gate_pin getNet]
+      set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "sram_clkdelay_$index"]
+      set delay_net [odb::dbNet_create $block "sram_clkdelaynet_$index"]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $feed
+      $gate_pin disconnect
+      $gate_pin connect $delay_net
+      [$delay findITerm Y] connect $delay_net
+      $delay setLocation {*}[[$gate_pin getInst] getLocation]
+      $delay setPlacementStatus PLACED
+      global_connect
+      set sram [dict replace $sram lowered 1]
     } elseif {$late > $sram_window_high && $early > $sram_fast_low && $size < [llength $sram_sizes] - 1} {
       incr size
     } elseif {$late > $sram_window_high && $early > $sram_fast_low} {
