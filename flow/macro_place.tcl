@@ -4,12 +4,13 @@
 # Row buffer: banks 0-3 and 4-7 in two columns near the west edge, facing a
 # channel that holds the walkers, so that lane w (banks w and w+4) sits at
 # one height on both sides of walker w. Value and offset banks: two columns
-# toward the east, both facing west, since the column builder writes every
-# bank from the west: banks 0-3 face the builder, banks 4-7 a channel of
-# their own between the columns. The drain's output registers sit at the
-# east edge. Validity banks stand on top of the value columns, and the
-# schema SRAM at the north edge above them, near the AHB pins. Every macro
-# has its pins on its west edge in R0, so MY faces them east.
+# toward the east, both facing east. Banks 0-3 face the value channel, where
+# the placer puts their write queues, and banks 4-7 face the drain, which
+# reads them and holds their write queues too. The validity bank on top of
+# banks 0-3 faces the value channel as well, and the one on top of banks 4-7
+# faces west. The schema SRAM stands at the north edge above them, near the
+# AHB pins. Every macro has its pins on its west edge in R0, so MY faces
+# them east.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -97,12 +98,12 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set y [expr {$core_y0 + $lane * $bank_pitch}]
   r2c_place [dict get $row_banks $lane]            $row_west_x   $y MY
   r2c_place [dict get $row_banks [expr {$lane + 4}]] $row_east_x $y R0
-  r2c_place [dict get $value_banks $lane]          $value_west_x $y R0
-  r2c_place [dict get $value_banks [expr {$lane + 4}]] $value_east_x $y R0
+  r2c_place [dict get $value_banks $lane]          $value_west_x $y MY
+  r2c_place [dict get $value_banks [expr {$lane + 4}]] $value_east_x $y MY
 }
 
 set valid_y [expr {$core_y0 + 4 * $bank_pitch}]
-r2c_place [dict get $valid_banks 0] $value_west_x $valid_y R0
+r2c_place [dict get $valid_banks 0] $value_west_x $valid_y MY
 r2c_place [dict get $valid_banks 1] $value_east_x $valid_y R0
 
 # schema pins face west, toward the walk control and AHB logic

@@ -154,13 +154,15 @@ foreach inst $macros {
     lappend faults "macro [$inst getName]: no rows in front of its pin edge ($edge)"
   }
 
-  # the cells on its signal pins lie, on average, on the pin edge's side
+  # the cells on its signal pins lie, on average, on the pin edge's side;
+  # the clock pin is left out, since before the tree it shares one net with
+  # every flop
   set sum_x 0.0
   set sum_y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "clk"} continue
     foreach other [$net getITerms] {
       set cell [$other getInst]
       if {$cell eq $inst || [[$cell getMaster] isBlock]} continue
@@ -349,7 +351,7 @@ set widest 0
 foreach net [$block getNets] {
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE"} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
       incr loads
     }
   }
