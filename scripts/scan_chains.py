@@ -123,15 +123,19 @@ class Netlist:
 
 
 def from_port(netlist, net, port):
-    """Whether net is the port itself or comes from it through buffers alone."""
+    """Whether net is the port itself or comes from it through buffers and
+    an even number of inverters (repair can pair inverters on a long net)."""
+    inverters = 0
     for _ in range(64):
         source = netlist.driver(net)
         if source is None:
             return False
         if source[0] == "port":
-            return source[1] == port
-        if source[0] == "constant" or not re.match(r"(BUF|HB)", netlist.cell(source[0])):
+            return source[1] == port and inverters % 2 == 0
+        if source[0] == "constant" or not re.match(r"(BUF|HB|INV)", netlist.cell(source[0])):
             return False
+        if netlist.cell(source[0]).startswith("INV"):
+            inverters += 1
         net = netlist.pin(source[0], "A")
     return False
 
