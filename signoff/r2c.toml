@@ -8,12 +8,14 @@ design  = "design.json"
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
-# The layout's folder; -D flow=FOLDER judges a trial layout built elsewhere
+# The layout's and synthesis folders; -D flow=FOLDER -D synth=FOLDER judge
+# a trial build made elsewhere
 [vars]
-flow = "build/flow"
+flow  = "build/flow"
+synth = "build/synth"
 
 [files]
-synth = "build/synth/r2c.v"
+synth = "$synth/r2c.v"
 def   = "$flow/final/r2c.def"
 gds   = "$flow/final/r2c.gds"
 
@@ -174,3 +176,8 @@ built     = "build/flow/views/r2c_pin_order.csv"
 # ----------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# Release 1.1: the power at the workload, after the SRAM and staging clock gates
+[[goal]]
+figure = "power_mw"
+max    = 120.0
