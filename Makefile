@@ -30,7 +30,7 @@ endif
 
 FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
-.PHONY: all synth floorplan place cts route eco finish final-checks utilization hold-buffers routed-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+.PHONY: all synth floorplan place cts route eco finish final-checks utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -237,6 +237,12 @@ routed-picture: $(LIBRARY_LISTS)
 	R2C_DEF=$(FINAL)/r2c.def R2C_IMAGE=$(REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
 	  R2C_LEFS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk lefs)" \
 	  $(PIN) $(IMAGE_EXE) -no_init -exit scripts/routed_image.tcl > $(LOGS)/routed_image.log 2>&1
+
+# The routed block's cells without wires or supply mesh: macros, placement
+# and clock gates
+cells-picture:
+	R2C_ODB=$(RESULTS)/6_final.odb R2C_BOXES=$(REPORTS)/routed_boxes.txt $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/layout_boxes.tcl > /dev/null
+	$(VIEW_EXE) -zz -r scripts/layout_image.py -rd boxes=$(REPORTS)/routed_boxes.txt -rd image=$(REPORTS)/routed_cells.png
 
 #------------------------------------------------------------------------------
 # Hand-off views, each in a session of its own

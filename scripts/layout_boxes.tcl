@@ -3,7 +3,8 @@
 #==============================================================================
 # R2C_ODB=IN.odb R2C_BOXES=OUT.txt, run by make picture (place-and-route tool)
 # One line a shape in um: kind x0 y0 x1 y1 (die, core, macro, cell, tap,
-# pin); a macro line also names its pin edge.
+# gate, pin); a macro line also names its pin edge. Fill and decap cells
+# are left out.
 read_db $::env(R2C_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -26,6 +27,10 @@ foreach inst [$block getInsts] {
     r2c_box $channel macro [$inst getBBox] $units $edge
   } elseif {[string match TAPCELL* [$master getName]]} {
     r2c_box $channel tap [$inst getBBox] $units
+  } elseif {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  } elseif {[string match ICG* [$master getName]]} {
+    r2c_box $channel gate [$inst getBBox] $units
   } else {
     r2c_box $channel cell [$inst getBBox] $units
   }
