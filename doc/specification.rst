@@ -48,7 +48,24 @@ the first global placement and reordered after the clock tree is built, so
 that the flops of one leaf buffer follow each other and a scan link rarely
 spans two leaves, which would need hold buffers. Clock gates are the kit's ICG cell (ICGx4
 or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the test enable
-driven by ``test_mode``.
+driven by ``test_mode``, so that every flop and macro is clocked in shift.
+
+The table below lists the clock gates. A gate's enable is sampled while the
+clock is low, so it must settle before the rising edge like a flop's data.
+
+=================================  =====  ==========================================
+Gate                               Count  Enable
+=================================  =====  ==========================================
+Walker registers                   4      a job is active or offered, a bank is
+                                          being released, or the output stage
+                                          holds items
+Column builder stream state        22     the stream's value or validity state
+                                          changes, or reset
+Column buffer write queues         11     a word or a block header is pushed
+SRAM clock (one per macro)         19     the macro's own chip enable
+Ingest staging entry               64     the entry is the column's put entry and
+                                          the column is not full
+=================================  =====  ==========================================
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer (``r2c_reset_sync``) in its own domain. The ASAP7 scan flops have
@@ -409,7 +426,12 @@ Schema descriptors     1      ``fakeram7_64x28``   14.63 x 6.00     the 6 um edg
 
 The macro area is 12,046 um2. Each macro has a typical view only, read data
 218 ps after the clock, and 50 ps setup and hold on its inputs, and sign-off
-derates them by 10%. The kit ships empty models for the 128x64 and 64x28
+derates them by 10%. Each wrapper clocks its macro through a clock gate
+enabled by the macro's chip enable, so a macro sees a clock edge only in a
+cycle in which it is read or written, and its read data holds in between.
+The kit's Liberty charges a macro's internal power on every clock edge
+whatever its enable, where a real SRAM draws less while deselected, so the
+power that the gates save is an estimate that rests on that model. The kit ships empty models for the 128x64 and 64x28
 macros, and its 256x64 model ORs each write into the old word, so the project
 keeps its own behavioural models of all three in tb/models/.
 
@@ -441,7 +463,9 @@ Drain                       1,275   389
 ==========================  ======  =========
 
 The walkers' 16-item output FIFOs, the ingest's staging of 16 words per lane
-and the column buffer's bank write queues hold most of the registers. Each
+and the column buffer's bank write queues hold most of the registers. With
+the ingest's staging entries on gated clocks, their write multiplexers are
+gone, and synthesis gives 86,946 cells (release 1.1, against 94,402 at 1.0). Each
 was sized for the rate on the reference workload: the column buffer with
 two-entry queues reached only 4.72 cycles per row in its unit test.
 
@@ -482,7 +506,10 @@ power mesh, fed over the block's M9 pins.
 ``core_clk`` enters at the middle of the west edge and is carried to the centre
 of the core, from where a balanced tree on M5 and above reaches every flop and
 all 19 macros. The limits are 350 ps of insertion delay and 80 ps of skew at
-the SS corner. Every clock cell is LVT. The row-buffer macros are clocked
+the SS corner. Every clock cell is LVT. Each macro's clock gate is hung on the
+register tree after the tree is built, beside the nearest leaf buffer, and
+its feed is sized so that the macro's clock pin sees the edge 12 to 24 ps
+after its reference registers on placed estimates. The row-buffer macros are clocked
 together with the walker registers or slightly later, never earlier, because
 an early macro clock takes time from W2, the tight path, and gives it to W1.
 Hold at the macro inputs is met with buffers on the short paths, mainly the
