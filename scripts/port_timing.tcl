@@ -48,6 +48,15 @@ foreach clock $clocks {
   set clock_pins($clock) [all_registers -clock $clock -clock_pins]
 }
 
+# A clock gate's enable is checked against the gate's clock like a flop's
+# data, and the timing model counts it in an input's setup and hold.
+foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
+  foreach clock [get_property [get_pins -of_objects $gate -filter "name == CLK"] clocks] {
+    set data_pins([get_name $clock]) [concat $data_pins([get_name $clock]) \
+      [get_pins -of_objects $gate -filter "name == ENA"]]
+  }
+}
+
 # One path comes for each path group, and the worst of them counts.
 proc worst {args} {
   set ends [find_timing_paths {*}$args]
