@@ -71,10 +71,16 @@ ahb_changed    control       FAIL changed_never
 desc_read      proof         PASS -
 desc_read      control       FAIL schema_registers"
 
+# The tasks run side by side, one solver each.
+while read -r job task expected assertion; do
+  log=$out/$job.$task.log
+  (cd "$out" && sby -f -d "$job.$task" "$root/tests/proofs/$job.sby" "$task" > "$log" 2>&1 < /dev/null || true) &
+done <<< "$checks"
+wait
+
 status=0
 while read -r job task expected assertion; do
   log=$out/$job.$task.log
-  (cd "$out" && sby -f -d "$job.$task" "$root/tests/proofs/$job.sby" "$task" > "$log" 2>&1 < /dev/null) || true
   result=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' "$log" | tail -n 1)
   verdict=ok
   [ "$result" = "$expected" ] || verdict=WRONG
