@@ -185,7 +185,70 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - ``schema_change`` case in ``test=ahb``.
      - Passes.
 
-3 Mutant survivors
+3 Review of the clock gates of release 1.1
+==========================================
+
+The clock gates added for release 1.1 (specification, sections 2, 5 and 7)
+were reviewed in the same way, against the requirements and the changed
+plan alone, before the release run. The table below lists the findings with
+what the routed layout of run r15 shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - C1
+     - A row bank's gate samples its chip enable one gate delay before the
+       macro's edge and needs its own setup, about 47 to 70 ps more than the
+       macro's 55 ps, which at +50 ps of W2 slack would leave W2 at +6 to
+       -17 ps.
+     - high
+     - None needed: the chip enable is not on W2's address path and has more
+       slack than the address. The gate's enable is timed at every corner.
+     - Sign-off slack check and the routed timing report at SS (r15).
+     - Worst row-bank gate enable +104.6 ps, against +136.9 ps for the same
+       chip enable at the macro; W2 +61.7 ps; whole-block setup +63.9 ps.
+   * - C2
+     - The gate and a feed buffer take 88 to 110 ps at SS, so the 12 to 24 ps
+       window behind the walker registers can be missed, and a late row-bank
+       clock takes time from W1.
+     - medium
+     - The flow moves a late feed one level up the tree and puts a second
+       buffer in series where the smallest is still early. The window is a
+       target on placed estimates only; the clock report fails a bank that
+       comes before its walker.
+     - Clock report on extracted wires at SS and FF (r15).
+     - Row banks 16.4 to 44.6 ps after their walkers at SS and 1.3 to 19.3 ps
+       at FF; W1 +75.2 ps at SS.
+   * - C3
+     - The gates' test enable is ``test_mode``, which holds them open in
+       capture too, so a stuck enable of a staging entry (or of any of the
+       120 gates) cannot be seen by a scan pattern.
+     - medium
+     - None in 1.1. The plan drives every test enable from ``test_mode``,
+       and the project runs no pattern generation, only a scan flush. Taking
+       the test enable from ``scan_en`` would let capture use the functional
+       enables.
+     - None.
+     - Open, listed in the README.
+   * - C4
+     - The power figure credits the SRAM gates with what the kit's Liberty
+       charges on every clock edge whatever the enable, about 0.6 mW per row
+       bank, while a real deselected SRAM draws little.
+     - low
+     - The SRAM gates' gain and the register gates' gain are reported apart,
+       and the SRAM part is marked as resting on the kit's model.
+     - ``make power-breakdown`` on r13 and r15.
+     - SRAM rows 48.8 to 21.7 mW (model), flops 17.9 to 15.4 mW and clock
+       tree 7.3 to 6.9 mW.
+
+4 Mutant survivors
 ==================
 
 The sign-off mutant check on the bench before these tests caught 26 of the 30
