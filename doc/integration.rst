@@ -14,7 +14,7 @@ and 289.440 um tall. The accelerator holds four copies, one per scan pipeline.
 Each copy connects to a DMA engine on its row input, to a filter engine on its
 column output and to the fabric's AHB-Lite interconnect. The ports and
 registers are given in the *r2c interface* document. Figures of the routed
-block in this note are those of run r13.
+block in this note are those of run r15 (release 1.1).
 
 2 Clocks
 ========
@@ -32,7 +32,7 @@ Clock         Frequency  Setup uncertainty  Hold uncertainty  Source
 
 The timing models leave the clock uncertainty to the top. ``core_clk`` is carried from its port to the centre of the core and
 reaches every flop and the 19 SRAM clock pins through a balanced tree. The
-table below gives the arrival of its rising edge at those sinks in run r13,
+table below gives the arrival of its rising edge at those sinks in run r15,
 measured from the port on extracted wires without derate, as printed by
 ``make handoff-tables``. The rows that hold the SRAM clock pins are estimates,
 because the macros have a typical view only and load the tree with it at every
@@ -41,13 +41,17 @@ corner.
 ======  ==========================  ======  ============  ============  =========  ===========
 Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Mean (ps)  Spread (ps)
 ======  ==========================  ======  ============  ============  =========  ===========
-SS      flops                       22,080         254.1         280.6      267.0         26.5
-SS      SRAM clock pins (estimate)      19         266.2         279.5      276.4         13.3
-SS      all sinks (estimate)        22,099         254.1         280.6      267.0         26.5
-FF      flops                       22,080         151.8         169.3      159.8         17.5
-FF      SRAM clock pins (estimate)      19         159.9         169.7      165.2          9.8
-FF      all sinks (estimate)        22,099         151.8         169.7      159.8         17.9
+SS      flops                       22,080         264.7         295.6      276.5         30.9
+SS      SRAM clock pins (estimate)      19         285.1         319.6      301.4         34.5
+SS      all sinks (estimate)        22,099         264.7         319.6      276.6         55.0
+FF      flops                       22,080         163.1         183.5      171.4         20.4
+FF      SRAM clock pins (estimate)      19         171.5         191.4      180.9         19.8
+FF      all sinks (estimate)        22,099         163.1         191.4      171.4         28.3
 ======  ==========================  ======  ============  ============  =========  ===========
+
+Each SRAM's clock passes a clock gate of its own just ahead of its clock pin,
+so the SRAM clock pins see the edge 9 to 43 ps after the mean flop at SS. The
+tree holds 120 clock gates in all (*r2c hand-off note*, section 3).
 
 The DMA and filter engines must clock their stream registers at the block's
 mean arrival at each corner, because the stream budgets below count from the
@@ -142,21 +146,25 @@ neighbours should place their stream ports in the same order.
 
 The supply nets ``VDD`` and ``VSS`` are brought out as the M9 straps of the
 block's power mesh, 1.6 um wide, which the abstract gives as pins. The top's
-grid lands on them on M9. The block draws 135.4 mW in ``func`` at TT on the
-reference workload (run r13). This figure and the drop below rest on the
-SRAMs' typical-only models and are estimates.
+grid lands on them on M9. The block draws 104.7 mW in ``func`` at TT on the
+reference workload (run r15), of which 51.5 mW is the specification's fixed
+macro power. The SRAMs' own part (21.7 mW) is charged only in the cycles in
+which each SRAM is read or written, as its clock is gated, and rests on the
+kit's Liberty, which charges every clock edge whatever the enable. This
+figure and the drop below rest on the SRAMs' typical-only models and are
+estimates.
 
 The static drop limit is 3 % of the supply on each rail, from the top's
 supply source to every cell, and the top and the block share it. The table
-below gives the block's own worst drop in run r13, with its M9 pins taken as
+below gives the block's own worst drop in run r15, with its M9 pins taken as
 ideal sources, and the share that remains for the top's grid up to those pins
 at 0.7 V.
 
 =====  ===============  ===============
-Rail   Block (run r13)  Left to the top
+Rail   Block (run r15)  Left to the top
 =====  ===============  ===============
-VSS    1.30 %           1.70 % (11.9 mV)
-VDD    1.35 %           1.65 % (11.6 mV)
+VSS    1.38 %           1.62 % (11.3 mV)
+VDD    1.32 %           1.68 % (11.8 mV)
 =====  ===============  ===============
 
 The top must route no signal over the block. The abstract obstructs M1 to M7
@@ -173,7 +181,9 @@ Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and shift at
 100 MHz with ``scan_en`` and ``test_mode`` at 1. Every flop is a scan flop
 except the reset and clock-domain synchronizer stages, and no chain ends on
 a synchronizer's first stage. In functional mode each ``scan_out`` is held at
-0 by an AND with ``scan_en``. The table below gives the chains of run r13.
+0 by an AND with ``scan_en``. Every clock gate is held open by ``test_mode``,
+in capture as in shift, so a pattern cannot observe a gate's own enable. The
+table below gives the chains of run r15.
 
 =====  ===============================  ============  =====
 Chain  Ports                            Clock         Flops
@@ -218,7 +228,7 @@ drivers, 10 fF loads and no clock uncertainty, and holds each setup, hold and
 clock-to-output of the models to that timing within 2 ps, the models' delay
 arcs derated as above. Setup and hold agree to the rounding. Clock-to-output
 is read from the models' tables between their load points and was up to
-1.04 ps off in run r13, so 2 ps leaves margin without hiding a changed arc.
+1.20 ps off in run r15, so 2 ps leaves margin without hiding a changed arc.
 ``make views-check-bad`` plants a moved pin, a ground pin off M9, a longer
 setup and a missing port in copies of the views, and a row input on the east
 edge in a copy of the pins, and passes only when each is reported.
