@@ -11,7 +11,13 @@ global routing, and DRC counts the sign-off deck's markers. Rows marked
 *provisional top* ran on a top written for flow development before the
 RTL existed; it was not kept. The r12 row gives the flow's own figures of
 trial layout s2 after the ECO, as no whole sign-off run was made on it; r13
-rebuilt the same layout and judged it.
+rebuilt the same layout and judged it. The r14 row is trial layout t3 of the
+clock gates, judged by a whole sign-off run that failed only the rebuilt
+views and the record of r13; r15 rebuilt the same layout in a fresh clone.
+The power breakdown of 1.0, the baseline of release 1.1, is recorded in
+`r13_power_breakdown.rst`_.
+
+.. _r13_power_breakdown.rst: r13_power_breakdown.rst
 
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 Run    RTL                 Stage      WNS     TNS      Hold   Overflow   DRC     Area                              Record
@@ -29,6 +35,8 @@ r10    94,402 cells        GDS        +48.5   0        +14.9  0          0      
 r11    94,402 cells        sign-off   +48.5   0        +14.9  0          0       core 189.6 x 285.1 um, 54.6 %     `r11_signoff_pass.rst`_
 r12    94,402 cells        GDS (s2)   +38.2   0        +14.6  0          0       core 189.6 x 285.1 um, 54.0 %     `r12_scan_order_and_grid.rst`_
 r13    94,402 cells        release    +44.3   0        +14.9  0          0       core 189.6 x 285.1 um, 54.0 %     `r13_release.rst`_
+r14    86,927 cells        sign-off   +63.9   0        +14.0  0          0       core 189.6 x 285.1 um, 53.2 %     `r14_power_trials.rst`_
+r15    86,927 cells        release    +63.9   0        +14.0  0          0       core 189.6 x 285.1 um, 53.2 %     `r15_release.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -44,6 +52,8 @@ r13    94,402 cells        release    +44.3   0        +14.9  0          0      
 .. _r11_signoff_pass.rst: r11_signoff_pass.rst
 .. _r12_scan_order_and_grid.rst: r12_scan_order_and_grid.rst
 .. _r13_release.rst: r13_release.rst
+.. _r14_power_trials.rst: r14_power_trials.rst
+.. _r15_release.rst: r15_release.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -57,6 +67,7 @@ r08    7,921         +24.9 ps     308.1 ps, 52.0 ps   202.8 ps, 45.0 ps   RVT 88
 r09    7,045         +37.1 ps     297.3 ps, 30.0 ps   183.1 ps, 22.0 ps   RVT 91.6 %, LVT 8.4 %   53.3 %, 54.6 %
 r10    7,314         +50.8 ps     296.6 ps, 29.8 ps   188.9 ps, 26.0 ps   RVT 87.5 %, LVT 12.5 %  53.3 %, 54.6 %
 r13    2,700         +51.8 ps     280.6 ps, 26.5 ps   169.7 ps, 17.9 ps   RVT 90.4 %, LVT 9.6 %   53.3 %, 54.0 %
+r15    3,234         +61.7 ps     319.6 ps, 55.0 ps   191.4 ps, 28.3 ps   RVT 93.3 %, LVT 6.7 %   52.1 %, 53.2 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
