@@ -23,9 +23,8 @@ SIGNOFF_FLAGS=--record` on commit 045c4e0 ended SIGNOFF PASS (29 checks
 passed; frozen, antenna, levels, faults and record not applicable) with the
 own checks passing, and `signoff run signoff/r2c.toml --release` on commit
 dec1c1f, which adds the recorded figures, passed the release bars (SIGNOFF
-PASS, 30 checks). Nothing is
-open in sign-off, so `signoff/pending` does not exist, and the locked
-`tb/pending` row is not used.
+PASS, 30 checks). Nothing is open in sign-off, so `signoff/pending` does not
+exist, and the locked `tb/pending` row covers no open item.
 
 ## Targets and results
 
@@ -67,12 +66,13 @@ while deselected. The other 3.6 mW comes from the ingest's staging gates
 ## Releases
 
 Each release is named by the commit of its figures and the commit of its
-documents. Tags are not used.
+documents. Tags are not used. The commit after 8ed5f1d only writes its name
+into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
 |---------|------------|--------------|-----|----------|-------------------------------------------------------------------------------------------------------------------------------------------|
 | 1.0     | a054baa    | d73c0d0      | r13 | 135.4 mW | first sign-off of the block                                                                                                               |
-| 1.1     | 045c4e0    | see below    | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
+| 1.1     | 045c4e0    | 8ed5f1d      | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
 
 Release 1.1 rests on the breakdown of 1.0 (`runs/r13_power_breakdown.rst`):
 every SRAM was clocked in every cycle while enabled in 1 to 65 % of them, and
