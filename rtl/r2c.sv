@@ -42,9 +42,10 @@ module r2c
   output logic         ahb_hresp,
 
   // test
-  // verilator lint_off UNUSEDSIGNAL
-  // The scan chains are stitched in the layout, which connects these ports.
+  // scan_en also holds every clock gate open during shift. The chains are
+  // stitched in the layout, which connects scan_in.
   input  logic         scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [7:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   input  logic         test_mode,
@@ -192,7 +193,7 @@ module r2c
   r2c_ingest u_ingest (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .row_tvalid       (row_tvalid),
     .row_tready       (ingest_ready),
     .row_tdata        (row_tdata),
@@ -220,7 +221,8 @@ module r2c
 
   r2c_rowbuf u_rowbuf (
     .clk        (core_clk),
-    .test_mode  (test_mode),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .write      (write),
     .write_side (write_side),
     .write_addr (write_addr),
@@ -240,7 +242,7 @@ module r2c
     ) u_walker (
       .clk         (core_clk),
       .rst_n       (rst_n),
-      .test_mode   (test_mode),
+      .scan_en     (scan_en),
       .job_valid   (job_valid[w]),
       .job_side    (job_side[w]),
       .job_rows    (job_rows[w]),
@@ -297,7 +299,7 @@ module r2c
   r2c_schema u_schema (
     .clk         (core_clk),
     .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .desc_read   (desc_read),
     .desc_index  (desc_index),
     .desc_data   (desc_data),
@@ -315,7 +317,7 @@ module r2c
   r2c_colbuild u_colbuild (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .item_count           (item_count),
     .item_head            (item_head),
     .item_pop             (item_pop),
@@ -352,7 +354,7 @@ module r2c
   r2c_colbuf u_colbuf (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .value_ready          (value_ready),
     .value_ready_block    (value_ready_block),
     .value_take           (value_take),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module r2c_ahb #(
-  parameter int NUM_WALKERS = 4
+  parameter int           NUM_WALKERS    = 4,
+  parameter logic [7:0]   METAL_REVISION = 8'd0
 ) (
   // core domain
   input  logic                   clk,
@@ -70,6 +71,12 @@ module r2c_ahb #(
   localparam logic [3:0] REG_ERRORS   = 4'd6;
   localparam logic [3:0] REG_BLOCKS   = 4'd7;
   localparam logic [3:0] REG_READS    = 4'd8;
+  localparam logic [3:0] REG_REVISION = 4'd9;
+
+  // block identity (ASCII "R2") and full-layer revision 1.2
+  localparam logic [15:0] BLOCK_ID       = 16'h5232;
+  localparam logic [3:0]  REVISION_MAJOR = 4'd1;
+  localparam logic [3:0]  REVISION_MINOR = 4'd2;
 
   localparam logic [6:0] MAX_GROUP   = 7'd64;
   localparam logic [6:0] MAX_COLUMNS = 7'd64;
@@ -283,6 +290,17 @@ module r2c_ahb #(
     end
   end
 
+  // metal revision, one tie pair per bit
+  logic [7:0]  metal_revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_metal_revision
+    r2c_metal_bit #(
+      .VALUE (METAL_REVISION[bit_index])
+    ) u_bit (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   // decode
   logic [3:0]  register_number;
   logic [6:0]  write_value;
@@ -298,7 +316,7 @@ module r2c_ahb #(
   assign register_number = command_addr_q[5:2];
   assign write_value     = command_wdata_q[6:0];
   assign aligned         = (command_addr_q[1:0] == 2'd0);
-  assign is_register     = aligned && (command_addr_q[11:6] == 6'd0) && (register_number <= REG_READS);
+  assign is_register     = aligned && (command_addr_q[11:6] == 6'd0) && (register_number <= REG_REVISION);
   assign is_descriptor   = aligned && (command_addr_q[11:8] == 4'h1);
 
   always_comb begin
@@ -318,6 +336,7 @@ module r2c_ahb #(
       REG_ERRORS:   register_value = errors_q;
       REG_BLOCKS:   register_value = blocks_q;
       REG_READS:    register_value = reads_q;
+      REG_REVISION: register_value = {BLOCK_ID, REVISION_MAJOR, REVISION_MINOR, metal_revision};
       default:      register_value = '0;
     endcase
 

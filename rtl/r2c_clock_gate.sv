@@ -5,14 +5,14 @@
 module r2c_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic scan_en,
   output logic gated_clk
 );
 
   ICGx4_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (test_mode),
+    .SE   (scan_en),
     .GCLK (gated_clk)
   );
 

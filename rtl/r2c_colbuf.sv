@@ -5,7 +5,7 @@
 module r2c_colbuf (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
 
   // free blocks, one per side
   output logic [1:0]           value_ready,
@@ -139,7 +139,7 @@ module r2c_colbuf (
     r2c_clock_gate u_entry_gate (
       .clk       (clk),
       .enable    (|push[bank]),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
 
@@ -254,7 +254,7 @@ module r2c_colbuf (
   for (genvar bank = 0; bank < VALUE_BANKS; bank++) begin : g_value
     r2c_sram_256x64 u_sram (
       .clk       (clk),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .enable (reading[bank] || writing[bank]),
       .write  (writing[bank]),
       .addr   (reading[bank] ? value_read_address : entry_address[bank][head[bank]]),
@@ -266,7 +266,7 @@ module r2c_colbuf (
   for (genvar bank = 0; bank < 2; bank++) begin : g_valid
     r2c_sram_128x64 u_sram (
       .clk       (clk),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .enable (reading[VALUE_BANKS + bank] || writing[VALUE_BANKS + bank]),
       .write  (writing[VALUE_BANKS + bank]),
       .addr   (reading[VALUE_BANKS + bank] ? validity_read_address[6:0]
@@ -465,7 +465,7 @@ module r2c_colbuf (
   r2c_clock_gate u_queue_gate (
     .clk       (clk),
     .enable    (|staged_push),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (queue_clock)
   );
 

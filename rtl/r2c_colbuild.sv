@@ -7,7 +7,7 @@ module r2c_colbuild
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
 
   // walker FIFOs
   input  logic [3:0][1:0]      item_count,
@@ -839,14 +839,14 @@ module r2c_colbuild
     r2c_clock_gate u_value_gate (
       .clk       (clk),
       .enable    (value_enable[s] || !rst_n),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (value_clock)
     );
 
     r2c_clock_gate u_validity_gate (
       .clk       (clk),
       .enable    (validity_enable[s] || !rst_n),
-      .test_mode (test_mode),
+      .scan_en   (scan_en),
       .gated_clk (validity_clock)
     );
 

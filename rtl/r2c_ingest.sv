@@ -9,7 +9,7 @@ module r2c_ingest
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
 
   input  logic                 row_tvalid,
   output logic                 row_tready,
@@ -481,7 +481,7 @@ module r2c_ingest
         r2c_clock_gate u_slot_gate (
           .clk       (clk),
           .enable    (slot_load),
-          .test_mode (test_mode),
+          .scan_en   (scan_en),
           .gated_clk (slot_clk)
         );
 

@@ -6,7 +6,11 @@ module r2c_rowbuf
   import r2c_pkg::NUM_LANES;
 (
   input  logic             clk,
-  input  logic             test_mode,
+  // verilator lint_off UNUSEDSIGNAL
+  // read by the assertions only
+  input  logic             rst_n,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic             scan_en,
 
   input  logic [3:0]       write,
   input  logic [3:0]       write_side,
@@ -40,16 +44,16 @@ module r2c_rowbuf
     assign addr       = read_here ? read_addr[LANE] : write_addr[LANE];
 
     r2c_sram_256x64 u_sram (
-      .clk       (clk),
-      .test_mode (test_mode),
-      .enable (read_here || write_here),
-      .write  (!read_here && write_here),
-      .addr   (addr),
-      .wdata  (write_data[LANE]),
-      .rdata  (bank_data[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (read_here || write_here),
+      .write   (!read_here && write_here),
+      .addr    (addr),
+      .wdata   (write_data[LANE]),
+      .rdata   (bank_data[b])
     );
 
-    read_write_apart : assert property (@(posedge clk) !(read_here && write_here));
+    read_write_apart : assert property (@(posedge clk) disable iff (!rst_n) !(read_here && write_here));
   end
 
   // ==========================================================================

@@ -5,7 +5,7 @@
 module r2c_schema (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // walk control, first in priority
   input  logic        desc_read,
@@ -81,7 +81,7 @@ module r2c_schema (
 
   r2c_sram_64x28 u_sram (
     .clk       (clk),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .enable (sram_enable),
     .write  (sram_write),
     .addr   (sram_addr),

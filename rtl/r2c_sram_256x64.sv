@@ -4,7 +4,7 @@
 
 module r2c_sram_256x64 (
   input  logic        clk,
-  input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -20,7 +20,7 @@ module r2c_sram_256x64 (
   r2c_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (macro_clk)
   );
 

@@ -9,7 +9,7 @@ module r2c_walker
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   // jobs and passes
   input  logic             job_valid,
@@ -753,7 +753,7 @@ module r2c_walker
   r2c_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (gate_enable),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .gated_clk (gated_clk)
   );
 
