@@ -290,22 +290,30 @@ The table below lists the registers. Reset values are those after
 ``core_rst_n``. The descriptors are not reset and keep their content through
 either reset.
 
-==========  ==============  ====  ==========  ===================================================
-Address     Name            Type  Reset       Content
-==========  ==============  ====  ==========  ===================================================
-0x000       ``CONTROL``     RW    0           ``[0]`` enable: rows are accepted only while 1
-0x004       ``GROUP``       RW    64          ``[6:0]`` rows per group G, 1 to 64
-0x008       ``COLUMNS``     RW    0           ``[6:0]`` leaf columns C, 0 to 64
-0x00C       ``STATUS``      RO    1           ``[0]`` idle
-0x010       ``ROWS``        RO    0           rows accepted, wraps at 2^32
-0x014       ``DISCARDS``    RO    0           rows discarded
-0x018       ``ERRORS``      RO    0           discarded rows and failed checks
-0x01C       ``BLOCKS``      RO    0           blocks sent
-0x020       ``READS``       RO    0           walker reads of the row buffer
-0x100+4c    ``DESC[c]``     RW    none        ``[27:0]`` descriptor c, c = 0 to 63
-==========  ==============  ====  ==========  ===================================================
+==========  ==============  ====  ===========  ===================================================
+Address     Name            Type  Reset        Content
+==========  ==============  ====  ===========  ===================================================
+0x000       ``CONTROL``     RW    0            ``[0]`` enable: rows are accepted only while 1
+0x004       ``GROUP``       RW    64           ``[6:0]`` rows per group G, 1 to 64
+0x008       ``COLUMNS``     RW    0            ``[6:0]`` leaf columns C, 0 to 64
+0x00C       ``STATUS``      RO    1            ``[0]`` idle
+0x010       ``ROWS``        RO    0            rows accepted, wraps at 2^32
+0x014       ``DISCARDS``    RO    0            rows discarded
+0x018       ``ERRORS``      RO    0            discarded rows and failed checks
+0x01C       ``BLOCKS``      RO    0            blocks sent
+0x020       ``READS``       RO    0            walker reads of the row buffer
+0x024       ``REVISION``    RO    0x5232_1200  ``[31:16]`` block identity 0x5232, ``[15:12]``
+                                               full-layer revision major 1, ``[11:8]`` minor 2,
+                                               ``[7:0]`` metal revision
+0x100+4c    ``DESC[c]``     RW    none         ``[27:0]`` descriptor c, c = 0 to 63
+==========  ==============  ====  ===========  ===================================================
 
 Unused bits read as 0 and are ignored on writes. The counters wrap at 2^32.
+
+``REVISION`` is constant in a given layout and is not changed by either reset.
+Its identity and full-layer revision come from the RTL. The metal revision is
+0 at full-layer revision 1.2 and is raised by each later change made in the
+metal layers only, which rewires the constants of its bits.
 
 The core is idle when no row is in the ingest, no row group is open, all eight
 row-buffer banks are empty, the walkers and the column builder have nothing
@@ -329,9 +337,23 @@ write to a read-only register                               ERROR
 any access to an unused address                             ERROR
 ``ahb_hsize`` other than 2                                  ERROR
 any access while ``core_rst_n`` is asserted                 ERROR
-an access under way when ``core_rst_n`` falls               ERROR, and a descriptor write may have taken effect whole
+an access under way when ``core_rst_n`` falls               ERROR, and a descriptor write may have taken effect whole,
+                                                            except in the window below, where it ends OKAY
 an access under way when ``hresetn`` falls                  abandoned, a write takes effect whole or not at all
 ==========================================================  =========================================================
+
+The hclk side learns of a core reset, and of the core's answer, each through
+its own two-stage synchronizer, so an answer that is already in its
+synchronizer when ``core_rst_n`` falls can reach the bus first. Let edge N be
+the hclk edge after which ``ahb_hreadyout`` would be 1 for the access if no
+reset came. An access ends OKAY when ``core_rst_n`` falls after hclk edge
+N - 2, and ERROR when it falls before edge N - 2. A fall within the setup time
+of edge N - 2 can give either outcome. In the window, a read returns the value
+read before the reset, and a register write has taken effect before the reset
+returns the register to its reset value. Every transfer after the window's
+OKAY is answered as any access during the reset, with the two-cycle ERROR, and
+no ERROR cycle ever appears in the data phase of a transfer that follows an
+OKAY.
 
 The group size and the column count are latched at the start of each group, so
 ``CONTROL`` is the only register that acts on a group already open. Clearing
