@@ -38,7 +38,7 @@ def blank(text):
         position = end + 1
     return ''.join(result) + text[position:]
 
-for name in ["r2c_pkg", "r2c_clock_gate", "r2c_colbuild", "r2c_sync", "r2c_ahb",
+for name in ["r2c_pkg", "r2c_clock_gate", "r2c_colbuild", "r2c_sync", "r2c_metal_bit", "r2c_ahb",
              "r2c_walk_ctrl", "r2c_schema", "r2c_sram_64x28"]:
     text = (root / "rtl" / f"{name}.sv").read_text()
     (dest / f"{name}.sv").write_text(blank(text))

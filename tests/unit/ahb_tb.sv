@@ -17,6 +17,7 @@ module ahb_tb;
   localparam logic [11:0] ADDR_ERRORS   = 12'h018;
   localparam logic [11:0] ADDR_BLOCKS   = 12'h01C;
   localparam logic [11:0] ADDR_READS    = 12'h020;
+  localparam logic [11:0] ADDR_REVISION = 12'h024;
   localparam logic [11:0] ADDR_DESC     = 12'h100;
 
   localparam int CORE_RESET_CYCLES = 16;
@@ -507,7 +508,7 @@ module ahb_tb;
   // ==========================================================================
   // Test sequence
   // ==========================================================================
-  logic [11:0] unused_addresses [12] = '{12'h024, 12'h028, 12'h03C, 12'h040, 12'h0FC, 12'h200,
+  logic [11:0] unused_addresses [12] = '{12'h02C, 12'h028, 12'h03C, 12'h040, 12'h0FC, 12'h200,
                                          12'h204, 12'hFFC, 12'h800, 12'h002, 12'h101, 12'h0A0};
   logic [27:0] saved [64];
   logic [31:0] rdata;
@@ -670,7 +671,9 @@ module ahb_tb;
     write_expect(ADDR_ERRORS, 32'd5, 1'b1);
     write_expect(ADDR_BLOCKS, 32'd5, 1'b1);
     write_expect(ADDR_READS, 32'd5, 1'b1);
+    write_expect(ADDR_REVISION, 32'd5, 1'b1);
     read_expect(ADDR_STATUS, 32'd1, 1'b0);
+    read_expect(ADDR_REVISION, 32'h5232_1200, 1'b0);
     read_expect(ADDR_ROWS, 32'd0, 1'b0);
     read_expect(ADDR_READS, 32'd0, 1'b0);
 

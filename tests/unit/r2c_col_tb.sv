@@ -84,7 +84,7 @@ module r2c_col_tb;
   r2c_colbuild u_colbuild (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .test_mode            (1'b0),
+    .scan_en              (1'b0),
     .item_count           (item_count),
     .item_head            (item_head),
     .item_pop             (item_pop),
@@ -121,7 +121,7 @@ module r2c_col_tb;
   r2c_colbuf u_colbuf (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .test_mode            (1'b0),
+    .scan_en              (1'b0),
     .value_ready          (value_ready),
     .value_ready_block    (value_ready_block),
     .value_take           (value_take),
@@ -209,7 +209,7 @@ module r2c_col_tb;
   r2c_colbuf u_alone (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .test_mode            (1'b0),
+    .scan_en              (1'b0),
     .value_ready          (),
     .value_ready_block    (),
     .value_take           (2'b00),

@@ -12,7 +12,7 @@ module r2c_ingest_tb;
   // ==========================================================================
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
-  logic             test_mode = 1'b0;
+  logic             scan_en   = 1'b0;
   logic             row_tvalid = 1'b0;
   logic             row_tready;
   logic [255:0]     row_tdata = '0;

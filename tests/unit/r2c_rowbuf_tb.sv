@@ -6,7 +6,8 @@
 module r2c_rowbuf_tb;
 
   logic             clk = 1'b0;
-  logic             test_mode = 1'b0;
+  logic             rst_n     = 1'b1;
+  logic             scan_en   = 1'b0;
   logic [3:0]       write = '0;
   logic [3:0]       write_side = '0;
   logic [3:0][7:0]  write_addr = '0;

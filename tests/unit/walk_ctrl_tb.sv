@@ -108,7 +108,7 @@ module walk_ctrl_tb;
   r2c_schema u_schema (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (1'b0),
+    .scan_en     (1'b0),
     .desc_read   (desc_read),
     .desc_index  (desc_index),
     .desc_data   (desc_data),

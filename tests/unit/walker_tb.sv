@@ -61,7 +61,7 @@ module walker_tb;
   r2c_walker #(.INDEX(0)) u_walker (
     .clk         (clk),
     .rst_n       (rst_n),
-    .test_mode   (1'b0),
+    .scan_en     (1'b0),
     .job_valid   (job_valid),
     .job_side    (job_side),
     .job_rows    (job_rows),

@@ -44,7 +44,7 @@ module wrappers_tb;
 
   r2c_sram_256x64 u_sram_256x64 (
     .clk       (clk),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .enable (big_enable),
     .write  (big_write),
     .addr   (big_addr),
@@ -54,7 +54,7 @@ module wrappers_tb;
 
   r2c_sram_128x64 u_sram_128x64 (
     .clk       (clk),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .enable (mid_enable),
     .write  (mid_write),
     .addr   (mid_addr),
@@ -64,7 +64,7 @@ module wrappers_tb;
 
   r2c_sram_64x28 u_sram_64x28 (
     .clk       (clk),
-    .test_mode (1'b0),
+    .scan_en   (1'b0),
     .enable (small_enable),
     .write  (small_write),
     .addr   (small_addr),
@@ -143,14 +143,14 @@ module wrappers_tb;
   // Clock gate
   // ==========================================================================
   logic gate_enable    = 1'b0;
-  logic gate_test_mode = 1'b0;
+  logic gate_scan_en = 1'b0;
   logic gated_clk;
   int   gated_edges    = 0;
 
   r2c_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (gate_enable),
-    .test_mode (gate_test_mode),
+    .scan_en   (gate_scan_en),
     .gated_clk (gated_clk)
   );
 
@@ -250,7 +250,7 @@ module wrappers_tb;
 
     // -------------------------------------------------------- clock gate
     gate_enable    = 1'b0;
-    gate_test_mode = 1'b0;
+    gate_scan_en = 1'b0;
     repeat (2) @(posedge clk);
     #100;
     gated_edges = 0;
@@ -284,13 +284,13 @@ module wrappers_tb;
     check(gated_clk == 1'b0, "gated clock rises in the middle of a pulse");
     gate_enable = 1'b0;
 
-    gate_test_mode = 1'b1;
+    gate_scan_en = 1'b1;
     @(negedge clk);
     gated_edges = 0;
     repeat (8) @(posedge clk);
     #100;
     check(gated_edges == 8, "test mode does not open the gate");
-    gate_test_mode = 1'b0;
+    gate_scan_en = 1'b0;
 
     // --------------------------------------------------------- r2c_sync
     sync_rst_n = 1'b0;
