@@ -313,3 +313,4 @@ proofs:
 ci:
 	bash scripts/ci.sh
 include scripts/checks.mk
+include scripts/capture.mk
