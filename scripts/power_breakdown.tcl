@@ -249,6 +249,9 @@ proc has_clock_pin {master_name} {
 }
 
 proc unit_of {name} {
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {[regexp {^_\d+_$} $name]} {
     return synthesis
   }
@@ -279,7 +282,6 @@ set flop_masters {}
 set hold_on_clock 0
 set clock_named_off_tree {}
 set physical_power 0.0
-set units {}
 
 foreach name [array names inst_of] {
   set master $master_of($name)
@@ -311,19 +313,6 @@ foreach name [array names inst_of] {
     set sum($class,$part) [expr {$sum($class,$part) + $value}]
   }
 
-  set unit [expr {$class eq "physical" ? "physical" : [unit_of $name]}]
-  if {![info exists unit_count($unit)]} {
-    lappend units $unit
-    set unit_count($unit) 0
-    set unit_total($unit) 0.0
-    foreach each $classes {
-      set unit_sum($unit,$each) 0.0
-    }
-  }
-  incr unit_count($unit)
-  set unit_total($unit) [expr {$unit_total($unit) + $total}]
-  set unit_sum($unit,$class) [expr {$unit_sum($unit,$class) + $total}]
-
   if {$class eq "sram"} {
     set vt macro
   } elseif {$class eq "physical"} {
@@ -346,6 +335,227 @@ foreach part {0 1 2 3} {
   foreach class $classes {
     set all($part) [expr {$all($part) + $sum($class,$part)}]
   }
+}
+
+#------------------------------------------------------------------------------
+# Endpoints reached
+#------------------------------------------------------------------------------
+# A cell that synthesis or the layout flow named has no unit in its name. It
+# is traced forward to the endpoints it reaches (flops and SRAM input pins
+# that have a unit, and output ports) through every cell that is not one.
+# Each cell keeps its endpoints as one bit each of an integer, so that an
+# endpoint reached by many paths is counted once.
+set port_units {row_* u_ingest col_* u_drain ahb_* u_ahb}
+set other_ports {}
+proc port_unit {port} {
+  foreach {pattern unit} $::port_units {
+    if {[string match $pattern $port]} {
+      return $unit
+    }
+  }
+  dict incr ::other_ports [regsub {\[\d+\]$} $port {}]
+  return ports
+}
+
+set endpoints {}
+set passing {}
+foreach name [array names inst_of] {
+  set name_of($inst_of($name)) $name
+  if {$class_of($name) eq "physical"} continue
+  set unit [unit_of $name]
+  if {$class_of($name) eq "flop" && $unit ni {synthesis layout}} {
+    set endpoint_unit($name) $unit
+    lappend endpoints [list $unit $name]
+  } elseif {$class_of($name) eq "sram" && $unit ni {synthesis layout}} {
+    set endpoint_unit($name) $unit
+    foreach iterm [$inst_of($name) getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend endpoints [list $unit $name/[[$iterm getMTerm] getName]]
+      }
+    }
+  } else {
+    lappend passing $name
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lappend endpoints [list [port_unit [$bterm getName]] "port [$bterm getName]"]
+  }
+}
+
+# Numbered unit by unit, so that each unit holds one range of bits.
+set index 0
+foreach endpoint [lsort -index 0 $endpoints] {
+  lassign $endpoint unit key
+  set bit($key) $index
+  if {![info exists first_bit($unit)]} {
+    set first_bit($unit) $index
+  }
+  set end_bit($unit) [incr index]
+}
+set width 64
+while {$width < $index} {
+  set width [expr {2 * $width}]
+}
+set all_ones [expr {(1 << $width) - 1}]
+for {set field 1} {$field < $width} {incr field $field} {
+  set ones_mask($field) [expr {$all_ones / ((1 << $field) + 1)}]
+}
+
+proc ones {value} {
+  set value [expr {$value - (($value >> 1) & $::ones_mask(1))}]
+  set value [expr {($value & $::ones_mask(2)) + (($value >> 2) & $::ones_mask(2))}]
+  set value [expr {($value + ($value >> 4)) & $::ones_mask(4)}]
+  for {set field 8} {$field < $::width} {incr field $field} {
+    set value [expr {($value & $::ones_mask($field)) + (($value >> $field) & $::ones_mask($field))}]
+  }
+  return $value
+}
+
+foreach name $passing {
+  set reach($name) 0
+  set reach_units($name) {}
+  set waiting($name) 0
+  foreach output [$inst_of($name) getITerms] {
+    if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_name $name_of([$load getInst])
+      if {![info exists endpoint_unit($load_name)]} {
+        lappend feeds($load_name) $name
+        incr waiting($name)
+        continue
+      }
+      if {$class_of($load_name) eq "sram"} {
+        set key $load_name/[[$load getMTerm] getName]
+      } else {
+        set key $load_name
+      }
+      set reach($name) [expr {$reach($name) | (1 << $bit($key))}]
+      dict set reach_units($name) $endpoint_unit($load_name) 1
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} continue
+      set port [$bterm getName]
+      set reach($name) [expr {$reach($name) | (1 << $bit(port\ $port))}]
+      dict set reach_units($name) [port_unit $port] 1
+    }
+  }
+}
+
+# Cells are done from the endpoints back, each once all of its loads are.
+# The endpoints of a cell that reaches several units are counted per unit
+# as soon as they are complete, and the bits are then dropped.
+set ready [lmap name $passing {
+  if {$waiting($name)} continue
+  set name
+}]
+for {set index 0} {$index < [llength $ready]} {incr index} {
+  set name [lindex $ready $index]
+  set reached($name) {}
+  if {[dict size $reach_units($name)] == 1} {
+    dict set reached($name) [lindex [dict keys $reach_units($name)] 0] 1
+  } elseif {[dict size $reach_units($name)] > 1 && [unit_of $name] in {synthesis layout}} {
+    foreach unit [dict keys $reach_units($name)] {
+      set range [expr {($reach($name) >> $first_bit($unit)) & ((1 << ($end_bit($unit) - $first_bit($unit))) - 1)}]
+      dict set reached($name) $unit [ones $range]
+    }
+  }
+  if {[info exists feeds($name)]} {
+    foreach driver $feeds($name) {
+      set reach($driver) [expr {$reach($driver) | $reach($name)}]
+      set reach_units($driver) [dict merge $reach_units($driver) $reach_units($name)]
+      if {[incr waiting($driver) -1] == 0} {
+        lappend ready $driver
+      }
+    }
+  }
+  unset reach($name)
+}
+unset feeds
+
+#------------------------------------------------------------------------------
+# Power by unit
+#------------------------------------------------------------------------------
+# A cell with a unit in its name keeps it. Any other cell is split over the
+# units it reaches in proportion to the endpoints it reaches in each, and is
+# counted as a cell of the unit with the most.
+set units {}
+proc add_to_unit {unit class power cells traced} {
+  if {![info exists ::unit_count($unit)]} {
+    lappend ::units $unit
+    set ::unit_count($unit) 0
+    set ::unit_total($unit) 0.0
+    set ::unit_traced($unit) 0.0
+    foreach each $::classes {
+      set ::unit_sum($unit,$each) 0.0
+    }
+  }
+  incr ::unit_count($unit) $cells
+  set ::unit_total($unit) [expr {$::unit_total($unit) + $power}]
+  set ::unit_sum($unit,$class) [expr {$::unit_sum($unit,$class) + $power}]
+  if {$traced} {
+    set ::unit_traced($unit) [expr {$::unit_traced($unit) + $power}]
+  }
+}
+
+set origins {synthesis layout}
+foreach origin $origins {
+  foreach figure {cells power one several split} {
+    set origin_sum($origin,$figure) 0
+  }
+}
+foreach name [array names inst_of] {
+  set class $class_of($name)
+  set power [lindex $row($name) 3]
+  set unit [expr {$class eq "physical" ? "physical" : [unit_of $name]}]
+  if {$unit ni $origins} {
+    add_to_unit $unit $class $power 1 0
+    continue
+  }
+  incr origin_sum($unit,cells)
+  set origin_sum($unit,power) [expr {$origin_sum($unit,power) + $power}]
+  if {$waiting($name)} {
+    add_to_unit loop $class $power 1 1
+    continue
+  }
+  if {[dict size $reached($name)] == 0} {
+    add_to_unit unreached $class $power 1 1
+    continue
+  }
+  set endpoint_count [tcl::mathop::+ {*}[dict values $reached($name)]]
+  set counted ""
+  foreach {each reached_count} [lsort -stride 2 -index 0 $reached($name)] {
+    if {$counted eq "" || $reached_count > [dict get $reached($name) $counted]} {
+      set counted $each
+    }
+  }
+  dict for {each reached_count} $reached($name) {
+    add_to_unit $each $class [expr {$power * $reached_count / double($endpoint_count)}] [expr {$each eq $counted}] 1
+  }
+  if {[dict size $reached($name)] == 1} {
+    incr origin_sum($unit,one)
+  } else {
+    incr origin_sum($unit,several)
+    set origin_sum($unit,split) [expr {$origin_sum($unit,split) + $power}]
+  }
+}
+
+set unit_cells 0
+set unit_logic 0.0
+foreach unit $units {
+  incr unit_cells $unit_count($unit)
+  set unit_logic [expr {$unit_logic + $unit_total($unit) - $unit_sum($unit,sram)}]
+}
+set logic [expr {$all(3) - $sum(sram,3)}]
+if {$unit_cells != [array size inst_of]} {
+  fail "the unit rows hold $unit_cells cells, the database [array size inst_of]"
+}
+# Only float rounding is allowed for, because the share of a cell that
+# reaches several units can be a few pW.
+if {abs($unit_logic - $logic) > 1e-12 * $logic} {
+  fail [format "the unit rows sum to %.6f mW of logic, the table less its SRAM rows is %.6f mW (%.1e mW apart)" \
+    [expr {1000.0 * $unit_logic}] [expr {1000.0 * $logic}] [expr {1000.0 * ($unit_logic - $logic)}]]
 }
 
 #------------------------------------------------------------------------------
@@ -636,24 +846,46 @@ paragraph "The macro figures differ by the power.macro_mw estimate of section 1.
 #------------------------------------------------------------------------------
 say "3. By unit" ""
 paragraph "Units are the first level of the instance name (two levels for the
-  walkers). Synthesis left its gates with flat names (_<N>_), and the layout
-  flow named its own cells (clock tree, repair, hold and port buffers). Both
-  have rows of their own and are not attributed to a unit."
+  walkers). Flops, SRAMs, clock gates and the other cells named in a unit stay
+  in it. Synthesis left its gates with flat names (_<N>_), and the layout flow
+  named its own cells (clock tree, repair, hold, port and scan_en buffers).
+  Each of these is traced forward through every other cell to the endpoints
+  it reaches: flops, SRAM input pins and output ports. A clock gate is passed
+  through to the flops it clocks. The cell's power is split over the units of
+  its endpoints in proportion to the number reached in each, so a clock tree
+  buffer goes to the units of the sinks below it. Traced is the power that a row takes from traced cells, and Logic is the
+  power without the SRAM rows, with shares of the logic total."
+set ports_label [expr {[dict size $other_ports] ? [join [dict keys $other_ports] ", "] : "none"}]
+paragraph "Output ports count as endpoints of their interface's unit: row_* of
+  u_ingest, col_* of u_drain and ahb_* of u_ahb. The rows below the units hold
+  the power that has no unit: shares that reach other output ports
+  ($ports_label), cells that reach no endpoint, cells in or behind a
+  combinational loop, the spare cells (spare_*), and fill, tap and decap."
 set walkers [lsort -dictionary [lsearch -all -inline -glob $units {g_walker*}]]
+set reasons {ports unreached loop spare physical}
 set order [list u_ingest u_rowbuf walkers {*}$walkers u_walk_ctrl u_colbuild u_colbuf u_drain u_schema u_ahb reset]
 foreach unit [lsort $units] {
-  if {$unit ni $order && $unit ni {u_core_reset u_ahb_reset synthesis layout physical}} {
+  if {$unit ni $order && $unit ni [list u_core_reset u_ahb_reset {*}$reasons]} {
     lappend order $unit
   }
 }
-lappend order synthesis layout physical
+lappend order {*}$reasons
 set groups [dict create walkers $walkers reset {u_core_reset u_ahb_reset}]
-set labels {walkers "Walkers" reset "Reset synchronizers" synthesis "Flat synthesis names" layout "Inserted by the layout flow" physical "Fill, tap and decap"}
-set unit_rows [list [list Unit Cells Total Share SRAM Flops Clock Comb Hold]]
+set labels {
+  walkers   "Walkers"
+  reset     "Reset synchronizers"
+  ports     "Other output ports"
+  unreached "No endpoint"
+  loop      "In or behind a loop"
+  spare     "Spare cells"
+  physical  "Fill, tap and decap"
+}
+set unit_rows [list [list Unit Cells Logic Share Flops Clock Comb Hold Traced SRAM]]
 foreach unit $order {
   set members [expr {[dict exists $groups $unit] ? [dict get $groups $unit] : [list $unit]}]
   set cells 0
   set total 0.0
+  set from_traced 0.0
   foreach class $classes {
     set share_of($class) 0.0
   }
@@ -661,6 +893,7 @@ foreach unit $order {
     if {![info exists unit_count($member)]} continue
     incr cells $unit_count($member)
     set total [expr {$total + $unit_total($member)}]
+    set from_traced [expr {$from_traced + $unit_traced($member)}]
     foreach class $classes {
       set share_of($class) [expr {$share_of($class) + $unit_sum($member,$class)}]
     }
@@ -669,14 +902,40 @@ foreach unit $order {
   if {$unit in $walkers} {
     set label "  $unit"
   }
-  lappend unit_rows [list $label $cells [mw $total] [percent $total $all(3)] [mw $share_of(sram)] \
-    [mw $share_of(flop)] [mw $share_of(clock)] [mw $share_of(comb)] [mw $share_of(hold)]]
+  set unit_logic_mw [expr {$total - $share_of(sram)}]
+  lappend unit_rows [list $label $cells [mw $unit_logic_mw] [percent $unit_logic_mw $logic] [mw $share_of(flop)] \
+    [mw $share_of(clock)] [mw $share_of(comb)] [mw $share_of(hold)] [mw $from_traced] [mw $share_of(sram)]]
 }
-lappend unit_rows [list Total [array size inst_of] [mw $all(3)] 100.0% [mw $sum(sram,3)] [mw $sum(flop,3)] \
-  [mw $sum(clock,3)] [mw $sum(comb,3)] [mw $sum(hold,3)]]
+set traced_power [expr {$origin_sum(synthesis,power) + $origin_sum(layout,power)}]
+lappend unit_rows [list Total [array size inst_of] [mw $logic] 100.0% [mw $sum(flop,3)] [mw $sum(clock,3)] \
+  [mw $sum(comb,3)] [mw $sum(hold,3)] [mw $traced_power] [mw $sum(sram,3)]]
 table $unit_rows
-paragraph "The four walker rows are part of the walkers row and are counted once
-  in the total. The reset synchronizers are u_core_reset and u_ahb_reset."
+paragraph [format "The four walker rows are part of the walkers row and are counted
+  once in the total. The reset synchronizers are u_core_reset and u_ahb_reset.
+  A traced cell is counted in the row where it reaches the most endpoints.
+  The rows sum to %.3f mW of logic and %d cells, and the table less its SRAM
+  rows is %.3f mW of %d cells, a difference of %.1e mW." [expr {1000.0 * $unit_logic}] \
+  $unit_cells [expr {1000.0 * $logic}] [array size inst_of] [expr {1000.0 * ($unit_logic - $logic)}]]
+
+paragraph "The traced cells are counted below by the number of rows they reach.
+  Split is the power of the cells that reach more than one."
+set traced_rows [list [list Origin Cells Power "One row" Several Split]]
+foreach origin $origins label {"Flat synthesis names" "Layout flow cells"} {
+  lappend traced_rows [list $label $origin_sum($origin,cells) [mw $origin_sum($origin,power)] $origin_sum($origin,one) \
+    $origin_sum($origin,several) [mw $origin_sum($origin,split)]]
+}
+table $traced_rows {0}
+if {[info exists unit_count(loop)] || [info exists unit_count(unreached)]} {
+  set unplaced {}
+  foreach name [lsort [array names inst_of]] {
+    if {[unit_of $name] ni $origins} continue
+    if {$waiting($name) || [dict size $reached($name)] == 0} {
+      lappend unplaced $name
+    }
+  }
+  set more [expr {[llength $unplaced] > 5 ? " and [expr {[llength $unplaced] - 5}] more" : ""}]
+  paragraph "Cells without an endpoint: [join [lrange $unplaced 0 4] {, }]$more."
+}
 
 #------------------------------------------------------------------------------
 # By type and threshold voltage
