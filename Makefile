@@ -30,7 +30,7 @@ endif
 
 FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
-.PHONY: all synth floorplan place cts route eco finish final-checks utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+.PHONY: all synth floorplan place cts route eco finish final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -92,7 +92,7 @@ ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-FLOORPLAN_HOOKS := flow/config.mk flow/library_lists.tcl flow/layer_rc.tcl flow/floorplan_outline.tcl \
+FLOORPLAN_HOOKS := flow/config.mk flow/library_lists.tcl flow/layer_rc.tcl flow/pre_floorplan.tcl flow/floorplan_outline.tcl \
   flow/floorplan.tcl flow/scan_swap.tcl flow/scan_common.tcl flow/pins.tcl flow/fastroute.tcl
 comma := ,
 space := $(subst ,, )
@@ -100,6 +100,7 @@ STAGE_HOOKS := \
   1_synth.odb:$(subst $(space),$(comma),$(FLOW_SDC_FILES)) \
   2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS))) \
   2_2_floorplan_macro.odb:flow/macro_place.tcl \
+  2_3_floorplan_tapcell.odb:flow/spare_cells.tcl,flow/spare_plan.tcl \
   2_4_floorplan_pdn.odb:flow/pdn.tcl \
   3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/scan_enable_tree.tcl,flow/port_buffers.tcl,flow/check_placed.tcl \
   4_1_cts.odb:flow/pre_cts.tcl,flow/post_cts.tcl,flow/sram_clocks.tcl,flow/scan_order.tcl,tools/tools.mk \
@@ -231,7 +232,35 @@ hold-buffers:
 
 final-checks: $(LIBRARY_LISTS)
 	$(MAKE) --no-print-directory -k check-floorplan clock-report slvt-count utilization hold-buffers routed-timing own-checks \
-	  CHECK_ODB=$(RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(REPORTS)/final_clock_report.txt
+	  spares-check CHECK_ODB=$(RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(REPORTS)/final_clock_report.txt
+
+# Spare clusters against flow/spare_plan.tcl and the metal revision pairs,
+# on the final database
+SPARES_ODB ?= $(RESULTS)/6_final.odb
+SPARES_BAD := $(BUILD)/checks/spares_bad
+
+spares-check:
+	R2C_ODB=$(SPARES_ODB) $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_spares.tcl
+
+# Each bad case must fail the check with the faults listed after its name.
+spares-check-bad:
+	@rm -rf $(SPARES_BAD); mkdir -p $(SPARES_BAD)
+	@status=0; \
+	for case in "check_spares_bad|cluster c0r3: 2 NAND2x1_ASAP7_75t_R, planned 3|cluster c1r2: centre .* from its planned place|reach: .* from cluster c1r" \
+	    "check_pairs_bad|metal revision bit 3: no u_tie_high|metal revision bit 5: .*u_tie_high does not abut the buffer|6 of 8 metal revision pairs whole, metal revision 0x40"; do \
+	  name=$${case%%|*}; \
+	  R2C_ODB=$(SPARES_ODB) R2C_CASE=tests/cases/$$name.tcl $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_spares.tcl \
+	    > $(SPARES_BAD)/$$name.log 2>&1 && { echo "spares-check-bad: $$name passed the check"; status=1; }; \
+	  grep -q "^check_spares: FAIL" $(SPARES_BAD)/$$name.log || { echo "spares-check-bad: $$name gave no fault"; status=1; }; \
+	  rest=$${case#*|}; \
+	  while [ -n "$$rest" ]; do \
+	    expected=$${rest%%|*}; [ "$$rest" = "$$expected" ] && rest="" || rest=$${rest#*|}; \
+	    grep -Eq "$$expected" $(SPARES_BAD)/$$name.log || { echo "spares-check-bad: $$name, not reported: $$expected"; status=1; }; \
+	  done; \
+	  grep -E "^check_spares: (FAIL|[0-9]+ faults|[0-9]+ of)" $(SPARES_BAD)/$$name.log | sed "s/^/$$name: /"; \
+	done; \
+	echo "spares-check-bad: $$([ $$status = 0 ] && echo PASS, the check failed on every fault || echo FAIL)"; \
+	exit $$status
 
 routed-picture: $(LIBRARY_LISTS)
 	R2C_DEF=$(FINAL)/r2c.def R2C_IMAGE=$(REPORTS)/routed.png QT_QPA_PLATFORM=offscreen \
@@ -263,8 +292,8 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	$(MAKE) --no-print-directory views cases-built
-	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad spares-check-bad > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
+	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad|check_spares|spares-check-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad > $(REPORTS)/power_checks.txt 2>&1 || checks=1; \
 	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)" $(REPORTS)/power_checks.txt; \

@@ -44,7 +44,7 @@ export LAYER_PARASITICS_FILE = $(R2C_ROOT)/flow/layer_rc.tcl
 export DIE_AREA             = 0 0 193.968 289.440
 export CORE_AREA            = 2.160 2.160 191.808 287.280
 export R2C_UTILIZATION      = 0.52
-export PRE_FLOORPLAN_TCL    = $(R2C_ROOT)/flow/floorplan_outline.tcl
+export PRE_FLOORPLAN_TCL    = $(R2C_ROOT)/flow/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(R2C_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(R2C_ROOT)/flow/macro_place.tcl
 export MACRO_PLACE_HALO     = 1.08 1.08
@@ -54,6 +54,8 @@ export MACRO_ROWS_HALO_Y    = 1.08
 # value banks 5 and 6 overflowed by one track in global routing
 export R2C_STACK_GAP        = 1.92
 export PDN_TCL              = $(R2C_ROOT)/flow/pdn.tcl
+# spare clusters and metal revision pairs, fixed before any logic is placed
+export POST_TAPCELL_TCL     = $(R2C_ROOT)/flow/spare_cells.tcl
 
 #------------------------------------------------------------------------------
 # Placement
