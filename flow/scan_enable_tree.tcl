@@ -1,9 +1,10 @@
 #==============================================================================
 # scan_enable_tree.tcl : buffer tree for scan_en
 #==============================================================================
-# The scan enable pins are grouped by place, 24 to a buffer, and the buffers
-# again, until the port drives one buffer. Each buffer sits at the middle of
-# what it drives; the placer legalizes them with the rest.
+# The scan enable pins of the scan flops and of the clock gates are grouped
+# by place, 24 to a buffer, and the buffers again, until the port drives one
+# buffer. Each buffer sits at the middle of what it drives; the placer
+# legalizes them with the rest.
 
 source $::env(R2C_ROOT)/flow/scan_common.tcl
 
@@ -35,13 +36,46 @@ if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getIn
   set port_net [[$port_buffer findITerm Y] getNet]
 }
 
+# A clock gate's SE is taken where it comes from scan_en through buffers
+# and an even number of inverters, as the timing-driven placer rebuffers
+# the port's net with both.
+proc r2c_from_scan_enable {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [r2c_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [expr {[$driver getName] eq "scan_en" && $inverters % 2 == 0}]
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $cell]} {
+      return 0
+    }
+    if {[string match INV* $cell]} {
+      incr inverters
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 set loads {}
+set gates 0
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    if {![r2c_from_scan_enable [[$inst findITerm SE] getNet]]} continue
+    incr gates
+  } elseif {![string match SDF* $master_name]} {
+    continue
+  }
   set iterm [$inst findITerm SE]
   lassign [$inst getLocation] x y
   lappend loads [list $iterm $x $y]
 }
+set pins [llength $loads]
 foreach entry $loads {
   [lindex $entry 0] disconnect
 }
@@ -50,7 +84,8 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {$inst eq $port_buffer || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    # spare cells drive nothing by design
+    if {$inst eq $port_buffer || [string match spare_* [$inst getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
       odb::dbInst_destroy $inst
@@ -92,4 +127,4 @@ while {[llength $loads] > 1} {
   incr level
 }
 global_connect
-puts "scan_enable_tree: $count buffers in $level levels, $removed old buffers removed"
+puts "scan_enable_tree: $pins scan enable pins ($gates clock gates), $count buffers in $level levels, $removed old buffers removed"

@@ -345,13 +345,45 @@ if {$chained != $scan_flops} {
   lappend faults "$scan_flops scan flops, $chained in chains"
 }
 
-# scan_en reaches its pins through a tree
-set scan_enable [[$block findBTerm scan_en] getNet]
+# scan_en reaches the scan enable pins of the flops and of the clock gates
+# through a tree; a gate's SE must trace back to scan_en through buffers and
+# an even number of inverters (repair may pair inverters on a long net)
+proc from_scan_enable {net} {
+  set inverters 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [r2c_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [expr {[$driver getName] eq "scan_en" && $inverters % 2 == 0}]
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $cell]} {
+      return 0
+    }
+    if {[string match INV* $cell]} {
+      incr inverters
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
 set widest 0
+set gates 0
+set gates_on_tree 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates
+    if {[from_scan_enable [[$inst findITerm SE] getNet]]} {
+      incr gates_on_tree
+    }
+  }
+}
 foreach net [$block getNets] {
   set loads 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SE" && [regexp {^(SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
       incr loads
     }
   }
@@ -359,6 +391,9 @@ foreach net [$block getNets] {
 }
 if {$widest > 32} {
   lappend faults "scan_en: a net drives $widest scan enable pins"
+}
+if {$gates_on_tree != $gates} {
+  lappend faults "scan_en: $gates_on_tree of $gates clock gates on scan_en"
 }
 
 #------------------------------------------------------------------------------
@@ -384,8 +419,8 @@ foreach bterm [$block getBTerms] {
 #------------------------------------------------------------------------------
 # Verdict
 #------------------------------------------------------------------------------
-puts [format "check_floorplan: utilization %.1f%%, core %.2f x %.2f um, %d macros, chains %s" \
-  $utilization [um [$core dx]] [um [$core dy]] [llength $macros] $lengths]
+puts [format "check_floorplan: utilization %.1f%%, core %.2f x %.2f um, %d macros, chains %s, %d of %d clock gates on scan_en" \
+  $utilization [um [$core dx]] [um [$core dy]] [llength $macros] $lengths $gates_on_tree $gates]
 puts "check_floorplan: walker to bank outlines (um) [join $walker_distances {, }]"
 foreach fault $faults {
   puts "check_floorplan: FAIL $fault"
