@@ -3,8 +3,8 @@
 #==============================================================================
 # R2C_ODB=IN.odb R2C_BOXES=OUT.txt, run by make picture (place-and-route tool)
 # One line a shape in um: kind x0 y0 x1 y1 (die, core, macro, cell, tap,
-# gate, pin); a macro line also names its pin edge. Fill and decap cells
-# are left out.
+# gate, spare, pair, pin); a macro line also names its pin edge. Fill and
+# decap cells are left out.
 read_db $::env(R2C_ODB)
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -31,6 +31,10 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[string match ICG* [$master getName]]} {
     r2c_box $channel gate [$inst getBBox] $units
+  } elseif {[string match spare_* [$inst getName]]} {
+    r2c_box $channel spare [$inst getBBox] $units
+  } elseif {[string match *g_metal_revision* [$inst getName]]} {
+    r2c_box $channel pair [$inst getBBox] $units
   } else {
     r2c_box $channel cell [$inst getBBox] $units
   }

@@ -3,14 +3,14 @@
 #==============================================================================
 # klayout -zz -r scripts/layout_image.py -rd boxes=IN.txt -rd image=OUT.png
 # Cells grey, macros blue with their pin edge in red, clock gates orange,
-# ports red.
+# spare cells green, metal revision pairs purple, ports red.
 import pya
 
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("r2c")
 layers = {kind: layout.layer(index, 0) for index, kind in enumerate(
-    ["die", "core", "cell", "tap", "macro", "edge", "gate", "pin"], start=1)}
+    ["die", "core", "cell", "tap", "macro", "edge", "gate", "spare", "pair", "pin"], start=1)}
 
 with open(boxes) as source:
     for line in source:
@@ -22,7 +22,7 @@ with open(boxes) as source:
             top.shapes(layers[kind]).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1),
                                                        pya.DPoint(x0, y1), pya.DPoint(x0, y0)], 0.3))
             continue
-        if kind in ("pin", "gate"):
+        if kind in ("pin", "gate", "spare", "pair"):
             box = box.enlarged(0.6, 0.6)
         top.shapes(layers[kind]).insert(box)
         if kind == "macro":
@@ -40,7 +40,8 @@ index = view.load_layout(drawing, True)
 view.clear_layers()
 styles = {"die": (0x000000, 0x000000, 1), "core": (0x808080, 0x808080, 1), "cell": (0xa0a0a0, 0xb8b8b8, 0),
           "tap": (0x40a040, 0x40a040, 0), "macro": (0x2050c0, 0x90b0f0, 0), "edge": (0xd02020, 0xd02020, 0),
-          "gate": (0xe08000, 0xf0a000, 0), "pin": (0xd02020, 0xd02020, 0)}
+          "gate": (0xe08000, 0xf0a000, 0), "spare": (0x108020, 0x30c050, 0), "pair": (0x6020a0, 0x9050e0, 0),
+          "pin": (0xd02020, 0xd02020, 0)}
 for kind, layer in layers.items():
     info = layout.get_info(layer)
     props = pya.LayerPropertiesNode()

@@ -17,6 +17,7 @@ import sys
 CHAINS = 8
 CHAIN_CLOCK = ["core_clk"] * 7 + ["hclk"]
 STAGE_NAME = re.compile(r"\.stage([12])_q\b")
+SPARE_PREFIX = "spare_"
 
 
 def read_directions(files):
@@ -255,9 +256,21 @@ def check(netlist_path, models, stitch_log, out):
     if unchained:
         faults.append(f"{len(unchained)} scan flops on no chain, first {unchained[0]}")
 
+    # Flops without scan: the synchronizer stages and the spare flops only,
+    # and no spare on a chain
+    plain_flops = [name for name, (cell, _) in netlist.instances.items() if cell.startswith("DFF")]
+    spares = [name for name in plain_flops if name.startswith(SPARE_PREFIX)]
+    others = [name for name in plain_flops if not name.startswith(SPARE_PREFIX) and not STAGE_NAME.search(name)]
+    if others:
+        faults.append(f"{len(others)} flops without scan that are neither synchronizer stages nor spares, "
+                      f"first {others[0]}")
+    chained_spares = [name for name in owner if name.startswith(SPARE_PREFIX)]
+    if chained_spares:
+        faults.append(f"spare flop {chained_spares[0]} is on chain {owner[chained_spares[0]]}")
+
     with open(f"{out}/chains.json", "w") as handle:
-        json.dump({"netlist": netlist_path, "scan_flops": len(scan_flops), "chains": chains,
-                   "faults": faults}, handle, indent=2)
+        json.dump({"netlist": netlist_path, "scan_flops": len(scan_flops), "spare_flops": len(spares),
+                   "chains": chains, "faults": faults}, handle, indent=2)
 
     # The testbench shifts the stitch report's lengths, not the traced ones,
     # so that a netlist that disagrees with the report also fails in simulation.
@@ -271,6 +284,7 @@ def check(netlist_path, models, stitch_log, out):
     for chain in chains:
         print(f"{chain['index']:>5}  {chain['clock']:<8}  {chain['length']:>6}  {chain['expected']:>6}  "
               f"{chain['inverting']:>7}  {chain['last']}")
+    print(f"{len(spares)} spare flops and {len(plain_flops) - len(spares)} synchronizer stages off the chains")
     for fault in faults:
         print(f"fault: {fault}")
     return chains, len(scan_flops), faults
