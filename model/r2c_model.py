@@ -23,8 +23,12 @@ REG_CONTROL   = 0x000
 REG_GROUP     = 0x004
 REG_COLUMNS   = 0x008
 REG_STATUS    = 0x00C
+REG_REVISION  = 0x024
 REG_DESC      = 0x100
-READ_ONLY     = (0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020)
+READ_ONLY     = (0x00C, 0x010, 0x014, 0x018, 0x01C, 0x020, 0x024)
+
+# Block identity 0x5232, full-layer revision 1.2, metal revision 0
+REVISION      = 0x5232 << 16 | 1 << 12 | 2 << 8 | 0
 
 RECORD_END    = 0
 RECORD_BEAT   = 1

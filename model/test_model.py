@@ -9,7 +9,8 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from r2c_model import ARRAY, REG_CONTROL, REG_COLUMNS, REG_DESC, REG_GROUP, REG_STATUS
+from r2c_model import ARRAY, READ_ONLY, REG_CONTROL, REG_COLUMNS, REG_DESC, REG_GROUP, REG_REVISION
+from r2c_model import REG_STATUS, REVISION
 from r2c_model import WIDTH_BYTES, Model, UnsettledCase, Walk, form_passes
 from r2c_rows import Null, Obj, configure, encode_row, schema
 
@@ -331,11 +332,23 @@ class Configuration(unittest.TestCase):
         self.assertEqual(model.write(REG_GROUP, 64), 0)
         self.assertEqual(model.write(REG_COLUMNS, 65), 1)
         self.assertEqual(model.write(REG_STATUS, 0), 1)
-        self.assertEqual(model.write(0x024, 0), 1)
+        self.assertEqual(model.write(REG_REVISION, 0), 1)
+        self.assertEqual(model.write(0x028, 0), 1)
         self.assertEqual(model.write(0x200, 0), 1)
         self.assertEqual(model.write(REG_DESC + 1, 0), 1)
         self.assertEqual(model.write(REG_DESC + 4 * 63, 0xFFFFFFFF), 0)
         self.assertEqual(model.descriptors[63], 0x0FFFFFFF)
+
+    def test_revision(self):
+        self.assertEqual(REVISION, 0x52321200)
+        self.assertEqual(REVISION >> 16, 0x5232)
+        self.assertEqual((REVISION >> 12) & 0xF, 1)
+        self.assertEqual((REVISION >> 8) & 0xF, 2)
+        self.assertEqual(REVISION & 0xFF, 0)
+        self.assertIn(REG_REVISION, READ_ONLY)
+        model = Model()
+        for address in READ_ONLY:
+            self.assertEqual(model.write(address, 0xFFFFFFFF), 1)
 
     def test_write_while_group_open(self):
         model = start([((0,), 8)])
