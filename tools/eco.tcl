@@ -30,6 +30,19 @@ proc eco_summary {label} {
   return $line
 }
 
+# Spare cells and metal revision pairs, with master and place, so that the
+# ECO is seen to leave them as they were
+proc eco_kept_cells {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] || [string match *g_metal_revision* [$inst getName]]} {
+      dict set kept [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $kept
+}
+set kept_before [eco_kept_cells]
+
 set lines {}
 remove_fillers
 extract_parasitics -for_timing -ext_model_file $rules
@@ -60,6 +73,19 @@ global_connect
 
 extract_parasitics -for_timing -ext_model_file $rules
 lappend lines [eco_summary "after the ECO"]
+
+set kept_after [eco_kept_cells]
+set changed [expr {abs([dict size $kept_after] - [dict size $kept_before])}]
+dict for {name cell} $kept_before {
+  if {![dict exists $kept_after $name] || [dict get $kept_after $name] ne $cell} {
+    incr changed
+  }
+}
+if {$changed} {
+  error "eco: $changed spare or metal revision cells changed, removed or added"
+}
+lappend lines "eco: [dict size $kept_after] spare and metal revision cells unchanged"
+puts [lindex $lines end]
 
 set channel [open [file join $::env(R2C_REPORTS) eco.txt] w]
 puts $channel [join $lines \n]
