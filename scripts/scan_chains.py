@@ -284,7 +284,8 @@ def check(netlist_path, models, stitch_log, out):
     for chain in chains:
         print(f"{chain['index']:>5}  {chain['clock']:<8}  {chain['length']:>6}  {chain['expected']:>6}  "
               f"{chain['inverting']:>7}  {chain['last']}")
-    print(f"{len(spares)} spare flops and {len(plain_flops) - len(spares)} synchronizer stages off the chains")
+    print(f"{len(spares)} spare flops and {len(plain_flops) - len(spares) - len(others)} synchronizer stages "
+          f"off the chains")
     for fault in faults:
         print(f"fault: {fault}")
     return chains, len(scan_flops), faults
