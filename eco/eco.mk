@@ -1,0 +1,152 @@
+#==============================================================================
+# eco.mk : metal-only ECO on the release 1.2 database
+#==============================================================================
+
+ECO          := $(BUILD)/eco
+ECO_SOURCE   := $(ECO)/src
+ECO_SYNTH    := $(ECO)/synth
+ECO_START    := $(ECO)/start
+ECO_FLOW     := $(ECO)/flow
+ECO_RESULTS  := $(ECO_FLOW)/results/asap7/r2c/base
+ECO_REPORTS  := $(ECO_FLOW)/reports/asap7/r2c/base
+ECO_LOGS     := $(ECO_FLOW)/logs/asap7/r2c/base
+ECO_FINAL    := $(ECO_FLOW)/final
+ECO_CHECKS   := $(ECO)/checks
+
+ECO_PATCH    := eco/metal_revision_1.patch
+ECO_CHANGES  := eco/changes.tcl
+
+# The released build that the ECO starts from. ECO_START_FLOW=FOLDER takes
+# a trial build instead.
+ECO_START_FLOW    ?= $(FLOW)
+ECO_START_RESULTS  = $(ECO_START_FLOW)/results/asap7/r2c/base
+
+# The flow's make, for a work folder given after it
+ECO_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(R2C_ROOT)/flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+.PHONY: eco-rehearsal eco-source eco-synth eco-layout eco-finish eco-revision eco-checks-bad eco-signoff
+
+eco-rehearsal: eco-synth eco-finish
+	$(MAKE) --no-print-directory eco-revision
+
+#------------------------------------------------------------------------------
+# Patched copy of the RTL and bench
+#------------------------------------------------------------------------------
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb $(ECO_SOURCE)/
+	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	python3 eco/design_json.py design.json $(ECO_SOURCE) $(ECO)/design.json
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+	  $(ECO)/design.json > $(ECO)/rtl.list
+
+#------------------------------------------------------------------------------
+# Synthesis of the copy
+#------------------------------------------------------------------------------
+eco-synth: $(ECO_SYNTH)/r2c.v
+
+$(ECO_SYNTH)/inputs.sha: eco-source $(LIBRARY_LISTS) FORCE
+	$(call stamp,$(ECO_SOURCE)/rtl/*.sv $(FLOW_SDC_FILES) tools/synth.tcl tools/tools.mk $(LIBRARY_LISTS))
+
+$(ECO_SYNTH)/r2c.v: $(ECO_SYNTH)/inputs.sha
+	sed 's|^|$(R2C_ROOT)/|' $(ECO)/rtl.list > $(ECO_SYNTH)/files.list
+	$(MAKE) --no-print-directory -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs > $(ECO_SYNTH)/libs.list
+	$(MAKE) --no-print-directory -s -f $(LIBRARY_LISTS) -f flow/lists.mk lefs > $(ECO_SYNTH)/lefs.list
+	$(PIN) $(SYNTH_EXE) $(SYNTH_SCRIPT) r2c $(ECO_SYNTH)/files.list $(ECO_SYNTH)/libs.list $(ECO_SYNTH)/lefs.list \
+	  constraints/r2c_flow.sdc $@.tmp $(ECO_SYNTH) $(ECO_SYNTH)/stages > $(ECO_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	mv $@.tmp $@
+	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(ECO_SYNTH)/synth.log
+
+#------------------------------------------------------------------------------
+# Metal-only edit of the routed database
+#------------------------------------------------------------------------------
+# The start database, its SDC, DEF and netlist are copied in, so that the
+# sign-off's frozen check and the revision read compare against the very
+# layout that was edited.
+eco-layout: $(ECO_RESULTS)/6_1_fill.odb
+
+$(ECO)/layout.sha: FORCE
+	$(call stamp,$(ECO_START_RESULTS)/6_final.odb flow/metal_eco.tcl $(ECO_CHANGES) flow/fastroute.tcl \
+	  flow/layer_rc.tcl flow/config.mk)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.sha $(LIBRARY_LISTS)
+	rm -rf $(ECO_START) $(ECO_FINAL)
+	rm -f $(ECO_RESULTS)/6_*
+	mkdir -p $(ECO_START) $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(ECO_START_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb
+	cp $(ECO_START_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(ECO_START_RESULTS)/6_final.def $(ECO_START)/r2c.def
+	cp $(ECO_START_RESULTS)/6_final.v $(ECO_START)/r2c.v
+	$(ECO_ORFS) WORK_HOME=$(ECO_FLOW) run RUN_SCRIPT=$(R2C_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/$(ECO_CHANGES) > /dev/null \
+	  || { grep "^metal_eco:" $(ECO_LOGS)/6_0_metal_eco.log; tail -5 $(ECO_LOGS)/6_0_metal_eco.log; exit 1; }
+	test -f $@
+	grep "^metal_eco:" $(ECO_LOGS)/6_0_metal_eco.log
+
+#------------------------------------------------------------------------------
+# Finishing: final database, DEF, netlist and merged GDS, then timing
+#------------------------------------------------------------------------------
+eco-finish: $(ECO_FINAL)/r2c.def
+
+$(ECO_FINAL)/r2c.def: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) WORK_HOME=$(ECO_FLOW) do-6_report do-gds > $(ECO_LOGS)/6_finish.log 2>&1 || { tail -20 $(ECO_LOGS)/6_finish.log; exit 1; }
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/r2c.gds
+	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/r2c.v
+	$(MAKE) --no-print-directory routed-timing RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS)
+	cp $(ECO_RESULTS)/6_final.def $@
+
+#------------------------------------------------------------------------------
+# REVISION read on the patched RTL, the ECO netlist and the 1.2 netlist
+#------------------------------------------------------------------------------
+ECO_READ = $(PIN) python3 eco/read_revision.py --simulate $(SIMULATE)
+
+eco-revision:
+	@rm -rf $(ECO_CHECKS)/revision_*
+	@status=0; \
+	$(ECO_READ) --work $(ECO_CHECKS)/revision_rtl --sources $(ECO)/rtl.list --expect 5232_1201 || status=1; \
+	$(ECO_READ) --work $(ECO_CHECKS)/revision_eco --netlist $(ECO_FINAL)/r2c.v --expect 5232_1201 || status=1; \
+	$(ECO_READ) --work $(ECO_CHECKS)/revision_start --netlist $(ECO_START)/r2c.v --expect 5232_1200 || status=1; \
+	echo "eco-revision: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Bad inputs, each of which must fail its check
+#------------------------------------------------------------------------------
+# The ECO's REVISION on the unchanged 1.2 netlist, and the stage on edits
+# that resize a spare cell.
+ECO_BAD := $(ECO)/bad
+
+eco-checks-bad:
+	@rm -rf $(ECO_BAD)
+	@mkdir -p $(ECO_BAD)/flow/results/asap7/r2c/base
+	@status=0; \
+	$(ECO_READ) --work $(ECO_BAD)/revision --netlist $(ECO_START)/r2c.v --expect 5232_1201 > $(ECO_BAD)/revision.log 2>&1; \
+	if grep -q "^read_revision netlist: FAIL .*read 0x52321200, expected 0x52321201" $(ECO_BAD)/revision.log; then \
+	  echo "bad netlist: $$(grep '^read_revision' $(ECO_BAD)/revision.log)"; \
+	else \
+	  echo "bad netlist: the 1.2 netlist did not fail the read of metal revision 1, see $(ECO_BAD)/revision.log"; status=1; \
+	fi; \
+	cp $(ECO_RESULTS)/6_0_start.odb $(ECO_RESULTS)/6_0_start.sdc $(ECO_BAD)/flow/results/asap7/r2c/base/ || status=1; \
+	$(ECO_ORFS) WORK_HOME=$(ECO_BAD)/flow run RUN_SCRIPT=$(R2C_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
+	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/eco/bad_resize.tcl > $(ECO_BAD)/layout.log 2>&1; \
+	if grep -q "^metal_eco: 1 cells added, removed, moved or resized" $(ECO_BAD)/layout.log \
+	    && [ ! -f $(ECO_BAD)/flow/results/asap7/r2c/base/6_1_fill.odb ]; then \
+	  echo "bad edits: $$(grep -A1 '^metal_eco: 1 cells' $(ECO_BAD)/layout.log | paste -sd ' ')"; \
+	else \
+	  echo "bad edits: the stage did not refuse a resized spare, see $(ECO_BAD)/layout.log"; status=1; \
+	fi; \
+	echo "eco-checks-bad: $$([ $$status = 0 ] && echo PASS every bad input failed its check || echo FAIL)"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Sign-off of the ECO, outside the release's
+#------------------------------------------------------------------------------
+ECO_SIGNOFF_FLAGS ?=
+
+eco-signoff: eco-rehearsal
+	$(PIN) signoff run signoff/r2c_eco.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
