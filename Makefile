@@ -343,3 +343,4 @@ ci:
 	bash scripts/ci.sh
 include scripts/checks.mk
 include scripts/capture.mk
+include eco/eco.mk
