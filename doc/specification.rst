@@ -48,7 +48,11 @@ the first global placement and reordered after the clock tree is built, so
 that the flops of one leaf buffer follow each other and a scan link rarely
 spans two leaves, which would need hold buffers. Clock gates are the kit's ICG cell (ICGx4
 or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the test enable
-driven by ``test_mode``, so that every flop and macro is clocked in shift.
+driven by ``scan_en``, so that every flop and macro is clocked in shift. In a
+capture cycle (``scan_en`` at 0, ``test_mode`` at 1) each gate follows its
+functional enable, so a gate enable stuck open or closed shows in the
+captured flops behind it. ``test_mode`` keeps its other use, the bypass of
+the reset synchronizers below.
 
 The table below lists the clock gates. A gate's enable is sampled while the
 clock is low, so it must settle before the rising edge like a flop's data.
@@ -465,7 +469,10 @@ Drain                       1,275   389
 The walkers' 16-item output FIFOs, the ingest's staging of 16 words per lane
 and the column buffer's bank write queues hold most of the registers. With
 the ingest's staging entries on gated clocks, their write multiplexers are
-gone, and synthesis gives 86,946 cells (release 1.1, against 94,402 at 1.0). Each
+gone, and synthesis gives 86,946 cells (release 1.1, against 94,402 at 1.0).
+Release 1.2 synthesizes to 88,369 cells (run r17), with the revision register
+and its 24 kept cells; the layout adds 900 spare cells and their 150 tie
+cells (section 10). Each
 was sized for the rate on the reference workload: the column buffer with
 two-entry queues reached only 4.72 cycles per row in its unit test.
 
@@ -576,3 +583,77 @@ order and checks that exactly the expected set arrives.
 
 ``counts.hex`` holds five lines of 8 hex digits: the expected final ``ROWS``,
 ``DISCARDS``, ``ERRORS``, ``BLOCKS`` and ``READS``.
+
+10 Spare cells and metal-only changes
+=====================================
+
+Release 1.2 is the last revision that opens every layer. Its base layers are
+then taken as fixed, and a later change of the function is made in the metal
+layers only, from spare cells that 1.2 already places and by rewiring the
+metal revision bits of the ``REVISION`` register (*r2c interface*, section
+5.2).
+
+10.1 Spare cells
+----------------
+
+The spare cells stand in 40 clusters on a grid of five columns, one down the
+middle of each channel between the macro columns, and eight rows 35.64 um
+apart. They are placed and fixed after the tap cells and before any logic,
+and every later stage keeps them. The walker strip between the two row-bank
+columns is about 33 um wide, so its centre lies more than 30 um from any cell
+outside it, and its five clusters beside the banks are small ones, to leave
+room for the walkers' W2 logic. Every placed logic cell must lie within
+30 um of a cluster, so that an ECO's new wires stay short. The table below
+gives the contents of each kind of cluster and the reason for each cell.
+
+==========================  =====  =====  ====================================================
+Cells                       Full   Small  Use in an ECO
+==========================  =====  =====  ====================================================
+``INVx2``, ``INVx4``        2, 2   1, 1   a polarity change, a select inverter for the mux
+``BUFx2``, ``BUFx4``        2, 2   1, 1   buffering a longer or loaded net, hold delay
+``NAND2x1``, ``NOR2x1``     3, 3   1, 1   any small function, as universal gates
+``AOI21x1``, ``OAI21x1``    1, 1   1, 1   a two-level function in one cell, such as an added
+                                          term in an enable or a condition
+``AOI22x1``, ``OAI22x1``    1, 1   0, 0   the same with two product or sum terms
+``XOR2x1``                  1      1      a compare or parity bit, a counter fix
+``AO22x1``                  1      1      a 2:1 multiplexer with an inverter on the select,
+                                          since the kit has no multiplexer cell
+``DFFHQNx1``                2      2      a register bit, such as a delayed or held signal,
+                                          of the kind that synthesis maps registers to
+LVT ``INVx2``, ``NAND2x1``  1, 1   1, 0   a fix on a path short of slack
+==========================  =====  =====  ====================================================
+
+Every cell is RVT except the LVT ones in the last row, and none is SLVT. A
+full cluster holds 24 cells and a small one 12, so the 35 full and 5 small
+clusters hold 900 cells (820 gates and 80 flops), about 1 % of the logic
+cells, with 150 tie cells for their inputs, 110.1 um2 in all. Inputs are tied
+low through the cluster's own tie cells and outputs are left open. The spare
+flops are non-scan and on no chain. Their clock pins are on ``core_clk`` from
+the start, so the clock tree reaches them from a nearby leaf and a later
+change can use them without touching the tree. Every spare instance, tie
+cell and net has the prefix ``spare_``, which nothing else in the design
+matches.
+
+10.2 Metal revision bits
+------------------------
+
+Each of the eight metal revision bits is a tie-high cell, a kept buffer and a
+tie-low cell placed side by side (``r2c_metal_bit``), and the buffer drives
+the register's read multiplexer. At metal revision 0 every buffer's input is
+on its tie-low cell and every tie-high output is open, so a bit is flipped by
+moving one wire between neighbouring cells. Synthesis keeps all three cells
+of every bit, and the layout keeps them in place through the tie repair and
+every later stage.
+
+10.3 Metal-only changes
+-----------------------
+
+A change made in the metal layers only leaves the released RTL and scripts as
+they are, so that make still rebuilds release 1.2's database. The change is a
+script on that database, which only connects spare cells and existing cells
+and reroutes the touched nets, without adding, removing, moving or resizing a
+cell or a filler. Its RTL change is a patch in eco/ that make applies to a copy
+of the RTL. It has its own sign-off configuration with the same limits, whose
+frozen table keeps the base layers, pins, pin order and outline against the
+1.2 database, and whose equivalence and RTL checks read the patched RTL. The
+``REVISION`` register's metal revision is raised with every such change.
