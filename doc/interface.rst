@@ -323,7 +323,8 @@ to do and the drain has sent every block. ``STATUS.idle`` is that state.
 ------------
 
 The table below gives the outcome of every access. A write that ends in ERROR
-changes nothing, except a descriptor write cut by a core reset.
+changes nothing, except a write cut by a core reset, as described below the
+table.
 
 ==========================================================  =========================================================
 Access                                                      Outcome
@@ -350,7 +351,10 @@ reset came. An access ends OKAY when ``core_rst_n`` falls after hclk edge
 N - 2, and ERROR when it falls before edge N - 2. A fall within the setup time
 of edge N - 2 can give either outcome. In the window, a read returns the value
 read before the reset, and a register write has taken effect before the reset
-returns the register to its reset value. Every transfer after the window's
+returns the register to its reset value. A register write that ends ERROR
+because of the reset may also have taken effect just before it, which the
+reset then undoes. A ``CONTROL`` write can so raise ``row_tready`` for the
+cycles before ``core_rst_n`` falls. Every transfer after the window's
 OKAY is answered as any access during the reset, with the two-cycle ERROR, and
 no ERROR cycle ever appears in the data phase of a transfer that follows an
 OKAY.
