@@ -292,8 +292,9 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish
 	$(MAKE) --no-print-directory views cases-built
-	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad spares-check-bad > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad|check_spares|spares-check-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad spares-check-bad scan-capture scan-capture-bad \
+	  > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
+	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad|check_spares|spares-check-bad|scan-capture|scan-capture-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad > $(REPORTS)/power_checks.txt 2>&1 || checks=1; \
 	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)" $(REPORTS)/power_checks.txt; \
