@@ -21,3 +21,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # ECO on the routed database, in laypnr's own commands
 ECO_SCRIPT   ?= $(R2C_ROOT)/tools/eco.tcl
+
+# Two-state random start of the whole RTL in the simulator, for the bench
+# runs from a random state (make bench-random-start SEED=N)
+RANDOM_START_FLAGS = --two-state=random:$(SEED) --two-state-module r2c
