@@ -314,11 +314,17 @@ clean:
 #==============================================================================
 include model/model.mk
 
-.PHONY: bench placed-def early equivalence proofs ci
+.PHONY: bench bench-random-start placed-def early equivalence proofs ci
 
 # Every run of the testbench in the simulator that sign-off uses
 bench:
 	bash tb/run.sh verilator
+
+# Every run of the testbench from a random two-state start of the RTL, in
+# the four-state simulator
+SEED ?= 5
+bench-random-start:
+	SIM_FLAGS="$(RANDOM_START_FLAGS)" bash tb/run.sh four-state
 
 # The placed design as DEF, for the early sign-off run
 PLACED_DEF := $(FLOW)/placed/r2c.def
