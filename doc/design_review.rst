@@ -235,8 +235,9 @@ what the routed layout of run r15 shows.
        and the project runs no pattern generation, only a scan flush. Taking
        the test enable from ``scan_en`` would let capture use the functional
        enables.
-     - None.
-     - Open, listed in the README.
+     - ``make scan-capture`` from release 1.2 (section 4, E6).
+     - Fixed in release 1.2, whose gates take the test enable from
+       ``scan_en``.
    * - C4
      - The power figure credits the SRAM gates with what the kit's Liberty
        charges on every clock edge whatever the enable, about 0.6 mW per row
@@ -248,7 +249,111 @@ what the routed layout of run r15 shows.
      - SRAM rows 48.8 to 21.7 mW (model), flops 17.9 to 15.4 mW and clock
        tree 7.3 to 6.9 mW.
 
-4 Mutant survivors
+4 Review of release 1.2
+=======================
+
+The changes of release 1.2 (spare cells, the metal revision bits, the clock
+gates' test enables on ``scan_en``, the core-reset access window and a
+rehearsed metal-only change) were reviewed in the same way, by reading only,
+against the requirements, the plan and release 1.1. The table below lists
+the findings with the result on the release run r17 and the rehearsal r18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - E1
+     - A core-reset flag that falls asynchronously and feeds the bus state
+       machine's next-state logic is taken by some flops before an hclk edge
+       and by others after it, so an access ends OKAY and a one-cycle ERROR
+       follows in the next transfer's data phase, which AHB-Lite forbids.
+     - high
+     - The hclk side takes the core reset only through its own two-stage
+       synchronizer, as before, and the interface (section 5.3) now states
+       the window that this leaves: an access ends OKAY when ``core_rst_n``
+       falls after hclk edge N - 2, edge N being where it would end without
+       the reset.
+     - ``test=core_reset`` with its window sweep (``test=core_reset_window``
+       alone): the fall moved in 74 ps steps across the window of a read, a
+       CONTROL write, a GROUP write and a descriptor write, every outcome and
+       the transfers after it checked.
+     - Passes. The boundary lies exactly at edge N - 2 in each kind (last
+       ERROR 3 ps before it, first OKAY 3 ps after), with no ERROR cycle in
+       a following transfer.
+   * - E2
+     - Spare buffers and inverters placed before global placement drive
+       nothing, and the scan-enable tree's clean-up deletes every such cell.
+     - high
+     - The clean-up skips the ``spare_`` prefix, and the ECO stage stops if a
+       spare or revision cell is changed, removed or added.
+     - ``make spares-check`` on the final database, which counts every
+       cluster against the plan, and ``make spares-check-bad``.
+     - 40 clusters, 900 spares and 150 ties as planned. The bad inputs (a
+       removed cell, a moved cluster, two broken pairs) fail.
+   * - E3
+     - A spare flop with its clock tied is an unclocked endpoint, which the
+       placed check and sign-off's timing reject, and as a plain flop before
+       scan swap it would become a scan flop.
+     - high
+     - Spare flops are placed after scan swap, non-scan, with D tied, and
+       their clock pins are on ``core_clk`` before the tree is built, so the
+       tree reaches them from a nearby leaf. The scan-chain check accepts
+       them off the chains and fails on any other flop without scan.
+     - The placed check in CI, sign-off's slack check and the scan flush.
+     - No unconstrained endpoint; slack passes in both modes at every
+       corner; every chain flushes.
+   * - E4
+     - The walker strip is about 33 um wide between two pin edges, so a
+       walker cell at its centre is more than 30 um from any cluster outside
+       it.
+     - high
+     - Five small clusters stand in the walker strip beside the banks and
+       full ones above them, and one column of clusters runs down each other
+       channel. W2 is timed with them in.
+     - ``make spares-check`` (reach on the final database) and W2 in the
+       routed timing report.
+     - Farthest logic cell 28.0 um from a cluster. W2 +31.7 ps at SS on the
+       own routed report (+61.7 ps in r15).
+   * - E5
+     - Metal revision 0 is a constant into the read multiplexer, which
+       synthesis folds, and the flow's tie repair moves loaded ties to their
+       loads and deletes unloaded ones, so no pair is left to rewire.
+     - high
+     - Each bit's tie-high, tie-low and buffer are kept cells in the RTL
+       (``r2c_metal_bit``), kept again before the floorplan's tie repair, and
+       placed fixed side by side.
+     - ``make spares-check`` finds every pair whole on the final database;
+       the rehearsal reads metal revision 1 at gate level.
+     - Eight pairs whole. Without the layout's keep, trial sp0 lost all
+       eight tie-high cells (run r16).
+   * - E6
+     - A capture test that holds flops behind a closed gate cannot show a
+       miswired SRAM gate, which has no flop behind it.
+     - low
+     - The capture test uses the staging and register gates and prints what
+       it does not show for the 19 SRAM gates.
+     - ``make scan-capture`` and ``make scan-capture-bad``.
+     - 49 staging and 32 register gates closed in the capture, no flop
+       wrong. With one closed gate's test enable on ``test_mode`` the test
+       fails on that gate. SRAM gates are covered by their netlist trace
+       only.
+   * - E7
+     - The ECO stage of the flow removes and re-places fillers and resizes
+       cells, so a metal-only rehearsal built on it changes every base layer.
+     - medium
+     - A separate metal-only stage that only rewires cells in place and
+       reroutes, with its RTL change as a patch in eco/ and its own
+       sign-off configuration with a frozen table.
+     - Rehearsal run r18.
+     - See run r18.
+
+5 Mutant survivors
 ==================
 
 The sign-off mutant check on the bench before these tests caught 26 of the 30
@@ -261,6 +366,10 @@ and from the sign-off check of bench, coverage and mutants on this testbench,
 which catches 27 of 30 and 20 of 20 and covers 99.9 % of the lines and 98.6 %
 of the branches. The sign-off check still lists mutants 18, 27 and 31 as
 survivors, because its own proof of each is undecided after about a minute.
+The draw on release 1.2's RTL catches 28 of 30 and 20 of 20, and covers
+99.9 % of the lines and 98.6 % of the branches. Its two survivors, 19 and
+28, are mutants 18 and 27 below under new numbers, and their proofs pass
+on the 1.2 RTL.
 
 .. list-table::
    :header-rows: 1
