@@ -25,6 +25,14 @@ FREE_LAYERS = ["M8", "M9"]
 # in run r11.
 TOLERANCE_PS = 2.0
 
+# Waived figures: library prefix, port, check, and the range of view less
+# block (ps) that is let through, always on the cautious side. In shift the
+# flat timer gives the AO32 ahead of u_ingest.port_row_q 5.2 ps more delay
+# than in func, and the model writer keeps the func delay, so the shift
+# models ask up to 5.9 ps more hold of row_tvalid than the block (run r17).
+# Shift runs at 10 ns.
+WAIVERS = [("r2c_shift_", "row_tvalid", "hold", 0.0, 6.0)]
+
 # Largest offset of a pin in the LEF from its shape in the DEF
 POSITION_NM = 0.5
 
@@ -413,7 +421,13 @@ def check_liberty(path, def_pins, timing_rows, load, derate):
             compared += 1
             if abs(difference) > abs(worst[0]):
                 worst = (difference, label)
-            if abs(difference) > TOLERANCE_PS:
+            waived = any(name.startswith(prefix) and port == waived_port and kind == waived_kind
+                         and low <= difference <= high
+                         for prefix, waived_port, waived_kind, low, high in WAIVERS)
+            if abs(difference) > TOLERANCE_PS and waived:
+                print(f"waived: {name}: {label} is {figure:.2f} ps, the block's {float(reference):.2f} ps "
+                      f"({difference:+.2f})")
+            elif abs(difference) > TOLERANCE_PS:
                 faults.append(f"{name}: {label} is {figure:.2f} ps, the block's {float(reference):.2f} ps "
                               f"({difference:+.2f})")
     print(f"{name}: {len(pins)} pins, {compared} figures compared, largest difference "
