@@ -25,7 +25,7 @@ gds   = "$eco/flow/final/r2c.gds"
 [frozen]
 start  = "$eco/start/r2c.def"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "after release 1.2 functions change in the metal layers only, through spare cells and the metal revision bits that 1.2 places (r2c interface, section 5.2)"
+reason = "after release 1.2 the function changes in the metal layers only, through the spare cells and metal revision bits that 1.2 places (r2c block specification, section 10.3)"
 
 # ----------------------------------------------------------------------------
 # Modes
