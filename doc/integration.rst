@@ -14,7 +14,7 @@ and 289.440 um tall. The accelerator holds four copies, one per scan pipeline.
 Each copy connects to a DMA engine on its row input, to a filter engine on its
 column output and to the fabric's AHB-Lite interconnect. The ports and
 registers are given in the *r2c interface* document. Figures of the routed
-block in this note are those of run r15 (release 1.1).
+block in this note are those of run r17 (release 1.2).
 
 2 Clocks
 ========
@@ -181,9 +181,13 @@ Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and shift at
 100 MHz with ``scan_en`` and ``test_mode`` at 1. Every flop is a scan flop
 except the reset and clock-domain synchronizer stages, and no chain ends on
 a synchronizer's first stage. In functional mode each ``scan_out`` is held at
-0 by an AND with ``scan_en``. Every clock gate is held open by ``test_mode``,
-in capture as in shift, so a pattern cannot observe a gate's own enable. The
-table below gives the chains of run r15.
+0 by an AND with ``scan_en``. Every clock gate takes its test enable from
+``scan_en``, so it is open in shift and follows its functional enable in a
+capture cycle (``scan_en`` at 0, ``test_mode`` at 1). A pattern can therefore
+observe a register gate's enable in the flops behind it. The 19 SRAM gates
+have no flop behind them, so their enables are observed only through the
+macros. The 80 spare flops are not scan flops and lie on no chain. The
+table below gives the chains of run r17.
 
 =====  ===============================  ============  =====
 Chain  Ports                            Clock         Flops
@@ -229,6 +233,12 @@ clock-to-output of the models to that timing within 2 ps, the models' delay
 arcs derated as above. Setup and hold agree to the rounding. Clock-to-output
 is read from the models' tables between their load points and was up to
 1.20 ps off in run r15, so 2 ps leaves margin without hiding a changed arc.
+One figure is waived, on the cautious side: in the shift models of run r17
+the hold of ``row_tvalid`` is 2.4 to 5.9 ps above the block's, because the
+flat timer gives one gate ahead of the ingest's port register 5.2 ps more
+delay in shift than in func and the model writer keeps the func delay. The
+top therefore holds ``row_tvalid`` up to 5.9 ps longer than needed in shift,
+at 10 ns.
 ``make views-check-bad`` plants a moved pin, a ground pin off M9, a longer
 setup and a missing port in copies of the views, and a row input on the east
 edge in a copy of the pins, and passes only when each is reported.
