@@ -13,8 +13,11 @@ r2c integration
 and 289.440 um tall. The accelerator holds four copies, one per scan pipeline.
 Each copy connects to a DMA engine on its row input, to a filter engine on its
 column output and to the fabric's AHB-Lite interconnect. The ports and
-registers are given in the *r2c interface* document. Figures of the routed
-block in this note are those of run r17 (release 1.2).
+registers are given in the *r2c interface* document. Software can tell the
+block's full-layer and metal revision from the read-only ``REVISION``
+register at 0x024 (*r2c interface*, section 5.2), which reads 0x5232_1200 in
+release 1.2. Figures of the routed block in this note are those of run r17
+(release 1.2).
 
 2 Clocks
 ========
@@ -32,7 +35,7 @@ Clock         Frequency  Setup uncertainty  Hold uncertainty  Source
 
 The timing models leave the clock uncertainty to the top. ``core_clk`` is carried from its port to the centre of the core and
 reaches every flop and the 19 SRAM clock pins through a balanced tree. The
-table below gives the arrival of its rising edge at those sinks in run r15,
+table below gives the arrival of its rising edge at those sinks in run r17,
 measured from the port on extracted wires without derate, as printed by
 ``make handoff-tables``. The rows that hold the SRAM clock pins are estimates,
 because the macros have a typical view only and load the tree with it at every
@@ -41,16 +44,16 @@ corner.
 ======  ==========================  ======  ============  ============  =========  ===========
 Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Mean (ps)  Spread (ps)
 ======  ==========================  ======  ============  ============  =========  ===========
-SS      flops                       22,080         264.7         295.6      276.5         30.9
-SS      SRAM clock pins (estimate)      19         285.1         319.6      301.4         34.5
-SS      all sinks (estimate)        22,099         264.7         319.6      276.6         55.0
-FF      flops                       22,080         163.1         183.5      171.4         20.4
-FF      SRAM clock pins (estimate)      19         171.5         191.4      180.9         19.8
-FF      all sinks (estimate)        22,099         163.1         191.4      171.4         28.3
+SS      flops                       22,160         249.2         281.1      264.0         31.8
+SS      SRAM clock pins (estimate)      19         278.1         316.2      287.8         38.1
+SS      all sinks (estimate)        22,179         249.2         316.2      264.0         67.0
+FF      flops                       22,160         144.0         163.2      155.4         19.3
+FF      SRAM clock pins (estimate)      19         155.1         179.2      162.2         24.1
+FF      all sinks (estimate)        22,179         144.0         179.2      155.4         35.2
 ======  ==========================  ======  ============  ============  =========  ===========
 
 Each SRAM's clock passes a clock gate of its own just ahead of its clock pin,
-so the SRAM clock pins see the edge 9 to 43 ps after the mean flop at SS. The
+so the SRAM clock pins see the edge 14 to 52 ps after the mean flop at SS. The
 tree holds 120 clock gates in all (*r2c hand-off note*, section 3).
 
 The DMA and filter engines must clock their stream registers at the block's
@@ -146,8 +149,8 @@ neighbours should place their stream ports in the same order.
 
 The supply nets ``VDD`` and ``VSS`` are brought out as the M9 straps of the
 block's power mesh, 1.6 um wide, which the abstract gives as pins. The top's
-grid lands on them on M9. The block draws 104.7 mW in ``func`` at TT on the
-reference workload (run r15), of which 51.5 mW is the specification's fixed
+grid lands on them on M9. The block draws 105.5 mW in ``func`` at TT on the
+reference workload (run r17), of which 51.5 mW is the specification's fixed
 macro power. The SRAMs' own part (21.7 mW) is charged only in the cycles in
 which each SRAM is read or written, as its clock is gated, and rests on the
 kit's Liberty, which charges every clock edge whatever the enable. This
@@ -156,15 +159,15 @@ estimates.
 
 The static drop limit is 3 % of the supply on each rail, from the top's
 supply source to every cell, and the top and the block share it. The table
-below gives the block's own worst drop in run r15, with its M9 pins taken as
+below gives the block's own worst drop in run r17, with its M9 pins taken as
 ideal sources, and the share that remains for the top's grid up to those pins
 at 0.7 V.
 
 =====  ===============  ===============
-Rail   Block (run r15)  Left to the top
+Rail   Block (run r17)  Left to the top
 =====  ===============  ===============
-VSS    1.38 %           1.62 % (11.3 mV)
-VDD    1.32 %           1.68 % (11.8 mV)
+VSS    1.21 %           1.79 % (12.5 mV)
+VDD    1.53 %           1.47 % (10.3 mV)
 =====  ===============  ===============
 
 The top must route no signal over the block. The abstract obstructs M1 to M7
