@@ -118,7 +118,7 @@ eco-revision:
 # Bad inputs, each of which must fail its check
 #------------------------------------------------------------------------------
 # The ECO's REVISION on the unchanged 1.2 netlist, and the stage on edits
-# that resize a spare cell.
+# that resize a spare cell or take the wire of an untouched net.
 ECO_BAD := $(ECO)/bad
 
 eco-checks-bad:
@@ -139,6 +139,13 @@ eco-checks-bad:
 	  echo "bad edits: $$(grep -A1 '^metal_eco: 1 cells' $(ECO_BAD)/layout.log | paste -sd ' ')"; \
 	else \
 	  echo "bad edits: the stage did not refuse a resized spare, see $(ECO_BAD)/layout.log"; status=1; \
+	fi; \
+	$(ECO_ORFS) WORK_HOME=$(ECO_BAD)/flow run RUN_SCRIPT=$(R2C_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_reroute \
+	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/eco/bad_reroute.tcl > $(ECO_BAD)/reroute.log 2>&1; \
+	if grep -q "^metal_eco: 1 other nets rerouted" $(ECO_BAD)/reroute.log; then \
+	  echo "bad reroute: $$(grep '^metal_eco: 1 other nets rerouted' $(ECO_BAD)/reroute.log)"; \
+	else \
+	  echo "bad reroute: the stage did not count a net that lost its wire, see $(ECO_BAD)/reroute.log"; status=1; \
 	fi; \
 	echo "eco-checks-bad: $$([ $$status = 0 ] && echo PASS every bad input failed its check || echo FAIL)"; \
 	exit $$status

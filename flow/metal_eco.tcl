@@ -31,6 +31,22 @@ proc footprint {block} {
 set start_cells [footprint $block]
 eco_note "start [dict size $start_cells] cells, [llength [$block getNets]] nets"
 
+# Length, shape count and extent of each net's wire, which the router
+# changes on any net that it routes again.
+proc wire_prints {block} {
+  set prints {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set box [$wire getBBox]
+      dict set prints [$net getName] \
+        [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $prints
+}
+set start_wires [wire_prints $block]
+
 #------------------------------------------------------------------------------
 # Edits
 #------------------------------------------------------------------------------
@@ -174,12 +190,25 @@ if {[file exists $drc_report]} {
 }
 eco_note "$markers router markers"
 
+set touched_names [lmap net $touched_nets {$net getName}]
+set end_wires [wire_prints $block]
+set moved_nets {}
+foreach name [lsort -unique [concat [dict keys $start_wires] [dict keys $end_wires]]] {
+  set before [expr {[dict exists $start_wires $name] ? [dict get $start_wires $name] : ""}]
+  set after  [expr {[dict exists $end_wires $name] ? [dict get $end_wires $name] : ""}]
+  if {$name ni $touched_names && $before ne $after} {
+    lappend moved_nets $name
+  }
+}
+eco_note "[llength $moved_nets] other nets rerouted [lrange $moved_nets 0 9]"
+
 set open_nets {}
-foreach net $touched_nets {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend open_nets [$net getName]
   }
 }
+eco_note "[llength $open_nets] nets unrouted [lrange $open_nets 0 9]"
 
 #------------------------------------------------------------------------------
 # Cells unchanged
@@ -239,8 +268,7 @@ puts $channel [join $report_lines \n]
 close $channel
 
 if {[llength $changed] || [llength $open_nets] || $markers} {
-  error "metal_eco: [llength $changed] cells changed, [llength $open_nets] touched nets unrouted\
-    ([join $open_nets {, }]), $markers router markers"
+  error "metal_eco: [llength $changed] cells changed, [llength $open_nets] nets unrouted, $markers router markers"
 }
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $::env(RESULTS_DIR) $::env(R2C_ECO_START).sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
