@@ -144,3 +144,34 @@ register logic. At metal revision 0 each buffer's input is on its
 tie-low cell. A metal-only change sets a bit by moving that input to the
 tie-high cell next to it, which takes wires and vias alone.
 
+
+7 Metal-only changes
+====================
+
+A later change of the function is made on release 1.2's routed database in
+the metal layers only (specification, section 10.3). The procedure below was
+rehearsed once with metal revision 1 (run r18) and is not part of the
+release.
+
+1. Write the RTL and testbench change as a patch in eco/, with
+   ``METAL_REVISION`` of ``r2c_ahb`` raised by one. ``rtl/`` and ``tb/`` are
+   not edited, so that make still rebuilds release 1.2.
+2. Write the layout edits in ``eco/changes.tcl``, using spare cells (prefix
+   ``spare_``) near the logic that changes. For each revision bit that
+   flips, move its buffer's input (``u_keep/A``) between its tie-low and
+   tie-high cells.
+3. Run ``make eco-rehearsal``. It synthesizes the patched copy, applies the
+   edits, reroutes only the touched nets, finishes the layout into
+   ``build/eco/flow/final/`` and reads ``REVISION`` from the patched RTL, the
+   changed netlist and the 1.2 netlist. The stage stops if a cell or filler
+   would be added, removed, moved or resized, if a net is left unrouted or if
+   the router leaves markers.
+4. Run ``make eco-checks-bad`` and ``make eco-signoff``, which runs
+   ``signoff/r2c_eco.toml`` with the same limits and a frozen table that keeps
+   the base layers, pins, pin order and outline of the 1.2 database.
+5. Hand off the GDS, DEF and netlist of ``build/eco/flow/final/`` with the
+   ``REVISION`` value read from the netlist.
+
+The edits name cells and nets of the 1.2 database. A rebuilt 1.2 database
+with other names stops the stage, and one with another placement needs the
+slack of the edited paths checked again.
