@@ -470,10 +470,10 @@ The walkers' 16-item output FIFOs, the ingest's staging of 16 words per lane
 and the column buffer's bank write queues hold most of the registers. With
 the ingest's staging entries on gated clocks, their write multiplexers are
 gone, and synthesis gives 86,946 cells (release 1.1, against 94,402 at 1.0).
-Release 1.2 synthesizes to 88,369 cells (run r17), with the revision register
-and its 24 kept cells; the layout adds 900 spare cells and their 150 tie
-cells (section 10). Each
-was sized for the rate on the reference workload: the column buffer with
+Release 1.2 synthesizes to 88,350 cells as sign-off counts them (run r17),
+with the revision register and its 24 kept cells. The layout adds 900 spare
+cells and their 150 tie cells (section 10). Each of the large buffers was
+sized for the rate on the reference workload: the column buffer with
 two-entry queues reached only 4.72 cycles per row in its unit test.
 
 7 Floorplan and clocking
