@@ -14,6 +14,10 @@ trial layout s2 after the ECO, as no whole sign-off run was made on it; r13
 rebuilt the same layout and judged it. The r14 row is trial layout t3 of the
 clock gates, judged by a whole sign-off run that failed only the rebuilt
 views and the record of r13; r15 rebuilt the same layout in a fresh clone.
+The r16 row is trial layout sp2 of the spare cells, judged by sign-off groups
+run alone and by a whole sign-off run of the working build that failed only
+the record; r17 rebuilt the same layout in a fresh clone. The r18 row is the
+rehearsed metal-only change on r17's database, which is not released.
 The power breakdown of 1.0, the baseline of release 1.1, is recorded in
 `r13_power_breakdown.rst`_.
 
@@ -37,6 +41,9 @@ r12    94,402 cells        GDS (s2)   +38.2   0        +14.6  0          0      
 r13    94,402 cells        release    +44.3   0        +14.9  0          0       core 189.6 x 285.1 um, 54.0 %     `r13_release.rst`_
 r14    86,927 cells        sign-off   +63.9   0        +14.0  0          0       core 189.6 x 285.1 um, 53.2 %     `r14_power_trials.rst`_
 r15    86,927 cells        release    +63.9   0        +14.0  0          0       core 189.6 x 285.1 um, 53.2 %     `r15_release.rst`_
+r16    88,350 cells        sign-off   +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r16_spares.rst`_
+r17    88,350 cells        release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r17_release.rst`_
+r18    metal revision 1    metal ECO  R18_WNS   0        R18_HOLD  0          R18_DRC       core 189.6 x 285.1 um, 53.4 %     `r18_metal_eco.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -54,6 +61,9 @@ r15    86,927 cells        release    +63.9   0        +14.0  0          0      
 .. _r13_release.rst: r13_release.rst
 .. _r14_power_trials.rst: r14_power_trials.rst
 .. _r15_release.rst: r15_release.rst
+.. _r16_spares.rst: r16_spares.rst
+.. _r17_release.rst: r17_release.rst
+.. _r18_metal_eco.rst: r18_metal_eco.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -68,10 +78,15 @@ r09    7,045         +37.1 ps     297.3 ps, 30.0 ps   183.1 ps, 22.0 ps   RVT 91
 r10    7,314         +50.8 ps     296.6 ps, 29.8 ps   188.9 ps, 26.0 ps   RVT 87.5 %, LVT 12.5 %  53.3 %, 54.6 %
 r13    2,700         +51.8 ps     280.6 ps, 26.5 ps   169.7 ps, 17.9 ps   RVT 90.4 %, LVT 9.6 %   53.3 %, 54.0 %
 r15    3,234         +61.7 ps     319.6 ps, 55.0 ps   191.4 ps, 28.3 ps   RVT 93.3 %, LVT 6.7 %   52.1 %, 53.2 %
+r17    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
 blue with their pin edge red, ports red. The routed layouts of r08, r10 and r13
 are in ``r08_routed.png``, ``r10_routed.png`` and ``r13_routed.png``, and
-r12's drop maps in ``r12_drop_r10.png`` and ``r12_drop_s2.png``. The
-gate-level reset failure of r09 is traced in ``gatesim_core_reset.rst``.
+r12's drop maps in ``r12_drop_r10.png`` and ``r12_drop_s2.png``. Release
+1.1's routed layout (r15) is in ``r15_routed.png`` and its cells without
+wires, with the clock gates orange, in ``r15_cells.png``. Release 1.2's
+(r17) are in ``r17_routed.png`` and ``r17_cells.png``, where the spare
+clusters are green and the metal revision bits purple. The gate-level reset
+failure of r09 is traced in ``gatesim_core_reset.rst``.
