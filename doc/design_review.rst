@@ -350,8 +350,12 @@ the findings with the result on the release run r17 and the rehearsal r18.
      - A separate metal-only stage that only rewires cells in place and
        reroutes, with its RTL change as a patch in eco/ and its own
        sign-off configuration with a frozen table.
-     - Rehearsal run r18.
-     - See run r18.
+     - Rehearsal run r18: ``make eco-rehearsal``, ``make eco-checks-bad``
+       and the whole run of ``signoff/r2c_eco.toml``.
+     - Frozen base layers, pins, pin order and outline pass with no cell
+       added, removed, moved or resized and the 5 touched nets rerouted.
+       ``REVISION`` reads 0x5232_1201 on the changed netlist and
+       0x5232_1200 on 1.2's.
 
 5 Mutant survivors
 ==================

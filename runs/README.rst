@@ -43,7 +43,7 @@ r14    86,927 cells        sign-off   +63.9   0        +14.0  0          0      
 r15    86,927 cells        release    +63.9   0        +14.0  0          0       core 189.6 x 285.1 um, 53.2 %     `r15_release.rst`_
 r16    88,350 cells        sign-off   +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r16_spares.rst`_
 r17    88,350 cells        release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r17_release.rst`_
-r18    metal revision 1    metal ECO  R18_WNS   0        R18_HOLD  0          R18_DRC       core 189.6 x 285.1 um, 53.4 %     `r18_metal_eco.rst`_
+r18    metal revision 1    metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r18_metal_eco.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst

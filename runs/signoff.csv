@@ -22,3 +22,26 @@ r2c,setup_slack_ns,0.049471
 r2c,synth_cells,88350
 r2c,timed_endpoints,92380
 r2c,wire_length_um,963956
+r2c_eco,bench_cycles_per_row,4
+r2c_eco,bench_reads_per_row,8
+r2c_eco,bench_window_control_first_okay_ps,3
+r2c_eco,bench_window_control_last_error_ps,-3
+r2c_eco,bench_window_descriptor_first_okay_ps,3
+r2c_eco,bench_window_descriptor_last_error_ps,-3
+r2c_eco,bench_window_group_first_okay_ps,3
+r2c_eco,bench_window_group_last_error_ps,-3
+r2c_eco,bench_window_read_first_okay_ps,3
+r2c_eco,bench_window_read_last_error_ps,-3
+r2c_eco,cell_area_um2,16581.2
+r2c_eco,core_area_um2,54072.4
+r2c_eco,die_area_um2,56142.1
+r2c_eco,excepted_endpoints,8340
+r2c_eco,exceptions,7
+r2c_eco,hold_slack_ns,0.011348
+r2c_eco,max_delays_ns,1.111
+r2c_eco,period_ns,1.111
+r2c_eco,power_mw,105.458
+r2c_eco,setup_slack_ns,0.049471
+r2c_eco,synth_cells,86644
+r2c_eco,timed_endpoints,92380
+r2c_eco,wire_length_um,963965

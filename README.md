@@ -57,7 +57,7 @@ commit bea2dd1, unless the run column names another run.
 | Power, func at TT on the workload     | at most 120.0 mW         | 105.5 mW (estimate)                 | r17 |
 | Power of the logic cells alone        |                          | 32.3 mW (31.5 mW at 1.1)            | r17 |
 | Whole sign-off run, release           | SIGNOFF PASS             | PASS (29 checks), release PASS (30) | r17 |
-| Metal-only rehearsal (not released)   | frozen base layers       | see `runs/r18_metal_eco.rst`        | r18 |
+| Metal-only rehearsal (not released)   | SIGNOFF PASS, frozen     | PASS (29 checks), 0 cells changed, 5 nets rerouted, REVISION 0x5232_1201 | r18 |
 
 The power and drop figures rest on the SRAMs' typical-only Liberty and are
 estimates. The power figure holds 51.5 mW of fixed macro power from the
