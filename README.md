@@ -69,13 +69,14 @@ a unit in `make power-breakdown` (`doc/handoff.rst`, section 4).
 ## Releases
 
 Each release is named by the commit of its figures and the commit of its
-documents. Tags are not used.
+documents. Tags are not used. The commit after bf43f23 only writes its name
+into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
 |---------|------------|--------------|-----|----------|-------------------------------------------------------------------------------------------------------------------------------------------|
 | 1.0     | a054baa    | d73c0d0      | r13 | 135.4 mW | first sign-off of the block                                                                                                               |
 | 1.1     | 045c4e0    | 8ed5f1d      | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
-| 1.2     | bea2dd1    | see below    | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
+| 1.2     | bea2dd1    | bf43f23      | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
 
 Release 1.2 opens every layer for the last time. Its base layers are then
 taken as fixed, and a later change of the function is made in the metal
