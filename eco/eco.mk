@@ -16,6 +16,9 @@ ECO_CHECKS   := $(ECO)/checks
 ECO_PATCH    := eco/metal_revision_1.patch
 ECO_CHANGES  := eco/changes.tcl
 
+# sha256 of release 1.2's final DEF, from run r17
+ECO_START_HASH := eco/start_def.sha256
+
 # The released build that the ECO starts from. ECO_START_FLOW=FOLDER takes
 # a trial build instead.
 ECO_START_FLOW    ?= $(FLOW)
@@ -69,10 +72,14 @@ $(ECO_SYNTH)/r2c.v: $(ECO_SYNTH)/inputs.sha
 eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO)/layout.sha: FORCE
-	$(call stamp,$(ECO_START_RESULTS)/6_final.odb flow/metal_eco.tcl $(ECO_CHANGES) flow/fastroute.tcl \
-	  flow/layer_rc.tcl flow/config.mk)
+	$(call stamp,$(ECO_START_RESULTS)/6_final.odb flow/metal_eco.tcl flow/eco_wires.tcl $(ECO_CHANGES) \
+	  flow/fastroute.tcl flow/layer_rc.tcl flow/config.mk)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.sha $(LIBRARY_LISTS)
+	@expected=$$(cut -d' ' -f1 $(ECO_START_HASH)); actual=$$(sha256sum < $(ECO_START_RESULTS)/6_final.def | cut -d' ' -f1); \
+	if [ "$$expected" != "$$actual" ]; then \
+	  echo "eco-layout: the start DEF is not release 1.2's (sha256 $$actual, expected $$expected)"; exit 1; \
+	fi; echo "eco-layout: the start DEF is release 1.2's, sha256 $$actual"
 	rm -rf $(ECO_START) $(ECO_FINAL)
 	rm -f $(ECO_RESULTS)/6_*
 	mkdir -p $(ECO_START) $(ECO_RESULTS) $(ECO_LOGS)

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set report_lines {}
+source [file join [file dirname [info script]] eco_wires.tcl]
 
 proc eco_note {line} {
   lappend ::report_lines "metal_eco: $line"
@@ -31,16 +32,14 @@ proc footprint {block} {
 set start_cells [footprint $block]
 eco_note "start [dict size $start_cells] cells, [llength [$block getNets]] nets"
 
-# Length, shape count and extent of each net's wire, which the router
-# changes on any net that it routes again.
+# Each net's wire, path by path, which the router changes on any net that
+# it routes again.
 proc wire_prints {block} {
   set prints {}
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set box [$wire getBBox]
-      dict set prints [$net getName] \
-        [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict set prints [$net getName] [wire_paths $wire]
     }
   }
   return $prints
@@ -54,6 +53,9 @@ set start_wires [wire_prints $block]
 # refuses a new connection, so each edit lifts it on the cell and net it
 # changes and sets it again afterwards.
 set touched_nets {}
+set lost_pins [dict create]
+set gained_pins [dict create]
+set created_nets {}
 
 proc eco_inst {name} {
   set inst [$::block findInst $name]
@@ -104,10 +106,12 @@ proc eco_connect {iterm net} {
     }
   }
   if {$old ne "NULL"} {
+    dict lappend ::lost_pins [$old getName] [terminal_shapes $iterm]
     $iterm disconnect
   }
   if {$net ne "NULL"} {
     $iterm connect $net
+    dict lappend ::gained_pins [$net getName] $iterm
   }
   foreach object $held {
     $object setDoNotTouch 1
@@ -126,6 +130,7 @@ proc eco_output_net {iterm name} {
     if {$net eq "NULL"} {
       error "metal_eco: cannot make net $name"
     }
+    lappend ::created_nets $name
     eco_connect $iterm $net
   }
   return $net
@@ -169,38 +174,161 @@ global_route -start_incremental
 source $::env(R2C_ECO_CHANGES)
 
 #------------------------------------------------------------------------------
-# Routing of the touched nets
+# Wires of the touched nets
 #------------------------------------------------------------------------------
+set touched_names_all [lmap net $touched_nets {$net getName}]
+# A net that lost a pin keeps its wire less the paths that led only to that
+# pin, and a net that gained one keeps its wire for the router to branch
+# from. Only where the trim fails is the whole wire routed again.
+set kept_wires [dict create]
+set branching {}
+set renewed {}
+set rerouted {}
 foreach net $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set name [$net getName]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set paths [dict get $start_wires $name]
+  set gained [expr {[dict exists $gained_pins $name] ? [dict get $gained_pins $name] : {}}]
+  if {[dict exists $lost_pins $name]} {
+    set terminals {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ni $gained} {
+        lappend terminals [terminal_shapes $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terminals [terminal_shapes $bterm]
+    }
+    set dropped [concat {*}[dict get $lost_pins $name]]
+    if {[llength $terminals] < 2 && ![llength $gained]} {
+      # a driver left alone needs no wire
+      odb::dbWire_destroy $wire
+      eco_note "$name: wire removed, one pin left"
+      continue
+    }
+    set ::trim_fault "the wire has junctions"
+    set trimmed [expr {$paths eq "" ? "" : [trim_paths $paths $dropped $terminals]}]
+    if {$trimmed eq "" && $::trim_fault eq "nothing kept" && [llength $gained]} {
+      # the whole wire led to the dropped pin, so the net is routed anew
+      # from its remaining pin
+      odb::dbWire_destroy $wire
+      lappend renewed $name
+      eco_note "$name: its whole wire led to the dropped pin, so it is routed anew"
+      continue
+    }
+    if {$trimmed eq ""} {
+      eco_note "$name: wire not trimmed, $::trim_fault"
+      odb::dbWire_destroy $wire
+      lappend rerouted $name
+      continue
+    }
+    set paths $trimmed
+  }
+  dict set kept_wires $name $paths
+  if {[llength $gained]} {
+    lappend branching $name
   }
 }
 eco_note "[llength $touched_nets] nets touched: [join [lmap net $touched_nets {$net getName}] {, }]"
+eco_note "[llength $created_nets] nets made, [dict size $kept_wires] nets keep their wires\
+  ([llength $branching] of them gain a branch), [llength $renewed] routed anew, [llength $rerouted] not trimmed\
+  and routed again whole [lrange $rerouted 0 9]"
 
+#------------------------------------------------------------------------------
+# Routing of the new nets and branches
+#------------------------------------------------------------------------------
+# The incremental global route takes parts of the touched wires off, so
+# the kept paths are written back before the detailed route. Every other
+# wire is held as a special net, which the router neither moves nor
+# routes, and checked with all nets once released.
 global_route -end_incremental
+dict for {name paths} $kept_wires {
+  write_paths [$block findNet $name] $paths
+}
+
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $branching} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+eco_note "[llength $held] wires held"
+
 set drc_report [file join $::env(REPORTS_DIR) 6_0_metal_eco_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
-
-set markers 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report r]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
+foreach net $held {
+  $net clearSpecial
 }
-eco_note "$markers router markers"
 
-set touched_names [lmap net $touched_nets {$net getName}]
+proc marker_count {report} {
+  if {![file exists $report]} {
+    error "metal_eco: no router report $report"
+  }
+  set channel [open $report r]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+set markers [marker_count $drc_report]
+set check_report [file join $::env(REPORTS_DIR) 6_0_metal_eco_check.rpt]
+detailed_route -check_only -output_drc $check_report -verbose 1
+set check_markers [marker_count $check_report]
+eco_note "$markers router markers, $check_markers once every wire is released"
+
+#------------------------------------------------------------------------------
+# Wires against the start
+#------------------------------------------------------------------------------
+# Held wires must be exactly as they were, trimmed ones as trimmed. A
+# branching wire must still cover every kept segment and via, which the
+# router may split where a branch joins; its patches may change.
 set end_wires [wire_prints $block]
 set moved_nets {}
 foreach name [lsort -unique [concat [dict keys $start_wires] [dict keys $end_wires]]] {
-  set before [expr {[dict exists $start_wires $name] ? [dict get $start_wires $name] : ""}]
-  set after  [expr {[dict exists $end_wires $name] ? [dict get $end_wires $name] : ""}]
-  if {$name ni $touched_names && $before ne $after} {
+  if {$name in $branching || $name in $renewed || $name in $rerouted || $name in $created_nets} {
+    continue
+  }
+  if {$name in $touched_names_all && ![dict exists $start_wires $name]} {
+    continue
+  }
+  set before [expr {[dict exists $kept_wires $name] ? [dict get $kept_wires $name] : \
+    ([dict exists $start_wires $name] && [lsearch -exact $touched_names_all $name] < 0 ? [dict get $start_wires $name] : "")}]
+  set after [expr {[dict exists $end_wires $name] ? [dict get $end_wires $name] : ""}]
+  if {$before ne $after} {
     lappend moved_nets $name
   }
 }
 eco_note "[llength $moved_nets] other nets rerouted [lrange $moved_nets 0 9]"
+
+set lost_wires {}
+set branch_paths 0
+foreach name $branching {
+  set kept [dict get $kept_wires $name]
+  set after [dict get $end_wires $name]
+  set after_shapes [concat {*}[lmap path $after {path_shapes $path}]]
+  set missing 0
+  foreach path $kept {
+    if {[path_is_patch $path]} {
+      continue
+    }
+    foreach shape [path_shapes $path] {
+      if {![shape_covered $shape $after_shapes]} {
+        incr missing
+        eco_note "  $name: lost $path"
+        break
+      }
+    }
+  }
+  if {$missing} {
+    lappend lost_wires "$name ($missing of [llength $kept] paths)"
+  }
+  incr branch_paths [expr {[llength $after] - [llength $kept]}]
+}
+eco_note "[llength $lost_wires] branching wires lost kept paths [lrange $lost_wires 0 9]"
+eco_note "[llength $branching] branching wires gained $branch_paths paths"
 
 set open_nets {}
 foreach net [$block getNets] {
@@ -267,8 +395,9 @@ set channel [open [file join $::env(REPORTS_DIR) 6_0_metal_eco.txt] w]
 puts $channel [join $report_lines \n]
 close $channel
 
-if {[llength $changed] || [llength $open_nets] || $markers} {
-  error "metal_eco: [llength $changed] cells changed, [llength $open_nets] nets unrouted, $markers router markers"
+if {[llength $changed] || [llength $open_nets] || $markers || $check_markers || [llength $moved_nets] || [llength $lost_wires]} {
+  error "metal_eco: [llength $changed] cells changed, [llength $open_nets] nets unrouted, [expr {$markers + $check_markers}] router markers,\
+    [llength $moved_nets] other nets rerouted, [llength $lost_wires] branching wires lost kept paths"
 }
 write_db [file join $::env(RESULTS_DIR) 6_1_fill.odb]
 file copy -force [file join $::env(RESULTS_DIR) $::env(R2C_ECO_START).sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
