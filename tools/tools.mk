@@ -21,6 +21,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # ECO on the routed database, in laypnr's own commands
 ECO_SCRIPT   ?= $(R2C_ROOT)/tools/eco.tcl
+WIRING_CHECK ?= $(R2C_ROOT)/tools/wiring_check.tcl
 
 # Two-state random start of the whole RTL in the simulator, for the bench
 # runs from a random state (make bench-random-start SEED=N)
