@@ -73,7 +73,7 @@ eco-layout: $(ECO_RESULTS)/6_1_fill.odb
 
 $(ECO)/layout.sha: FORCE
 	$(call stamp,$(ECO_START_RESULTS)/6_final.odb flow/metal_eco.tcl flow/eco_wires.tcl $(ECO_CHANGES) \
-	  flow/fastroute.tcl flow/layer_rc.tcl flow/config.mk)
+	  $(WIRING_CHECK) flow/fastroute.tcl flow/layer_rc.tcl flow/config.mk)
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.sha $(LIBRARY_LISTS)
 	@expected=$$(cut -d' ' -f1 $(ECO_START_HASH)); actual=$$(sha256sum < $(ECO_START_RESULTS)/6_final.def | cut -d' ' -f1); \
@@ -88,7 +88,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO)/layout.sha $(LIBRARY_LISTS)
 	cp $(ECO_START_RESULTS)/6_final.def $(ECO_START)/r2c.def
 	cp $(ECO_START_RESULTS)/6_final.v $(ECO_START)/r2c.v
 	$(ECO_ORFS) WORK_HOME=$(ECO_FLOW) run RUN_SCRIPT=$(R2C_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
-	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/$(ECO_CHANGES) > /dev/null \
+	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/$(ECO_CHANGES) R2C_WIRING_CHECK=$(WIRING_CHECK) > /dev/null \
 	  || { grep "^metal_eco:" $(ECO_LOGS)/6_0_metal_eco.log; tail -5 $(ECO_LOGS)/6_0_metal_eco.log; exit 1; }
 	test -f $@
 	grep "^metal_eco:" $(ECO_LOGS)/6_0_metal_eco.log
@@ -140,7 +140,7 @@ eco-checks-bad:
 	fi; \
 	cp $(ECO_RESULTS)/6_0_start.odb $(ECO_RESULTS)/6_0_start.sdc $(ECO_BAD)/flow/results/asap7/r2c/base/ || status=1; \
 	$(ECO_ORFS) WORK_HOME=$(ECO_BAD)/flow run RUN_SCRIPT=$(R2C_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_metal_eco \
-	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/eco/bad_resize.tcl > $(ECO_BAD)/layout.log 2>&1; \
+	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/eco/bad_resize.tcl R2C_WIRING_CHECK=$(WIRING_CHECK) > $(ECO_BAD)/layout.log 2>&1; \
 	if grep -q "^metal_eco: 1 cells added, removed, moved or resized" $(ECO_BAD)/layout.log \
 	    && [ ! -f $(ECO_BAD)/flow/results/asap7/r2c/base/6_1_fill.odb ]; then \
 	  echo "bad edits: $$(grep -A1 '^metal_eco: 1 cells' $(ECO_BAD)/layout.log | paste -sd ' ')"; \
@@ -148,7 +148,7 @@ eco-checks-bad:
 	  echo "bad edits: the stage did not refuse a resized spare, see $(ECO_BAD)/layout.log"; status=1; \
 	fi; \
 	$(ECO_ORFS) WORK_HOME=$(ECO_BAD)/flow run RUN_SCRIPT=$(R2C_ROOT)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_reroute \
-	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/eco/bad_reroute.tcl > $(ECO_BAD)/reroute.log 2>&1; \
+	  R2C_ECO_START=6_0_start R2C_ECO_CHANGES=$(R2C_ROOT)/eco/bad_reroute.tcl R2C_WIRING_CHECK=$(WIRING_CHECK) > $(ECO_BAD)/reroute.log 2>&1; \
 	if grep -q "^metal_eco: 1 other nets rerouted" $(ECO_BAD)/reroute.log; then \
 	  echo "bad reroute: $$(grep '^metal_eco: 1 other nets rerouted' $(ECO_BAD)/reroute.log)"; \
 	else \

@@ -274,9 +274,10 @@ proc marker_count {report} {
   return $count
 }
 set markers [marker_count $drc_report]
-set check_report [file join $::env(REPORTS_DIR) 6_0_metal_eco_check.rpt]
-detailed_route -check_only -output_drc $check_report -verbose 1
-set check_markers [marker_count $check_report]
+
+# the tool's own check of rules and wiring, opens included
+source $::env(R2C_WIRING_CHECK)
+set check_markers [wiring_fault_count [file join $::env(REPORTS_DIR) 6_0_metal_eco_check.rpt]]
 eco_note "$markers router markers, $check_markers once every wire is released"
 
 #------------------------------------------------------------------------------
