@@ -28,7 +28,7 @@ ECO_START_RESULTS  = $(ECO_START_FLOW)/results/asap7/r2c/base
 ECO_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: eco-rehearsal eco-source eco-synth eco-layout eco-finish eco-revision eco-checks-bad eco-signoff
+.PHONY: eco-rehearsal eco-source eco-synth eco-layout eco-finish eco-picture eco-revision eco-checks-bad eco-signoff
 
 eco-rehearsal: eco-synth eco-finish
 	$(MAKE) --no-print-directory eco-revision
@@ -106,6 +106,15 @@ $(ECO_FINAL)/r2c.def: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.v $(ECO_FINAL)/r2c.v
 	$(MAKE) --no-print-directory routed-timing RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS)
 	cp $(ECO_RESULTS)/6_final.def $@
+
+#------------------------------------------------------------------------------
+# Picture of the change: used spares and new wire over the placed cells
+#------------------------------------------------------------------------------
+eco-picture:
+	R2C_ODB=$(ECO_RESULTS)/6_final.odb R2C_BOXES=$(ECO_REPORTS)/eco_boxes.txt R2C_USED=eco/used_spares.txt \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/layout_boxes.tcl > /dev/null
+	cat $(ECO_REPORTS)/6_0_metal_eco_wires.txt >> $(ECO_REPORTS)/eco_boxes.txt
+	$(VIEW_EXE) -zz -r scripts/layout_image.py -rd boxes=$(ECO_REPORTS)/eco_boxes.txt -rd image=$(ECO_REPORTS)/eco_cells.png
 
 #------------------------------------------------------------------------------
 # REVISION read on the patched RTL, the ECO netlist and the 1.2 netlist

@@ -329,6 +329,29 @@ foreach name $branching {
   incr branch_paths [expr {[llength $after] - [llength $kept]}]
 }
 eco_note "[llength $lost_wires] branching wires lost kept paths [lrange $lost_wires 0 9]"
+
+# new wire, in um, for the picture of the change
+set channel [open [file join $::env(REPORTS_DIR) 6_0_metal_eco_wires.txt] w]
+set units [$block getDbUnitsPerMicron]
+foreach name [concat $created_nets $renewed $branching] {
+  if {![dict exists $end_wires $name]} {
+    continue
+  }
+  set kept [expr {[dict exists $kept_wires $name] ? [dict get $kept_wires $name] : {}}]
+  foreach path [dict get $end_wires $name] {
+    if {$path in $kept} {
+      continue
+    }
+    foreach shape [path_shapes $path] {
+      lassign $shape layer x1 y1 x2 y2
+      if {[[[ord::get_db_tech] findLayer $layer] getType] eq "ROUTING"} {
+        puts $channel [format "wire %.3f %.3f %.3f %.3f %s" [expr {double($x1) / $units}] [expr {double($y1) / $units}] \
+          [expr {double($x2) / $units}] [expr {double($y2) / $units}] $layer]
+      }
+    }
+  }
+}
+close $channel
 eco_note "[llength $branching] branching wires gained $branch_paths paths"
 
 set open_nets {}

@@ -3,9 +3,19 @@
 #==============================================================================
 # R2C_ODB=IN.odb R2C_BOXES=OUT.txt, run by make picture (place-and-route tool)
 # One line a shape in um: kind x0 y0 x1 y1 (die, core, macro, cell, tap,
-# gate, spare, pair, pin); a macro line also names its pin edge. Fill and
-# decap cells are left out.
+# gate, spare, used, pair, pin); a macro line also names its pin edge. Fill
+# and decap cells are left out. R2C_USED names a list of used spare cells.
 read_db $::env(R2C_ODB)
+set used {}
+if {[info exists ::env(R2C_USED)]} {
+  set channel [open $::env(R2C_USED) r]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend used [string trim $line]
+    }
+  }
+  close $channel
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set channel [open $::env(R2C_BOXES) w]
@@ -31,6 +41,8 @@ foreach inst [$block getInsts] {
     continue
   } elseif {[string match ICG* [$master getName]]} {
     r2c_box $channel gate [$inst getBBox] $units
+  } elseif {[$inst getName] in $used} {
+    r2c_box $channel used [$inst getBBox] $units
   } elseif {[string match spare_* [$inst getName]]} {
     r2c_box $channel spare [$inst getBBox] $units
   } elseif {[string match *g_metal_revision* [$inst getName]]} {

@@ -3,14 +3,15 @@
 #==============================================================================
 # klayout -zz -r scripts/layout_image.py -rd boxes=IN.txt -rd image=OUT.png
 # Cells grey, macros blue with their pin edge in red, clock gates orange,
-# spare cells green, metal revision pairs purple, ports red.
+# spare cells green, used spares black, metal revision pairs purple, ports
+# red. Lines of kind wire (a metal-only change's new wire) are drawn black.
 import pya
 
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("r2c")
 layers = {kind: layout.layer(index, 0) for index, kind in enumerate(
-    ["die", "core", "cell", "tap", "macro", "edge", "gate", "spare", "pair", "pin"], start=1)}
+    ["die", "core", "cell", "tap", "macro", "edge", "gate", "spare", "pair", "pin", "used", "wire"], start=1)}
 
 with open(boxes) as source:
     for line in source:
@@ -24,6 +25,10 @@ with open(boxes) as source:
             continue
         if kind in ("pin", "gate", "spare", "pair"):
             box = box.enlarged(0.6, 0.6)
+        if kind == "used":
+            box = box.enlarged(1.2, 1.2)
+        if kind == "wire":
+            box = box.enlarged(0.15, 0.15)
         top.shapes(layers[kind]).insert(box)
         if kind == "macro":
             edge = x0 if words[5] == "west" else x1 - 1.5
@@ -41,7 +46,7 @@ view.clear_layers()
 styles = {"die": (0x000000, 0x000000, 1), "core": (0x808080, 0x808080, 1), "cell": (0xa0a0a0, 0xb8b8b8, 0),
           "tap": (0x40a040, 0x40a040, 0), "macro": (0x2050c0, 0x90b0f0, 0), "edge": (0xd02020, 0xd02020, 0),
           "gate": (0xe08000, 0xf0a000, 0), "spare": (0x108020, 0x30c050, 0), "pair": (0x6020a0, 0x9050e0, 0),
-          "pin": (0xd02020, 0xd02020, 0)}
+          "pin": (0xd02020, 0xd02020, 0), "used": (0x000000, 0x000000, 0), "wire": (0x000000, 0x000000, 0)}
 for kind, layer in layers.items():
     info = layout.get_info(layer)
     props = pya.LayerPropertiesNode()
