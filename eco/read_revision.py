@@ -2,9 +2,11 @@
 # ============================================================================
 # read_revision.py : REVISION read from an RTL copy or netlist
 # ============================================================================
-"""read_revision.py --work DIR --simulate CMD --expect HEX (--netlist V | --sources LIST)
+"""read_revision.py --work DIR --simulate CMD --expect HEX [--control BITS] (--netlist V | --sources LIST)
 
-Exit 0 only when the simulator reads the expected REVISION after reset.
+Exit 0 only when the simulator reads the expected REVISION after reset and,
+with --control, CONTROL reads back the written bits that BITS holds, holds
+them through other accesses and reads 0 after a core reset.
 """
 
 import argparse
@@ -25,6 +27,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--expect", required=True)
+    parser.add_argument("--control")
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--netlist")
     source.add_argument("--sources")
@@ -58,11 +61,17 @@ def main():
     # Simulation
     log = os.path.join(work, "simulation.log")
     mode = "netlist" if options.netlist else "rtl"
-    status = subprocess.call([options.simulate, mode, file_list, "revision_tb", log, f"+expect={expected:08x}"])
+    plusargs = [f"+expect={expected:08x}"]
+    if options.control:
+        plusargs.append(f"+control={int(options.control, 16):x}")
+    status = subprocess.call([options.simulate, mode, file_list, "revision_tb", log] + plusargs)
     text = open(log, errors="replace").read() if os.path.isfile(log) else ""
+    for line in re.findall(r"^control: .*(?:FAIL|ERROR)$", text, flags=re.M):
+        print(line)
     passed = re.search(r"^revision: PASS read 0x([0-9a-f]{8})\b.*$", text, flags=re.M)
     failed = re.search(r"revision: FAIL (.*)$", text, flags=re.M)
-    if status == 0 and passed and not failed and int(passed.group(1), 16) == expected:
+    control_read = not options.control or (passed and ", CONTROL bits" in passed.group(0))
+    if status == 0 and passed and not failed and int(passed.group(1), 16) == expected and control_read:
         verdict, summary = "PASS", passed.group(0).split(": ", 1)[1].removeprefix("PASS ")
     elif failed:
         verdict, summary = "FAIL", failed.group(1)
