@@ -158,17 +158,18 @@ built     = "build/model/cases/*/*.hex"
 committed = "tests/cases/README.rst"
 built     = "build/model/cases/README.rst"
 
-# Hand-off views written by make views (make views-update copies them)
+# Release 1.2's hand-off views written by make views, kept under
+# views/release_1.2 since views/ holds those of release 1.2.1
 [[rebuilt]]
-committed = "views/r2c.lef"
+committed = "views/release_1.2/r2c.lef"
 built     = "build/flow/views/r2c.lef"
 
 [[rebuilt]]
-committed = "views/r2c_*.lib"
+committed = "views/release_1.2/r2c_*.lib"
 built     = "build/flow/views/r2c_*.lib"
 
 [[rebuilt]]
-committed = "views/r2c_pin_order.csv"
+committed = "views/release_1.2/r2c_pin_order.csv"
 built     = "build/flow/views/r2c_pin_order.csv"
 
 # ----------------------------------------------------------------------------

@@ -155,6 +155,31 @@ from   = ["core_rst_n"]
 reason = "the raw reset also gates row_tready and col_tvalid (r2c block specification, section 2), and through both handshakes it reaches the stream registers; its assertion comes with the synchronized reset, which holds those registers, and its release passes the gates while the synchronized reset still holds them for two cycles"
 
 # ----------------------------------------------------------------------------
+# Generated files held equal to a fresh build
+# ----------------------------------------------------------------------------
+# Test cases written by the reference model (make cases-built)
+[[rebuilt]]
+committed = "tests/cases/*/*.hex"
+built     = "build/model/cases/*/*.hex"
+
+[[rebuilt]]
+committed = "tests/cases/README.rst"
+built     = "build/model/cases/README.rst"
+
+# Hand-off views of the ECO's database, written by make eco-views
+[[rebuilt]]
+committed = "views/r2c.lef"
+built     = "$eco/flow/views/r2c.lef"
+
+[[rebuilt]]
+committed = "views/r2c_*.lib"
+built     = "$eco/flow/views/r2c_*.lib"
+
+[[rebuilt]]
+committed = "views/r2c_pin_order.csv"
+built     = "$eco/flow/views/r2c_pin_order.csv"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
