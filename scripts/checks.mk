@@ -29,6 +29,9 @@ PLACED_ODB    := $(RESULTS)/3_place.odb
 STITCH_LOG    ?= $(LOGS)/3_3_place_gp.log
 SCAN_WORK     := $(CHECKS)/scan
 
+# The used-spares list of a metal-only change (--used-spares LIST)
+SCAN_FLAGS    ?=
+
 scan-flush:
 	@rm -rf $(SCAN_WORK); mkdir -p $(SCAN_WORK)
 	@netlist="$(NETLIST)"; odb="$(ODB)"; \
@@ -47,7 +50,7 @@ scan-flush:
 	  echo "netlist $$netlist"; \
 	fi; \
 	$(CHECK_PIN) python3 scripts/scan_flush.py --netlist $(SCAN_WORK)/r2c.v --stitch-log $(STITCH_LOG) \
-	  --work $(SCAN_WORK) --simulate $(SIMULATE)
+	  --work $(SCAN_WORK) --simulate $(SIMULATE) $(SCAN_FLAGS)
 
 #------------------------------------------------------------------------------
 # Control outputs known after reset, RTL and synthesized netlist

@@ -2,11 +2,14 @@
 # ============================================================================
 # scan_chains.py : traces the scan chains of a flat netlist
 # ============================================================================
-"""scan_chains.py --netlist V --models F... --stitch-log LOG --out DIR
+"""scan_chains.py --netlist V --models F... --stitch-log LOG --out DIR [--used-spares LIST]
 
 Walks each chain back from scan_out[k] to scan_in[k] over SI pins, buffers
 and inverters, and checks its length, clock and end flop. Writes
-DIR/chains.json and the testbench's plusargs in DIR/chains.args.
+DIR/chains.json and the testbench's plusargs in DIR/chains.args. With
+LIST, the spare cells that a metal-only change connects, the spare flops
+named there are the functional flops allowed off the chains, and every
+other spare flop must keep its D on a tie cell.
 """
 
 import argparse
@@ -195,9 +198,26 @@ def stitch_lengths(log):
     return lengths
 
 
-def check(netlist_path, models, stitch_log, out):
+def read_used_spares(path):
+    """Spare cell names of a used-spares list, one a line, # for comments."""
+    names = []
+    for line in open(path):
+        line = line.strip()
+        if line and not line.startswith("#"):
+            names.append(line)
+    return names
+
+
+def tied_low(netlist, name, pin):
+    source = netlist.driver(netlist.pin(name, pin))
+    return source is not None and source[0] not in ("port", "constant") \
+        and netlist.cell(source[0]).startswith("TIELO")
+
+
+def check(netlist_path, models, stitch_log, out, used_spares=None):
     """Traces and checks every chain; returns the chains, the scan flop
-    count and the faults, and writes the files for the testbench to out."""
+    count and the faults, and writes the files for the testbench to out.
+    used_spares is the path of a used-spares list, or None."""
     netlist = Netlist(netlist_path, read_directions(models))
     faults = []
     if netlist.missing_models:
@@ -268,9 +288,29 @@ def check(netlist_path, models, stitch_log, out):
     if chained_spares:
         faults.append(f"spare flop {chained_spares[0]} is on chain {owner[chained_spares[0]]}")
 
+    # Spare flops in use: exactly the listed ones, each off the tie cells
+    functional = []
+    if used_spares is not None:
+        try:
+            listed = read_used_spares(used_spares)
+        except OSError as error:
+            listed = []
+            faults.append(f"no used-spares list: {error}")
+        for name in listed:
+            if name not in netlist.instances:
+                faults.append(f"listed spare {name} is not in the netlist")
+        functional = [name for name in spares if name in listed]
+        for name in functional:
+            if tied_low(netlist, name, "D"):
+                faults.append(f"spare flop {name} is listed as used, but its D is tied low")
+        for name in spares:
+            if name not in listed and not tied_low(netlist, name, "D"):
+                faults.append(f"spare flop {name} is in use (D on {netlist.pin(name, 'D') or 'nothing'}), "
+                              f"but not listed")
+
     with open(f"{out}/chains.json", "w") as handle:
         json.dump({"netlist": netlist_path, "scan_flops": len(scan_flops), "spare_flops": len(spares),
-                   "chains": chains, "faults": faults}, handle, indent=2)
+                   "functional_spare_flops": functional, "chains": chains, "faults": faults}, handle, indent=2)
 
     # The testbench shifts the stitch report's lengths, not the traced ones,
     # so that a netlist that disagrees with the report also fails in simulation.
@@ -284,8 +324,12 @@ def check(netlist_path, models, stitch_log, out):
     for chain in chains:
         print(f"{chain['index']:>5}  {chain['clock']:<8}  {chain['length']:>6}  {chain['expected']:>6}  "
               f"{chain['inverting']:>7}  {chain['last']}")
-    print(f"{len(spares)} spare flops and {len(plain_flops) - len(spares) - len(others)} synchronizer stages "
-          f"off the chains")
+    stages = len(plain_flops) - len(spares) - len(others)
+    if used_spares is None:
+        print(f"{len(spares)} spare flops and {stages} synchronizer stages off the chains")
+    else:
+        print(f"off the chains: {len(spares) - len(functional)} unused spare flops, {stages} synchronizer stages "
+              f"and {len(functional)} used ({' '.join(functional) or 'none listed'})")
     for fault in faults:
         print(f"fault: {fault}")
     return chains, len(scan_flops), faults
@@ -297,8 +341,10 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--stitch-log", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used-spares")
     options = parser.parse_args()
-    chains, scan_flops, faults = check(options.netlist, options.models, options.stitch_log, options.out)
+    chains, scan_flops, faults = check(options.netlist, options.models, options.stitch_log, options.out,
+                                       options.used_spares)
     total = sum(chain["length"] for chain in chains)
     verdict = "FAIL" if faults else "PASS"
     print(f"scan_chains: {verdict} {total} of {scan_flops} scan flops on {CHAINS} chains, "

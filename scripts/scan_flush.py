@@ -2,7 +2,7 @@
 # ============================================================================
 # scan_flush.py : scan chain trace and shift simulation of a netlist
 # ============================================================================
-"""scan_flush.py --netlist V --stitch-log LOG --work DIR --simulate CMD [--seed N]
+"""scan_flush.py --netlist V --stitch-log LOG --work DIR --simulate CMD [--seed N] [--used-spares LIST]
 
 Exit 0 only when the trace finds no fault and every chain shifts its
 pattern through in the simulation.
@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares")
     options = parser.parse_args()
 
     start = time.time()
@@ -57,7 +58,8 @@ def main():
     macros = sorted(glob.glob(f"{ROOT}/tb/models/*.v"))
 
     # Trace
-    chains, scan_flops, faults = scan_chains.check(options.netlist, models + macros, options.stitch_log, work)
+    chains, scan_flops, faults = scan_chains.check(options.netlist, models + macros, options.stitch_log, work,
+                                                   options.used_spares)
     traced = sum(chain["length"] for chain in chains)
 
     # Shift simulation
