@@ -8,6 +8,10 @@ CAPTURE_WORK := $(CHECKS)/capture
 CAPTURE_BAD  := $(CHECKS)/capture_bad
 CAPTURE_SEED ?= 1
 
+# Options of the test for a metal-only change, such as the used-spares
+# list and the gate kind whose SE is ORed with a bit that test_mode masks
+CAPTURE_FLAGS ?=
+
 .PHONY: scan-capture scan-capture-bad
 
 #------------------------------------------------------------------------------
@@ -34,7 +38,7 @@ scan-capture:
 	  echo "netlist $$netlist"; \
 	fi; \
 	$(CHECK_PIN) python3 scripts/scan_capture.py --netlist $(CAPTURE_WORK)/r2c.v --stitch-log $(STITCH_LOG) \
-	  --work $(CAPTURE_WORK) --simulate $(SIMULATE) --seed $(CAPTURE_SEED)
+	  --work $(CAPTURE_WORK) --simulate $(SIMULATE) --seed $(CAPTURE_SEED) $(CAPTURE_FLAGS)
 
 #------------------------------------------------------------------------------
 # A closed gate's SE on test_mode, which the test must report

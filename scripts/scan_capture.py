@@ -3,10 +3,15 @@
 # scan_capture.py : scan capture test of the clock gates
 # ============================================================================
 """scan_capture.py --netlist V --stitch-log LOG --work DIR --simulate CMD [--seed N]
+                 [--used-spares LIST] [--masked-kind KIND]
 
 Exit 0 only when the chains trace clean, every clock gate's SE comes from
 scan_en, the loaded state closes at least one ingest staging gate and one
-other register gate, and every flop unloads its expected value.
+other register gate, and every flop unloads its expected value. With
+--masked-kind, the gates of that kind (sram, ingest or register) must
+instead take scan_en ORed with a bit that test_mode masks: their SE must
+be exactly scan_en once test_mode is 1, and no other gate may need that.
+LIST is passed to the chain trace (scan_chains.py).
 """
 
 import argparse
@@ -25,6 +30,10 @@ import scan_flush  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SIMULATION_LIMIT = 1800
+PRIMITIVES = ("and", "or", "not", "nand", "nor", "xor", "xnor", "buf")
+MASKED = "scan_en with test_mode at 1"
+CONE_CELLS = 200
+CONE_SOURCES = 12
 
 
 def gate_kind(name):
@@ -70,6 +79,150 @@ def test_enable_source(netlist, gate):
         inverters += cell.startswith(("INV", "CKINV"))
         net = netlist.pin(source[0], "A")
     return f"net {netlist.pin(gate, 'SE')}"
+
+
+def read_functions(files):
+    """The primitives of every combinational cell model, by module name. A
+    model with any other instance (a UDP) or an always block is sequential
+    and left out, so that its outputs count as free sources."""
+    functions = {}
+    for name in files:
+        text = open(name, errors="replace").read()
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", text, flags=re.S)
+        for module, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, flags=re.S):
+            body = body.split("specify")[0]
+            gates = []
+            for statement in body.split(";")[1:]:
+                words = statement.split()
+                if not words or words[0] in ("input", "output", "wire", "reg"):
+                    continue
+                match = re.fullmatch(r"\s*(\w+)\s*\(([^()]*)\)\s*", statement)
+                if not match or match.group(1) not in PRIMITIVES:
+                    gates = None
+                    break
+                gates.append((match.group(1), [word.strip() for word in match.group(2).split(",")]))
+            if gates:
+                functions[module] = gates
+    return functions
+
+
+def primitive(kind, values):
+    if kind in ("buf", "not"):
+        value = values[0]
+    elif kind in ("and", "nand"):
+        value = all(values)
+    elif kind in ("or", "nor"):
+        value = any(values)
+    else:
+        value = sum(values) % 2 == 1
+    return int(value) ^ (kind in ("not", "nand", "nor", "xnor"))
+
+
+class Cone:
+    """The logic cone of a net back to ports, constants and the outputs of
+    sequential cells and macros, which are its free sources."""
+
+    def __init__(self, netlist, functions, net):
+        self.netlist = netlist
+        self.functions = functions
+        self.net = net
+        self.sources = set()
+        self.cells = set()
+        self.problem = None
+        self._collect(net)
+
+    def _collect(self, net):
+        pending = [net]
+        seen = set()
+        while pending and self.problem is None:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            source = self.netlist.driver(net)
+            if source is None:
+                self.problem = f"undriven net {net or '(open pin)'}"
+            elif source[0] == "port":
+                self.sources.add(source[1])
+            elif source[0] != "constant":
+                name, pin = source
+                if self.netlist.cell(name) not in self.functions:
+                    self.sources.add(f"{name}.{pin}")
+                    continue
+                self.cells.add(name)
+                if len(self.cells) > CONE_CELLS:
+                    self.problem = f"more than {CONE_CELLS} cells"
+                pending += [self.netlist.pin(name, input_pin) for input_pin in self._inputs(name)]
+        if self.problem is None and len(self.sources) > CONE_SOURCES:
+            self.problem = f"{len(self.sources)} sources, more than {CONE_SOURCES}"
+
+    def _inputs(self, name):
+        gates = self.functions[self.netlist.cell(name)]
+        outputs = {gate[1][0] for gate in gates}
+        return sorted({word for gate in gates for word in gate[1][1:]
+                       if word not in outputs and not re.fullmatch(r"1'b[01]", word)})
+
+    def value(self, assignment):
+        memo = {}
+
+        def net_value(net):
+            if net not in memo:
+                source = self.netlist.driver(net)
+                if source[0] == "port":
+                    memo[net] = assignment[source[1]]
+                elif source[0] == "constant":
+                    memo[net] = int(source[1][-1])
+                elif source[0] not in self.cells:
+                    memo[net] = assignment[f"{source[0]}.{source[1]}"]
+                else:
+                    memo[net] = cell_value(*source)
+            return memo[net]
+
+        def cell_value(name, pin):
+            wires = {word: net_value(self.netlist.pin(name, word)) for word in self._inputs(name)}
+            wires.update({"1'b0": 0, "1'b1": 1})
+            gates = list(self.functions[self.netlist.cell(name)])
+            while gates:
+                ready = [gate for gate in gates if all(word in wires for word in gate[1][1:])]
+                if not ready:
+                    raise ValueError(f"cell {self.netlist.cell(name)}: primitives form a loop")
+                for kind, words in ready:
+                    wires[words[0]] = primitive(kind, [wires[word] for word in words[1:]])
+                    gates.remove((kind, words))
+            return wires[pin]
+
+        return net_value(self.net)
+
+    def equals_port(self, port, fixed):
+        """Whether the cone is port for every value of its sources, with
+        the sources in fixed held at their values."""
+        free = sorted(source for source in self.sources if source not in fixed)
+        if port not in free:
+            return False
+        for number in range(1 << len(free)):
+            assignment = dict(fixed)
+            assignment.update({source: (number >> bit) & 1 for bit, source in enumerate(free)})
+            if self.value(assignment) != assignment[port]:
+                return False
+        return True
+
+
+def masked_test_enable(netlist, functions, gate):
+    """MASKED when the gate's SE is scan_en once test_mode is 1, else what
+    stands in the way."""
+    cone = Cone(netlist, functions, netlist.pin(gate, "SE"))
+    if cone.problem:
+        return f"SE cone: {cone.problem}"
+    if cone.equals_port("scan_en", {}):
+        return "scan_en whatever test_mode"
+    if cone.equals_port("scan_en", {"test_mode": 1}):
+        return MASKED
+    return f"not scan_en with test_mode at 1, {len(cone.cells)} cells, sources {' '.join(sorted(cone.sources))}"
+
+
+def gate_list(chosen):
+    names = ", ".join(f"{gate['name']} ({gate['test_enable']})" for gate in chosen[:3])
+    return names + (f" and {len(chosen) - 3} more" if len(chosen) > 3 else "")
 
 
 def unload_parity(netlist, index):
@@ -143,6 +296,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--used-spares")
+    parser.add_argument("--masked-kind", choices=("ingest", "register", "sram"))
     options = parser.parse_args()
 
     start = time.time()
@@ -156,7 +311,8 @@ def main():
     macros = sorted(glob.glob(f"{ROOT}/tb/models/*.v"))
 
     # Chains
-    chains, _, faults = scan_chains.check(options.netlist, models + macros, options.stitch_log, work)
+    chains, _, faults = scan_chains.check(options.netlist, models + macros, options.stitch_log, work,
+                                          options.used_spares)
     netlist = scan_chains.Netlist(options.netlist, scan_chains.read_directions(models + macros))
 
     # Clock gates and the flops behind them
@@ -166,6 +322,11 @@ def main():
     for gate in gates:
         gate["test_enable"] = test_enable_source(netlist, gate["name"])
         gate["flops"] = []
+    if options.masked_kind:
+        functions = read_functions(models)
+        for gate in gates:
+            if gate["test_enable"] != "scan_en":
+                gate["test_enable"] = masked_test_enable(netlist, functions, gate["name"])
 
     flops = []
     for chain in chains:
@@ -179,15 +340,23 @@ def main():
             if gate is not None:
                 gates[gate_index[gate]]["flops"].append(len(flops))
             flops.append(flop)
-    wrong = [gate for gate in gates if gate["test_enable"] != "scan_en"]
+    plain = [gate for gate in gates if gate["kind"] != options.masked_kind]
+    masked = [gate for gate in gates if gate["kind"] == options.masked_kind]
+    wrong = [gate for gate in plain if gate["test_enable"] != "scan_en"]
     if wrong:
-        names = ", ".join(f"{gate['name']} ({gate['test_enable']})" for gate in wrong[:3])
-        more = f" and {len(wrong) - 3} more" if len(wrong) > 3 else ""
-        faults.append(f"SE not from scan_en on {len(wrong)} of {len(gates)} gates: {names}{more}")
+        faults.append(f"SE not from scan_en on {len(wrong)} of {len(gates)} gates: {gate_list(wrong)}")
+    unmasked = [gate for gate in masked if gate["test_enable"] != MASKED]
+    if unmasked:
+        faults.append(f"SE not scan_en ORed with a bit that test_mode masks on {len(unmasked)} of {len(masked)} "
+                      f"{options.masked_kind} gates: {gate_list(unmasked)}")
     kinds = {kind: sum(1 for gate in gates if gate["kind"] == kind) for kind in ("ingest", "register", "sram")}
-    print(f"clock gates: {len(gates)} (ingest {kinds['ingest']}, register {kinds['register']}, "
-          f"sram {kinds['sram']}), SE from scan_en on "
-          f"{sum(1 for gate in gates if gate['test_enable'] == 'scan_en')}")
+    summary = (f"clock gates: {len(gates)} (ingest {kinds['ingest']}, register {kinds['register']}, "
+               f"sram {kinds['sram']}), SE from scan_en on "
+               f"{sum(1 for gate in gates if gate['test_enable'] == 'scan_en')}")
+    if options.masked_kind:
+        summary += (f", scan_en once test_mode is 1 on {sum(1 for gate in gates if gate['test_enable'] == MASKED)} "
+                    f"(planned: the {len(masked)} {options.masked_kind} gates)")
+    print(summary)
 
     # Simulation
     probes = os.path.join(work, "capture_probes.svh")
