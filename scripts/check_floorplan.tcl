@@ -1,11 +1,17 @@
 #==============================================================================
 # check_floorplan.tcl : floorplan and scan targets on a placed design
 #==============================================================================
-# R2C_ODB=3_3_place_gp.odb [R2C_CONFIG=flow/config.mk] [R2C_CASE=bad.tcl],
-# run by make check-floorplan (in the place-and-route tool)
+# R2C_ODB=3_3_place_gp.odb [R2C_CONFIG=flow/config.mk] [R2C_CASE=bad.tcl]
+# [R2C_FINISHED=1] [R2C_MASKED_GATES=kind], run by make check-floorplan (in
+# the place-and-route tool)
 # Holds the first global placement and the flow's settings to the plan:
 # utilization, halos, pin sides, macro pin edges, scan chains and routing
 # layers. R2C_CASE names a script that edits the design first (a bad case).
+# R2C_FINISHED=1 reads a finished database instead: fill and decap cells
+# are left out of the utilization, and the chains are traced through the
+# inverters that repair puts on them. R2C_MASKED_GATES names the gate kind
+# (sram, ingest or register) whose SE is scan_en ORed with a bit that
+# test_mode masks, as a metal-only change may build it.
 
 source flow/scan_common.tcl
 
@@ -34,6 +40,7 @@ set ::units $units
 
 set core [$block getCoreArea]
 set die  [$block getDieArea]
+set finished [expr {[info exists ::env(R2C_FINISHED)] && $::env(R2C_FINISHED)}]
 
 #------------------------------------------------------------------------------
 # Outline frozen at RTL freeze
@@ -62,6 +69,7 @@ set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {$finished && [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -275,7 +283,9 @@ foreach bterm [$block getBTerms] {
 set stages [r2c_synchronizer_stages $block]
 
 # The flop whose SI a net reaches through buffers, or the port (through the
-# gate that holds scan_out at 0 in functional mode).
+# gate that holds scan_out at 0 in functional mode). A finished database has
+# inverters on the chains as well.
+set chain_cells [expr {$finished ? {^(BUF|HB|INV)} : {^(BUF|HB)}}]
 proc chain_next {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -284,7 +294,7 @@ proc chain_next {net} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
+    } elseif {[regexp $::chain_cells [[$inst getMaster] getName]] || [string match scan_out_gate_* [$inst getName]]} {
       lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
     }
   }
@@ -369,14 +379,249 @@ proc from_scan_enable {net} {
   }
   return 0
 }
+
+# A gate of the kind in R2C_MASKED_GATES must instead have an SE that is
+# exactly scan_en once test_mode is 1 and is not scan_en otherwise. Its
+# cone is evaluated over every value of its sources (ports and the outputs
+# of flops and macros), with the cells' functions taken from the platform's
+# Verilog models.
+proc gate_kind {name} {
+  if {[string match *.u_sram.* $name]} {
+    return sram
+  }
+  if {[string match u_ingest.* $name]} {
+    return ingest
+  }
+  return register
+}
+
+proc cell_functions {} {
+  set home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+  set folder $home/platforms/asap7/verilog/stdcell
+  set files [glob -nocomplain $folder/asap7sc7p5t_*.v]
+  if {![llength $files]} {
+    error "no cell models in $folder"
+  }
+  set functions {}
+  foreach file $files {
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    regsub -all {//[^\n]*} $text {} text
+    foreach chunk [split [string map {endmodule \x01} $text] \x01] {
+      if {![regexp {module\s+(\w+)_ASAP7_75t_[A-Z]+\s*(.*)$} $chunk -> cell body]} continue
+      set specify [string first specify $body]
+      if {$specify >= 0} {
+        set body [string range $body 0 [expr {$specify - 1}]]
+      }
+      set gates {}
+      foreach statement [lrange [split $body \;] 1 end] {
+        set statement [string trim $statement]
+        if {$statement eq "" || [regexp {^(input|output|wire|reg)\M} $statement]} continue
+        if {![regexp {^(\w+)\s*\(([^()]*)\)$} $statement -> kind arguments]
+            || $kind ni {and or not nand nor xor xnor buf}} {
+          set gates {}
+          break
+        }
+        lappend gates [list $kind {*}[lmap word [split $arguments ,] { string trim $word }]]
+      }
+      if {[llength $gates]} {
+        dict set functions $cell $gates
+      }
+    }
+  }
+  return $functions
+}
+
+proc cell_function {master} {
+  if {![regexp {^(\w+)_ASAP7_75t_[A-Z]+$} $master -> cell] || ![dict exists $::functions $cell]} {
+    return ""
+  }
+  return [dict get $::functions $cell]
+}
+
+# Sources and combinational cells of a net's cone, or an error for an
+# undriven net or a cone too wide to enumerate
+proc cone {net} {
+  set sources {}
+  set cells {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL"} {
+      error "open pin"
+    }
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set driver [r2c_driver $net]
+    if {$driver eq "NULL"} {
+      error "undriven net [$net getName]"
+    }
+    if {[string match *dbBTerm* $driver]} {
+      dict set sources [$driver getName] 1
+      continue
+    }
+    set inst [$driver getInst]
+    set gates [cell_function [[$inst getMaster] getName]]
+    if {$gates eq ""} {
+      dict set sources "[$inst getName]/[[$driver getMTerm] getName]" 1
+      continue
+    }
+    dict set cells [$inst getName] 1
+    if {[dict size $cells] > 200} {
+      error "more than 200 cells"
+    }
+    foreach pin [cell_inputs $gates] {
+      lappend pending [[$inst findITerm $pin] getNet]
+    }
+  }
+  if {[dict size $sources] > 12} {
+    error "[dict size $sources] sources, more than 12"
+  }
+  return [list [dict keys $sources] [dict keys $cells]]
+}
+
+proc cell_inputs {gates} {
+  set outputs [lmap gate $gates { lindex $gate 1 }]
+  set inputs {}
+  foreach gate $gates {
+    foreach word [lrange $gate 2 end] {
+      if {$word ni $outputs && ![regexp {^1'b[01]$} $word] && $word ni $inputs} {
+        lappend inputs $word
+      }
+    }
+  }
+  return $inputs
+}
+
+proc primitive {kind values} {
+  switch $kind {
+    buf - not { set value [lindex $values 0] }
+    and - nand { set value [expr {[lsearch $values 0] < 0}] }
+    or - nor { set value [expr {[lsearch $values 1] >= 0}] }
+    default { set value [expr {[tcl::mathop::+ {*}$values] % 2}] }
+  }
+  return [expr {$kind in {not nand nor xnor} ? !$value : $value}]
+}
+
+proc net_value {net} {
+  set name [$net getName]
+  if {[dict exists $::values $name]} {
+    return [dict get $::values $name]
+  }
+  set driver [r2c_driver $net]
+  if {[string match *dbBTerm* $driver]} {
+    set value [dict get $::assignment [$driver getName]]
+  } else {
+    set inst [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    set gates [cell_function [[$inst getMaster] getName]]
+    if {$gates eq ""} {
+      set value [dict get $::assignment "[$inst getName]/$pin"]
+    } else {
+      set wires {1'b0 0 1'b1 1}
+      foreach word [cell_inputs $gates] {
+        dict set wires $word [net_value [[$inst findITerm $word] getNet]]
+      }
+      while {[llength $gates]} {
+        set waiting {}
+        foreach gate $gates {
+          set words [lrange $gate 2 end]
+          set ready 1
+          foreach word $words {
+            if {![dict exists $wires $word]} {
+              set ready 0
+            }
+          }
+          if {!$ready} {
+            lappend waiting $gate
+            continue
+          }
+          dict set wires [lindex $gate 1] [primitive [lindex $gate 0] [lmap word $words { dict get $wires $word }]]
+        }
+        if {[llength $waiting] == [llength $gates]} {
+          error "cell [[$inst getMaster] getName]: primitives form a loop"
+        }
+        set gates $waiting
+      }
+      set value [dict get $wires $pin]
+    }
+  }
+  dict set ::values $name $value
+  return $value
+}
+
+# Whether a net equals the port for every value of its free sources, with
+# the sources in fixed held at their values
+proc equals_port {net sources port fixed} {
+  set free {}
+  foreach source $sources {
+    if {![dict exists $fixed $source]} {
+      lappend free $source
+    }
+  }
+  if {$port ni $free} {
+    return 0
+  }
+  for {set number 0} {$number < (1 << [llength $free])} {incr number} {
+    set ::assignment $fixed
+    set bit 0
+    foreach source $free {
+      dict set ::assignment $source [expr {($number >> $bit) & 1}]
+      incr bit
+    }
+    set ::values {}
+    if {[net_value $net] != [dict get $::assignment $port]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc masked_test_enable {net} {
+  if {[catch {cone $net} found]} {
+    return "SE cone: $found"
+  }
+  lassign $found sources cells
+  if {[equals_port $net $sources scan_en {}]} {
+    return "scan_en whatever test_mode"
+  }
+  if {[equals_port $net $sources scan_en {test_mode 1}]} {
+    return masked
+  }
+  return "not scan_en with test_mode at 1, sources [lsort $sources]"
+}
+
+set masked_kind [expr {[info exists ::env(R2C_MASKED_GATES)] ? $::env(R2C_MASKED_GATES) : ""}]
+if {$masked_kind ne ""} {
+  set functions [cell_functions]
+}
 set widest 0
 set gates 0
 set gates_on_tree 0
+set gates_masked 0
+set masked_planned 0
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     incr gates
-    if {[from_scan_enable [[$inst findITerm SE] getNet]]} {
-      incr gates_on_tree
+    set net [[$inst findITerm SE] getNet]
+    set name [string map {\\ ""} [$inst getName]]
+    if {$masked_kind eq "" || [gate_kind $name] ne $masked_kind} {
+      if {[from_scan_enable $net]} {
+        incr gates_on_tree
+      } elseif {$masked_kind ne ""} {
+        lappend faults "scan_en: gate $name: SE not from scan_en"
+      }
+      continue
+    }
+    incr masked_planned
+    set found [masked_test_enable $net]
+    if {$found eq "masked"} {
+      incr gates_masked
+    } else {
+      lappend faults "scan_en: gate $name: $found"
     }
   }
 }
@@ -392,7 +637,7 @@ foreach net [$block getNets] {
 if {$widest > 32} {
   lappend faults "scan_en: a net drives $widest scan enable pins"
 }
-if {$gates_on_tree != $gates} {
+if {$masked_kind eq "" && $gates_on_tree != $gates} {
   lappend faults "scan_en: $gates_on_tree of $gates clock gates on scan_en"
 }
 
@@ -421,6 +666,9 @@ foreach bterm [$block getBTerms] {
 #------------------------------------------------------------------------------
 puts [format "check_floorplan: utilization %.1f%%, core %.2f x %.2f um, %d macros, chains %s, %d of %d clock gates on scan_en" \
   $utilization [um [$core dx]] [um [$core dy]] [llength $macros] $lengths $gates_on_tree $gates]
+if {$masked_kind ne ""} {
+  puts "check_floorplan: $gates_masked of $masked_planned $masked_kind clock gates on scan_en once test_mode is 1"
+}
 puts "check_floorplan: walker to bank outlines (um) [join $walker_distances {, }]"
 foreach fault $faults {
   puts "check_floorplan: FAIL $fault"
