@@ -1,9 +1,12 @@
 #==============================================================================
 # check_spares.tcl : spare clusters and metal revision pairs
 #==============================================================================
-# R2C_ODB=DB [R2C_CASE=bad.tcl], run by make spares-check (in the
-# place-and-route tool). R2C_CASE names a script that edits the design
-# first (a bad case).
+# R2C_ODB=DB [R2C_CASE=bad.tcl] [R2C_USED_SPARES=list], run by make
+# spares-check (in the place-and-route tool). R2C_CASE names a script that
+# edits the design first (a bad case). R2C_USED_SPARES names the spare cells
+# that a metal-only change connects, one a line, # for comments; each of
+# them must be off its ties and drive a load, and every other spare stays
+# tied as placed.
 
 source flow/spare_plan.tcl
 source flow/scan_common.tcl
@@ -18,6 +21,23 @@ if {[info exists ::env(R2C_CASE)]} {
 set faults {}
 proc um {value} { return [expr {double($value) / $::units}] }
 set ::units $units
+
+# Used spares
+set used_list [info exists ::env(R2C_USED_SPARES)]
+set used {}
+if {$used_list} {
+  if {[catch {open $::env(R2C_USED_SPARES) r} channel]} {
+    lappend faults "no used-spares list: $channel"
+  } else {
+    foreach line [split [read $channel] \n] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match #* $line]} {
+        dict set used $line 0
+      }
+    }
+    close $channel
+  }
+}
 
 #------------------------------------------------------------------------------
 # Spare cells by cluster
@@ -40,6 +60,14 @@ foreach inst [$block getInsts] {
   }
   dict lappend found $cluster $inst
   lappend spare_insts $inst
+  if {[dict exists $used $name]} {
+    dict set used $name 1
+  }
+}
+dict for {name seen} $used {
+  if {!$seen} {
+    lappend faults "listed spare $name: not in the design"
+  }
 }
 foreach net [$block getNets] {
   if {![string match $spare_prefix* [$net getName]]} continue
@@ -59,6 +87,8 @@ foreach net [$block getNets] {
 # A cluster's place is the centre of the box around its cells, which must lie
 # within 3 um of the planned centre.
 set centres {}
+set used_in {}
+set left {}
 set gates 0
 set flops 0
 set ties 0
@@ -88,13 +118,36 @@ foreach cluster $spare_clusters {
     set x1 [expr {max($x1, [$box xMax])}]
     set y1 [expr {max($y1, [$box yMax])}]
 
-    # inputs on tie-low cells of the cluster, clocks on core_clk, outputs open
+    # inputs on tie-low cells of the cluster, clocks on core_clk, outputs
+    # open; a used spare's inputs off the ties and its output loaded
+    set in_use [dict exists $used [$inst getName]]
+    if {$in_use} {
+      dict lappend used_in $name [string range [$inst getName] [string length ${spare_prefix}${name}_] end]
+      if {[string match TIELO* $master_name]} {
+        lappend faults "spare [$inst getName]: listed as used, but a tie cell"
+      }
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] in {POWER GROUND}} continue
       set pin [$mterm getName]
       set net [$iterm getNet]
-      if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$in_use && $pin ne "CLK"} {
+        if {$net eq "NULL"} {
+          lappend faults "spare [$inst getName]/$pin: listed as used, but open"
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+          if {[llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
+            lappend faults "spare [$inst getName]/$pin: listed as used, but drives nothing"
+          }
+        } else {
+          set driver [r2c_driver $net]
+          if {$driver eq "NULL"} {
+            lappend faults "spare [$inst getName]/$pin: listed as used, but undriven"
+          } elseif {![string match *dbBTerm* $driver] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            lappend faults "spare [$inst getName]/$pin: listed as used, but still tied low"
+          }
+        }
+      } elseif {[$mterm getIoType] eq "OUTPUT"} {
         if {[string match TIELO* $master_name]} {
           if {$net eq "NULL" || ![string match ${spare_prefix}${name}_* [$net getName]]} {
             lappend faults "spare [$inst getName]: tie output not on a tie net of its cluster"
@@ -119,8 +172,10 @@ foreach cluster $spare_clusters {
       incr ties
     } elseif {[string match DFF* $master_name]} {
       incr flops
+      dict incr left $name [expr {!$in_use}]
     } else {
       incr gates
+      dict incr left $name [expr {!$in_use}]
     }
   }
 
@@ -302,6 +357,21 @@ puts [format "check_spares: %d clusters, %d spare gates and %d flops with %d tie
 puts [format "check_spares: %d placed logic cells, farthest %.1f um from a cluster (%s), limit %.0f um" \
   $logic $worst $worst_cell $spare_reach]
 puts [format "check_spares: %d of %d metal revision pairs whole, metal revision 0x%02x" $whole $metal_pair_bits $revision]
+if {$used_list} {
+  puts [format "check_spares: %-7s %4s %4s  %s" cluster used left "cells used"]
+  set used_total 0
+  set left_total 0
+  foreach cluster $spare_clusters {
+    set name [lindex $cluster 0]
+    set cells [expr {[dict exists $used_in $name] ? [dict get $used_in $name] : {}}]
+    set remaining [expr {[dict exists $left $name] ? [dict get $left $name] : 0}]
+    incr used_total [llength $cells]
+    incr left_total $remaining
+    puts [string trimright [format "check_spares: %-7s %4d %4d  %s" $name [llength $cells] $remaining [join [lsort $cells] " "]]]
+  }
+  puts "check_spares: $used_total of [dict size $used] listed spare cells found, $left_total spare cells left\
+    ([file tail $::env(R2C_USED_SPARES)])"
+}
 foreach fault $faults {
   puts "check_spares: FAIL $fault"
 }
