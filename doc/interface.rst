@@ -293,7 +293,9 @@ either reset.
 ==========  ==============  ====  ===========  ===================================================
 Address     Name            Type  Reset        Content
 ==========  ==============  ====  ===========  ===================================================
-0x000       ``CONTROL``     RW    0            ``[0]`` enable: rows are accepted only while 1
+0x000       ``CONTROL``     RW    0            ``[0]`` enable: rows are accepted only while 1,
+                                               ``[1]`` sram_clock_on: every SRAM is clocked in
+                                               every cycle while 1
 0x004       ``GROUP``       RW    64           ``[6:0]`` rows per group G, 1 to 64
 0x008       ``COLUMNS``     RW    0            ``[6:0]`` leaf columns C, 0 to 64
 0x00C       ``STATUS``      RO    1            ``[0]`` idle
@@ -302,7 +304,7 @@ Address     Name            Type  Reset        Content
 0x018       ``ERRORS``      RO    0            discarded rows and failed checks
 0x01C       ``BLOCKS``      RO    0            blocks sent
 0x020       ``READS``       RO    0            walker reads of the row buffer
-0x024       ``REVISION``    RO    0x5232_1200  ``[31:16]`` block identity 0x5232, ``[15:12]``
+0x024       ``REVISION``    RO    0x5232_1201  ``[31:16]`` block identity 0x5232, ``[15:12]``
                                                full-layer revision major 1, ``[11:8]`` minor 2,
                                                ``[7:0]`` metal revision
 0x100+4c    ``DESC[c]``     RW    none         ``[27:0]`` descriptor c, c = 0 to 63
@@ -310,10 +312,20 @@ Address     Name            Type  Reset        Content
 
 Unused bits read as 0 and are ignored on writes. The counters wrap at 2^32.
 
+``CONTROL.sram_clock_on`` holds the clock gates of all 19 SRAMs open, so that
+every SRAM is clocked in every cycle, as in release 1.0. It takes effect at
+once, like ``enable``, and can be written while rows flow. Conversion, the
+column output and the rate do not change with it, only the power (*r2c
+integration*, section 4). While ``test_mode`` is 1 it reads 0 and has no
+effect, and the SRAM clock gates follow ``scan_en`` and their own enables as
+in release 1.2. The bit exists from metal revision 1. In release 1.2
+(``REVISION`` 0x5232_1200) it reads 0 and writes to it are ignored.
+
 ``REVISION`` is constant in a given layout and is not changed by either reset.
 Its identity and full-layer revision come from the RTL. The metal revision is
 0 at full-layer revision 1.2 and is raised by each later change made in the
-metal layers only, which rewires the constants of its bits.
+metal layers only, which rewires the constants of its bits. Release 1.2.1 is
+metal revision 1.
 
 The core is idle when no row is in the ingest, no row group is open, all eight
 row-buffer banks are empty, the walkers and the column builder have nothing
@@ -376,14 +388,16 @@ synchronizers. Each must be held low for at least 8 hclk cycles and 16 core_clk
 cycles, with both clocks running, so that the other domain sees it.
 
 - ``core_rst_n`` alone abandons the row and the column block in flight. The
-  registers return to their reset values, every queued block is lost, and both
-  streams restart at a packet boundary: the DMA must send the next row from its
-  first beat and the filter must take the next block from its first beat. Every
+  registers return to their reset values (``CONTROL.sram_clock_on`` to 0, so
+  the SRAM clock gates follow their own enables again), every queued block is
+  lost, and both streams restart at a packet boundary: the DMA must send the
+  next row from its first beat and the filter must take the next block from
+  its first beat. Every
   AHB-Lite access during the reset ends with ERROR. The first beat offered in
   the first cycle after release can be accepted once the register ``CONTROL``
   is set again.
 - ``hresetn`` alone resets the AHB-Lite state machine only. The core keeps its
-  configuration, and conversion goes on. An access under way ends as section
+  configuration, ``CONTROL`` included, and conversion goes on. An access under way ends as section
   5.3 says. An access in the first hclk cycle after release is served
   normally.
 - Both together leave the block as after power-up, with the descriptors kept.

@@ -48,7 +48,10 @@ the first global placement and reordered after the clock tree is built, so
 that the flops of one leaf buffer follow each other and a scan link rarely
 spans two leaves, which would need hold buffers. Clock gates are the kit's ICG cell (ICGx4
 or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the test enable
-driven by ``scan_en``, so that every flop and macro is clocked in shift. In a
+driven by ``scan_en``, so that every flop and macro is clocked in shift.
+From metal revision 1 the test enable of each SRAM gate is ``scan_en`` or
+``sram_clock_on`` (``CONTROL[1]`` and not ``test_mode``, section 10.4), which
+is 0 whenever ``test_mode`` is 1. In a
 capture cycle (``scan_en`` at 0, ``test_mode`` at 1) each gate follows its
 functional enable, so a gate enable stuck open or closed shows in the
 captured flops behind it. ``test_mode`` keeps its other use, the bypass of
@@ -66,7 +69,8 @@ Walker registers                   4      a job is active or offered, a bank is
 Column builder stream state        22     the stream's value or validity state
                                           changes, or reset
 Column buffer write queues         11     a word or a block header is pushed
-SRAM clock (one per macro)         19     the macro's own chip enable
+SRAM clock (one per macro)         19     the macro's own chip enable, held open
+                                          by ``CONTROL.sram_clock_on``
 Ingest staging entry               64     the entry is the column's put entry and
                                           the column is not full
 =================================  =====  ==========================================
@@ -657,3 +661,52 @@ of the RTL. It has its own sign-off configuration with the same limits, whose
 frozen table keeps the base layers, pins, pin order and outline against the
 1.2 database, and whose equivalence and RTL checks read the patched RTL. The
 ``REVISION`` register's metal revision is raised with every such change.
+
+10.4 Metal revision 1
+---------------------
+
+Release 1.2.1 is release 1.2 with metal revision 1 (``REVISION`` 0x5232_1201).
+It adds ``CONTROL[1]`` (``sram_clock_on``, reset 0), a software disable of
+the 19 SRAM clock gates. Since release 1.1 an SRAM's clock stops in cycles
+without an access, and that gain of about 27 mW rests on the kit's Liberty
+alone. The scan capture test cannot observe these gates, since no flop stands
+behind them, so a fault in a gate's enable would be found only in the field.
+With the bit at 1 every SRAM is clocked in every cycle, as in release 1.0.
+
+The change is built from 36 spare cells and rewires the nets listed below.
+
+=========================  ==============================================  ===================
+Item                       Netlist                                         Spare cells
+=========================  ==============================================  ===================
+register bit               a ``DFFHQNx1`` of cluster c2r7 on its tree      1
+                           leaf, non-scan and on no chain
+next state                 D = select & ``command_wdata_q[1]`` |           NOR2, AO22
+                           !select & bit & running, the select being the
+                           decode-state load of ``enable_q`` and running
+                           the block's reset qualifier
+mask                       ``sram_clock_on`` = bit & !``test_mode``        NOR2
+read-back                  ``sram_clock_on`` on the register value side    inverter, AOI21
+                           of ``answer_rdata_q[1]``, for register 0 only
+fan-out                    one buffer at the register logic, then down     6 buffers
+                           the walker strip, the column builder channel
+                           and the east strip
+gate test enables          SE = ``scan_en`` | ``sram_clock_on`` at each    14 AO22, 5 NOR2
+                           of the 19 gates, from its nearest cluster       and 5 inverters
+=========================  ==============================================  ===================
+
+The flop has no enable and no reset, so its D holds both, and the select is
+the one that loads ``enable_q`` in the decode state. A level decode of the
+held command registers, which have no reset and keep the last access through
+a reset, would set the bit again after a core reset that followed a write of
+0x3. The read-back takes the masked net, not the flop, so that a capture in
+test mode loads 0 into ``answer_rdata_q[1]`` as release 1.2 does, and a read
+of a descriptor whose address bits [5:2] are 0 is not changed. The gates'
+enable side is the macros' chip enable, which lies on the W1 and W2 paths,
+and is left as it was.
+
+A gate's OR is an ``AO22`` with both pins of each pair joined, or, where two
+gates share their nearest cluster, a ``NOR2`` and an inverter for the second.
+The scan-enable tree keeps its wire up to the new gate. The new paths are
+``core_clk`` paths of up to 300 um within one period. The RTL of the change is
+the patch ``eco/metal_revision_1.patch``, written as the netlist is wired.
+
