@@ -28,10 +28,10 @@ ECO_START_RESULTS  = $(ECO_START_FLOW)/results/asap7/r2c/base
 ECO_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: eco-rehearsal eco-source eco-synth eco-layout eco-finish eco-picture eco-revision eco-checks-bad eco-signoff
+.PHONY: eco-build eco-source eco-synth eco-layout eco-finish eco-picture eco-revision eco-checks-bad
 
-eco-rehearsal: eco-synth eco-finish
-	$(MAKE) --no-print-directory eco-revision
+eco-build: eco-synth eco-finish
+	$(MAKE) --no-print-directory eco-revision eco-gate-checks
 
 #------------------------------------------------------------------------------
 # Patched copy of the RTL and bench
@@ -117,17 +117,60 @@ eco-picture:
 	$(VIEW_EXE) -zz -r scripts/layout_image.py -rd boxes=$(ECO_REPORTS)/eco_boxes.txt -rd image=$(ECO_REPORTS)/eco_cells.png
 
 #------------------------------------------------------------------------------
-# REVISION read on the patched RTL, the ECO netlist and the 1.2 netlist
+# REVISION and CONTROL read on the patched RTL
 #------------------------------------------------------------------------------
-ECO_READ = $(PIN) python3 eco/read_revision.py --simulate $(SIMULATE)
+# The netlists are read by eco-gate-checks (eco/gates.mk).
+ECO_READ = $(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE)
 
 eco-revision:
 	@rm -rf $(ECO_CHECKS)/revision_*
 	@status=0; \
-	$(ECO_READ) --work $(ECO_CHECKS)/revision_rtl --sources $(ECO)/rtl.list --expect 5232_1201 || status=1; \
-	$(ECO_READ) --work $(ECO_CHECKS)/revision_eco --netlist $(ECO_FINAL)/r2c.v --expect 5232_1201 || status=1; \
-	$(ECO_READ) --work $(ECO_CHECKS)/revision_start --netlist $(ECO_START)/r2c.v --expect 5232_1200 || status=1; \
+	$(ECO_READ) --work $(ECO_CHECKS)/revision_rtl --sources $(ECO)/rtl.list --expect 5232_1201 --control 3 || status=1; \
 	echo "eco-revision: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Views of the ECO's database
+#------------------------------------------------------------------------------
+eco-views:
+	$(MAKE) --no-print-directory views FLOW=$(ECO_FLOW)
+
+#------------------------------------------------------------------------------
+# Own checks on the ECO's database
+#------------------------------------------------------------------------------
+# Clock arrivals, Vt, utilization and hold buffers as for release 1.2, the
+# views read back, the structure and gate-level checks of eco/structure.mk
+# and eco/gates.mk, and every bad input.
+ECO_CHECK_VARS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPORT=$(ECO_REPORTS)/final_clock_report.txt \
+  LOGS=$(ECO_LOGS)
+
+.PHONY: eco-views eco-final-checks eco-power
+
+eco-final-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory -k clock-report slvt-count utilization hold-buffers $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-structure-checks eco-gate-checks eco-revision \
+	  eco-checks-bad eco-structure-checks-bad eco-gate-checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k views-check views-check-bad FLOW=$(ECO_FLOW) || status=1; \
+	echo "eco-final-checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Power by unit, and the power with sram_clock_on at 1
+#------------------------------------------------------------------------------
+# The second is sign-off's own power check on the same workload with
+# CONTROL written 0x3, in a folder of its own. It is stated, not held to
+# the goal.
+ECO_POWER_ON := $(BUILD)/signoff/r2c_eco_clock_on
+
+eco-power:
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad POWER_ODB=$(ECO_RESULTS)/6_final.odb \
+	  POWER_DIR=$(BUILD)/signoff/r2c_eco POWER_REPORT=$(ECO_REPORTS)/power_breakdown.txt
+	$(PIN) signoff run signoff/r2c_eco.toml --only power -D power_run="test=workload +sram_clock_on=1" \
+	  -j $(THREADS) --out $(ECO_POWER_ON) > $(ECO_REPORTS)/power_clock_on.txt 2>&1; \
+	status=$$?; grep -E "power|SIGNOFF" $(ECO_REPORTS)/power_clock_on.txt; \
+	python3 -c 'import json, sys; print("power with sram_clock_on at 1: %.2f mW" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(ECO_POWER_ON)/report.json || status=1; \
 	exit $$status
 
 #------------------------------------------------------------------------------
@@ -166,10 +209,5 @@ eco-checks-bad:
 	echo "eco-checks-bad: $$([ $$status = 0 ] && echo PASS every bad input failed its check || echo FAIL)"; \
 	exit $$status
 
-#------------------------------------------------------------------------------
-# Sign-off of the ECO, outside the release's
-#------------------------------------------------------------------------------
-ECO_SIGNOFF_FLAGS ?=
-
-eco-signoff: eco-rehearsal
-	$(PIN) signoff run signoff/r2c_eco.toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
+include eco/structure.mk
+include eco/gates.mk

@@ -1,5 +1,5 @@
 # ============================================================================
-# r2c_eco.toml : sign-off of the metal-only ECO on release 1.2
+# r2c_eco.toml : sign-off of release 1.2.1, metal revision 1 on 1.2
 # ============================================================================
 
 include = "signoff/r2c.limits.toml"
@@ -8,10 +8,12 @@ design  = "$eco/design.json"
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
-# The ECO's folder from make eco-rehearsal: the patched RTL's design
-# description and synthesis, and the edited layout
+# The ECO's folder from make signoff: the patched RTL's design description
+# and synthesis, and the edited layout. The power run is the workload of
+# the goal; make eco-power gives another with sram_clock_on at 1.
 [vars]
-eco = "build/eco"
+eco       = "build/eco"
+power_run = "test=workload"
 
 [files]
 synth = "$eco/synth/r2c.v"
@@ -183,7 +185,7 @@ built     = "$eco/flow/views/r2c_pin_order.csv"
 # Power
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "$power_run"
 
 # Power at the workload, the goal of the release
 [[goal]]
