@@ -29,6 +29,8 @@ step() {
 step installed  bash tools/installed.sh
 step model      make model-test cases-built
 step signoff    signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+step eco-source make eco-source
+step eco-bench  signoff run signoff/r2c_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 step flow       make ci-flow
 step equivalence make equivalence
 step proofs     make proofs
