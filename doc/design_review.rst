@@ -438,3 +438,105 @@ on the 1.2 RTL.
      - Caught by ``test=ahb`` in the sign-off check and on a copy of
        the RTL with the mutation. On the RTL 21 writes end in OKAY and 3 in
        ERROR, each agreeing with the register.
+
+6 Review of release 1.2.1
+=========================
+
+The metal-only change of release 1.2.1 (``CONTROL[1]``, a software disable
+of the 19 SRAM clock gates made from 1.2's spare cells, specification,
+section 10.4) was reviewed in the same way, by reading only, against the
+requirements, the plan and release 1.2 as released. The plan was corrected
+before the change was built. The table below lists the findings with the
+result of the trial on the rebuilt 1.2 database (run r19) and of the release
+run r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - F1
+     - The spare flop has no enable, so a D built from reset, strobe and
+       ``command_wdata_q[1]`` alone keeps a written 1 for one cycle. A select
+       decoded from the held command registers, which have no reset, sets
+       the bit again on the first edge after a core reset that followed a
+       write of 0x3.
+     - high
+     - D = select & ``command_wdata_q[1]`` | !select & bit & running, with
+       the select that loads ``enable_q`` in the decode state and running
+       the block's reset qualifier. The patched RTL is written the same way.
+     - Bench: read-back after writes and further accesses (``test=ahb``), a
+       write of 0x3 followed by a core reset and the reset-window sweep with
+       0x3 (``test=core_reset``). Gate level: ``make eco-gate-checks`` (the
+       same sequence on the ECO netlist) and its bad netlist with the
+       reset term tied off.
+     - Pass. An RTL variant with the select from the command registers,
+       run once while the bench was written, read 0x2 after the reset and
+       failed ``test=core_reset``; the bad netlist
+       reads 0x00000002 after the reset and fails the gate-level read.
+   * - F2
+     - A raw non-scan bit on the read path captures an unknown into
+       ``answer_rdata_q[1]`` in test mode, and added at the flop's D it
+       would show in reads of ``DESC[0]``, ``DESC[16]``, ``DESC[32]`` and
+       ``DESC[48]``.
+     - high
+     - The read-back takes the masked net (bit and not ``test_mode``) on
+       the register value side, for register 0 only.
+     - Scan flush, four-state and scan capture tests on the ECO netlist;
+       bench reads of the four descriptors with the bit at 1
+       (``test=ahb``).
+     - Same results as release 1.2: every chain flushes, the control
+       outputs are known after reset, the capture compares 22,090 flops
+       with no mismatch. The descriptors read unchanged. An RTL variant that
+       mixes the bits into descriptor reads, run once, failed at
+       ``DESC[16]``.
+   * - F3
+     - The gate trace of the capture test and of the floorplan check stops
+       short of ``scan_en`` at an OR of spares, and the spare check reports
+       every used spare as not tied.
+     - medium
+     - The traces reduce SE with ``test_mode`` at 1 and accept exactly the
+       19 SRAM gates; the spare check takes the list of used spares
+       (``eco/used_spares.txt``) and reports used and left per cluster; the
+       scan chain check names the used flop.
+     - ``make eco-structure-checks`` and ``make eco-structure-checks-bad``.
+     - Pass: 19 of 19 SRAM gates on ``scan_en`` once ``test_mode`` is 1,
+       36 of 36 listed spares found and 864 left, the used flop named off
+       the chains. Release 1.2's bad inputs and three new ones (broken gate
+       enables in database and netlist, a wrong list) each fail.
+   * - F4
+     - The bit changes nothing at the ports, and equivalence compares
+       against the same patched RTL, so a patch that ANDs the bit with
+       ``test_mode`` passes every sign-off check and ships a disable that
+       does nothing.
+     - high
+     - A gate-level check on the final ECO netlist drives each of the 19
+       macro clock pins' gates through the bit and ``test_mode`` at 0 and
+       1, idle and under traffic.
+     - ``make eco-gate-checks`` and ``make eco-gate-checks-bad`` (one gate
+       left on ``scan_en``, the mask tied off).
+     - Pass in all nine cases. With bank 5's gate left off the check fails
+       on that pin alone; with the mask tied off it fails both test-mode
+       cases with the bit at 1.
+   * - F5
+     - The stage rerouted the whole wire of every touched net and stopped
+       if any other wire moved. This change touches 19 scan-enable nets of
+       up to 24 pins, some in the walker strip, ``test_mode``, the reset
+       qualifier, the select, ``command_wdata_q[1]`` and tie nets.
+     - high
+     - A net that loses a pin keeps its wire less the branch to that pin, a
+       net that gains one keeps its wire and gets a new branch, every other
+       wire is held while the router runs, and the stage stops if a held
+       wire or a kept path changes. The edit was tried on the 1.2 database
+       first.
+     - The stage's counts on trial r19 and release run r20, and sign-off's
+       frozen check.
+     - 90 nets touched, 36 made, 51 kept (24 of them branched), 1 routed
+       anew, 0 other nets moved, 0 kept paths lost, 0 router markers. Frozen
+       passes with 0 cells added, removed, moved or resized; sign-off
+       counts 90 nets rerouted.

@@ -148,30 +148,99 @@ tie-high cell next to it, which takes wires and vias alone.
 7 Metal-only changes
 ====================
 
-A later change of the function is made on release 1.2's routed database in
-the metal layers only (specification, section 10.3). The procedure below was
-rehearsed once with metal revision 1 (run r18) and is not part of the
-release.
+A change of the function after release 1.2 is made on 1.2's routed database
+in the metal layers only (specification, section 10.3). Release 1.2.1 was
+made by the procedure below, which ``make signoff`` runs from a clean
+checkout.
 
-1. Write the RTL and testbench change as a patch in eco/, with
-   ``METAL_REVISION`` of ``r2c_ahb`` raised by one. ``rtl/`` and ``tb/`` are
-   not edited, so that make still rebuilds release 1.2.
-2. Write the layout edits in ``eco/changes.tcl``, using spare cells (prefix
-   ``spare_``) near the logic that changes. For each revision bit that
-   flips, move its buffer's input (``u_keep/A``) between its tie-low and
-   tie-high cells.
-3. Run ``make eco-rehearsal``. It synthesizes the patched copy, applies the
-   edits, reroutes only the touched nets, finishes the layout into
-   ``build/eco/flow/final/`` and reads ``REVISION`` from the patched RTL, the
-   changed netlist and the 1.2 netlist. The stage stops if a cell or filler
-   would be added, removed, moved or resized, if a net is left unrouted or if
-   the router leaves markers.
-4. Run ``make eco-checks-bad`` and ``make eco-signoff``, which runs
-   ``signoff/r2c_eco.toml`` with the same limits and a frozen table that keeps
-   the base layers, pins, pin order and outline of the 1.2 database.
-5. Hand off the GDS, DEF and netlist of ``build/eco/flow/final/`` with the
-   ``REVISION`` value read from the netlist.
+1. The RTL and testbench change is a patch in eco/
+   (``eco/metal_revision_1.patch``), with ``METAL_REVISION`` of ``r2c_ahb``
+   raised by one. ``rtl/`` and ``tb/`` are not edited, so that make still
+   rebuilds release 1.2. ``make eco-source`` applies it to a copy in
+   ``build/eco/src``, and ``make eco-synth`` synthesizes the copy for
+   sign-off's equivalence check.
+2. The layout edits are ``eco/changes.tcl``. They find the nets of the 1.2
+   database from the cells and pins that they join, take spare cells
+   (prefix ``spare_``) from the clusters nearest the logic, and flip the
+   revision bits by moving each buffer's input (``u_keep/A``) between its
+   tie-low and tie-high cells. The spares used are listed in
+   ``eco/used_spares.txt``.
+3. ``make eco-layout`` stops unless the rebuilt start DEF has 1.2's sha256
+   (``eco/start_def.sha256``). It then applies the edits. A net that loses
+   a pin keeps its wire less the branch to that pin, a net that gains one
+   keeps its wire and gets a new branch, new nets are routed, and every
+   other wire is held while the router runs. The stage stops if a cell or
+   filler would be added, removed, moved or resized, if a net is left
+   unrouted, if the router or its check of the released wires leaves a
+   marker, if a held wire moves or if a kept path is lost.
+   ``make eco-finish`` writes the final database, GDS, DEF and netlist into
+   ``build/eco/flow/final/``.
+4. ``make eco-views`` writes the views of the ECO's database, and ``make
+   eco-final-checks`` runs the own checks on it with every bad input.
+   ``signoff/r2c_eco.toml`` signs it off with the same limits and a frozen
+   table that keeps the base layers, pins, pin order and outline of the 1.2
+   database, and ``make eco-power`` gives the power by unit and the power
+   with ``sram_clock_on`` at 1.
+5. The GDS, DEF and netlist of ``build/eco/flow/final/`` and the views in
+   ``views/`` are handed off.
 
-The edits name cells and nets of the 1.2 database. A rebuilt 1.2 database
-with other names stops the stage, and one with another placement needs the
-slack of the edited paths checked again.
+The edits name cells of the 1.2 database. A rebuilt 1.2 database that
+differs stops the stage at its hash check.
+
+8 Release 1.2.1
+===============
+
+Release 1.2.1 is metal revision 1 (``REVISION`` 0x5232_1201). It adds
+``CONTROL[1]`` (``sram_clock_on``), which holds the 19 SRAM clock gates open
+(specification, section 10.4). The table below gives the stage's record on
+the release run r20.
+
+=======================================  ===================================
+Item                                     Run r20
+=======================================  ===================================
+Start DEF sha256                         2c345cd2...1702c2, release 1.2's
+Nets touched                             90
+Nets made                                36
+Wires kept, of which branched            51, 24
+Wires routed anew (whole wire led to     1 (``answer_rdata_q[1]``'s register
+a dropped pin)                           value term)
+Other nets moved                         0
+Kept paths lost                          0
+Router markers, after release of holds   0, 0
+Cells added, removed, moved, resized     0, 0, 0, 0
+Nets rerouted (sign-off's count)         90
+=======================================  ===================================
+
+The change uses 36 spare cells in 17 clusters, listed with the cells left in
+each cluster below. Clusters not listed are whole (24 cells in a full
+cluster, 12 in a small one, c1r0 to c1r4). 864 spare cells are left.
+
+=======  ====  ====  ==============================================================
+Cluster  Used  Left  Cells used
+=======  ====  ====  ==============================================================
+c1r1     3     9     ``ao22x1_r_9``, ``invx4_r_1``, ``nor2x1_r_5``
+c1r2     4     8     ``ao22x1_r_9``, ``bufx4_r_3``, ``invx4_r_1``, ``nor2x1_r_5``
+c1r3     3     9     ``ao22x1_r_9``, ``invx4_r_1``, ``nor2x1_r_5``
+c1r4     3     9     ``ao22x1_r_9``, ``invx4_r_1``, ``nor2x1_r_5``
+c1r5     1     23    ``bufx4_r_6``
+c2r7     7     17    ``ao22x1_r_19``, ``aoi21x1_r_14``, ``bufx4_r_6``,
+                     ``dffhqnx1_r_20``, ``invx2_r_0``, ``nor2x1_r_11``,
+                     ``nor2x1_r_12``
+c3r1     1     23    ``ao22x1_r_19``
+c3r2     1     23    ``ao22x1_r_19``
+c3r3     2     22    ``ao22x1_r_19``, ``bufx4_r_6``
+c3r4     1     23    ``ao22x1_r_19``
+c3r5     3     21    ``ao22x1_r_19``, ``invx2_r_0``, ``nor2x1_r_11``
+c3r6     1     23    ``bufx4_r_6``
+c3r7     1     23    ``ao22x1_r_19``
+c4r1     1     23    ``ao22x1_r_19``
+c4r2     1     23    ``ao22x1_r_19``
+c4r3     1     23    ``ao22x1_r_19``
+c4r4     2     22    ``ao22x1_r_19``, ``bufx4_r_6``
+=======  ====  ====  ==============================================================
+
+The walker strip's small clusters c1r1 to c1r4 have no ``AO22`` and no
+``NOR2`` left, so a later change that needs an OR there must take it from
+their ``NAND2`` and inverters or from c1r5. The used spare flop
+``spare_c2r7_dffhqnx1_r_20`` is clocked from its own tree leaf, as placed in
+1.2, and is the only functional flop off the scan chains.
