@@ -15,9 +15,11 @@ Each copy connects to a DMA engine on its row input, to a filter engine on its
 column output and to the fabric's AHB-Lite interconnect. The ports and
 registers are given in the *r2c interface* document. Software can tell the
 block's full-layer and metal revision from the read-only ``REVISION``
-register at 0x024 (*r2c interface*, section 5.2), which reads 0x5232_1200 in
-release 1.2. Figures of the routed block in this note are those of run r17
-(release 1.2).
+register at 0x024 (*r2c interface*, section 5.2), which reads 0x5232_1201 in
+release 1.2.1 and 0x5232_1200 in release 1.2. Release 1.2.1 changes 1.2 in
+the metal layers only. Figures of the routed block in this note are those
+of run r17 (release 1.2), which run r20 (release 1.2.1) gave again, unless a
+figure names r20.
 
 2 Clocks
 ========
@@ -150,12 +152,35 @@ neighbours should place their stream ports in the same order.
 The supply nets ``VDD`` and ``VSS`` are brought out as the M9 straps of the
 block's power mesh, 1.6 um wide, which the abstract gives as pins. The top's
 grid lands on them on M9. The block draws 105.5 mW in ``func`` at TT on the
-reference workload (run r17), of which 51.5 mW is the specification's fixed
+reference workload (runs r17 and r20), of which 51.5 mW is the specification's fixed
 macro power. The SRAMs' own part (21.7 mW) is charged only in the cycles in
 which each SRAM is read or written, as its clock is gated, and rests on the
 kit's Liberty, which charges every clock edge whatever the enable. This
 figure and the drop below rest on the SRAMs' typical-only models and are
 estimates.
+
+Software can hold every SRAM clock on with ``CONTROL.sram_clock_on``
+(*r2c interface*, section 5.2), from release 1.2.1 (``REVISION`` 0x5232_1201).
+It is meant for a part in which an SRAM clock gate's enable is suspected to
+be faulty, since the scan test cannot observe those gates. The bit changes
+neither the column output nor the rate, takes effect at once and can be
+written while rows flow. It is cleared by a core reset, together with
+``enable``, so software that uses it must write ``CONTROL`` = 0x3 after each
+core reset, and 0x1 in normal use. The table below gives its cost on the
+reference workload, measured by sign-off's power check on the same workload
+with ``CONTROL`` written 0x3 (run r20). The limit of 120 mW applies with the
+bit at 0.
+
+======================  ==========  ==============
+``sram_clock_on``       Power       SRAM macros
+======================  ==========  ==============
+0 (reset value)         105.5 mW    73.2 mW
+1                       130.8 mW    98.1 mW
+======================  ==========  ==============
+
+The macro column holds the specification's fixed 51.5 mW. The static drop
+below was analysed with the bit at 0 only, and is not given with the bit at
+1.
 
 The static drop limit is 3 % of the supply on each rail, from the top's
 supply source to every cell, and the top and the block share it. The table
@@ -189,8 +214,11 @@ a synchronizer's first stage. In functional mode each ``scan_out`` is held at
 capture cycle (``scan_en`` at 0, ``test_mode`` at 1). A pattern can therefore
 observe a register gate's enable in the flops behind it. The 19 SRAM gates
 have no flop behind them, so their enables are observed only through the
-macros. The 80 spare flops are not scan flops and lie on no chain. The
-table below gives the chains of run r17.
+macros. From release 1.2.1 an SRAM gate's test enable is ``scan_en`` or
+``CONTROL.sram_clock_on``, which reads 0 and acts nowhere while
+``test_mode`` is 1, so test behaves as in 1.2. The 80 spare flops are not
+scan flops and lie on no chain, the one that holds ``sram_clock_on`` too. The
+table below gives the chains of runs r17 and r20.
 
 =====  ===============================  ============  =====
 Chain  Ports                            Clock         Flops
