@@ -17,7 +17,10 @@ views and the record of r13; r15 rebuilt the same layout in a fresh clone.
 The r16 row is trial layout sp2 of the spare cells, judged by sign-off groups
 run alone and by a whole sign-off run of the working build that failed only
 the record; r17 rebuilt the same layout in a fresh clone. The r18 row is the
-rehearsed metal-only change on r17's database, which is not released.
+rehearsed metal-only change on r17's database, which is not released. The
+r19 row is the trial of release 1.2.1's metal-only change on the rebuilt
+1.2 database, judged by a whole sign-off run of the working build that
+failed only the record; r20 made it again in a fresh clone.
 The power breakdown of 1.0, the baseline of release 1.1, is recorded in
 `r13_power_breakdown.rst`_.
 
@@ -44,6 +47,7 @@ r15    86,927 cells        release    +63.9   0        +14.0  0          0      
 r16    88,350 cells        sign-off   +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r16_spares.rst`_
 r17    88,350 cells        release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r17_release.rst`_
 r18    metal revision 1    metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r18_metal_eco.rst`_
+r19    sram_clock_on       metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r19_metal_revision_1_trial.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -64,6 +68,7 @@ r18    metal revision 1    metal ECO  +49.5   0        +11.3  0          0      
 .. _r16_spares.rst: r16_spares.rst
 .. _r17_release.rst: r17_release.rst
 .. _r18_metal_eco.rst: r18_metal_eco.rst
+.. _r19_metal_revision_1_trial.rst: r19_metal_revision_1_trial.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
