@@ -294,7 +294,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish
 	$(MAKE) --no-print-directory eco-source eco-synth eco-layout eco-finish eco-picture eco-views cases-built
 	checks=0; $(MAKE) --no-print-directory -k eco-final-checks > $(ECO_REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(slvt_count|utilization|hold_buffers|check_views|views-check-bad|eco-[a-z-]*|xcheck|sram_clocks netlist|read_revision netlist|bad [a-z]*|scan-flush|scan-capture|check_floorplan|check_spares):|insertion|row bank|core_clk: (PASS|FAIL)" \
+	grep -E "^(slvt_count|utilization|hold_buffers|check_views|views-check-bad|eco-[a-z-]*|xcheck|sram_clocks netlist|read_revision netlist|bad [a-z]*|scan-flush|scan-capture|check_floorplan|check_spares):|insertion|row bank|core_clk: (PASS|FAIL)|^bit D|^gate test enables" \
 	  $(ECO_REPORTS)/final_checks.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
 	$(MAKE) --no-print-directory eco-power > $(ECO_REPORTS)/power_checks.txt 2>&1 || checks=1; \

@@ -28,7 +28,7 @@ ECO_START_RESULTS  = $(ECO_START_FLOW)/results/asap7/r2c/base
 ECO_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/flow/config.mk OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
 
-.PHONY: eco-build eco-source eco-synth eco-layout eco-finish eco-picture eco-revision eco-checks-bad
+.PHONY: eco-build eco-source eco-synth eco-layout eco-finish eco-bit-timing eco-picture eco-revision eco-checks-bad
 
 eco-build: eco-synth eco-finish
 	$(MAKE) --no-print-directory eco-revision eco-gate-checks
@@ -108,6 +108,18 @@ $(ECO_FINAL)/r2c.def: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_final.def $@
 
 #------------------------------------------------------------------------------
+# Timing of the new bit: its D path at SS and FF, and the gates' test enables
+#------------------------------------------------------------------------------
+eco-bit-timing: $(LIBRARY_LISTS)
+	@for corner in SS:slow FF:fast; do \
+	  R2C_ODB=$(ECO_RESULTS)/6_final.odb R2C_REPORT=$(ECO_REPORTS)/bit_timing_$${corner%%:*}.txt R2C_CORNER=$${corner%%:*} \
+	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
+	    $(PIN) $(PNR_EXE) $(PNR_FLAGS) eco/bit_timing.tcl > $(ECO_LOGS)/bit_timing_$${corner%%:*}.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/bit_timing_$${corner%%:*}.log; exit 1; }; \
+	  cat $(ECO_REPORTS)/bit_timing_$${corner%%:*}.txt; \
+	done
+
+#------------------------------------------------------------------------------
 # Picture of the change: used spares and new wire over the placed cells
 #------------------------------------------------------------------------------
 eco-picture:
@@ -149,7 +161,7 @@ ECO_CHECK_VARS = CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_EXTRACT=1 CLOCK_REPO
 eco-final-checks:
 	@status=0; \
 	$(MAKE) --no-print-directory -k clock-report slvt-count utilization hold-buffers $(ECO_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory -k eco-structure-checks eco-gate-checks eco-revision \
+	$(MAKE) --no-print-directory -k eco-bit-timing eco-structure-checks eco-gate-checks eco-revision \
 	  eco-checks-bad eco-structure-checks-bad eco-gate-checks-bad || status=1; \
 	$(MAKE) --no-print-directory -k views-check views-check-bad FLOW=$(ECO_FLOW) || status=1; \
 	echo "eco-final-checks: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; \
