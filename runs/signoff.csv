@@ -35,13 +35,13 @@ r2c_eco,bench_window_read_last_error_ps,-3
 r2c_eco,cell_area_um2,16581.2
 r2c_eco,core_area_um2,54072.4
 r2c_eco,die_area_um2,56142.1
-r2c_eco,excepted_endpoints,8340
+r2c_eco,excepted_endpoints,8344
 r2c_eco,exceptions,7
 r2c_eco,hold_slack_ns,0.011348
 r2c_eco,max_delays_ns,1.111
 r2c_eco,period_ns,1.111
-r2c_eco,power_mw,105.458
-r2c_eco,setup_slack_ns,0.049471
-r2c_eco,synth_cells,86644
-r2c_eco,timed_endpoints,92380
-r2c_eco,wire_length_um,963965
+r2c_eco,power_mw,105.462
+r2c_eco,setup_slack_ns,0.04948
+r2c_eco,synth_cells,87428
+r2c_eco,timed_endpoints,92401
+r2c_eco,wire_length_um,965343
