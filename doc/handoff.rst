@@ -12,7 +12,10 @@ r2c hand-off note
 ``r2c`` is handed off as a routed hard block with 19 SRAM macros, built flat
 with RVT and LVT cells only. Its views and what the top must meet are given in
 the *r2c integration* note. The figures below are those of the final database
-of run r17 (release 1.2), printed by ``make handoff-tables``.
+of run r17 (release 1.2), printed by ``make handoff-tables``. Release 1.2.1
+(run r20) changes only the metal layers and the connections of 36 spare
+cells that 1.2 already placed, and its Vt mix, clock arrivals and power at
+``sram_clock_on`` = 0 came out equal; section 8 gives what it changes.
 
 2 Vt mix
 ========

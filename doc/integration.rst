@@ -277,10 +277,13 @@ edge in a copy of the pins, and passes only when each is reported.
 9 Hand-off files
 ================
 
-The table below lists the hand-off files. ``make views`` builds every one of
-them from the final database into ``build/flow/views/``, and ``make
-views-update`` copies the abstract, the models and the pin order into
-``views/``, where sign-off holds them equal to a fresh build.
+The table below lists the hand-off files of release 1.2.1. ``make
+eco-views`` builds every one of them from the ECO's final database into
+``build/eco/flow/views/``, and ``make views-update FLOW=build/eco/flow``
+copies the abstract, the models and the pin order into ``views/``, where
+sign-off holds them equal to a fresh build. The abstract and the pin order
+are equal to release 1.2's, whose files stay in ``views/release_1.2/``; the
+timing models were written again from the changed layout.
 
 =====================================  =========================================  ================
 File                                   Content                                    Committed copy

@@ -654,13 +654,16 @@ every later stage.
 
 A change made in the metal layers only leaves the released RTL and scripts as
 they are, so that make still rebuilds release 1.2's database. The change is a
-script on that database, which only connects spare cells and existing cells
-and reroutes the touched nets, without adding, removing, moving or resizing a
-cell or a filler. Its RTL change is a patch in eco/ that make applies to a copy
+script on that database, which only connects spare cells and existing cells,
+without adding, removing, moving or resizing a cell or a filler. A net that
+gains or loses a pin keeps its wire, less the branch to a lost pin, and only
+new nets and new branches are routed, with every other wire held. Its RTL change is a patch in eco/ that make applies to a copy
 of the RTL. It has its own sign-off configuration with the same limits, whose
 frozen table keeps the base layers, pins, pin order and outline against the
 1.2 database, and whose equivalence and RTL checks read the patched RTL. The
-``REVISION`` register's metal revision is raised with every such change.
+start database must be 1.2's own, so the change stops when the rebuilt final
+DEF's sha256 differs from 1.2's. The ``REVISION`` register's metal revision
+is raised with every such change.
 
 10.4 Metal revision 1
 ---------------------

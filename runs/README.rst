@@ -48,6 +48,7 @@ r16    88,350 cells        sign-off   +49.5   0        +11.3  0          0      
 r17    88,350 cells        release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r17_release.rst`_
 r18    metal revision 1    metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r18_metal_eco.rst`_
 r19    sram_clock_on       metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r19_metal_revision_1_trial.rst`_
+r20    sram_clock_on       release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r20_release.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -69,6 +70,7 @@ r19    sram_clock_on       metal ECO  +49.5   0        +11.3  0          0      
 .. _r17_release.rst: r17_release.rst
 .. _r18_metal_eco.rst: r18_metal_eco.rst
 .. _r19_metal_revision_1_trial.rst: r19_metal_revision_1_trial.rst
+.. _r20_release.rst: r20_release.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -84,6 +86,7 @@ r10    7,314         +50.8 ps     296.6 ps, 29.8 ps   188.9 ps, 26.0 ps   RVT 87
 r13    2,700         +51.8 ps     280.6 ps, 26.5 ps   169.7 ps, 17.9 ps   RVT 90.4 %, LVT 9.6 %   53.3 %, 54.0 %
 r15    3,234         +61.7 ps     319.6 ps, 55.0 ps   191.4 ps, 28.3 ps   RVT 93.3 %, LVT 6.7 %   52.1 %, 53.2 %
 r17    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
+r20    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
@@ -93,5 +96,7 @@ r12's drop maps in ``r12_drop_r10.png`` and ``r12_drop_s2.png``. Release
 1.1's routed layout (r15) is in ``r15_routed.png`` and its cells without
 wires, with the clock gates orange, in ``r15_cells.png``. Release 1.2's
 (r17) are in ``r17_routed.png`` and ``r17_cells.png``, where the spare
-clusters are green and the metal revision bits purple. The gate-level reset
+clusters are green and the metal revision bits purple. Release 1.2.1's
+(r20) are in ``r20_routed.png`` and ``r20_eco_cells.png``, where the 36 used
+spare cells and the new wire of metal revision 1 are black. The gate-level reset
 failure of r09 is traced in ``gatesim_core_reset.rst``.

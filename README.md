@@ -10,104 +10,120 @@ into 16-word blocks, and a drain sends each block as one packet on a second
 32-bit AHB-Lite port. The block is built flat in ASAP7 with RVT and LVT cells
 only (no SLVT), at 900 MHz at the SS corner, with 19 SRAM macros.
 
-<img src="runs/r17_routed.png" alt="Routed layout of run r17" width="240"> <img src="runs/r17_cells.png" alt="Macros, placed cells, clock gates and spare clusters of run r17, without wires" width="240">
+<img src="runs/r20_routed.png" alt="Routed layout of run r20, release 1.2.1" width="240"> <img src="runs/r20_eco_cells.png" alt="Cells of run r20 with the spare cells and new wire of metal revision 1" width="240">
 
-The left picture shows the routed block of run r17 with its supply mesh. The
-right one shows only its cells: the 19 macros (blue, pin edge red), the placed
-standard cells (grey), the 120 clock gates (orange), the 40 spare clusters
-(green) and the metal revision bits (purple), with the ports on the die edges.
+The left picture shows the routed block of run r20 (release 1.2.1) with its
+supply mesh. The right one shows only its cells: the 19 macros (blue, pin
+edge red), the placed standard cells (grey), the 120 clock gates (orange),
+the spare clusters (green), the metal revision bits (purple) and, in black,
+the 36 spare cells and the new wire of metal revision 1.
 
-**Status: signed off, release 1.2.** Run r17 (`runs/r17_release.rst`)
-rebuilt the block in a fresh clone with an empty build folder. `make signoff
-SIGNOFF_FLAGS=--record` on commit bea2dd1 ended SIGNOFF PASS (29 checks
-passed; frozen, antenna, levels, faults and record not applicable) with the
-own checks passing, and `signoff run signoff/r2c.toml --release` on commit
-9528752, which adds the recorded figures, passed the release bars (SIGNOFF
-PASS, 30 checks). Nothing is open in
-sign-off, so neither `signoff/pending` nor `tb/pending` exists. The own views
-check waives one figure on the cautious side (below).
+**Status: signed off, release 1.2.1.** Release 1.2.1 is release 1.2 with
+metal revision 1, made in the metal layers only: a new bit `CONTROL[1]`
+(`sram_clock_on`) holds the 19 SRAM clock gates open, and `REVISION` reads
+0x5232_1201. Run r20 (`runs/r20_release.rst`) rebuilt release 1.2 in a fresh
+clone with an empty build folder, checked its final DEF against 1.2's hash,
+made the change and signed it off: `make signoff SIGNOFF_FLAGS=--record` on
+commit a730c05 ended SIGNOFF PASS with the own checks passing, and
+`signoff run signoff/r2c_eco.toml --release` on commit ec43cdc, which adds
+the recorded figures, passed the release bars (SIGNOFF PASS, 31 checks). Nothing is open in sign-off, so neither `signoff/pending`
+nor `tb/pending` exists. The own views check waives one figure on the
+cautious side (below).
 
 ## Targets and results
 
-Each figure names the run that made it. Runs r03 to r18 are recorded in
-`runs/` (table in `runs/README.rst`). Every figure below comes from r17 on
-commit bea2dd1, unless the run column names another run.
+Each figure names the run that made it. Runs r03 to r20 are recorded in
+`runs/` (table in `runs/README.rst`). Every figure below comes from r20, the
+sign-off of release 1.2.1 on commit a730c05, unless the run column
+names another run. The change is made in the metal layers of release 1.2's
+layout, and its worst slacks, clock arrivals, drop and power at
+`sram_clock_on` = 0 came out equal to r17's.
 
 | Target                                | Limit                    | Result                              | Run |
 |---------------------------------------|--------------------------|-------------------------------------|-----|
-| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | r17 |
-| Walker reads per reference row        | 8                        | 8.0                                 | r17 |
-| Testbench runs                        | all pass                 | 12 of 12 (16 items)                 | r17 |
-| Line and branch coverage              | at least 90 % and 1.1's  | 99.9 %, 98.6 %                      | r17 |
-| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | r17 |
-| Setup and hold, every corner and mode | slack at least 0         | +49.5 ps, +11.3 ps                  | r17 |
-| W1 and W2 (walker and row bank) at SS | slack at least 0         | +65.7 ps, +31.7 ps                  | r17 |
-| core_clk insertion delay, SS and FF   | at most 350 ps           | 316.2 ps, 179.2 ps                  | r17 |
-| core_clk skew, SS and FF              | at most 80 ps            | 67.0 ps, 35.2 ps                    | r17 |
-| SLVT instances                        | 0                        | 0 (RVT 89.0 %, LVT 11.0 %)          | r17 |
+| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | r20 |
+| Walker reads per reference row        | 8                        | 8.0                                 | r20 |
+| Testbench runs                        | all pass                 | 12 of 12 (16 items)                 | r20 |
+| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | r20 |
+| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | r20 |
+| Setup and hold, every corner and mode | slack at least 0         | +49.5 ps, +11.3 ps                  | r20 |
+| W1 and W2 (walker and row bank) at SS | slack at least 0         | +65.7 ps, +31.7 ps                  | r20 |
+| core_clk insertion delay, SS and FF   | at most 350 ps           | 316.2 ps, 179.2 ps                  | r20 |
+| core_clk skew, SS and FF              | at most 80 ps            | 67.0 ps, 35.2 ps                    | r20 |
+| SLVT instances                        | 0                        | 0 (RVT 89.0 %, LVT 11.0 %)          | r20 |
 | Starting utilization                  | 52 %                     | 52.5 % (53.4 % final), spares in    | r17 |
-| Outline, frozen at RTL freeze         | die at most 56,142.2 um2 | die 193.968 x 289.440 um, 1.50:1    | r17 |
-| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | r17 |
-| Global-route overflow, router markers | 0                        | 0, 0                                | r17 |
-| Cells after synthesis                 | ceiling 100,000          | 88,350                              | r17 |
-| Spare cells                           | about 1 % of the logic   | 900 in 40 clusters, 150 ties, 110.1 um2 | r17 |
-| Spare reach                           | at most 30 um            | 28.0 um                             | r17 |
-| Hold buffers                          | about 3,000 (plan)       | 3,163                               | r17 |
-| Static IR drop, VSS and VDD           | at most 3 %              | 1.21 %, 1.53 %                      | r17 |
-| Power, func at TT on the workload     | at most 120.0 mW         | 105.5 mW (estimate)                 | r17 |
-| Power of the logic cells alone        |                          | 32.3 mW (31.5 mW at 1.1)            | r17 |
-| Whole sign-off run, release           | SIGNOFF PASS             | PASS (29 checks), release PASS (30) | r17 |
-| Metal-only rehearsal (not released)   | SIGNOFF PASS, frozen     | PASS (29 checks), 0 cells changed, 5 nets rerouted, REVISION 0x5232_1201 | r18 |
+| Outline, frozen at RTL freeze         | die at most 56,142.2 um2 | die 193.968 x 289.440 um, 1.50:1    | r20 |
+| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | r20 |
+| Global-route overflow, router markers | 0                        | 0, 0                                | r20 |
+| Cells after synthesis                 | ceiling 100,000          | 88,350 (1.2's layout), 87,428 (patched copy, read by equivalence) | r17, r20 |
+| Spare cells                           | about 1 % of the logic   | 900 in 40 clusters, 36 used, 864 left | r20 |
+| Spare reach                           | at most 30 um            | 28.0 um                             | r20 |
+| Hold buffers                          | about 3,000 (plan)       | 3,163                               | r20 |
+| Static IR drop, VSS and VDD           | at most 3 %              | 1.21 %, 1.53 %                      | r20 |
+| Power, func at TT on the workload     | at most 120.0 mW         | 105.5 mW (estimate)                 | r20 |
+| Power with `sram_clock_on` at 1       | stated, not held         | 130.8 mW (estimate)                 | r20 |
+| Metal-only change against 1.2         | base layers, pins, pin order, outline frozen | 0 cells added, removed, moved or resized; 90 nets rerouted, 0 other nets moved | r20 |
+| Whole sign-off run, release           | SIGNOFF PASS             | PASS (30 checks), release PASS (31) | r20 |
 
 The power and drop figures rest on the SRAMs' typical-only Liberty and are
 estimates. The power figure holds 51.5 mW of fixed macro power from the
 specification, and 21.7 mW of SRAM power that the SRAM clock gates of 1.1
 brought down from 48.8 mW on the kit's Liberty, which charges an SRAM's
 internal power on every clock edge whatever its enable. Every logic cell has
-a unit in `make power-breakdown` (`doc/handoff.rst`, section 4).
+a unit in `make power-breakdown` (`doc/handoff.rst`, section 4). With
+`CONTROL.sram_clock_on` at 1 every SRAM is clocked in every cycle, as in
+1.0, and the macros draw 98.1 mW instead of 73.2 mW on the same workload.
 
 ## Releases
 
 Each release is named by the commit of its figures and the commit of its
-documents. Tags are not used. The commit after bf43f23 only writes its name
-into this table.
+documents. Tags are not used. The commit after DOCS_COMMIT only writes its
+name into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
 |---------|------------|--------------|-----|----------|-------------------------------------------------------------------------------------------------------------------------------------------|
 | 1.0     | a054baa    | d73c0d0      | r13 | 135.4 mW | first sign-off of the block                                                                                                               |
 | 1.1     | 045c4e0    | 8ed5f1d      | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
 | 1.2     | bea2dd1    | bf43f23      | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
+| 1.2.1   | a730c05 | DOCS_COMMIT | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
 
-Release 1.2 opens every layer for the last time. Its base layers are then
-taken as fixed, and a later change of the function is made in the metal
-layers only (specification, section 10):
+Release 1.2.1 changes release 1.2 in the metal layers only (specification,
+section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
+scripts, which no commit of 1.2.1 touches, checks its final DEF against the
+hash of 1.2's (`eco/start_def.sha256`), applies the RTL and bench patch
+`eco/metal_revision_1.patch` to a copy and the layout edits
+`eco/changes.tcl` to the database, and signs the result off with
+`signoff/r2c_eco.toml`, whose frozen table keeps the base layers, pins, pin
+order and outline of 1.2. What it brings:
 
-- 40 clusters of spare cells (900 cells and 150 ties, 1 % of the logic) on
-  a grid over the core, fixed before the logic is placed and kept by every
-  stage, within 30 um of every logic cell (`make spares-check`).
-- A read-only `REVISION` register at 0x024 (interface, section 5.2) with
-  the block identity 0x5232, full-layer revision 1.2 and an 8-bit metal
-  revision, whose bits are kept tie pairs that a metal change rewires.
-- Every clock gate's test enable now comes from `scan_en`, so a stuck gate
-  enable shows in capture (design review C3, E6); `make scan-capture` shows
-  it at gate level.
-- The core-reset access window is stated in the interface (section 5.3) and
-  swept by the testbench in 74 ps steps (design review E1).
-- The row buffer's `read_write_apart` assertion has its reset qualifier, and
-  `make bench-random-start` runs every bench run from a random state.
-- The power breakdown gives every logic cell a unit.
-- A metal-only change is set up and rehearsed (`make eco-rehearsal`,
-  `make eco-signoff`, run r18), outside `make signoff` and the release.
+- `CONTROL[1]` (`sram_clock_on`, reset 0) holds every SRAM clock gate open
+  while it is 1, at once and while rows flow, and reads 0 and acts nowhere in
+  `test_mode` (interface, section 5.2). Software use and power are in
+  `doc/integration.rst`, section 6. `REVISION` reads 0x5232_1201.
+- The metal-only stage keeps the wire of every net that gains or loses a
+  pin and routes only the new branches, holds every other wire while the
+  router runs, and stops if a held wire or a kept path changes (design
+  review F5).
+- Own checks on the ECO's database (`make eco-final-checks`): the gate
+  traces reduce SE with `test_mode` at 1 and accept exactly the 19 SRAM
+  gates, the spare check takes `eco/used_spares.txt` and gives used and left
+  cells per cluster, the scan chain check names the used flop, and a
+  gate-level check drives every macro clock through the bit and `test_mode`
+  (F3, F4). The gate-level reads give `REVISION` and the bit's read-back and
+  reset (F1).
+- The views in `views/` are those of the ECO's database: the abstract and
+  the pin order are equal to 1.2's, the timing models are rebuilt. Release
+  1.2's views are kept in `views/release_1.2/`.
+- CI also runs the bench of the patched copy.
 
-The testbench and its cases are no longer locked. Every run and check of
-1.1's bench stands, and `git diff --stat 8ed5f1d -- tb tests` is given with
-its reasons in `runs/r17_release.rst`.
-
-To rebuild 1.1, clone the repository, check out 8ed5f1d (or 045c4e0 for the
-design alone) and run `make signoff`. To rebuild 1.0, check out d73c0d0. On
-those commits the lock check reports the locked `tb/pending` of their day,
-which the lock no longer holds; every other check judges them as their runs
-did.
+To rebuild and sign off release 1.2 alone, run `make signoff-1.2` on the
+present commit, which judges it with `signoff/r2c.toml` and 1.2's views, or
+check out bf43f23 and run `make signoff`. To rebuild 1.1, check out 8ed5f1d
+(or 045c4e0 for the design alone) and run `make signoff`; for 1.0, d73c0d0.
+On those commits the lock check reports the locked `tb/pending` of their
+day, which the lock no longer holds; every other check judges them as their
+runs did. The rehearsal of a metal-only change (run r18) is replaced by
+release 1.2.1, and its record stays.
 
 Open, and listed here rather than in sign-off:
 
@@ -116,7 +132,27 @@ Open, and listed here rather than in sign-off:
 - The scan capture test observes the 64 staging and 37 register gates, each
   in one state per pattern; the 19 SRAM gates have no flop behind them and
   are checked only by their netlist trace to `scan_en`. No pattern
-  generation is run.
+  generation is run. `CONTROL.sram_clock_on` is the field work-around for a
+  faulty SRAM gate enable, and `make eco-gate-checks` shows at gate level
+  that it reaches all 19 macro clocks.
+- The capture test closes 48 staging gates on both the 1.2 and the 1.2.1
+  netlist in this session; run r17's record gives 49, which the same script
+  did not give again on the rebuilt 1.2 netlist (same DEF hash).
+- Sign-off's `frozen` check counts 90 nets rerouted: every net whose wire
+  changed, the 36 new nets and the kept wires that were trimmed or branched
+  among them. The stage's own count of other nets moved is 0.
+- Mutants 14 and 16 of the 1.2.1 draw, on the new `scan_en | clock_on` OR,
+  were set aside by sign-off's own rule and drawn again. The survivors 19
+  and 28 are 1.2's, in modules that the patch leaves alone; their proofs in
+  `tests/proofs` run on 1.2's RTL, and were run once on the patched copy with
+  the schema's new input fed, a change that is not committed.
+- The four-state check (`scripts/xcheck.py`) watches six control outputs
+  only, so it passes a netlist whose `sram_clock_on` stays unknown until a
+  CONTROL write; the gate-level checks of `make eco-gate-checks` catch that
+  netlist.
+- The drop is analysed with `sram_clock_on` at 0 only.
+- The unit benches in `tests/unit` run against `rtl/` and would need the
+  patch's new ports to run against 1.2.1.
 - The views check waives `row_tvalid`'s hold in the two shift models, which
   is 2.4 to 5.9 ps above the block's, on the cautious side
   (`runs/r16_spares.rst`, `doc/integration.rst`, section 8).
@@ -137,32 +173,37 @@ Open, and listed here rather than in sign-off:
   pins. It does not prove scan mode, the first ticks after power-up or the
   routed netlist; sign-off's equiv and rtl checks cover the routed netlist.
 - The design is 88,350 cells against the plan's first estimate of 50,000
-  (specification, section 6), under the 100,000 ceiling.
+  (specification, section 6), under the 100,000 ceiling. Synthesis of the
+  patched copy, which only sign-off's size and equivalence checks read,
+  gives 87,428.
 
 ### Hand-off views
 
-`make views` builds every view from the final database into
-`build/flow/views/`; `make views-update` copies the committed ones into
-`views/`, and sign-off holds those equal to a fresh build. `make views-check`
+`make eco-views` builds every view of release 1.2.1 from the ECO's final
+database into `build/eco/flow/views/` (`make views` does the same for 1.2
+into `build/flow/views/`); `make views-update FLOW=build/eco/flow` copies the
+committed ones into `views/`, and sign-off holds those equal to a fresh
+build. Release 1.2's are kept in `views/release_1.2/`. `make views-check`
 reads them back against the routed block. How the top must use them is in
 `doc/integration.rst`, and the Vt mix and clock tree figures are in
 `doc/handoff.rst`.
 
 | View                              | Built as                                                                         | Committed                 |
 |-----------------------------------|----------------------------------------------------------------------------------|---------------------------|
-| Abstract (LEF)                    | `build/flow/views/r2c.lef`                                                       | `views/r2c.lef`           |
-| Timing models, func at SS, TT, FF | `build/flow/views/r2c_func_*.lib`                                                | `views/r2c_func_*.lib`    |
-| Timing models, shift at SS, FF    | `build/flow/views/r2c_shift_*.lib`                                               | `views/r2c_shift_*.lib`   |
-| Pin order                         | `build/flow/views/r2c_pin_order.csv`                                             | `views/r2c_pin_order.csv` |
-| Netlist, SPEF, SDC by mode, GDS   | `build/flow/views/r2c.v`, `r2c.spef`, `r2c_func.sdc`, `r2c_shift.sdc`, `r2c.gds` | no                        |
+| Abstract (LEF)                    | `build/eco/flow/views/r2c.lef`                                                       | `views/r2c.lef`           |
+| Timing models, func at SS, TT, FF | `build/eco/flow/views/r2c_func_*.lib`                                                | `views/r2c_func_*.lib`    |
+| Timing models, shift at SS, FF    | `build/eco/flow/views/r2c_shift_*.lib`                                               | `views/r2c_shift_*.lib`   |
+| Pin order                         | `build/eco/flow/views/r2c_pin_order.csv`                                             | `views/r2c_pin_order.csv` |
+| Netlist, SPEF, SDC by mode, GDS   | `build/eco/flow/views/r2c.v`, `r2c.spef`, `r2c_func.sdc`, `r2c_shift.sdc`, `r2c.gds` | no                        |
 
 ## RTL freeze
 
 The RTL is frozen at commit `d92ed85`, the last that touches `rtl/` (release
 1.2: gate test enables, the REVISION register and the assertion's reset
-qualifier; 1.1 was frozen at `d89668a` and 1.0 at `f5cb5b8`). Later RTL changes
-need a reason from a report, a review or a failing test, written in the
-commit.
+qualifier; 1.1 was frozen at `d89668a` and 1.0 at `f5cb5b8`). Release 1.2.1
+leaves `rtl/` as it is; its RTL change is the patch
+`eco/metal_revision_1.patch`. Later RTL changes need a reason from a report,
+a review or a failing test, written in the commit.
 
 ## Repository
 
@@ -173,11 +214,11 @@ commit.
 | `model/`       | reference model and the generator of the test cases                                                                           |
 | `tb/`          | self-checking top-level testbench and the SRAM models                                                                         |
 | `tests/`       | generated test cases, unit testbenches, mutant proofs, bad inputs of the own checks, scan capture bench                       |
-| `eco/`         | the rehearsed metal-only change: RTL and bench patch, layout edits, make targets and the REVISION read                        |
+| `eco/`         | release 1.2.1's metal-only change: RTL and bench patch, layout edits, used spares, start hash, its make targets and checks     |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow                                                                                |
 | `flow/`        | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing                                               |
 | `scripts/`     | own checks (floorplan, clocks, SLVT, utilization, hold buffers, scan flush, X check, views), hand-off tables, pictures and CI |
-| `views/`       | committed abstract, timing models and pin order                                                                               |
+| `views/`       | committed abstract, timing models and pin order of release 1.2.1; 1.2's in `views/release_1.2/`                              |
 | `signoff/`     | sign-off configuration and the locked limits                                                                                  |
 | `runs/`        | run table and records, layout pictures, drop maps, `signoff.csv`                                                              |
 | `tools/`       | all that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst`                             |
@@ -194,7 +235,8 @@ result goes under `build/`.
 | `make ci`      | the test command: model self-test and cases, sign-off of the testbench with coverage and mutants, flow to global placement with its checks, equivalence of the placed netlist with the RTL, the mutant proofs, early sign-off |
 | `make bench`   | every testbench run in Verilator                                                                                                                                                                                              |
 | `make place`   | synthesis, floorplan and placement                                                                                                                                                                                            |
-| `make signoff` | rebuilds to GDS and the views, runs the own checks and `signoff run signoff/r2c.toml`                                                                                                                                         |
+| `make signoff` | release 1.2.1: rebuilds 1.2 to GDS, checks its DEF hash, makes the metal-only change, writes the views, runs the own checks on the ECO's database and `signoff run signoff/r2c_eco.toml` |
+| `make signoff-1.2` | release 1.2 alone: rebuilds to GDS and the views, runs the own checks and `signoff run signoff/r2c.toml` |
 | `make views`   | the hand-off views of the final database                                                                                                                                                                                      |
 | `make proofs`  | the proofs that three mutants of the sign-off draw change no output                                                                                                                                                           |
 | `make power-breakdown` | sign-off's power of the final layout by class, unit, type and Vt, with each SRAM's and clock gate's enabled share (after `make signoff`)                                                                              |
@@ -202,6 +244,8 @@ result goes under `build/`.
 | `make spares-check`   | the spare clusters against their plan, their reach over the logic and the metal revision bits, on the final database (`spares-check-bad` shows it failing on bad copies) |
 | `make scan-capture`   | one capture edge with `scan_en` low between a full scan load and unload, which checks that flops behind closed gates hold (`scan-capture-bad` shows it failing with a gate's test enable on `test_mode`) |
 | `make bench-random-start` | every testbench run from a random start state of the RTL (`SEED=N`) |
-| `make eco-rehearsal`  | the metal-only change of `eco/` on the routed 1.2 database, with the REVISION read of both netlists (`eco-checks-bad` shows its checks failing on bad inputs) |
-| `make eco-signoff`    | `signoff run signoff/r2c_eco.toml` on the rehearsal; not part of `make signoff` or the release |
+| `make eco-build`      | the metal-only change of `eco/` on the routed 1.2 database, with the gate-level checks (`eco-checks-bad` shows the stage's checks failing on bad inputs) |
+| `make eco-final-checks` | every own check on the ECO's database with its bad inputs (part of `make signoff`) |
+| `make eco-power`      | the power by unit of 1.2.1 and sign-off's power with `sram_clock_on` at 1 (after `make signoff`) |
+| `make eco-picture`    | the cells picture with the used spares and the new wire of the change |
 | `make cases`   | regenerates the test cases from the reference model                                                                                                                                                                           |
