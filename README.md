@@ -77,7 +77,7 @@ a unit in `make power-breakdown` (`doc/handoff.rst`, section 4). With
 ## Releases
 
 Each release is named by the commit of its figures and the commit of its
-documents. Tags are not used. The commit after DOCS_COMMIT only writes its
+documents. Tags are not used. The commit after 0533da4 only writes its
 name into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
@@ -85,7 +85,7 @@ name into this table.
 | 1.0     | a054baa    | d73c0d0      | r13 | 135.4 mW | first sign-off of the block                                                                                                               |
 | 1.1     | 045c4e0    | 8ed5f1d      | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
 | 1.2     | bea2dd1    | bf43f23      | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
-| 1.2.1   | a730c05 | DOCS_COMMIT | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
+| 1.2.1   | a730c05 | 0533da4 | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
