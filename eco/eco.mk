@@ -13,7 +13,9 @@ ECO_LOGS     := $(ECO_FLOW)/logs/asap7/r2c/base
 ECO_FINAL    := $(ECO_FLOW)/final
 ECO_CHECKS   := $(ECO)/checks
 
+# The RTL change and the testbench's checks of it, applied in this order
 ECO_PATCH    := eco/metal_revision_1.patch
+ECO_BENCH_PATCH := eco/metal_revision_1_bench.patch
 ECO_CHANGES  := eco/changes.tcl
 
 # sha256 of release 1.2's final DEF, from run r17
@@ -41,6 +43,7 @@ eco-source:
 	mkdir -p $(ECO_SOURCE)
 	cp -r rtl tb $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
+	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
 	python3 eco/design_json.py design.json $(ECO_SOURCE) $(ECO)/design.json
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(ECO)/design.json > $(ECO)/rtl.list
