@@ -364,3 +364,4 @@ ci:
 include scripts/checks.mk
 include scripts/capture.mk
 include eco/eco.mk
+include grade/grade.mk

@@ -2,10 +2,11 @@
 # ============================================================================
 # design_json.py : design.json for the patched RTL copy
 # ============================================================================
-"""design_json.py SOURCE COPY OUT
+"""design_json.py SOURCE COPY OUT [CLOCK=PERIOD_NS ...]
 
 Writes OUT from the design description SOURCE with every RTL and bench file
-that COPY holds taken from COPY. Paths stay relative to the checkout.
+that COPY holds taken from COPY. Paths stay relative to the checkout. Each
+CLOCK=PERIOD_NS sets that clock's period and target.
 """
 
 import json
@@ -18,6 +19,14 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 def main():
     source, copy, out = sys.argv[1:4]
     design = json.load(open(source))
+
+    for setting in sys.argv[4:]:
+        port, period = setting.split("=")
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if not clocks:
+            sys.exit(f"design_json: no clock {port}")
+        clocks[0]["period_ns"] = float(period)
+        clocks[0]["target_ns"] = float(period)
     prefix = os.path.relpath(os.path.abspath(copy), ROOT)
     if prefix.startswith(".."):
         sys.exit(f"design_json: {copy} is outside the checkout")
