@@ -31,6 +31,8 @@ step model      make model-test cases-built
 step signoff    signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 step eco-source make eco-source
 step eco-bench  signoff run signoff/r2c_eco.toml --only lock,design,bench --out build/signoff/ci_eco
+step grade-source make grade-source
+step grade-bench signoff run signoff/r2c_1g.toml --only lock,design,bench --out build/signoff/ci_1g
 step flow       make ci-flow
 step equivalence make equivalence
 step proofs     make proofs
