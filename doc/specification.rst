@@ -713,3 +713,52 @@ The scan-enable tree keeps its wire up to the new gate. The new paths are
 ``core_clk`` paths of up to 300 um within one period. The RTL of the change is
 the patch ``eco/metal_revision_1.patch``, written as the netlist is wired.
 
+
+11 Release 1.3: the 1 GHz grade
+===============================
+
+Release 1.3 is a second implementation of release 1.2.1's function, for the
+accelerator's faster grade, with ``core_clk`` at 1,000 ps at the SS corner
+with OCV. Ports, registers and cycle behaviour are those of 1.2.1,
+``CONTROL.sram_clock_on`` included, and ``REVISION`` reads 0x5232_1201, since
+the two grades are told apart outside the block. Synthesis, placement, clock
+tree and routing are made again, in the outline, pins and pin order of
+release 1.2, so that the faster part takes the same place at the top. Macros
+may move inside the outline.
+
+The table below gives what changes against release 1.2.1. Every other target
+stays as it is.
+
+==========================  ==================================================
+Item                        Release 1.3
+==========================  ==================================================
+``core_clk`` in ``func``    1,000 ps; ``hclk`` stays at 2,222 ps, and both
+                            run at 10 ns in ``shift``
+Crossings, reset assertion  bounded by one ``core_clk`` period, 1,000 ps
+Port budgets                unchanged in ps: the neighbours' share of each
+                            path does not shrink with this block's clock
+Drop                        at most 3 % per rail, with 3.34, 1.67 and 0.56 mW
+                            per macro (full rate at 1 GHz)
+Power                       at most 133.3 mW at TT on the workload with
+                            ``sram_clock_on`` at 0, which keeps 1.1's energy
+                            per row; with the bit at 1, stated only
+==========================  ==================================================
+
+11.1 Build from a copy
+----------------------
+
+The RTL and scripts of release 1.2 are not changed for 1.3, so that make still
+rebuilds 1.2's database, checks its DEF hash and makes 1.2.1 from it. Release
+1.3 is built from a copy that make writes into ``build/grade/src``: 1.2's RTL
+and testbench, release 1.2.1's RTL patch (``eco/metal_revision_1.patch``),
+its testbench patch (``eco/metal_revision_1_bench.patch``) and then any patch
+of the grade itself in ``grade/``. The copy's design description gives
+``core_clk`` at 1.000 ns. The grade has its own constraints
+(``constraints/r2c_1g_*.sdc``), flow settings and sign-off configuration
+(``signoff/r2c_1g.toml``), whose frozen table keeps ports, pins, pin order and
+outline against release 1.2's final DEF, taken after its hash check.
+
+An RTL change for timing needs a report that shows that the path cannot close
+in the layout. It must keep the function exactly (the testbench as it stands,
+equivalence at the ports), the two-cycle dereference loop and the rate, and
+may change no register that software reads.
