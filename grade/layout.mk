@@ -96,16 +96,32 @@ grade-cts-timing: $(LIBRARY_LISTS)
 #------------------------------------------------------------------------------
 # Failing endpoints by unit, worst path of each, hold buffers near setup
 #------------------------------------------------------------------------------
-GRADE_STAGE ?= placed
-GRADE_ODB    = $(GRADE_RESULTS)/$(if $(filter cts,$(GRADE_STAGE)),4_cts,3_place).odb
+# GRADE_STAGE is placed (ideal clocks), cts or routed (extracted wires).
+GRADE_STAGE       ?= placed
+GRADE_ODB_placed  := 3_place
+GRADE_ODB_cts     := 4_cts
+GRADE_ODB_routed  := 6_final
 
 grade-classes: $(LIBRARY_LISTS)
-	R2C_ODB=$(GRADE_ODB) R2C_REPORT=$(GRADE_REPORTS)/$(GRADE_STAGE)_classes.txt \
-	  R2C_PROPAGATED=$(if $(filter cts,$(GRADE_STAGE)),1,0) R2C_MODE=1g_func \
+	R2C_ODB=$(GRADE_RESULTS)/$(GRADE_ODB_$(GRADE_STAGE)).odb R2C_REPORT=$(GRADE_REPORTS)/$(GRADE_STAGE)_classes.txt \
+	  R2C_PROPAGATED=$(if $(filter placed,$(GRADE_STAGE)),0,1) R2C_EXTRACT=$(if $(filter routed,$(GRADE_STAGE)),1,0) \
+	  R2C_MODE=1g_func \
 	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) grade/path_classes.tcl > $(GRADE_LOGS)/$(GRADE_STAGE)_classes.log 2>&1 \
 	  || { tail -20 $(GRADE_LOGS)/$(GRADE_STAGE)_classes.log; exit 1; }
 	grep "^path_classes:" $(GRADE_LOGS)/$(GRADE_STAGE)_classes.log
+
+# Release 1.2's own databases (placed, tree, routed) timed at 1000 ps, as
+# the figures that the grade's are set against
+GRADE_RELEASE := $(GRADE)/release_1.2
+
+.PHONY: grade-release-classes
+grade-release-classes: grade-start $(LIBRARY_LISTS)
+	mkdir -p $(GRADE_RELEASE)
+	for stage in placed cts routed; do \
+	  $(MAKE) --no-print-directory grade-classes GRADE_STAGE=$$stage GRADE_RESULTS=$(RESULTS) \
+	    GRADE_REPORTS=$(GRADE_RELEASE) GRADE_LOGS=$(GRADE_RELEASE) || exit 1; \
+	done
 
 #------------------------------------------------------------------------------
 # Picture of the placed block

@@ -2,7 +2,8 @@
 # path_classes.tcl : failing endpoints by unit, hold buffers near setup
 #==============================================================================
 # R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE [R2C_MODE=1g_func]
-#   [R2C_PROPAGATED=1], run by make grade-classes (in the place-and-route tool)
+#   [R2C_PROPAGATED=1] [R2C_EXTRACT=1], run by make grade-classes (in the
+#   place-and-route tool)
 
 foreach lib $::env(R2C_LIBS) {
   read_liberty $lib
@@ -14,7 +15,12 @@ if {[info exists ::env(R2C_PROPAGATED)] && $::env(R2C_PROPAGATED)} {
 set mode [expr {[info exists ::env(R2C_MODE)] ? $::env(R2C_MODE) : "1g_func"}]
 read_sdc constraints/r2c_$mode.sdc
 source flow/layer_rc.tcl
-estimate_parasitics -placement
+set extracted [expr {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)}]
+if {$extracted} {
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # A hold buffer within this much of the setup limit sits on a setup-critical
 # segment (ps).
@@ -24,9 +30,9 @@ set critical_margin 100.0
 # Classes, by the endpoint's instance
 #------------------------------------------------------------------------------
 set classes {
-  queue_data   {u_colbuf.g_queue\[*\].data_register*}  "column buffer, bank queue data registers"
+  queue_data   {u_colbuf.g_queue\[*\].*_register*}     "column buffer, bank queue entries"
   colbuf_other {u_colbuf.*}                              "column buffer, other"
-  row_address  {u_rowbuf.*}                              "row-bank address pins (W2)"
+  row_address  {u_rowbuf.*}                              "row-bank address and gate enables (W2)"
   walker       {g_walker\[*\].u_walker.*}                "walker registers"
   colbuild     {u_colbuild.*}                            "column builder"
   ingest       {u_ingest.*}                              "ingest"
@@ -43,7 +49,8 @@ proc endpoint_class {pin} {
   }
   set name [get_full_name $cells]
   foreach {class pattern title} $::classes {
-    if {$class eq "row_address" && ![string match addr_in* [get_property $pin lib_pin_name]]} {
+    if {$class eq "row_address" && [get_property $pin lib_pin_name] ni {ENA} &&
+        ![string match addr_in* [get_property $pin lib_pin_name]]} {
       continue
     }
     if {[string match $pattern $name]} {
@@ -184,9 +191,10 @@ foreach entry $critical {
 #------------------------------------------------------------------------------
 # Report
 #------------------------------------------------------------------------------
-set stage [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
+set clocks [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
+set wires  [expr {$extracted ? "extracted wires" : "wires from placement"}]
 set channel [open $::env(R2C_REPORT) w]
-puts $channel "== summary ($mode, SS, $stage, wires from placement)"
+puts $channel "== summary ($mode, SS, $clocks, $wires)"
 puts $channel [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] $timer_tns [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $channel [format "failing endpoints %d, their total %.1f ps (timer %.1f ps)" [dict size $worst] $tns $timer_tns]
 puts $channel [format "W1 %.1f ps, W2 %.1f ps" [get_property $w1 slack] [get_property $w2 slack]]
