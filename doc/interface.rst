@@ -366,7 +366,8 @@ read before the reset, and a register write has taken effect before the reset
 returns the register to its reset value. A register write that ends ERROR
 because of the reset may also have taken effect just before it, which the
 reset then undoes. A ``CONTROL`` write can so raise ``row_tready`` for the
-cycles before ``core_rst_n`` falls. Every transfer after the window's
+cycles before ``core_rst_n`` falls, and a row beat offered in those cycles is
+taken and then lost with the row in flight. Every transfer after the window's
 OKAY is answered as any access during the reset, with the two-cycle ERROR, and
 no ERROR cycle ever appears in the data phase of a transfer that follows an
 OKAY.
@@ -443,7 +444,12 @@ cycles after its answer. The counts across the two clocks take
 the first stage of each synchronizer as sampling a new value at the first edge
 after it changes. In silicon a change close to an edge can be taken one edge
 later, so R and the first row beat can each come one edge of the receiving
-clock later.
+clock later. Verification takes a change less than 25 ps before or after an
+edge of the receiving clock as taken at that edge or at the next one, which
+covers the setup and hold times of the kit's flip-flops at the SS corner. It
+then accepts either count, and either answer of an access whose outcome
+depends on it, provided that the answer agrees with the access's effect
+(section 5.3).
 
 7 Throughput
 ============
