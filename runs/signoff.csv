@@ -40,7 +40,7 @@ r2c_eco,exceptions,7
 r2c_eco,hold_slack_ns,0.011348
 r2c_eco,max_delays_ns,1.111
 r2c_eco,period_ns,1.111
-r2c_eco,power_mw,105.462
+r2c_eco,power_mw,105.442
 r2c_eco,setup_slack_ns,0.04948
 r2c_eco,synth_cells,87428
 r2c_eco,timed_endpoints,92401
