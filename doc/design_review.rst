@@ -540,3 +540,91 @@ run r20.
        anew, 0 other nets moved, 0 kept paths lost, 0 router markers. Frozen
        passes with 0 cells added, removed, moved or resized; sign-off
        counts 90 nets rerouted.
+
+7 Review of the release 1.3 plan
+================================
+
+The plan of release 1.3, the 1 GHz grade of 1.2.1's function (specification,
+section 11), was reviewed in the same way, by reading only, against the
+requirements and the plan. A trial of the testbench at 1,000 ps on the
+patched RTL was run beside it. The plan was corrected before work started.
+The table below lists the findings with the runs that judge them: r21, the
+sign-off of release 1.2.1 again with the testbench for a drifting phase, and
+r22, the first placed trial of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - G1
+     - Once ``rtl/`` carries 1.2.1's patch, make rebuilds a 1.2 database
+       with the ``CONTROL[1]`` logic in it, its final DEF misses 1.2's hash,
+       the metal-only stage stops, the patch no longer applies, and the
+       grade's frozen check has no 1.2 layout to compare with.
+     - high
+     - ``rtl/`` and 1.2's scripts stay as they are. The grade is built from a
+       copy (``make grade-source``: 1.2's RTL and testbench, 1.2.1's RTL
+       patch, its testbench patch, then the grade's own patches), with its
+       own constraints and ``signoff/r2c_1g.toml``.
+     - ``make signoff`` (1.2.1) and the 1.2 builds at the head, with the
+       start DEF's hash check, after the grade's files landed (run r21).
+     - r21: the start DEF of the fresh clone is 1.2's (2c345cd2...1702c2),
+       the final ECO DEF equals r20's (d0ff2f73...cad266), and 1.2.1 signs
+       off (SIGNOFF PASS, own checks passing); 1.2's bench and gate-level
+       simulation pass on the 1.2 build. The grade's copy keeps 1.2.1's RTL
+       byte-for-byte.
+   * - G2
+     - The testbench ran ``hclk`` at exactly twice the ``core_clk`` period at
+       900 MHz, so every crossing and reset window met one phase a run. At
+       1,000 ps the phase drifts and ``test=core_reset`` failed on the
+       unchanged design with nine "edges too close to tell" errors and one
+       CONTROL write that ended ERROR after its waiting beat was taken.
+     - high
+     - The phase of ``hclk`` moves through the whole ``core_clk`` period in
+       every run, near edges are decided from the simulated order, either
+       outcome is accepted only within the synchronizer window and then held
+       to the access's effect (interface, sections 5.3 and 6.1), and the
+       last case was diagnosed from its waveform.
+     - The testbench at 1,111 ps (``signoff/r2c.toml``,
+       ``signoff/r2c_eco.toml``) and at 1,000 ps (``signoff/r2c_1g.toml``)
+       in CI; the whole sign-off of 1.2.1 with it (run r21).
+     - Pass at 1.111 ns on 1.2 and 1.2.1 and at 1.000 ns on the grade's
+       copy, every run meeting all 16 phase bins (the old exact ``hclk``
+       meets one and fails). The -185 ps case was a bench fault: the write
+       took effect and the beat was taken before the fall, as section 5.3
+       allows. r21: SIGNOFF PASS of 1.2.1 with the new testbench.
+   * - G3
+     - Clocking the macros 20 to 40 ps ahead of the walker registers makes
+       W2's capture early and W1's launch early, so it takes time from W2,
+       the tight stage.
+     - medium
+     - The row-bank macros are clocked with the walker registers or slightly
+       after them (section 7). At 1,000 ps the loop lacks 127.2 ps in 1.2's
+       layout (W1 -47.9, W2 -79.3 ps), and equal slack in both stages would
+       need the macro clock about 16 ps later, which the hold margin at the
+       macro inputs pays for.
+     - W1, W2 and the macro-input hold at SS and FF in every 1.3 run record.
+     - r22 after the clock tree, on placement estimates: W1 +26.0 ps and W2
+       +0.5 ps at SS, every row bank clocked 19.4 to 41.1 ps after its
+       walker at SS and 6.4 to 17.2 ps at FF, hold +34.8 ps at SS and
+       +10.5 ps at FF. The macro-input hold at FF alone is not yet reported.
+   * - G4
+     - A row-bank address bit such as the low one passes from the walker
+       registers through one gate and the steering mux, so it needs hold
+       delay at FF on a W2 path, while the plan forbade hold buffers anywhere
+       on the loop.
+     - medium
+     - Hold delay is forbidden only on segments that a setup-critical path
+       shares, and allowed on branches of the loop that carry none.
+     - The hold buffers within 100 ps of the setup limit, with their paths,
+       in every 1.3 run record (``grade/path_classes.tcl``).
+     - r22: 301 of 2,775 hold buffers within 100 ps of the setup limit, 71
+       of them on W2 paths, three on the W2 path of +0.5 ps (81.4 ps), one
+       on a segment that banks 0 and 4 share. Closure moves them; not yet
+       met.

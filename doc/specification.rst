@@ -762,3 +762,40 @@ An RTL change for timing needs a report that shows that the path cannot close
 in the layout. It must keep the function exactly (the testbench as it stands,
 equivalence at the ports), the two-cycle dereference loop and the rate, and
 may change no register that software reads.
+
+11.2 Testbench for a drifting phase
+-----------------------------------
+
+The grade keeps release 1.2.1's testbench, so the testbench must judge the
+two asynchronous clocks at any phase before its files are fixed. It runs
+``hclk`` at 2.224 ns, 2 ps longer than twice the 1.111 ns ``core_clk``
+(0.09 % off the nominal period), so that the phase between the clocks moves
+by 2 ps per ``hclk`` cycle at 1.111 ns and by 224 ps at 1.000 ns. Every run
+bins its ``hclk`` edges by phase against ``core_clk`` into 16 bins and fails
+unless it meets all of them.
+
+Where an outcome depends on the order of two edges of different clocks, the
+testbench takes it from the simulated edges, with the first synchronizer
+stage sampling at the first edge after a change (*r2c interface*, section
+6.1). Within 25 ps of an edge of the receiving clock it accepts the count
+from either edge and either answer, and then holds the answer to the
+access's effect (section 5.3 of the same document). The sweep of core resets
+across an access's answer window starts each access at a chosen phase,
+alternates accesses without a reset with the tries, and judges each try
+against edge N - 2 of the references on both sides of it.
+
+11.3 Closure by path class
+--------------------------
+
+Release 1.2's routed database, timed at 1,000 ps on extracted wires at SS,
+fails by -79.3 ps over 1,491 endpoints, most of them data registers of the
+column buffer's bank queues, with the row-bank addresses (W2) and the walker
+registers (W1) after them. The first placed trial of the grade (run r22) met
+the dereference loop on placement estimates and left the row input into the
+ingest, the column builder's paths into the bank queues and one walker
+register failing. Closure goes by class, each at its cause: hold delay on the
+macro inputs only on branches that carry no setup-critical path, LVT on the
+loop's cones and the walkers near their banks for W1 and W2, balanced leaves
+and driver sizing for the bank queues before any RTL change, and synthesis at
+the 1,000 ps clock. Every hold buffer left on a path within 100 ps of the
+setup limit is reported with its path.

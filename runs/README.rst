@@ -21,7 +21,8 @@ rehearsed metal-only change on r17's database, which is not released. The
 r19 row is the trial of release 1.2.1's metal-only change on the rebuilt
 1.2 database, judged by a whole sign-off run of the working build that
 failed only the record; r20 made it again in a fresh clone.
-The r22 row is the first placed trial of release 1.3, the 1 GHz grade, taken
+The r21 row signed release 1.2.1 off again, on the same layout, with the
+testbench for a drifting clock phase. The r22 row is the first placed trial of release 1.3, the 1 GHz grade, taken
 through the clock tree and its repair at 1,000 ps, with wires estimated from
 placement; its figures are at SS in func only.
 The power breakdown of 1.0, the baseline of release 1.1, is recorded in
@@ -52,6 +53,7 @@ r17    88,350 cells        release    +49.5   0        +11.3  0          0      
 r18    metal revision 1    metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r18_metal_eco.rst`_
 r19    sram_clock_on       metal ECO  +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r19_metal_revision_1_trial.rst`_
 r20    sram_clock_on       release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r20_release.rst`_
+r21    sram_clock_on       release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r21_drifting_phase_bench.rst`_
 r22    1 GHz grade         cts        -6.8    -6.8     +34.8  n/a        n/a     core 189.6 x 285.1 um, 52.3 %     `r22_1g_placed_trial.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
@@ -75,6 +77,7 @@ r22    1 GHz grade         cts        -6.8    -6.8     +34.8  n/a        n/a    
 .. _r18_metal_eco.rst: r18_metal_eco.rst
 .. _r19_metal_revision_1_trial.rst: r19_metal_revision_1_trial.rst
 .. _r20_release.rst: r20_release.rst
+.. _r21_drifting_phase_bench.rst: r21_drifting_phase_bench.rst
 .. _r22_1g_placed_trial.rst: r22_1g_placed_trial.rst
 
 The table below gives the clock and size figures of the routed runs, from

@@ -18,7 +18,8 @@ edge red), the placed standard cells (grey), the 120 clock gates (orange),
 the spare clusters (green), the metal revision bits (purple) and, in black,
 the 36 spare cells and the new wire of metal revision 1.
 
-**Status: signed off, release 1.2.1.** Release 1.2.1 is release 1.2 with
+**Status: signed off, release 1.2.1; release 1.3 (1 GHz grade) started.**
+Release 1.2.1 is release 1.2 with
 metal revision 1, made in the metal layers only: a new bit `CONTROL[1]`
 (`sram_clock_on`) holds the 19 SRAM clock gates open, and `REVISION` reads
 0x5232_1201. Run r20 (`runs/r20_release.rst`) rebuilt release 1.2 in a fresh
@@ -26,13 +27,26 @@ clone with an empty build folder, checked its final DEF against 1.2's hash,
 made the change and signed it off: `make signoff SIGNOFF_FLAGS=--record` on
 commit a730c05 ended SIGNOFF PASS with the own checks passing, and
 `signoff run signoff/r2c_eco.toml --release` on commit ec43cdc, which adds
-the recorded figures, passed the release bars (SIGNOFF PASS, 31 checks). Nothing is open in sign-off, so neither `signoff/pending`
+the recorded figures, passed the release bars (SIGNOFF PASS, 31 checks).
+Run r21 (`runs/r21_drifting_phase_bench.rst`) signed 1.2.1 off again in the
+same way with the testbench for a drifting clock phase: `make signoff
+SIGNOFF_FLAGS=--record` on commit 52b8631 ended SIGNOFF PASS with the own
+checks passing, its start and final ECO DEF equal to r20's, and release 1.2's
+bench and gate-level simulation passed with the same testbench.
+Nothing is open in sign-off, so neither `signoff/pending`
 nor `tb/pending` exists. The own views check waives one figure on the
 cautious side (below).
 
+Release 1.3 is the same function at 1 GHz, built from a copy
+(specification, section 11). Its limits (`signoff/r2c_1g.limits.toml`),
+its copy (`make grade-source`), its sign-off configuration
+(`signoff/r2c_1g.toml`, whose lock, design and bench checks run in CI) and a
+first placed trial (run r22, `runs/r22_1g_placed_trial.rst`) are in place;
+its layout is not closed and it is not signed off.
+
 ## Targets and results
 
-Each figure names the run that made it. Runs r03 to r20 are recorded in
+Each figure names the run that made it. Runs r03 to r22 are recorded in
 `runs/` (table in `runs/README.rst`). Every figure below comes from r20, the
 sign-off of release 1.2.1 on commit a730c05, unless the run column
 names another run. The change is made in the metal layers of release 1.2's
@@ -43,9 +57,9 @@ layout, and its worst slacks, clock arrivals, drop and power at
 |---------------------------------------|--------------------------|-------------------------------------|-----|
 | Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | r20 |
 | Walker reads per reference row        | 8                        | 8.0                                 | r20 |
-| Testbench runs                        | all pass                 | 12 of 12 (16 items)                 | r20 |
-| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | r20 |
-| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | r20 |
+| Testbench runs                        | all pass                 | 12 of 12 (16 items), any clock phase | r21 |
+| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | r21 |
+| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | r21 |
 | Setup and hold, every corner and mode | slack at least 0         | +49.5 ps, +11.3 ps                  | r20 |
 | W1 and W2 (walker and row bank) at SS | slack at least 0         | +65.7 ps, +31.7 ps                  | r20 |
 | core_clk insertion delay, SS and FF   | at most 350 ps           | 316.2 ps, 179.2 ps                  | r20 |
@@ -86,6 +100,7 @@ name into this table.
 | 1.1     | 045c4e0    | 8ed5f1d      | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
 | 1.2     | bea2dd1    | bf43f23      | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
 | 1.2.1   | a730c05 | 0533da4 | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
+| 1.2.1   | ebc659c | DOCS | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
@@ -116,6 +131,33 @@ order and outline of 1.2. What it brings:
   1.2's views are kept in `views/release_1.2/`.
 - CI also runs the bench of the patched copy.
 
+The RTL and bench patch of 1.2.1 is kept as two files: the RTL change
+`eco/metal_revision_1.patch` and the testbench's checks of it
+`eco/metal_revision_1_bench.patch`. The patched copy is byte-for-byte that of
+run r20.
+
+Release 1.3, the 1 GHz grade, is built from a copy that `make grade-source`
+writes into `build/grade/src`: 1.2's `rtl/` and `tb/`, both patches of 1.2.1
+and then any patch of the grade in `grade/`, with a design description that
+gives `core_clk` at 1.000 ns. `rtl/` and the scripts of 1.2 are not touched,
+so `make signoff` and `make signoff-1.2` still rebuild and judge 1.2.1 and
+1.2 (design review G1). The grade has its own constraints
+(`constraints/r2c_1g_*.sdc`), flow settings (`flow/config_1g.mk`) and make
+targets (`grade/layout.mk`: `grade-synth`, `grade-place`, `grade-cts`,
+`grade-classes`), and `signoff/r2c_1g.toml` keeps ports, pins, pin order
+and outline against 1.2's final DEF (`make grade-start`, after its hash
+check). Run r22 placed the grade on 1.2's floorplan at 1,000 ps: -106.3 ps
+over 65 endpoints when placed (row input into the ingest, the bank queues,
+one walker register), and -6.8 ps on one reset path after the clock tree and
+its repair, on placement estimates, with 301 of 2,775 hold buffers within
+100 ps of the setup limit. Closure is the next job.
+
+The testbench judges the two asynchronous clocks at any phase (specification,
+section 11.2): `hclk` runs at 2.224 ns, so its phase against `core_clk` moves
+through the whole period in every run, which each run checks, and near edges
+are decided from the simulated order with a 25 ps window at a synchronizer
+(interface, section 6.1).
+
 To rebuild and sign off release 1.2 alone, run `make signoff-1.2` on the
 present commit, which judges it with `signoff/r2c.toml` and 1.2's views, or
 check out bf43f23 and run `make signoff`. To rebuild 1.1, check out 8ed5f1d
@@ -127,6 +169,21 @@ release 1.2.1, and its record stays.
 
 Open, and listed here rather than in sign-off:
 
+- Release 1.3 is not closed: run r22 is a placed trial on placement
+  estimates, whose clock report fails insertion at SS by 2.0 ps (352.0 ps)
+  and whose reset path to `col_tvalid` misses by 6.8 ps. Shift mode, routing,
+  extraction and the grade's equivalence were not run.
+- In the testbench's core-reset window sweep, a try whose handshake starts
+  within 25 ps of a `core_clk` edge has its edge N - 2 widened by one hclk
+  cycle on each side (about 5 % of tries), because its answer's crossing can
+  then move by a cycle over a few ps of phase that the references miss. At
+  1.000 ns the descriptor write's references disagree for 81 of 275 tries,
+  so more of its tries are judged by the bracket than in the other kinds.
+- Branch coverage on release 1.2's RTL is 98.6 %, as in r17, since 1.2's
+  bench never drives `test_mode`; 1.2.1's is 98.8 %.
+- The simulator's waveform dump fails with an internal error on this
+  testbench, so the diagnosis of the -185 ps case rests on a text trace of
+  the ports and the handshake (bench commit ff6ef00).
 - The SRAM clock gates' power gain is an estimate that rests on the kit's
   Liberty (above).
 - The scan capture test observes the 64 staging and 37 register gates, each
@@ -215,7 +272,8 @@ a review or a failing test, written in the commit.
 | `tb/`          | self-checking top-level testbench and the SRAM models                                                                         |
 | `tests/`       | generated test cases, unit testbenches, mutant proofs, bad inputs of the own checks, scan capture bench                       |
 | `eco/`         | release 1.2.1's metal-only change: RTL and bench patch, layout edits, used spares, start hash, its make targets and checks     |
-| `constraints/` | SDC by mode (`func`, `shift`) and for the flow                                                                                |
+| `grade/`       | release 1.3, the 1 GHz grade: the copy's make targets, its own patches (none yet) and its path-class report                   |
+| `constraints/` | SDC by mode (`func`, `shift`) and for the flow; the 1 GHz grade's in `r2c_1g_*.sdc`                                             |
 | `flow/`        | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing                                               |
 | `scripts/`     | own checks (floorplan, clocks, SLVT, utilization, hold buffers, scan flush, X check, views), hand-off tables, pictures and CI |
 | `views/`       | committed abstract, timing models and pin order of release 1.2.1; 1.2's in `views/release_1.2/`                              |
@@ -232,7 +290,7 @@ result goes under `build/`.
 
 | Command        | What it does                                                                                                                                                                                                                  |
 |----------------|-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|
-| `make ci`      | the test command: model self-test and cases, sign-off of the testbench with coverage and mutants, flow to global placement with its checks, equivalence of the placed netlist with the RTL, the mutant proofs, early sign-off |
+| `make ci`      | the test command: model self-test and cases, sign-off of the testbench with coverage and mutants, the testbench of 1.2.1's copy and of the 1 GHz grade's copy, flow to global placement with its checks, equivalence of the placed netlist with the RTL, the mutant proofs, early sign-off |
 | `make bench`   | every testbench run in Verilator                                                                                                                                                                                              |
 | `make place`   | synthesis, floorplan and placement                                                                                                                                                                                            |
 | `make signoff` | release 1.2.1: rebuilds 1.2 to GDS, checks its DEF hash, makes the metal-only change, writes the views, runs the own checks on the ECO's database and `signoff run signoff/r2c_eco.toml` |
@@ -248,4 +306,6 @@ result goes under `build/`.
 | `make eco-final-checks` | every own check on the ECO's database with its bad inputs (part of `make signoff`) |
 | `make eco-power`      | the power by unit of 1.2.1 and sign-off's power with `sram_clock_on` at 1 (after `make signoff`) |
 | `make eco-picture`    | the cells picture with the used spares and the new wire of the change |
+| `make grade-source`   | release 1.3's copy of the RTL and bench with `core_clk` at 1 GHz (`signoff run signoff/r2c_1g.toml --only lock,design,bench` judges its bench) |
+| `make grade-cts`      | release 1.3's synthesis at 1,000 ps, placement on 1.2's floorplan and clock tree, with timing by path class and the hold buffers near the setup limit |
 | `make cases`   | regenerates the test cases from the reference model                                                                                                                                                                           |
