@@ -100,7 +100,7 @@ name into this table.
 | 1.1     | 045c4e0    | 8ed5f1d      | r15 | 104.7 mW | SRAM and ingest staging clock gates; value banks facing east; floorplan, scan flush and views checks mended; power breakdown and its goal |
 | 1.2     | bea2dd1    | bf43f23      | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
 | 1.2.1   | a730c05 | 0533da4 | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
-| 1.2.1   | ebc659c | DOCS | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
+| 1.2.1   | ebc659c | dc8c14f | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
