@@ -16,14 +16,22 @@ GRADE_CLOCKS  := core_clk=1.000
 #------------------------------------------------------------------------------
 # Patched copy of the RTL and bench, with core_clk at 1 GHz
 #------------------------------------------------------------------------------
+# The copy is made beside the old one and takes its place only when it
+# differs, so that a sign-off run reading the old one is not disturbed.
 grade-source:
-	rm -rf $(GRADE_SOURCE)
-	mkdir -p $(GRADE_SOURCE)
-	cp -r rtl tb $(GRADE_SOURCE)/
+	rm -rf $(GRADE_SOURCE).new
+	mkdir -p $(GRADE_SOURCE).new
+	cp -r rtl tb $(GRADE_SOURCE).new/
 	for file in $(GRADE_PATCHES); do \
-	  patch -d $(GRADE_SOURCE) -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
+	  patch -d $(GRADE_SOURCE).new -p1 -s --no-backup-if-mismatch < $$file || exit 1; \
 	done
-	python3 eco/design_json.py design.json $(GRADE_SOURCE) $(GRADE)/design.json $(GRADE_CLOCKS)
+	if diff -r -q $(GRADE_SOURCE).new $(GRADE_SOURCE) > /dev/null 2>&1; then \
+	  rm -rf $(GRADE_SOURCE).new; \
+	else \
+	  rm -rf $(GRADE_SOURCE); mv $(GRADE_SOURCE).new $(GRADE_SOURCE); echo "grade-source: the copy changed"; \
+	fi
+	python3 eco/design_json.py design.json $(GRADE_SOURCE) $(GRADE)/design.json.new $(GRADE_CLOCKS)
+	cmp -s $(GRADE)/design.json.new $(GRADE)/design.json && rm $(GRADE)/design.json.new || mv $(GRADE)/design.json.new $(GRADE)/design.json
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(GRADE)/design.json > $(GRADE)/rtl.list
 
@@ -39,3 +47,4 @@ grade-start:
 	cp $(RESULTS)/6_final.def $(GRADE_START)/r2c.def
 
 include grade/layout.mk
+include grade/checks.mk

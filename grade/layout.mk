@@ -94,17 +94,74 @@ grade-cts-timing: $(LIBRARY_LISTS)
 	exit $$status
 
 #------------------------------------------------------------------------------
+# Routing, ECO on the routed database, finishing
+#------------------------------------------------------------------------------
+# As release 1.2's: the ECO reads the filled route and takes the place of
+# 5_route.odb, which finishing reads.
+GRADE_FINAL := $(GRADE_FLOW)/final
+
+.PHONY: grade-route grade-eco grade-finish grade-routed-timing
+
+grade-route: grade-flow-inputs
+	$(GRADE_ORFS) route
+	$(MAKE) --no-print-directory grade-classes GRADE_STAGE=grt
+
+$(GRADE_RESULTS)/5_4_eco.sha: FORCE
+	$(call stamp,$(ECO_SCRIPT) flow/layer_rc.tcl flow/config.mk $(GRADE_CONFIG))
+
+# Hold buffers on setup-critical segments come out first, then the ECO
+# repairs what is left.
+$(GRADE_RESULTS)/5_3_hold.sha: FORCE
+	$(call stamp,grade/hold_moves.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/config.mk $(GRADE_CONFIG))
+
+$(GRADE_RESULTS)/5_3_hold.odb: $(GRADE_RESULTS)/5_3_fillcell.odb $(GRADE_RESULTS)/5_3_hold.sha
+	R2C_IN=$(GRADE_RESULTS)/5_3_fillcell.odb R2C_SDC=$(GRADE_RESULTS)/5_route.sdc R2C_OUT=$@.tmp \
+	  R2C_REPORT=$(GRADE_REPORTS)/hold_moves.txt R2C_REPORTS=$(GRADE_REPORTS) \
+	  R2C_SLOW_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  R2C_FAST_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk fast-libs)" \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M5 \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) grade/hold_moves.tcl > $(GRADE_LOGS)/5_3_hold.log 2>&1 || { tail -20 $(GRADE_LOGS)/5_3_hold.log; exit 1; }
+	mv $@.tmp $@
+	grep -E "^hold_moves:" $(GRADE_LOGS)/5_3_hold.log
+
+$(GRADE_RESULTS)/5_4_eco.odb: $(GRADE_RESULTS)/5_3_hold.odb $(GRADE_RESULTS)/5_4_eco.sha
+	R2C_IN=$(GRADE_RESULTS)/5_3_hold.odb R2C_SDC=$(GRADE_RESULTS)/5_route.sdc R2C_OUT=$@.tmp R2C_REPORTS=$(GRADE_REPORTS) \
+	  R2C_SLOW_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  R2C_FAST_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk fast-libs)" \
+	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) $(ECO_SCRIPT) > $(GRADE_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(GRADE_LOGS)/5_4_eco.log; exit 1; }
+	mv $@.tmp $@
+	cp $@ $(GRADE_RESULTS)/5_route.odb
+	grep -E "^eco:" $(GRADE_LOGS)/5_4_eco.log
+
+grade-eco: grade-route
+	$(MAKE) --no-print-directory $(GRADE_RESULTS)/5_4_eco.odb
+
+grade-finish: grade-eco
+	$(GRADE_ORFS) finish
+	mkdir -p $(GRADE_FINAL)
+	cp $(GRADE_RESULTS)/6_final.def $(GRADE_FINAL)/r2c.def
+	cp $(GRADE_RESULTS)/6_final.gds $(GRADE_FINAL)/r2c.gds
+	cp $(GRADE_RESULTS)/6_final.v $(GRADE_FINAL)/r2c.v
+	$(MAKE) --no-print-directory grade-routed-timing
+
+grade-routed-timing: $(LIBRARY_LISTS)
+	$(MAKE) --no-print-directory routed-timing $(GRADE_VARS)
+	$(MAKE) --no-print-directory grade-classes GRADE_STAGE=routed
+
+#------------------------------------------------------------------------------
 # Failing endpoints by unit, worst path of each, hold buffers near setup
 #------------------------------------------------------------------------------
-# GRADE_STAGE is placed (ideal clocks), cts or routed (extracted wires).
+# GRADE_STAGE is placed (ideal clocks), cts, grt (wires from global
+# routing) or routed (extracted wires).
 GRADE_STAGE       ?= placed
 GRADE_ODB_placed  := 3_place
 GRADE_ODB_cts     := 4_cts
+GRADE_ODB_grt     := 5_1_grt
 GRADE_ODB_routed  := 6_final
 
 grade-classes: $(LIBRARY_LISTS)
 	R2C_ODB=$(GRADE_RESULTS)/$(GRADE_ODB_$(GRADE_STAGE)).odb R2C_REPORT=$(GRADE_REPORTS)/$(GRADE_STAGE)_classes.txt \
-	  R2C_PROPAGATED=$(if $(filter placed,$(GRADE_STAGE)),0,1) R2C_EXTRACT=$(if $(filter routed,$(GRADE_STAGE)),1,0) \
+	  R2C_PROPAGATED=$(if $(filter placed,$(GRADE_STAGE)),0,1) R2C_EXTRACT=$(if $(filter routed,$(GRADE_STAGE)),1,0) R2C_GRT=$(if $(filter grt,$(GRADE_STAGE)),1,0) \
 	  R2C_MODE=1g_func \
 	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) grade/path_classes.tcl > $(GRADE_LOGS)/$(GRADE_STAGE)_classes.log 2>&1 \

@@ -2,7 +2,7 @@
 # path_classes.tcl : failing endpoints by unit, hold buffers near setup
 #==============================================================================
 # R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE [R2C_MODE=1g_func]
-#   [R2C_PROPAGATED=1] [R2C_EXTRACT=1], run by make grade-classes (in the
+#   [R2C_PROPAGATED=1] [R2C_EXTRACT=1 | R2C_GRT=1], run by make grade-classes (in the
 #   place-and-route tool)
 
 foreach lib $::env(R2C_LIBS) {
@@ -18,6 +18,11 @@ source flow/layer_rc.tcl
 set extracted [expr {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)}]
 if {$extracted} {
   extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} elseif {[info exists ::env(R2C_GRT)] && $::env(R2C_GRT)} {
+  if {![grt::have_routes]} {
+    error "path_classes: the database holds no global routes"
+  }
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }
@@ -193,6 +198,9 @@ foreach entry $critical {
 #------------------------------------------------------------------------------
 set clocks [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
 set wires  [expr {$extracted ? "extracted wires" : "wires from placement"}]
+if {!$extracted && [info exists ::env(R2C_GRT)] && $::env(R2C_GRT)} {
+  set wires "wires from global routing"
+}
 set channel [open $::env(R2C_REPORT) w]
 puts $channel "== summary ($mode, SS, $clocks, $wires)"
 puts $channel [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] $timer_tns [sta::time_sta_ui [sta::worst_slack_cmd min]]]
