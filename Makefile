@@ -210,12 +210,13 @@ check-floorplan:
 CHECK_ODB     ?= $(RESULTS)/4_cts.odb
 CHECK_EXTRACT ?= 0
 CLOCK_REPORT  ?= $(REPORTS)/clock_report.txt
+CLOCK_SDC     ?= constraints/r2c_func.sdc
 
 clock-report: $(LIBRARY_LISTS)
 	rm -f $(CLOCK_REPORT)
 	status=0; \
 	for corner in SS:slow FF:fast; do \
-	  R2C_ODB=$(CHECK_ODB) R2C_REPORT=$(CLOCK_REPORT) R2C_CORNER=$${corner%%:*} R2C_EXTRACT=$(CHECK_EXTRACT) \
+	  R2C_ODB=$(CHECK_ODB) R2C_REPORT=$(CLOCK_REPORT) R2C_CORNER=$${corner%%:*} R2C_EXTRACT=$(CHECK_EXTRACT) R2C_SDC=$(CLOCK_SDC) \
 	    R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk $${corner#*:}-libs)" \
 	    $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/clock_report.tcl > $(LOGS)/clock_report_$${corner%%:*}.log || status=1; \
 	done; \

@@ -81,11 +81,16 @@ xcheck:
 #------------------------------------------------------------------------------
 BAD_WORK := $(CHECKS)/bad
 
+# The lengths that the si and se cases expect come from the stitch log, as
+# another layout has chains of other lengths.
 checks-bad-inputs:
 	@rm -rf $(BAD_WORK); mkdir -p $(BAD_WORK)
 	@status=0; \
+	lengths=$$(sed -n 's/^scan_stitch: chain lengths //p' $(STITCH_LOG) | tail -1); \
+	chain_3=$$(echo $$lengths | awk '{ print $$4 - 1 }'); chain_5=$$(echo $$lengths | awk '{ print $$6 }'); \
+	[ -n "$$chain_5" ] || { echo "checks-bad-inputs: no chain lengths in $(STITCH_LOG)"; status=1; }; \
 	$(MAKE) --no-print-directory scan-flush SCAN_WORK=$(BAD_WORK)/scan_good > $(BAD_WORK)/scan_good.log 2>&1; \
-	for case in "si:fault: chain 3: 3152 flops" "se:chain 5: length 3154, .* ([1-9][0-9]* mismatches|[1-9][0-9]* unknown)" \
+	for case in "si:fault: chain 3: $$chain_3 flops" "se:chain 5: length $$chain_5, .* ([1-9][0-9]* mismatches|[1-9][0-9]* unknown)" \
 	    "clock:fault: chain 7: flop 50 .* clocked by core_clk" "sync:fault: chain 7: chain ends on synchronizer stage"; do \
 	  fault=$${case%%:*}; expected=$${case#*:}; \
 	  python3 tests/scan/make_bad_netlist.py $$fault $(BAD_WORK)/scan_good $(BAD_WORK)/netlist_$$fault.v \

@@ -2,7 +2,8 @@
 # clock_report.tcl : core_clk insertion delay and skew at one corner
 #==============================================================================
 # R2C_ODB=4_cts.odb R2C_CORNER=SS R2C_LIBS="..." R2C_REPORT=FILE [R2C_EXTRACT=1]
-#   make clock-report (in the place-and-route tool)
+#   [R2C_SDC=constraints/r2c_func.sdc], make clock-report (in the
+#   place-and-route tool)
 # Arrival of the core_clk edge at every flop and at the 19 SRAM clock pins,
 # from the port, with no OCV derate. Wires are estimated on M5, or extracted
 # from a routed database with R2C_EXTRACT=1. Limits: 350 ps of insertion and
@@ -17,7 +18,7 @@ foreach lib $::env(R2C_LIBS) {
 }
 read_db $::env(R2C_ODB)
 set ::clock_tree_built 1
-read_sdc constraints/r2c_func.sdc
+read_sdc [expr {[info exists ::env(R2C_SDC)] ? $::env(R2C_SDC) : "constraints/r2c_func.sdc"}]
 source flow/layer_rc.tcl
 unset_timing_derate
 if {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)} {

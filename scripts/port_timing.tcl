@@ -2,7 +2,8 @@
 # port_timing.tcl : routed block's port timing at one corner and mode
 #==============================================================================
 # R2C_ODB=6_final.odb R2C_LIBS="..." R2C_CORNER=SS R2C_MODE=func R2C_REPORT=FILE
-#   run by make views-check (in the place-and-route tool), one session a corner
+#   [R2C_SDC=constraints/r2c_MODE.sdc R2C_RESET_BOUND=1111], run by make
+#   views-check (in the place-and-route tool), one session a corner
 
 foreach lib $::env(R2C_LIBS) {
   read_liberty $lib
@@ -12,7 +13,7 @@ set mode $::env(R2C_MODE)
 set corner [string toupper $::env(R2C_CORNER)]
 set ::clock_tree_built 1
 set ::r2c_ideal_drivers 1
-read_sdc constraints/r2c_$mode.sdc
+read_sdc [expr {[info exists ::env(R2C_SDC)] ? $::env(R2C_SDC) : "constraints/r2c_$mode.sdc"}]
 source flow/layer_rc.tcl
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
@@ -23,7 +24,7 @@ extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 set resets {core_rst_n hresetn}
-set reset_bound 1111
+set reset_bound [expr {[info exists ::env(R2C_RESET_BOUND)] ? $::env(R2C_RESET_BOUND) : 1111}]
 set_max_delay $reset_bound -from [get_ports $resets]
 
 set ports {}

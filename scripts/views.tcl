@@ -2,7 +2,8 @@
 # views.tcl : hand-off views of the routed block
 #==============================================================================
 # R2C_VIEW=lib|lef|spef|sdc R2C_ODB=DB R2C_OUT=FILE [R2C_LIBS R2C_CORNER R2C_MODE]
-#   run by make views (in the place-and-route tool), one view a session
+#   [R2C_SDC], run by make views (in the place-and-route tool), one view a
+#   session. R2C_SDC replaces the mode's SDC, constraints/r2c_MODE.sdc.
 
 set view $::env(R2C_VIEW)
 set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -13,6 +14,9 @@ if {$view ne "lef"} {
   }
 }
 read_db $::env(R2C_ODB)
+if {[info exists ::env(R2C_MODE)]} {
+  set sdc [expr {[info exists ::env(R2C_SDC)] ? $::env(R2C_SDC) : "constraints/r2c_$::env(R2C_MODE).sdc"}]
+}
 
 switch $view {
   lef {
@@ -50,7 +54,7 @@ switch $view {
   }
   sdc {
     set ::clock_tree_built 1
-    read_sdc constraints/r2c_$::env(R2C_MODE).sdc
+    read_sdc $sdc
     source flow/layer_rc.tcl
     extract_parasitics -for_timing -ext_model_file $rules
     write_sdc -map_hpins $::env(R2C_OUT)
@@ -61,7 +65,7 @@ switch $view {
     set mode $::env(R2C_MODE)
     set ::clock_tree_built 1
     set ::r2c_ideal_drivers 1
-    read_sdc constraints/r2c_$mode.sdc
+    read_sdc $sdc
     source flow/layer_rc.tcl
     extract_parasitics -for_timing -ext_model_file $rules
     write_timing_model -library_name r2c_${mode}_$::env(R2C_CORNER) -cell_name r2c $::env(R2C_OUT)
