@@ -65,7 +65,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set delay [expr {[pin_value $output arrival_min_rise] - [pin_value $input arrival_min_rise]}]
     if {$hold eq "" || $hold - $delay < $hold_keep} {
       incr kept
-      lappend needed [format "hold_moves:   %-14s setup %6.1f ps, hold %6s ps, delay %5.1f ps, needed" $name $setup $hold $delay]
+      set shown [expr {$hold eq "" ? "none" : [format %.1f $hold]}]
+      lappend needed [format "hold_moves:   %-14s setup %6.1f ps, hold %6s ps, delay %5.1f ps, needed" $name $setup $shown $delay]
       continue
     }
     set in_net  [[$inst findITerm A] getNet]
