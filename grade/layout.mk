@@ -181,8 +181,13 @@ grade-release-classes: grade-start $(LIBRARY_LISTS)
 	done
 
 #------------------------------------------------------------------------------
-# Picture of the placed block
+# Pictures of the placed and the routed block
 #------------------------------------------------------------------------------
+.PHONY: grade-routed-pictures
+grade-routed-pictures:
+	$(MAKE) --no-print-directory routed-picture FINAL=$(GRADE_FINAL) REPORTS=$(GRADE_REPORTS) LOGS=$(GRADE_LOGS)
+	$(MAKE) --no-print-directory cells-picture RESULTS=$(GRADE_RESULTS) REPORTS=$(GRADE_REPORTS)
+
 grade-picture:
 	R2C_ODB=$(GRADE_RESULTS)/3_place.odb R2C_BOXES=$(GRADE_REPORTS)/placed_boxes.txt \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/layout_boxes.tcl > /dev/null
