@@ -167,6 +167,19 @@ built     = "build/model/cases/*/*.hex"
 committed = "tests/cases/README.rst"
 built     = "build/model/cases/README.rst"
 
+# Hand-off views of the grade's final database, written by make grade-views
+[[rebuilt]]
+committed = "views/release_1.3/r2c.lef"
+built     = "$grade/flow/views/r2c.lef"
+
+[[rebuilt]]
+committed = "views/release_1.3/r2c_*.lib"
+built     = "$grade/flow/views/r2c_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1.3/r2c_pin_order.csv"
+built     = "$grade/flow/views/r2c_pin_order.csv"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
