@@ -30,7 +30,7 @@ endif
 
 FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
-.PHONY: all synth floorplan place cts route eco finish signoff-1.2 final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+.PHONY: all synth floorplan place cts route eco finish signoff-1.2.1 signoff-1.2 final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -283,16 +283,31 @@ include scripts/power.mk
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# make signoff signs off the product, release 1.2.1. It rebuilds release
-# 1.2's database, makes the metal-only change on it (which stops unless the
-# start DEF is 1.2's), writes the ECO's views, then runs the own checks on
-# the ECO's database and the sign-off command on signoff/r2c_eco.toml, each
-# to its end; either one failing fails the target. SIGNOFF_FLAGS=--record
-# writes runs/signoff.csv from a whole run. make signoff-1.2 signs off
-# release 1.2 as it was released.
+# make signoff signs off release 1.3, the 1 GHz grade. It rebuilds release
+# 1.2's database, takes its final DEF as the grade's start (which stops
+# unless the DEF is 1.2's), lays the grade out to its final database and
+# writes its views, then runs the grade's own checks and the sign-off
+# command on signoff/r2c_1g.toml, each to its end, and the power checks
+# after them; any of them failing fails the target. make signoff-1.2.1
+# signs off release 1.2.1 (the metal-only change on 1.2's database, its own
+# checks and signoff/r2c_eco.toml) and make signoff-1.2 release 1.2, each
+# as it was released. SIGNOFF_FLAGS=--record writes runs/signoff.csv from a
+# whole run.
 SIGNOFF_FLAGS ?=
 
 signoff: finish
+	$(MAKE) --no-print-directory grade-start grade-finish grade-views cases-built
+	mkdir -p $(GRADE_CHECKS)
+	checks=0; $(MAKE) --no-print-directory grade-final-checks > $(GRADE_CHECKS)/final_checks.txt 2>&1 || checks=1; \
+	grep -E "^grade-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(GRADE_CHECKS)/final_checks.txt; \
+	verdict=0; $(PIN) signoff run signoff/r2c_1g.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
+	$(MAKE) --no-print-directory grade-power > $(GRADE_CHECKS)/power_checks.txt 2>&1 || checks=1; \
+	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)|sram_clock_on at 1|^grade-power:" \
+	  $(GRADE_CHECKS)/power_checks.txt; \
+	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
+	[ $$checks = 0 ] && [ $$verdict = 0 ]
+
+signoff-1.2.1: finish
 	$(MAKE) --no-print-directory eco-source eco-synth eco-layout eco-finish eco-picture eco-views cases-built
 	checks=0; $(MAKE) --no-print-directory -k eco-final-checks > $(ECO_REPORTS)/final_checks.txt 2>&1 || checks=1; \
 	grep -E "^(slvt_count|utilization|hold_buffers|check_views|views-check-bad|eco-[a-z-]*|xcheck|sram_clocks netlist|read_revision netlist|bad [a-z]*|scan-flush|scan-capture|check_floorplan|check_spares):|insertion|row bank|core_clk: (PASS|FAIL)|^bit D|^gate test enables" \
