@@ -25,6 +25,13 @@ The r21 row signed release 1.2.1 off again, on the same layout, with the
 testbench for a drifting clock phase. The r22 row is the first placed trial of release 1.3, the 1 GHz grade, taken
 through the clock tree and its repair at 1,000 ps, with wires estimated from
 placement; its figures are at SS in func only.
+The r23 row is the first routed layout of the grade, judged by a whole
+sign-off run that failed only the record, and its figures are that run's.
+The r24 row is a trial of more SRAM clock sizing rounds, which was not
+kept, and the r25 row is r23's layout with the hold-buffer stage. Neither
+was signed off, so their rows give the flow's own figures of the final
+database on extracted wires in func (WNS and TNS at SS, hold at FF), and
+their DRC column counts the router's markers.
 The power breakdown of 1.0, the baseline of release 1.1, is recorded in
 `r13_power_breakdown.rst`_.
 
@@ -55,6 +62,9 @@ r19    sram_clock_on       metal ECO  +49.5   0        +11.3  0          0      
 r20    sram_clock_on       release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r20_release.rst`_
 r21    sram_clock_on       release    +49.5   0        +11.3  0          0       core 189.6 x 285.1 um, 53.4 %     `r21_drifting_phase_bench.rst`_
 r22    1 GHz grade         cts        -6.8    -6.8     +34.8  n/a        n/a     core 189.6 x 285.1 um, 52.3 %     `r22_1g_placed_trial.rst`_
+r23    1 GHz grade         sign-off   +23.4   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r23_1g_first_route.rst`_
+r24    1 GHz grade         GDS        +29.1   0        +15.0  0          0       core 189.6 x 285.1 um             `r24_sram_clock_rounds.rst`_
+r25    1 GHz grade         GDS        +35.3   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r25_hold_stage.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -79,6 +89,9 @@ r22    1 GHz grade         cts        -6.8    -6.8     +34.8  n/a        n/a    
 .. _r20_release.rst: r20_release.rst
 .. _r21_drifting_phase_bench.rst: r21_drifting_phase_bench.rst
 .. _r22_1g_placed_trial.rst: r22_1g_placed_trial.rst
+.. _r23_1g_first_route.rst: r23_1g_first_route.rst
+.. _r24_sram_clock_rounds.rst: r24_sram_clock_rounds.rst
+.. _r25_hold_stage.rst: r25_hold_stage.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -95,6 +108,8 @@ r13    2,700         +51.8 ps     280.6 ps, 26.5 ps   169.7 ps, 17.9 ps   RVT 90
 r15    3,234         +61.7 ps     319.6 ps, 55.0 ps   191.4 ps, 28.3 ps   RVT 93.3 %, LVT 6.7 %   52.1 %, 53.2 %
 r17    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
 r20    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
+r23    4,167         +24.5 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
+r25    4,145         +41.4 ps     not run             not run             RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
@@ -106,5 +121,7 @@ wires, with the clock gates orange, in ``r15_cells.png``. Release 1.2's
 (r17) are in ``r17_routed.png`` and ``r17_cells.png``, where the spare
 clusters are green and the metal revision bits purple. Release 1.2.1's
 (r20) are in ``r20_routed.png`` and ``r20_eco_cells.png``, where the 36 used
-spare cells and the new wire of metal revision 1 are black. The gate-level reset
-failure of r09 is traced in ``gatesim_core_reset.rst``.
+spare cells and the new wire of metal revision 1 are black. The 1 GHz
+grade's placed trial (r22) is in ``r22_placed.png``, and its routed layout
+with the hold-buffer stage (r25) in ``r25_routed.png`` and ``r25_cells.png``.
+The gate-level reset failure of r09 is traced in ``gatesim_core_reset.rst``.
