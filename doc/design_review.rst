@@ -549,8 +549,9 @@ section 11), was reviewed in the same way, by reading only, against the
 requirements and the plan. A trial of the testbench at 1,000 ps on the
 patched RTL was run beside it. The plan was corrected before work started.
 The table below lists the findings with the runs that judge them: r21, the
-sign-off of release 1.2.1 again with the testbench for a drifting phase, and
-r22, the first placed trial of the grade.
+sign-off of release 1.2.1 again with the testbench for a drifting phase,
+r22, the first placed trial of the grade, r23, its first routed layout with
+a whole sign-off run, and r25, the same layout with the hold-buffer stage.
 
 .. list-table::
    :header-rows: 1
@@ -609,11 +610,19 @@ r22, the first placed trial of the grade.
        layout (W1 -47.9, W2 -79.3 ps), and equal slack in both stages would
        need the macro clock about 16 ps later, which the hold margin at the
        macro inputs pays for.
-     - W1, W2 and the macro-input hold at SS and FF in every 1.3 run record.
+     - W1 and W2 at SS, each row bank's clock against its walker at SS and
+       FF (clock report) and the macro-input hold at SS and FF, in every 1.3
+       run record.
      - r22 after the clock tree, on placement estimates: W1 +26.0 ps and W2
        +0.5 ps at SS, every row bank clocked 19.4 to 41.1 ps after its
        walker at SS and 6.4 to 17.2 ps at FF, hold +34.8 ps at SS and
-       +10.5 ps at FF. The macro-input hold at FF alone is not yet reported.
+       +10.5 ps at FF. r23, routed: W1 +51.5 ps and W2 +24.5 ps, every row
+       bank 13.6 to 40.0 ps after its walker at SS and 2.3 to 16.0 ps at FF
+       (clock report passing), macro-input hold by sign-off's timing
+       +72.4 ps at SS and +19.7 ps at FF (a row bank's write data), +26.4 ps
+       at FF on a row-bank address from a walker. r25: W1 +51.5 ps and W2
+       +41.4 ps, hold +14.1 ps at FF over the block; its clock report and
+       macro-input hold were not run again.
    * - G4
      - A row-bank address bit such as the low one passes from the walker
        registers through one gate and the steering mux, so it needs hold
@@ -623,8 +632,19 @@ r22, the first placed trial of the grade.
      - Hold delay is forbidden only on segments that a setup-critical path
        shares, and allowed on branches of the loop that carry none.
      - The hold buffers within 100 ps of the setup limit, with their paths,
-       in every 1.3 run record (``grade/path_classes.tcl``).
+       in every 1.3 run record (``grade/path_classes.tcl``). From r25 the
+       hold stage (``grade/hold_moves.tcl``) removes, before the ECO's
+       repair, each hold buffer within 40 ps of the limit that hold can do
+       without.
      - r22: 301 of 2,775 hold buffers within 100 ps of the setup limit, 71
        of them on W2 paths, three on the W2 path of +0.5 ps (81.4 ps), one
-       on a segment that banks 0 and 4 share. Closure moves them; not yet
-       met.
+       on a segment that banks 0 and 4 share. r23, routed: 488 of 4,167
+       within 100 ps (109 W2, 317 ingest, 58 column buffer, 4 others), 2
+       within 25 ps, both on the W2 path of +24.5 ps, on a segment that
+       banks 3 and 7 share. r25: the stage removed 31 (23 on row-bank
+       addresses, 8 on ingest paths), leaving 460 of 4,145 within 100 ps
+       (88 W2, 310 ingest, 58 column buffer, 4 others) and none within
+       40.5 ps, so none within 25 ps, with W2 at +41.4 ps. Met on the own
+       timing of r25. Sign-off's timing of r23 puts an ingest path with two
+       hold buffers at +23.4 ps (+33.7 ps on the own timing), and sign-off
+       was not run on r25.
