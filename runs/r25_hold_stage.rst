@@ -17,10 +17,10 @@ repair, on extracted wires at SS and FF in one session. A hold buffer whose
 worst setup path comes within 40 ps of the limit is removed where the hold
 paths through it keep 15 ps without its delay. Its nets are then routed
 again (incremental global route, then detailed route), and the stage
-repeats, at most three times, until nothing more can go. The limit stands 15 ps above the 25 ps
-that makes a path setup-critical, because the ECO's repair and the
-extracted wires of the merged nets move slacks by a few ps. The ECO then
-repairs what hold is left, as before.
+repeats, at most three times, until nothing more can go. The limit stands 15
+ps above the 25 ps that makes a path setup-critical, because the ECO's
+repair and the extracted wires of the merged nets move slacks by a few ps.
+The ECO then repairs what hold is left, as before.
 
 ``make CPUS=12-14 THREADS=8 grade-finish`` ran with the stage of commit
 c3f1538, with every other input as in r23, in 7.6 minutes. Commit be82223
@@ -92,9 +92,9 @@ SLVT, clock cells not LVT                 0, 0                0, 0
 Router markers                            0                   0
 ========================================  ==================  ==================
 
-No hold buffer of r25 lies within 40.5 ps of the setup limit, so none sits
-on a segment of a path within 25 ps. The closest are three on walk
-control's ``job_read_q[8]`` to bank 6, and the W2 path itself now runs to
+The closest hold buffers of r25 lie 40.5 ps from the setup limit, so none
+sits on a segment of a path within 25 ps. They are three on walk control's
+``job_read_q[8]`` to bank 6, and the W2 path itself now runs to
 bank 3's address bit 7, past three hold buffers that the stage left because
 its slack is above 40 ps::
 
