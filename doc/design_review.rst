@@ -643,7 +643,7 @@ a whole sign-off run, and r25, the same layout with the hold-buffer stage.
        within 25 ps, both on the W2 path of +24.5 ps, on a segment that
        banks 3 and 7 share. r25: the stage removed 31 (23 on row-bank
        addresses, 8 on ingest paths), leaving 460 of 4,145 within 100 ps
-       (88 W2, 310 ingest, 58 column buffer, 4 others) and none within
+       (88 W2, 310 ingest, 58 column buffer, 4 others), the closest at
        40.5 ps, so none within 25 ps, with W2 at +41.4 ps. Met on the own
        timing of r25. Sign-off's timing of r23 puts an ingest path with two
        hold buffers at +23.4 ps (+33.7 ps on the own timing), and sign-off
