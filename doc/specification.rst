@@ -799,3 +799,71 @@ loop's cones and the walkers near their banks for W1 and W2, balanced leaves
 and driver sizing for the bank queues before any RTL change, and synthesis at
 the 1,000 ps clock. Every hold buffer left on a path within 100 ps of the
 setup limit is reported with its path.
+
+11.4 Closure
+------------
+
+The grade closed without an RTL change. Synthesis at 1,000 ps and the
+layout with release 1.2's floorplan, settings and hooks brought every path
+class to zero failing endpoints on extracted wires, and a hold stage after
+routing keeps hold delay off setup-critical segments. The table below gives
+the classes that failed on the placed trial (run r22) and the final
+database of run r25, in ``func`` at SS.
+
+=====================================  =======================  ============
+Class or path                          Placed trial, r22        Routed, r25
+=====================================  =======================  ============
+Ingest (row input)                     14 failing, -106.3 ps    0 failing
+Column buffer, bank queue entries      48 failing, -15.2 ps     0 failing
+Walker registers                       3 failing, -46.5 ps      0 failing
+Reset assertion to ``col_tvalid``      -6.8 ps after the tree   +60.5 ps
+W1, W2                                 +51.6, +64.3 ps          +51.5,
+                                                                +41.4 ps
+Setup, whole block                     -106.3 ps                +35.3 ps
+=====================================  =======================  ============
+
+The flow's repair after the clock tree closed the ingest, queue and walker
+classes on placement estimates (run r22). The reset path to ``col_tvalid``,
+which the 1,000 ps bound and the 445 ps output budget leave 555 ps, missed
+on those estimates and passes on extracted wires. The worst setup path of
+run r25 ends in a bank queue entry of the column buffer.
+
+A hold buffer is setup-critical when its worst setup path lies within 25 ps
+of the limit. After routing and before the ECO's repair, a stage removes
+every hold buffer whose worst setup path lies within 40 ps of the limit and
+whose hold paths keep 15 ps without its delay, routes its nets again
+and repeats until none can go. The 15 ps between the two margins covers
+the slack that the repair and the rerouted nets move. In run r25 the stage
+removed 31 hold buffers and kept 9 that hold needs. The closest of the
+4,145 left lies 40.5 ps from the limit, and W2 rose from +24.5 ps (run r23)
+to +41.4 ps.
+
+The table below gives the clock figures of run r23 on extracted wires,
+whose tree and routes run r25 shares. Every row bank is clocked after its
+walker's registers.
+
+===============================  ===========  ===========
+Figure                           SS           FF
+===============================  ===========  ===========
+``core_clk`` insertion delay     329.3 ps     198.0 ps
+Skew over all sinks              60.1 ps      30.7 ps
+Skew over flops                  31.8 ps      17.4 ps
+Row banks after their walkers    13.6 to      2.3 to
+                                 40.0 ps      16.0 ps
+===============================  ===========  ===========
+
+Run r25 holds 4,145 hold buffers against 3,163 in release 1.2. After the
+tree the grade has 2,775 against 1,710 in release 1.2's tree, and 888 of the
+1,065 more are on SRAM write data and address pins. Their cause is the SRAM
+clocks, which end 20.4 to 55.8 ps after their reference registers on
+placement estimates (16.1 to 34.9 ps in release 1.2), so that the hold need
+at every input of a late SRAM grows by the same amount. Forty rounds of the
+SRAM clock sizing instead of twelve (run r24) gave 953 fewer hold buffers
+but clocked row banks up to 29.3 ps before their walkers and raised the
+skew to 88.2 ps, so the count stays as it is.
+
+The whole sign-off run of run r23, on the layout without the hold stage,
+passed every check but the record, with +23.4 ps of setup and +14.1 ps of
+hold over every corner and mode, 116.3 mW against the limit of 133.3 mW,
+a static drop of 2.46 % on VDD and 2.25 % on VSS, and no SLVT cell. Run
+r25's layout has 79.7 % RVT and 20.3 % LVT cells and was not signed off.
