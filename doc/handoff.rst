@@ -16,6 +16,8 @@ of run r17 (release 1.2), printed by ``make handoff-tables``. Release 1.2.1
 (run r20) changes only the metal layers and the connections of 36 spare
 cells that 1.2 already placed, and its Vt mix, clock arrivals and power at
 ``sram_clock_on`` = 0 came out equal; section 8 gives what it changes.
+Release 1.3, the 1 GHz grade, is laid out anew, and section 9 gives its
+figures.
 
 2 Vt mix
 ========
@@ -247,3 +249,55 @@ The walker strip's small clusters c1r1 to c1r4 have no ``AO22`` and no
 their ``NAND2`` and inverters or from c1r5. The used spare flop
 ``spare_c2r7_dffhqnx1_r_20`` is clocked from its own tree leaf, as placed in
 1.2, and is the only functional flop off the scan chains.
+
+9 Release 1.3
+=============
+
+Release 1.3 is release 1.2.1's function with ``core_clk`` at 1,000 ps,
+synthesized and laid out anew in 1.2's outline, pins and pin order
+(specification, section 11). Its views were written from the final database
+of run r25. The clock figures below come from the clock report of run r23,
+whose tree and routes r25 shares, and the power from r23's sign-off run.
+
+The table below gives the Vt mix of r25's final database against release
+1.2's, counted over every cell but fill, tap and macros. The limit on SLVT
+is 0. The 1,066 clock cells of r25 are all LVT.
+
+=====================  ==================  ==================
+Cells                  Release 1.2 (r17)   Release 1.3 (r25)
+=====================  ==================  ==================
+RVT                    90,986 (89.0 %)     80,710 (79.7 %)
+LVT                    11,248 (11.0 %)     20,587 (20.3 %)
+SLVT                   0                   0
+All                    102,234             101,297
+Hold buffers           3,163               4,145
+=====================  ==================  ==================
+
+The hold buffers of r25 are 275 on scan links, 480 on SRAM inputs and
+3,390 on functional paths, 345.1 um2 in all. A stage after routing takes
+out every one that sits on a setup-critical segment and that hold does
+without (specification, section 11.4).
+
+The table below gives the arrival of ``core_clk`` at its sinks in run r23,
+measured as in section 3. The SRAM clock pins are estimates for the same
+reason.
+
+======  ==========================  ======  ============  ============  ===========
+Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
+======  ==========================  ======  ============  ============  ===========
+SS      flops                       22,161         269.2         301.0         31.8
+SS      SRAM clock pins (estimate)      19         295.7         329.3         33.6
+SS      all sinks (estimate)        22,180         269.2         329.3         60.1
+FF      flops                       22,161         167.3         184.7         17.4
+FF      SRAM clock pins (estimate)      19         176.4         198.0         21.6
+FF      all sinks (estimate)        22,180         167.3         198.0         30.7
+======  ==========================  ======  ============  ============  ===========
+
+Each row-buffer bank is clocked after the mean of its walker's registers, by
+13.6 to 40.0 ps at SS and 2.3 to 16.0 ps at FF.
+
+The block draws 116.3 mW in ``func`` at TT on the reference workload in run
+r23, against the limit of 133.3 mW, of which 81.0 mW is in the macros. The
+figure rests on the SRAMs' typical-only Liberty and is an estimate. The
+power breakdown by unit and the power with ``sram_clock_on`` at 1 were not
+run for the grade, and r25's layout was not signed off.
