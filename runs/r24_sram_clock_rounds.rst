@@ -69,10 +69,10 @@ The trial had 953 fewer hold buffers, 130 fewer of them near the setup
 limit, with W1 and W2 a little higher and setup at SS 6.2 ps lower. Its
 tree misses the skew limit of 80 ps, and it clocks banks 0, 2, 4 and 6 up
 to 29.3 ps before their walkers, which the plan forbids because an early
-bank clock takes its lead from W2 (design review S5 and G3). The rounds went back to 12. The hold-buffer count stays
-an open item with a known cause, the placement of the SRAM clocks, and the
-kept measure against hold delay on setup-critical segments is the hold
-stage of run r25.
+bank clock takes its lead from W2 (design review S5 and G3). The rounds
+were set back to 12. The hold-buffer count stays an open item with a known
+cause, the placement of the SRAM clocks, and the kept measure against hold
+delay on setup-critical segments is the hold stage of run r25.
 
 3 Not done
 ==========

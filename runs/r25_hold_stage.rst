@@ -17,8 +17,8 @@ repair, on extracted wires at SS and FF in one session. A hold buffer whose
 worst setup path comes within 40 ps of the limit is removed where the hold
 paths through it keep 15 ps without its delay. Its nets are then routed
 again (incremental global route, then detailed route), and the stage
-repeats, at most three times, until nothing more can go. The limit stands 15
-ps above the 25 ps that makes a path setup-critical, because the ECO's
+repeats, at most three times, until nothing more can go. The limit stands
+15 ps above the 25 ps that makes a path setup-critical, because the ECO's
 repair and the extracted wires of the merged nets move slacks by a few ps.
 The ECO then repairs what hold is left, as before.
 
