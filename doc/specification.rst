@@ -862,7 +862,7 @@ SRAM clock sizing instead of twelve (run r24) gave 953 fewer hold buffers
 but clocked row banks up to 29.3 ps before their walkers and raised the
 skew to 88.2 ps, so the count stays as it is.
 
-The whole sign-off run of run r23, on the layout without the hold stage,
+Run r23's whole sign-off run, on the layout without the hold stage,
 passed every check but the record, with +23.4 ps of setup and +14.1 ps of
 hold over every corner and mode, 116.3 mW against the limit of 133.3 mW,
 a static drop of 2.46 % on VDD and 2.25 % on VSS, and no SLVT cell. Run
