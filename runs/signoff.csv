@@ -22,6 +22,29 @@ r2c,setup_slack_ns,0.049471
 r2c,synth_cells,88350
 r2c,timed_endpoints,92380
 r2c,wire_length_um,963956
+r2c_1g,bench_cycles_per_row,4
+r2c_1g,bench_reads_per_row,8
+r2c_1g,bench_window_control_first_okay_ps,3
+r2c_1g,bench_window_control_last_error_ps,-3
+r2c_1g,bench_window_descriptor_first_okay_ps,11
+r2c_1g,bench_window_descriptor_last_error_ps,-3
+r2c_1g,bench_window_group_first_okay_ps,3
+r2c_1g,bench_window_group_last_error_ps,-3
+r2c_1g,bench_window_read_first_okay_ps,3
+r2c_1g,bench_window_read_last_error_ps,-3
+r2c_1g,cell_area_um2,16547.3
+r2c_1g,core_area_um2,54072.4
+r2c_1g,die_area_um2,56142.1
+r2c_1g,excepted_endpoints,8344
+r2c_1g,exceptions,7
+r2c_1g,hold_slack_ns,0.014087
+r2c_1g,max_delays_ns,1
+r2c_1g,period_ns,1
+r2c_1g,power_mw,116.332
+r2c_1g,setup_slack_ns,0.033878
+r2c_1g,synth_cells,86791
+r2c_1g,timed_endpoints,92403
+r2c_1g,wire_length_um,905671
 r2c_eco,bench_cycles_per_row,4
 r2c_eco,bench_reads_per_row,8
 r2c_eco,bench_window_control_first_okay_ps,3
