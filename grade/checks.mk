@@ -359,6 +359,7 @@ grade-power:
 	@status=0; \
 	$(MAKE) --no-print-directory -k power-breakdown power-breakdown-bad POWER_ODB=$(GRADE_RESULTS)/6_final.odb \
 	  POWER_DIR=$(GRADE_SIGNOFF) POWER_REPORT=$(GRADE_CHECKS)/power_breakdown.txt POWER_BAD=$(GRADE_CHECKS)/power_bad \
+	  POWER_LIMITS=signoff/r2c_1g.limits.toml \
 	  || status=1; \
 	$(PIN) signoff run signoff/r2c_1g.toml --only power -D power_run="test=workload +sram_clock_on=1" $(GRADE_SIGNOFF_FLAGS) \
 	  -j $(THREADS) --out $(GRADE_POWER_ON) > $(GRADE_CHECKS)/power_clock_on.txt 2>&1 || status=1; \

@@ -4,13 +4,14 @@
 POWER_ODB    ?= $(RESULTS)/6_final.odb
 POWER_DIR    ?= $(BUILD)/signoff/r2c
 POWER_REPORT ?= $(REPORTS)/power_breakdown.txt
+POWER_LIMITS ?= signoff/r2c.limits.toml
 POWER_BAD    := $(BUILD)/power_bad
 
 .PHONY: power-breakdown power-breakdown-bad
 
 power-breakdown:
 	@mkdir -p $(dir $(POWER_REPORT))
-	R2C_ODB=$(POWER_ODB) R2C_POWER_DIR=$(POWER_DIR) R2C_REPORT=$(POWER_REPORT) \
+	R2C_ODB=$(POWER_ODB) R2C_POWER_DIR=$(POWER_DIR) R2C_REPORT=$(POWER_REPORT) R2C_LIMITS=$(POWER_LIMITS) \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/power_breakdown.tcl
 
 #------------------------------------------------------------------------------
@@ -25,7 +26,7 @@ power-breakdown-bad:
 	  || { echo "power-breakdown-bad: FAIL, no inputs in $(POWER_DIR)"; exit 1; }
 	@! cmp -s $(POWER_DIR)/power/instances.tsv $(POWER_BAD)/power/instances.tsv \
 	  || { echo "power-breakdown-bad: FAIL, row 1000 was not truncated"; exit 1; }
-	@R2C_ODB=$(POWER_ODB) R2C_POWER_DIR=$(POWER_BAD) R2C_REPORT=$(POWER_BAD)/power_breakdown.txt \
+	@R2C_ODB=$(POWER_ODB) R2C_POWER_DIR=$(POWER_BAD) R2C_REPORT=$(POWER_BAD)/power_breakdown.txt R2C_LIMITS=$(POWER_LIMITS) \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/power_breakdown.tcl > $(POWER_BAD)/power_breakdown.log 2>&1; \
 	status=$$?; grep FAIL $(POWER_BAD)/power_breakdown.log; \
 	if [ $$status -ne 0 ] && grep -q "FAIL unparsed line: .*instances.tsv line 1000: 5 fields" $(POWER_BAD)/power_breakdown.log; then \

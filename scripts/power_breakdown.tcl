@@ -1,9 +1,9 @@
 #==============================================================================
 # power_breakdown.tcl : sign-off power by class, unit and clock gate
 #==============================================================================
-# R2C_ODB=DB R2C_POWER_DIR=RUN R2C_REPORT=FILE, run by make power-breakdown
-# (in the place-and-route tool). The figures are sign-off's own, summed here
-# and never recomputed.
+# R2C_ODB=DB R2C_POWER_DIR=RUN R2C_REPORT=FILE [R2C_LIMITS=signoff/r2c.limits.toml],
+# run by make power-breakdown (in the place-and-route tool). The figures are
+# sign-off's own, summed here and never recomputed.
 
 if {[info exists ::env(R2C_ROOT)]} {
   set root $::env(R2C_ROOT)
@@ -720,7 +720,8 @@ if {abs($table_mw - $sram_mw - $cells_signoff) > 1e-6} {
 
 # Sign-off adds an estimate per macro type on top of the SRAM rows. The
 # limits file holds that estimate, and may have changed since the run.
-set limits_file $root/signoff/r2c.limits.toml
+set limits_name [expr {[info exists ::env(R2C_LIMITS)] ? $::env(R2C_LIMITS) : "signoff/r2c.limits.toml"}]
+set limits_file $root/$limits_name
 set estimate ""
 if {[file isfile $limits_file]} {
   set macro_mw {}
@@ -757,7 +758,7 @@ if {$block_start} {
 }
 say "          report.json, power figures"
 if {$estimate ne ""} {
-  say "          signoff/r2c.limits.toml, power.macro_mw"
+  say "          $limits_name, power.macro_mw"
 }
 say ""
 paragraph "Power is sign-off's, at the TT corner with its reference workload, in
