@@ -83,13 +83,12 @@ grade-cts: grade-place
 	$(GRADE_ORFS) cts
 	$(MAKE) --no-print-directory grade-cts-timing
 
-# The clock report reads 1.2's func SDC, which differs from the grade's only
-# in periods and bounds, not in the insertion, skew or order of the clocks.
-# Every report is written before a failed one fails the target.
+# The clock report reads the grade's func SDC. Every report is written
+# before a failed one fails the target.
 grade-cts-timing: $(LIBRARY_LISTS)
 	status=0; \
 	$(MAKE) --no-print-directory -k cts-timing clock-report slvt-count hold-buffers $(GRADE_VARS) \
-	  CHECK_ODB=$(GRADE_RESULTS)/4_cts.odb || status=1; \
+	  CHECK_ODB=$(GRADE_RESULTS)/4_cts.odb CLOCK_SDC=constraints/r2c_1g_func.sdc || status=1; \
 	$(MAKE) --no-print-directory grade-classes GRADE_STAGE=cts || status=1; \
 	exit $$status
 
