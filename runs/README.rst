@@ -32,6 +32,8 @@ kept, and the r25 row is r23's layout with the hold-buffer stage. Neither
 was signed off, so their rows give the flow's own figures of the final
 database on extracted wires in func (WNS and TNS at SS, hold at FF), and
 their DRC column counts the router's markers.
+The r26 row is release 1.3, r25's layout rebuilt in a fresh clone and
+signed off, and its figures are that sign-off run's.
 The power breakdown of 1.0, the baseline of release 1.1, is recorded in
 `r13_power_breakdown.rst`_.
 
@@ -65,6 +67,7 @@ r22    1 GHz grade         cts        -6.8    -6.8     +34.8  n/a        n/a    
 r23    1 GHz grade         sign-off   +23.4   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r23_1g_first_route.rst`_
 r24    1 GHz grade         GDS        +29.1   0        +15.0  0          0       core 189.6 x 285.1 um             `r24_sram_clock_rounds.rst`_
 r25    1 GHz grade         GDS        +35.3   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r25_hold_stage.rst`_
+r26    1 GHz grade         release    +33.9   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r26_1g_release.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -92,10 +95,13 @@ r25    1 GHz grade         GDS        +35.3   0        +14.1  0          0      
 .. _r23_1g_first_route.rst: r23_1g_first_route.rst
 .. _r24_sram_clock_rounds.rst: r24_sram_clock_rounds.rst
 .. _r25_hold_stage.rst: r25_hold_stage.rst
+.. _r26_1g_release.rst: r26_1g_release.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
 skew over every flop and the 19 SRAM clock pins, W2 at SS in func mode).
+The clock figures of r25 come from the clock report of r26, whose final
+database is r25's.
 
 =====  ============  ===========  ==================  ==================  ======================  ===============
 Run    Hold buffers  W2 slack     core_clk SS         core_clk FF         Vt mix (logic cells)    Utilization
@@ -109,7 +115,7 @@ r15    3,234         +61.7 ps     319.6 ps, 55.0 ps   191.4 ps, 28.3 ps   RVT 93
 r17    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
 r20    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
 r23    4,167         +24.5 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
-r25    4,145         +41.4 ps     not run             not run             RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
+r25    4,145         +41.4 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
@@ -123,5 +129,6 @@ clusters are green and the metal revision bits purple. Release 1.2.1's
 (r20) are in ``r20_routed.png`` and ``r20_eco_cells.png``, where the 36 used
 spare cells and the new wire of metal revision 1 are black. The 1 GHz
 grade's placed trial (r22) is in ``r22_placed.png``, and its routed layout
-with the hold-buffer stage (r25) in ``r25_routed.png`` and ``r25_cells.png``.
+with the hold-buffer stage (r25), which release 1.3 (r26) keeps, in
+``r25_routed.png`` and ``r25_cells.png``.
 The gate-level reset failure of r09 is traced in ``gatesim_core_reset.rst``.
