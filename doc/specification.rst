@@ -807,8 +807,9 @@ The grade closed without an RTL change. Synthesis at 1,000 ps and the
 layout with release 1.2's floorplan, settings and hooks brought every path
 class to zero failing endpoints on extracted wires, and a hold stage after
 routing keeps hold delay off setup-critical segments. The table below gives
-the classes that failed on the placed trial (run r22) and the final
-database of run r25, in ``func`` at SS.
+the classes that failed on the placed trial (run r22) and on the final
+database of run r25, in ``func`` at SS. Run r26 built the release in a
+fresh clone and gave the same final database.
 
 =====================================  =======================  ============
 Class or path                          Placed trial, r22        Routed, r25
@@ -825,8 +826,10 @@ Setup, whole block                     -106.3 ps                +35.3 ps
 The flow's repair after the clock tree closed the ingest, queue and walker
 classes on placement estimates (run r22). The reset path to ``col_tvalid``,
 which the 1,000 ps bound and the 445 ps output budget leave 555 ps, missed
-on those estimates and passes on extracted wires. The worst setup path of
-run r25 ends in a bank queue entry of the column buffer.
+on those estimates and passes on extracted wires. On the flow's timing the
+worst setup path of the release ends in a bank queue entry of the column
+buffer. On sign-off's timing it is an ingest path from ``row_tvalid`` at
++33.9 ps (run r26).
 
 A hold buffer is setup-critical when its worst setup path lies within 25 ps
 of the limit. After routing and before the ECO's repair, a stage removes
@@ -836,10 +839,13 @@ and repeats until none can go. The 15 ps between the two margins covers
 the slack that the repair and the rerouted nets move. In run r25 the stage
 removed 31 hold buffers and kept 9 that hold needs. The closest of the
 4,145 left lies 40.5 ps from the limit, and W2 rose from +24.5 ps (run r23)
-to +41.4 ps.
+to +41.4 ps. By sign-off's timing of the release no path lies within 25 ps
+of its limit either. Its worst path passes two hold buffers, which the stage
+left because the flow's timing puts that path at +44.0 ps.
 
-The table below gives the clock figures of run r23 on extracted wires,
-whose tree and routes run r25 shares. Every row bank is clocked after its
+The table below gives the clock figures of the release from the clock
+report of run r26 on extracted wires. They equal those of run r23, whose
+tree and routes the release shares. Every row bank is clocked after its
 walker's registers.
 
 ===============================  ===========  ===========
@@ -852,7 +858,7 @@ Row banks after their walkers    13.6 to      2.3 to
                                  40.0 ps      16.0 ps
 ===============================  ===========  ===========
 
-Run r25 holds 4,145 hold buffers against 3,163 in release 1.2. After the
+The release holds 4,145 hold buffers against 3,163 in release 1.2. After the
 tree the grade has 2,775 against 1,710 in release 1.2's tree, and 888 of the
 1,065 more are on SRAM write data and address pins. Their cause is the SRAM
 clocks, which end 20.4 to 55.8 ps after their reference registers on
@@ -862,8 +868,9 @@ SRAM clock sizing instead of twelve (run r24) gave 953 fewer hold buffers
 but clocked row banks up to 29.3 ps before their walkers and raised the
 skew to 88.2 ps, so the count stays as it is.
 
-Run r23's whole sign-off run, on the layout without the hold stage,
-passed every check but the record, with +23.4 ps of setup and +14.1 ps of
-hold over every corner and mode, 116.3 mW against the limit of 133.3 mW,
-a static drop of 2.46 % on VDD and 2.25 % on VSS, and no SLVT cell. Run
-r25's layout has 79.7 % RVT and 20.3 % LVT cells and was not signed off.
+Release 1.3 was signed off in run r26 with every check passing, at
++33.9 ps of setup and +14.1 ps of hold over every corner and mode,
+116.3 mW against the limit of 133.3 mW, a static drop of 2.46 % on VDD and
+2.25 % on VSS, and no SLVT cell, with 79.7 % RVT and 20.3 % LVT cells. Run
+r23's sign-off, on the layout without the hold stage, had found +23.4 ps of
+setup and the same hold, power and drop.
