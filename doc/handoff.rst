@@ -255,16 +255,16 @@ their ``NAND2`` and inverters or from c1r5. The used spare flop
 
 Release 1.3 is release 1.2.1's function with ``core_clk`` at 1,000 ps,
 synthesized and laid out anew in 1.2's outline, pins and pin order
-(specification, section 11). Its views were written from the final database
-of run r25. The clock figures below come from the clock report of run r23,
-whose tree and routes r25 shares, and the power from r23's sign-off run.
+(specification, section 11). Its final database is that of run r25, which
+run r26 built again in a fresh clone and signed off. The figures below come
+from r26's own checks and its sign-off run.
 
-The table below gives the Vt mix of r25's final database against release
+The table below gives the Vt mix of the final database against release
 1.2's, counted over every cell but fill, tap and macros. The limit on SLVT
-is 0. The 1,066 clock cells of r25 are all LVT.
+is 0. The 1,066 clock cells of release 1.3 are all LVT.
 
 =====================  ==================  ==================
-Cells                  Release 1.2 (r17)   Release 1.3 (r25)
+Cells                  Release 1.2 (r17)   Release 1.3 (r26)
 =====================  ==================  ==================
 RVT                    90,986 (89.0 %)     80,710 (79.7 %)
 LVT                    11,248 (11.0 %)     20,587 (20.3 %)
@@ -273,14 +273,15 @@ All                    102,234             101,297
 Hold buffers           3,163               4,145
 =====================  ==================  ==================
 
-The hold buffers of r25 are 275 on scan links, 480 on SRAM inputs and
+The hold buffers of release 1.3 are 275 on scan links, 480 on SRAM inputs and
 3,390 on functional paths, 345.1 um2 in all. A stage after routing takes
 out every one that sits on a setup-critical segment and that hold does
 without (specification, section 11.4).
 
-The table below gives the arrival of ``core_clk`` at its sinks in run r23,
+The table below gives the arrival of ``core_clk`` at its sinks in run r26,
 measured as in section 3. The SRAM clock pins are estimates for the same
-reason.
+reason. Run r23, whose tree and routes the release shares, gave the same
+figures.
 
 ======  ==========================  ======  ============  ============  ===========
 Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
@@ -297,7 +298,23 @@ Each row-buffer bank is clocked after the mean of its walker's registers, by
 13.6 to 40.0 ps at SS and 2.3 to 16.0 ps at FF.
 
 The block draws 116.3 mW in ``func`` at TT on the reference workload in run
-r23, against the limit of 133.3 mW, of which 81.0 mW is in the macros. The
+r26, against the limit of 133.3 mW. Of it, 57.3 mW is the specification's
+fixed macro power at full rate at 1 GHz, 23.7 mW the SRAMs' Liberty power
+and 35.3 mW the logic cells (51.5, 21.7 and 32.3 mW in release 1.2). The
 figure rests on the SRAMs' typical-only Liberty and is an estimate. The
-power breakdown by unit and the power with ``sram_clock_on`` at 1 were not
-run for the grade, and r25's layout was not signed off.
+table below gives the power breakdown of r26 by class, without the fixed
+macro power.
+
+=============  =======  =====
+Class          Cells    mW
+=============  =======  =====
+SRAMs          19       23.69
+Flops          22,265   17.11
+Clock tree     1,066    8.07
+Hold buffers   4,145    0.67
+Combinational  73,821   9.44
+All            101,316  58.99
+=============  =======  =====
+
+Of the 2.49 mW of leakage, 2.45 mW is in the SRAMs, 0.026 mW in LVT cells
+and 0.012 mW in RVT cells.
