@@ -315,10 +315,10 @@ Release 1.3 is the 1 GHz grade of release 1.2.1 (specification, section
 reads 0x5232_1201 as in 1.2.1, and ``CONTROL.sram_clock_on`` works as in
 section 6. The outline (193.968 x 289.440 um), every pin's side, layer and
 position, and the pin order are those of release 1.2, which sign-off's
-frozen check held in run r23, so a 1.3 copy takes a 1.2.1 copy's place at
-the top without a change of floorplan or routing. The abstract differs from
-1.2's in its header line only, and the pin order file is equal to 1.2's
-byte for byte. The table below gives what changes for the top.
+frozen check held in the release run r26, so a 1.3 copy takes a 1.2.1
+copy's place at the top without a change of floorplan or routing. The
+abstract differs from 1.2's in its header line only, and the pin order file
+is equal to 1.2's byte for byte. The table below gives what changes for the top.
 
 =============================  =========================  =========================
 Item                           Release 1.2.1              Release 1.3
@@ -329,13 +329,13 @@ Port budgets (section 3)       as given                   unchanged in ps
 Reset bound (section 4)        1,111 ps                   1,000 ps
 Crossings                      1,111 ps                   1,000 ps
 Timing models                  ``views/``                 ``views/release_1.3``
-Power, func at TT              105.5 mW (r17, r20)        116.3 mW (r23)
+Power, func at TT              105.5 mW (r17, r20)        116.3 mW (r26)
 Limit on power                 120.0 mW                   133.3 mW
 =============================  =========================  =========================
 
 The top must time ``core_clk`` at 1,000 ps with the same 33 ps of setup
 and 8 ps of hold uncertainty as before. The table below gives the arrival
-of ``core_clk`` in run r23, measured as in section 2, with the mean at the
+of ``core_clk`` in run r26, measured as in section 2, with the mean at the
 ``core_clk`` port registers from sign-off's clock check, at which the DMA
 and filter engines must clock their stream registers.
 
@@ -349,18 +349,18 @@ FF      167.3 to 184.7          176.4 to 198.0              170.9
 ======  ======================  ==========================  =============================
 
 The insertion delay of ``core_clk`` is 329.3 ps at SS and 198.0 ps at FF,
-with 60.1 ps and 30.7 ps of skew over all sinks. Of the cells of r25's
-final database 79.7 % are RVT and 20.3 % LVT, with no SLVT (*r2c hand-off
+with 60.1 ps and 30.7 ps of skew over all sinks. Of the cells of the final
+database 79.7 % are RVT and 20.3 % LVT, with no SLVT (*r2c hand-off
 note*, section 9).
 
 The block draws 116.3 mW in ``func`` at TT on the reference workload (run
-r23), of which 81.0 mW is in the macros, with ``sram_clock_on`` at 0. The
+r26), of which 81.0 mW is in the macros, with ``sram_clock_on`` at 0. The
 figure with the bit at 1 was not measured for the grade. The static drop of
-run r23 leaves less of the 3 % to the top than 1.2.1 does, as the table
+run r26 leaves less of the 3 % to the top than 1.2.1 does, as the table
 below gives at 0.7 V.
 
 =====  ===============  ===============
-Rail   Block (run r23)  Left to the top
+Rail   Block (run r26)  Left to the top
 =====  ===============  ===============
 VSS    2.25 %           0.75 % (5.3 mV)
 VDD    2.46 %           0.54 % (3.8 mV)
@@ -372,7 +372,9 @@ grade-views`` from the grade's final database into
 abstract, the five timing models (``func`` at SS, TT and FF, ``shift`` at SS
 and FF) and the pin order into ``views/release_1.3/``, where sign-off holds
 them equal to a fresh build, and ``views/`` keeps release 1.2.1's. The
-timing models were written from the final database of run r25. The
-netlist, parasitics, constraints by mode and GDS stay in the build folder.
-The read-back of the 1.3 models against r25's layout (``make views-check``)
-is not recorded, and r25's layout was not signed off.
+timing models were written from the final database of run r25, and run r26
+built the same database in a fresh clone. There sign-off found the files in
+``views/release_1.3/`` equal to the fresh ones, and the read-back of the
+fresh models against the final database stayed within 2.0 ps (largest
+difference 1.44 ps, at SS). The netlist, parasitics, constraints by mode and
+GDS stay in the build folder.
