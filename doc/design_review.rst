@@ -551,7 +551,8 @@ patched RTL was run beside it. The plan was corrected before work started.
 The table below lists the findings with the runs that judge them: r21, the
 sign-off of release 1.2.1 again with the testbench for a drifting phase,
 r22, the first placed trial of the grade, r23, its first routed layout with
-a whole sign-off run, and r25, the same layout with the hold-buffer stage.
+a whole sign-off run, r25, the same layout with the hold-buffer stage, and
+r26, the release, which built r25's layout again and signed it off.
 
 .. list-table::
    :header-rows: 1
@@ -621,8 +622,12 @@ a whole sign-off run, and r25, the same layout with the hold-buffer stage.
        (clock report passing), macro-input hold by sign-off's timing
        +72.4 ps at SS and +19.7 ps at FF (a row bank's write data), +26.4 ps
        at FF on a row-bank address from a walker. r25: W1 +51.5 ps and W2
-       +41.4 ps, hold +14.1 ps at FF over the block; its clock report and
-       macro-input hold were not run again.
+       +41.4 ps, hold +14.1 ps at FF over the block. r26, the release on the
+       same final database: W1 +51.5 ps and W2 +41.4 ps, every row bank
+       13.6 to 40.0 ps after its walker at SS and 2.3 to 16.0 ps at FF
+       (clock report passing), macro-input hold by sign-off's timing
+       +72.4 ps at SS and +19.7 ps at FF (a row bank's write data),
+       +26.0 ps at FF on a row-bank address from a walker.
    * - G4
      - A row-bank address bit such as the low one passes from the walker
        registers through one gate and the steering mux, so it needs hold
@@ -644,7 +649,10 @@ a whole sign-off run, and r25, the same layout with the hold-buffer stage.
        banks 3 and 7 share. r25: the stage removed 31 (23 on row-bank
        addresses, 8 on ingest paths), leaving 460 of 4,145 within 100 ps
        (88 W2, 310 ingest, 58 column buffer, 4 others), the closest at
-       40.5 ps, so none within 25 ps, with W2 at +41.4 ps. Met on the own
-       timing of r25. Sign-off's timing of r23 puts an ingest path with two
-       hold buffers at +23.4 ps (+33.7 ps on the own timing), and sign-off
-       was not run on r25.
+       40.5 ps, so none within 25 ps, with W2 at +41.4 ps. Sign-off's
+       timing of r23 put an ingest path with two hold buffers at +23.4 ps
+       (+33.7 ps on the own timing). r26, the release on r25's final
+       database: sign-off's worst setup path is +33.9 ps, from
+       ``row_tvalid`` to ``u_ingest.skid_q[165]`` through two hold buffers
+       (+44.0 ps on the own timing), so no path lies within 25 ps of its
+       limit. Met on the own timing and on sign-off's timing.
