@@ -30,7 +30,14 @@ then the power breakdown and the power with ``sram_clock_on`` at 1::
   grade-power: PASS
   own checks: PASS
 
-The recorded figures were committed as 778339c. The final DEF has sha256
+The recorded figures were committed as 778339c, and ``signoff run
+signoff/r2c_1g.toml --release`` on that commit, on the same build, gave
+SIGNOFF PASS with 31 checks passed (the record's 25 items included; antenna,
+levels and faults not applicable) in 56 minutes::
+
+  SIGNOFF PASS r2c_1g: 31 passed; not applicable: antenna, levels, faults
+
+The final DEF has sha256
 99369df691e0f87df19a72a558b5e9889d435b443c387b46bcefd413f0003468, and the
 final DEF of r25's working build has the same hash, so the release carries
 r25's layout. Its pictures are ``r25_routed.png`` and ``r25_cells.png`` and
@@ -225,11 +232,32 @@ SRAM macros  19       2.449
 ===========  =======  ============
 
 Sign-off's power check, run again on the same workload with ``CONTROL``
-written 0x3, gave 144.53 mW with 108.85 mW in the macros. Release 1.2.1
-gave 130.79 and 98.1 mW in the same way at 1,111 ps (run r20). The limit
-applies only with the bit at 0.
+written 0x3 (``signoff run signoff/r2c_1g.toml --only power`` with
+``+sram_clock_on=1``), gave 144.53 mW with 108.85 mW in the macros. Release
+1.2.1 gave 130.79 and 98.1 mW in the same way at 1,111 ps (run r20). The
+figure is an estimate and is stated only, because the limit applies with
+the bit at 0.
 
-6 Not done or noticed
+6 Release 1.2.1 at the same head
+================================
+
+``make CPUS=11-14 THREADS=4 CHECK_CPUS=11-14 signoff-1.2.1`` ran in the same
+clone at commit 778339c, beside the ``--release`` run. The ECO's layout had
+been built there before at 8 threads. Its final DEF has sha256
+d0ff2f7340f2a03037795d137649d36bebfc35467b6adaf34c41418c2bcad266, equal to
+r20's, every own check of ``make eco-final-checks`` passed with every bad
+input failing its check, and sign-off passed with the record compared::
+
+  eco-final-checks: PASS
+  PASS  mutants      2 of 2 items passed, 6642 s
+  SIGNOFF PASS r2c_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those of run r21: setup +49.5 ps, hold +11.3 ps and
+105.44 mW, so release 1.2.1 still builds and signs off at the release
+head. CI on a clean clone of c7c44b5 with an empty HOME passed its 11 steps
+in 62 minutes on three cores beside both sign-off runs.
+
+7 Not done or noticed
 =====================
 
 Sign-off's RTL check is not a full proof::
@@ -245,9 +273,11 @@ names release 1.2's flow constraints::
 The grade's flow itself reads ``constraints/r2c_1g_*.sdc`` at 1,000 ps
 (run r22), and the description was left as it is. The power breakdown read
 the fixed macro estimates from release 1.2's limits file, so its line
-"power.macro_mw estimates 51.500 limits, today" is stale. The grade's own
-estimate is 57.34 mW, equal to what sign-off added. The breakdown was since
-changed to read the limits of its own run and was not run again.
+"power.macro_mw estimates 51.500 limits, today" was stale. The grade's own
+estimate is 57.34 mW, equal to what sign-off added. The breakdown now reads
+the limits of its own run (commit c7c44b5), and ``make grade-power`` run
+again on r26's sign-off results gives the line as 57.340 and passes. Its
+other figures are those of section 5.
 
 The hold-buffer count stays higher than release 1.2's, for the cause of
 section 1. By sign-off's timing the worst setup path carries 82.2 ps of hold
@@ -258,6 +288,6 @@ Sign-off's notes also give the equivalence and RTL checks compared with
 ``scan_en`` and ``test_mode`` at 0, ``core_rst_n`` listed as a crossing with
 a reason and not verified, mutants 14 and 16 set aside by rule and redrawn,
 survivors 19 and 28 as in release 1.2.1, and the DRC deck run on 116 of the
-580 windows. The ``--release`` run of ``signoff/r2c_1g.toml`` on commit
-778339c and the sign-off of release 1.2.1 at the same head were still
-running when this record was written.
+580 windows. The power of release 1.2.1 with the bit at 1
+(``make eco-power``) was still running at the same head when this record was
+written and is not part of it.
