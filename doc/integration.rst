@@ -330,6 +330,7 @@ Reset bound (section 4)        1,111 ps                   1,000 ps
 Crossings                      1,111 ps                   1,000 ps
 Timing models                  ``views/``                 ``views/release_1.3``
 Power, func at TT              105.5 mW (r17, r20)        116.3 mW (r26)
+Power with the bit at 1        130.8 mW (r20)             144.5 mW (r26)
 Limit on power                 120.0 mW                   133.3 mW
 =============================  =========================  =========================
 
@@ -354,9 +355,11 @@ database 79.7 % are RVT and 20.3 % LVT, with no SLVT (*r2c hand-off
 note*, section 9).
 
 The block draws 116.3 mW in ``func`` at TT on the reference workload (run
-r26), of which 81.0 mW is in the macros, with ``sram_clock_on`` at 0. The
-figure with the bit at 1 was not measured for the grade. The static drop of
-run r26 leaves less of the 3 % to the top than 1.2.1 does, as the table
+r26), of which 81.0 mW is in the macros, with ``sram_clock_on`` at 0. With
+the bit at 1 it draws 144.5 mW, 108.9 mW of it in the macros, measured as in
+section 6 (run r26). The limit of 133.3 mW applies with the bit at 0 only,
+and the drop was analysed with the bit at 0 only. The static drop of run
+r26 leaves less of the 3 % to the top than 1.2.1 does, as the table
 below gives at 0.7 V.
 
 =====  ===============  ===============
