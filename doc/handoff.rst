@@ -317,4 +317,5 @@ All            101,316  58.99
 =============  =======  =====
 
 Of the 2.49 mW of leakage, 2.45 mW is in the SRAMs, 0.026 mW in LVT cells
-and 0.012 mW in RVT cells.
+and 0.012 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
+144.5 mW on the same workload, 108.9 mW of it in the macros (run r26).
