@@ -868,9 +868,12 @@ SRAM clock sizing instead of twelve (run r24) gave 953 fewer hold buffers
 but clocked row banks up to 29.3 ps before their walkers and raised the
 skew to 88.2 ps, so the count stays as it is.
 
-Release 1.3 was signed off in run r26 with every check passing, at
-+33.9 ps of setup and +14.1 ps of hold over every corner and mode,
-116.3 mW against the limit of 133.3 mW, a static drop of 2.46 % on VDD and
-2.25 % on VSS, and no SLVT cell, with 79.7 % RVT and 20.3 % LVT cells. Run
+Release 1.3 was signed off in run r26 with every check passing, the
+record included, at +33.9 ps of setup and +14.1 ps of hold over every
+corner and mode, 116.3 mW against the limit of 133.3 mW, a static drop of
+2.46 % on VDD and 2.25 % on VSS, and no SLVT cell, with 79.7 % RVT and
+20.3 % LVT cells. With ``sram_clock_on`` at 1 the block draws 144.5 mW.
+Release 1.2.1 signed off again at the same head with its final DEF
+unchanged. Run
 r23's sign-off, on the layout without the hold stage, had found +23.4 ps of
 setup and the same hold, power and drop.
