@@ -580,7 +580,9 @@ r26, the release, which built r25's layout again and signed it off.
        the final ECO DEF equals r20's (d0ff2f73...cad266), and 1.2.1 signs
        off (SIGNOFF PASS, own checks passing); 1.2's bench and gate-level
        simulation pass on the 1.2 build. The grade's copy keeps 1.2.1's RTL
-       byte-for-byte.
+       byte-for-byte. r26, at the release head: the start DEF is 1.2's
+       again, the final ECO DEF equals r20's, and 1.2.1 signs off with its
+       record compared (31 checks, own checks passing).
    * - G2
      - The testbench ran ``hclk`` at exactly twice the ``core_clk`` period at
        900 MHz, so every crossing and reset window met one phase a run. At
