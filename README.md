@@ -8,79 +8,79 @@ leaves. A column builder packs leaf values, list offsets and validity bits
 into 16-word blocks, and a drain sends each block as one packet on a second
 256-bit AXI4-Stream. The schema and the control registers are loaded over a
 32-bit AHB-Lite port. The block is built flat in ASAP7 with RVT and LVT cells
-only (no SLVT), at 900 MHz at the SS corner, with 19 SRAM macros.
+only (no SLVT), at 900 MHz at the SS corner, with 19 SRAM macros. A second
+implementation of the same function, release 1.3, runs at 1 GHz in the same
+outline and pins.
 
-<img src="runs/r20_routed.png" alt="Routed layout of run r20, release 1.2.1" width="240"> <img src="runs/r20_eco_cells.png" alt="Cells of run r20 with the spare cells and new wire of metal revision 1" width="240">
+<img src="runs/r25_routed.png" alt="Routed layout of runs r25 and r26, release 1.3" width="240"> <img src="runs/r25_cells.png" alt="Cells of runs r25 and r26, release 1.3" width="240">
 
-The left picture shows the routed block of run r20 (release 1.2.1) with its
-supply mesh. The right one shows only its cells: the 19 macros (blue, pin
-edge red), the placed standard cells (grey), the 120 clock gates (orange),
-the spare clusters (green), the metal revision bits (purple) and, in black,
-the 36 spare cells and the new wire of metal revision 1.
+The left picture shows the routed block of release 1.3 (runs r25 and r26,
+whose final DEF is the same) with its supply mesh. The right one shows only
+its cells: the 19 macros (blue, pin edge red), the placed standard cells
+(grey), the 120 clock gates (orange), the spare clusters (green) and the
+metal revision bits (purple). Release 1.2.1's pictures are
+`runs/r20_routed.png` and `runs/r20_eco_cells.png`.
 
-**Status: signed off, release 1.2.1; release 1.3 (1 GHz grade) started.**
-Release 1.2.1 is release 1.2 with
-metal revision 1, made in the metal layers only: a new bit `CONTROL[1]`
-(`sram_clock_on`) holds the 19 SRAM clock gates open, and `REVISION` reads
-0x5232_1201. Run r20 (`runs/r20_release.rst`) rebuilt release 1.2 in a fresh
-clone with an empty build folder, checked its final DEF against 1.2's hash,
-made the change and signed it off: `make signoff SIGNOFF_FLAGS=--record` on
-commit a730c05 ended SIGNOFF PASS with the own checks passing, and
-`signoff run signoff/r2c_eco.toml --release` on commit ec43cdc, which adds
-the recorded figures, passed the release bars (SIGNOFF PASS, 31 checks).
-Run r21 (`runs/r21_drifting_phase_bench.rst`) signed 1.2.1 off again in the
-same way with the testbench for a drifting clock phase: `make signoff
-SIGNOFF_FLAGS=--record` on commit 52b8631 ended SIGNOFF PASS with the own
-checks passing, its start and final ECO DEF equal to r20's, and release 1.2's
-bench and gate-level simulation passed with the same testbench.
-Nothing is open in sign-off, so neither `signoff/pending`
-nor `tb/pending` exists. The own views check waives one figure on the
-cautious side (below).
-
-Release 1.3 is the same function at 1 GHz, built from a copy
-(specification, section 11). Its limits (`signoff/r2c_1g.limits.toml`),
-its copy (`make grade-source`), its sign-off configuration
-(`signoff/r2c_1g.toml`, whose lock, design and bench checks run in CI) and a
-first placed trial (run r22, `runs/r22_1g_placed_trial.rst`) are in place;
-its layout is not closed and it is not signed off.
+**Status: signed off, release 1.3 (1 GHz grade) and release 1.2.1.**
+Release 1.3 is release 1.2.1's function with `core_clk` at 1,000 ps,
+synthesized and laid out anew in 1.2's outline, pins and pin order
+(specification, section 11). Run r26 (`runs/r26_1g_release.rst`) built it
+from a fresh clone with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--record` on commit 0aff38d rebuilt release 1.2, checked its
+final DEF against 1.2's hash, laid the grade out and ended SIGNOFF PASS (30
+checks) with the own checks passing. `signoff run signoff/r2c_1g.toml
+--release` on commit 778339c, which adds the recorded figures, passed the
+release bars (SIGNOFF PASS, 31 checks).
+Release 1.2.1 is release 1.2 with metal revision 1, made in the metal layers
+only: a new bit `CONTROL[1]` (`sram_clock_on`) holds the 19 SRAM clock gates
+open, and `REVISION` reads 0x5232_1201. It was signed off by run r20
+(`runs/r20_release.rst`) and again by run r21 with the testbench for a
+drifting clock phase. In run r26, `make signoff-1.2.1` at the same head
+rebuilt it in the same clone with its final ECO DEF equal to r20's; its
+own checks on the ECO's database passed and sign-off ended SIGNOFF PASS (31
+checks).
+Nothing is open in sign-off, so neither `signoff/pending` nor `tb/pending`
+exists. The own views check waives one figure of 1.2.1 on the cautious side
+(below).
 
 ## Targets and results
 
-Each figure names the run that made it. Runs r03 to r22 are recorded in
-`runs/` (table in `runs/README.rst`). Every figure below comes from r20, the
-sign-off of release 1.2.1 on commit a730c05, unless the run column
-names another run. The change is made in the metal layers of release 1.2's
-layout, and its worst slacks, clock arrivals, drop and power at
-`sram_clock_on` = 0 came out equal to r17's.
+Each figure names the run that made it. Runs r03 to r26 are recorded in
+`runs/` (table in `runs/README.rst`). Release 1.3's figures come from r26,
+the sign-off of the 1 GHz grade on commit 0aff38d, and release 1.2.1's from
+r20, the sign-off on commit a730c05, unless a run is named beside them. The
+limits are 1.3's where the two differ (1.2.1's in brackets).
 
-| Target                                | Limit                    | Result                              | Run |
-|---------------------------------------|--------------------------|-------------------------------------|-----|
-| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | r20 |
-| Walker reads per reference row        | 8                        | 8.0                                 | r20 |
-| Testbench runs                        | all pass                 | 12 of 12 (16 items), any clock phase | r21 |
-| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | r21 |
-| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | r21 |
-| Setup and hold, every corner and mode | slack at least 0         | +49.5 ps, +11.3 ps                  | r20 |
-| W1 and W2 (walker and row bank) at SS | slack at least 0         | +65.7 ps, +31.7 ps                  | r20 |
-| core_clk insertion delay, SS and FF   | at most 350 ps           | 316.2 ps, 179.2 ps                  | r20 |
-| core_clk skew, SS and FF              | at most 80 ps            | 67.0 ps, 35.2 ps                    | r20 |
-| SLVT instances                        | 0                        | 0 (RVT 89.0 %, LVT 11.0 %)          | r20 |
-| Starting utilization                  | 52 %                     | 52.5 % (53.4 % final), spares in    | r17 |
-| Outline, frozen at RTL freeze         | die at most 56,142.2 um2 | die 193.968 x 289.440 um, 1.50:1    | r20 |
-| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | r20 |
-| Global-route overflow, router markers | 0                        | 0, 0                                | r20 |
-| Cells after synthesis                 | ceiling 100,000          | 88,350 (1.2's layout), 87,428 (patched copy, read by equivalence) | r17, r20 |
-| Spare cells                           | about 1 % of the logic   | 900 in 40 clusters, 36 used, 864 left | r20 |
-| Spare reach                           | at most 30 um            | 28.0 um                             | r20 |
-| Hold buffers                          | about 3,000 (plan)       | 3,163                               | r20 |
-| Static IR drop, VSS and VDD           | at most 3 %              | 1.21 %, 1.53 %                      | r20 |
-| Power, func at TT on the workload     | at most 120.0 mW         | 105.5 mW (estimate)                 | r20 |
-| Power with `sram_clock_on` at 1       | stated, not held         | 130.8 mW (estimate)                 | r20 |
-| Metal-only change against 1.2         | base layers, pins, pin order, outline frozen | 0 cells added, removed, moved or resized; 90 nets rerouted, 0 other nets moved | r20 |
-| Whole sign-off run, release           | SIGNOFF PASS             | PASS (30 checks), release PASS (31) | r20 |
+| Target                                | Limit                    | Release 1.3, 1 GHz (r26)            | Release 1.2.1, 900 MHz (r20)        |
+|---------------------------------------|--------------------------|-------------------------------------|-------------------------------------|
+| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | 4.0 cycles/row                      |
+| Walker reads per reference row        | 8                        | 8.0                                 | 8.0                                 |
+| Testbench runs                        | all pass                 | 12 of 12 (16 items), any clock phase | 12 of 12 (16 items), any clock phase (r21) |
+| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | 99.9 %, 98.8 % (r21)                |
+| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | 28 of 30, 20 of 20 (r21)            |
+| Setup and hold, every corner and mode | slack at least 0         | +33.9 ps, +14.1 ps                  | +49.5 ps, +11.3 ps                  |
+| W1 and W2 (walker and row bank) at SS | slack at least 0         | +51.5 ps, +41.4 ps                  | +65.7 ps, +31.7 ps                  |
+| Hold buffers within 25 ps of setup    | none                     | none (closest +40.5 ps)             | not held                            |
+| core_clk insertion delay, SS and FF   | at most 350 ps           | 329.3 ps, 198.0 ps                  | 316.2 ps, 179.2 ps                  |
+| core_clk skew, SS and FF              | at most 80 ps            | 60.1 ps, 30.7 ps                    | 67.0 ps, 35.2 ps                    |
+| SLVT instances                        | 0                        | 0 (RVT 79.7 %, LVT 20.3 %)          | 0 (RVT 89.0 %, LVT 11.0 %)          |
+| Starting utilization                  | 52 %                     | 50.9 % at the floorplan, 52.3 % placed (r22); 53.4 % final | 52.5 % (53.4 % final) (r17) |
+| Outline, pins, pin order and ports    | 1.2's                    | equal to 1.2's (frozen check), pin order byte for byte | die 193.968 x 289.440 um, 1.50:1 |
+| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | M2 to M7                            |
+| Global-route overflow, router markers | 0                        | 0, 0                                | 0, 0                                |
+| Cells after synthesis                 | ceiling 100,000          | 86,791                              | 88,350 (1.2), 87,428 (patched copy) |
+| Spare cells and their reach           | about 1 % of the logic, 30 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, 36 used, 28.0 um |
+| Metal revision bits                   | in place                 | 8 pairs, revision 0x01              | 8 pairs, revision 0x01              |
+| Hold buffers                          | about 3,000 (plan)       | 4,145                               | 3,163                               |
+| Static IR drop, worst rail            | at most 3 %              | 2.46 % (estimate)                   | 1.53 %                              |
+| Power, func at TT on the workload     | at most 133.3 mW (120.0) | 116.3 mW (estimate)                 | 105.5 mW (estimate)                 |
+| Power with `sram_clock_on` at 1       | stated, not held         | 144.5 mW (estimate)                 | 130.8 mW (estimate)                 |
+| Whole sign-off run, release           | SIGNOFF PASS             | PASS (30 checks), release PASS (31) | PASS (30 checks), release PASS (31) |
 
 The power and drop figures rest on the SRAMs' typical-only Liberty and are
-estimates. The power figure holds 51.5 mW of fixed macro power from the
+estimates. Release 1.3's 116.3 mW holds 57.3 mW of fixed macro power from
+the specification's figures scaled to 1 GHz and 23.7 mW of SRAM power from
+the kit's Liberty (`make grade-power`). Release 1.2.1's figure holds 51.5 mW of fixed macro power from the
 specification, and 21.7 mW of SRAM power that the SRAM clock gates of 1.1
 brought down from 48.8 mW on the kit's Liberty, which charges an SRAM's
 internal power on every clock edge whatever its enable. Every logic cell has
@@ -101,6 +101,7 @@ name into this table.
 | 1.2     | bea2dd1    | bf43f23      | r17 | 105.5 mW | full-layer revision: spare clusters, metal revision bits in a REVISION register, gate test enables on scan_en, core-reset window stated, metal-only ECO set-up |
 | 1.2.1   | a730c05 | 0533da4 | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
 | 1.2.1   | ebc659c | dc8c14f | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
+| 1.3     | 778339c | DOCS_COMMIT | r26 | 116.3 mW | the 1 GHz grade: 1.2.1's function synthesized and laid out anew at 1,000 ps in 1.2's outline and pins, with a hold stage after routing |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
@@ -137,20 +138,38 @@ The RTL and bench patch of 1.2.1 is kept as two files: the RTL change
 run r20.
 
 Release 1.3, the 1 GHz grade, is built from a copy that `make grade-source`
-writes into `build/grade/src`: 1.2's `rtl/` and `tb/`, both patches of 1.2.1
-and then any patch of the grade in `grade/`, with a design description that
-gives `core_clk` at 1.000 ns. `rtl/` and the scripts of 1.2 are not touched,
-so `make signoff` and `make signoff-1.2` still rebuild and judge 1.2.1 and
-1.2 (design review G1). The grade has its own constraints
-(`constraints/r2c_1g_*.sdc`), flow settings (`flow/config_1g.mk`) and make
-targets (`grade/layout.mk`: `grade-synth`, `grade-place`, `grade-cts`,
-`grade-classes`), and `signoff/r2c_1g.toml` keeps ports, pins, pin order
-and outline against 1.2's final DEF (`make grade-start`, after its hash
-check). Run r22 placed the grade on 1.2's floorplan at 1,000 ps: -106.3 ps
-over 65 endpoints when placed (row input into the ingest, the bank queues,
-one walker register), and -6.8 ps on one reset path after the clock tree and
-its repair, on placement estimates, with 301 of 2,775 hold buffers within
-100 ps of the setup limit. Closure is the next job.
+writes into `build/grade/src`: 1.2's `rtl/` and `tb/` with both patches of
+1.2.1, and a design description that gives `core_clk` at 1.000 ns. No RTL
+change of the grade's own was needed, so `grade/` holds no patch. `rtl/`
+and the scripts of 1.2 are not touched, so `make signoff-1.2.1` and `make
+signoff-1.2` still rebuild and judge 1.2.1 and 1.2 (design review G1). The
+grade has its own constraints (`constraints/r2c_1g_*.sdc`), flow settings
+(`flow/config_1g.mk`), make targets (`grade/layout.mk`, `grade/checks.mk`)
+and sign-off configuration (`signoff/r2c_1g.toml`), which keeps ports,
+pins, pin order and outline against 1.2's final DEF (`make grade-start`,
+after its hash check). What it brings:
+
+- `core_clk` at 1,000 ps in `func`, with the same port budgets in ps, the
+  same uncertainties and the crossings bounded by 1,000 ps (specification,
+  section 11; integration notes, section 10).
+- Synthesis at 1,000 ps and release 1.2's floorplan, settings and hooks
+  closed every path class on extracted wires (runs r23 and r25). The row
+  input, the bank queues, walker 1's action register and the reset path to
+  `col_tvalid`, which failed on the placed trial (r22), pass with +33.9 ps
+  at SS over every path in sign-off.
+- A hold stage after routing (`grade/hold_moves.tcl`) takes out every hold
+  buffer whose worst setup path lies within 40 ps of the limit where hold
+  keeps 15 ps without it, and routes its nets again (design review G4, run
+  r25). It removed 31, and W2 rose from +24.5 to +41.4 ps. No hold buffer is
+  left within 25 ps of the setup limit.
+- Own checks of the grade (`make grade-final-checks`): the clock report on
+  the grade's own constraints, Vt and SLVT count, hold buffers by class
+  near the setup limit, floorplan, spares and metal revision bits, scan
+  flush and capture, the SRAM clock gates and `REVISION` at gate level, the
+  four-state check, the pin order against 1.2's and the views read back,
+  each with its bad inputs.
+- The views of 1.3 in `views/release_1.3/` (`make grade-views`), with the
+  abstract and pin order equal to 1.2's.
 
 The testbench judges the two asynchronous clocks at any phase (specification,
 section 11.2): `hclk` runs at 2.224 ns, so its phase against `core_clk` moves
@@ -158,7 +177,8 @@ through the whole period in every run, which each run checks, and near edges
 are decided from the simulated order with a 25 ps window at a synchronizer
 (interface, section 6.1).
 
-To rebuild and sign off release 1.2 alone, run `make signoff-1.2` on the
+To rebuild and sign off release 1.2.1, run `make signoff-1.2.1` on the
+present commit. To rebuild and sign off release 1.2 alone, run `make signoff-1.2` on the
 present commit, which judges it with `signoff/r2c.toml` and 1.2's views, or
 check out bf43f23 and run `make signoff`. To rebuild 1.1, check out 8ed5f1d
 (or 045c4e0 for the design alone) and run `make signoff`; for 1.0, d73c0d0.
@@ -169,10 +189,24 @@ release 1.2.1, and its record stays.
 
 Open, and listed here rather than in sign-off:
 
-- Release 1.3 is not closed: run r22 is a placed trial on placement
-  estimates, whose clock report fails insertion at SS by 2.0 ps (352.0 ps)
-  and whose reset path to `col_tvalid` misses by 6.8 ps. Shift mode, routing,
-  extraction and the grade's equivalence were not run.
+- Release 1.3 has 4,145 hold buffers against 1.2's 3,163. Of the 1,065 more
+  after the clock tree, 893 are on SRAM inputs, because the grade's SRAM
+  clocks end 20 to 56 ps after their reference registers on estimates (16
+  to 35 ps in 1.2), beyond the 12 to 24 ps window that the SRAM clock step
+  aims at within its 12 sizing rounds. Forty rounds (run r24) cut the
+  count by 953 but clocked four row banks up to 29 ps before their walkers
+  and raised the skew to 88.2 ps, so it was not kept. One attempt was
+  made; the step would need a finer way to move a clock earlier than one
+  level of the tree.
+- CI (`.ci/run` on a clean clone of c7c44b5 with an empty HOME) passed 11 of
+  11 steps in 62 minutes on three cores beside two whole sign-off runs; it
+  was not timed on four free cores.
+- Sign-off's rtl check of 1.3 passed with 4 of 68,298 compare points (the
+  four walkers' `check_fail_q`) resting on 20,000 random cycles rather
+  than a proof.
+- The grade's design description keeps 1.2's flow SDC name
+  (`constraints/r2c_func.sdc`), which sign-off notes; its modes name the
+  grade's own constraints, which it times.
 - In the testbench's core-reset window sweep, a try whose handshake starts
   within 25 ps of a `core_clk` edge has its edge N - 2 widened by one hclk
   cycle on each side (about 5 % of tries), because its answer's crossing can
@@ -236,11 +270,16 @@ Open, and listed here rather than in sign-off:
 
 ### Hand-off views
 
-`make eco-views` builds every view of release 1.2.1 from the ECO's final
-database into `build/eco/flow/views/` (`make views` does the same for 1.2
-into `build/flow/views/`); `make views-update FLOW=build/eco/flow` copies the
-committed ones into `views/`, and sign-off holds those equal to a fresh
-build. Release 1.2's are kept in `views/release_1.2/`. `make views-check`
+`make grade-views` builds every view of release 1.3 from the grade's final
+database into `build/grade/flow/views/`, and `make grade-views-update`
+copies the committed ones into `views/release_1.3/`, which
+`signoff/r2c_1g.toml` holds equal to a fresh build; its abstract and pin
+order equal 1.2's. `make eco-views` builds the views of release 1.2.1 from
+the ECO's final database into `build/eco/flow/views/` (`make views` does
+the same for 1.2 into `build/flow/views/`); `make views-update
+FLOW=build/eco/flow` copies the committed ones into `views/`, and sign-off
+holds those equal to a fresh build. Release 1.2's are kept in
+`views/release_1.2/`. `make views-check`
 reads them back against the routed block. How the top must use them is in
 `doc/integration.rst`, and the Vt mix and clock tree figures are in
 `doc/handoff.rst`.
@@ -252,14 +291,15 @@ reads them back against the routed block. How the top must use them is in
 | Timing models, shift at SS, FF    | `build/eco/flow/views/r2c_shift_*.lib`                                               | `views/r2c_shift_*.lib`   |
 | Pin order                         | `build/eco/flow/views/r2c_pin_order.csv`                                             | `views/r2c_pin_order.csv` |
 | Netlist, SPEF, SDC by mode, GDS   | `build/eco/flow/views/r2c.v`, `r2c.spef`, `r2c_func.sdc`, `r2c_shift.sdc`, `r2c.gds` | no                        |
+| Release 1.3, every view above     | `build/grade/flow/views/`                                                            | `views/release_1.3/` (LEF, Liberty, pin order) |
 
 ## RTL freeze
 
 The RTL is frozen at commit `d92ed85`, the last that touches `rtl/` (release
 1.2: gate test enables, the REVISION register and the assertion's reset
-qualifier; 1.1 was frozen at `d89668a` and 1.0 at `f5cb5b8`). Release 1.2.1
-leaves `rtl/` as it is; its RTL change is the patch
-`eco/metal_revision_1.patch`. Later RTL changes need a reason from a report,
+qualifier; 1.1 was frozen at `d89668a` and 1.0 at `f5cb5b8`). Releases 1.2.1
+and 1.3 leave `rtl/` as it is; their RTL change is the patch
+`eco/metal_revision_1.patch`, and 1.3 needed no patch of its own. Later RTL changes need a reason from a report,
 a review or a failing test, written in the commit.
 
 ## Repository
@@ -272,11 +312,11 @@ a review or a failing test, written in the commit.
 | `tb/`          | self-checking top-level testbench and the SRAM models                                                                         |
 | `tests/`       | generated test cases, unit testbenches, mutant proofs, bad inputs of the own checks, scan capture bench                       |
 | `eco/`         | release 1.2.1's metal-only change: RTL and bench patch, layout edits, used spares, start hash, its make targets and checks     |
-| `grade/`       | release 1.3, the 1 GHz grade: the copy's make targets, its own patches (none yet) and its path-class report                   |
+| `grade/`       | release 1.3, the 1 GHz grade: the copy's make targets, its layout and own-check targets, the hold stage, the path-class report and the bad netlists of its checks (no RTL patch) |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow; the 1 GHz grade's in `r2c_1g_*.sdc`                                             |
 | `flow/`        | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing                                               |
 | `scripts/`     | own checks (floorplan, clocks, SLVT, utilization, hold buffers, scan flush, X check, views), hand-off tables, pictures and CI |
-| `views/`       | committed abstract, timing models and pin order of release 1.2.1; 1.2's in `views/release_1.2/`                              |
+| `views/`       | committed abstract, timing models and pin order of release 1.2.1; 1.2's in `views/release_1.2/`, 1.3's in `views/release_1.3/` |
 | `signoff/`     | sign-off configuration and the locked limits                                                                                  |
 | `runs/`        | run table and records, layout pictures, drop maps, `signoff.csv`                                                              |
 | `tools/`       | all that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst`                             |
@@ -293,7 +333,8 @@ result goes under `build/`.
 | `make ci`      | the test command: model self-test and cases, sign-off of the testbench with coverage and mutants, the testbench of 1.2.1's copy and of the 1 GHz grade's copy, flow to global placement with its checks, equivalence of the placed netlist with the RTL, the mutant proofs, early sign-off |
 | `make bench`   | every testbench run in Verilator                                                                                                                                                                                              |
 | `make place`   | synthesis, floorplan and placement                                                                                                                                                                                            |
-| `make signoff` | release 1.2.1: rebuilds 1.2 to GDS, checks its DEF hash, makes the metal-only change, writes the views, runs the own checks on the ECO's database and `signoff run signoff/r2c_eco.toml` |
+| `make signoff` | release 1.3: rebuilds 1.2 to GDS, checks its DEF hash, lays the 1 GHz grade out from the copy, writes its views, runs the grade's own checks and `signoff run signoff/r2c_1g.toml`, then the grade's power checks |
+| `make signoff-1.2.1` | release 1.2.1: rebuilds 1.2 to GDS, checks its DEF hash, makes the metal-only change, writes the views, runs the own checks on the ECO's database and `signoff run signoff/r2c_eco.toml` |
 | `make signoff-1.2` | release 1.2 alone: rebuilds to GDS and the views, runs the own checks and `signoff run signoff/r2c.toml` |
 | `make views`   | the hand-off views of the final database                                                                                                                                                                                      |
 | `make proofs`  | the proofs that three mutants of the sign-off draw change no output                                                                                                                                                           |
@@ -308,4 +349,9 @@ result goes under `build/`.
 | `make eco-picture`    | the cells picture with the used spares and the new wire of the change |
 | `make grade-source`   | release 1.3's copy of the RTL and bench with `core_clk` at 1 GHz (`signoff run signoff/r2c_1g.toml --only lock,design,bench` judges its bench) |
 | `make grade-cts`      | release 1.3's synthesis at 1,000 ps, placement on 1.2's floorplan and clock tree, with timing by path class and the hold buffers near the setup limit |
+| `make grade-finish`   | release 1.3 to its final database: routing, the hold stage, the ECO on the routed database, finishing, and timing by path class on extracted wires |
+| `make grade-final-checks` | every own check on the grade's final database, with its bad inputs (part of `make signoff`) |
+| `make grade-views`    | the hand-off views of the grade (`grade-views-update` copies them into `views/release_1.3/`) |
+| `make grade-power`    | the grade's power by unit and sign-off's power with `sram_clock_on` at 1 (after `make signoff`) |
+| `make grade-routed-pictures` | the routed and cells pictures of the grade's final database |
 | `make cases`   | regenerates the test cases from the reference model                                                                                                                                                                           |
