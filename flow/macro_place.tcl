@@ -58,16 +58,28 @@ set bank_height [expr {double([[[dict get $row_banks 0] getMaster] getHeight]) /
 # Free width shared by five strips: ingest (west), walker channel, column
 # builder, value channel and drain (east). A strip beside a macro needs
 # 14 um, or its rows get no taps.
+#
+# A smaller outline gives the strips' widths in R2C_CHANNEL_WIDTHS (west,
+# walker, builder and value; the east strip takes the rest), as its
+# specification derives them.
 set free [expr {$core_width - 4 * $bank_width}]
-set shares {west 0.18 walker 0.27 builder 0.20 value 0.20 east 0.15}
 set least 14.04
-set strips {}
-dict for {name share} $shares {
-  dict set strips $name [expr {max($least, $share * $free)}]
-}
-set excess [expr {[tcl::mathop::+ {*}[dict values $strips]] - $free}]
-if {$excess > 0} {
-  set strips [dict map {name width} $strips { expr {$width - $excess / 5.0} }]
+if {[info exists ::env(R2C_CHANNEL_WIDTHS)]} {
+  set strips $::env(R2C_CHANNEL_WIDTHS)
+  dict set strips east [expr {$free - [tcl::mathop::+ {*}[dict values $strips]]}]
+  if {[dict get $strips east] < $least} {
+    error "macro_place: east strip [dict get $strips east] um, under $least um"
+  }
+} else {
+  set shares {west 0.18 walker 0.27 builder 0.20 value 0.20 east 0.15}
+  set strips {}
+  dict for {name share} $shares {
+    dict set strips $name [expr {max($least, $share * $free)}]
+  }
+  set excess [expr {[tcl::mathop::+ {*}[dict values $strips]] - $free}]
+  if {$excess > 0} {
+    set strips [dict map {name width} $strips { expr {$width - $excess / 5.0} }]
+  }
 }
 
 # x on a 0.432 um grid (sites and M5 tracks), y on the M4 pitch

@@ -58,14 +58,24 @@ set spare_tie_fanout 12
 # channel column keeps 12 um clear of the SRAM pin edges on either side.
 # The walker strip holds small clusters next to the banks, since W2 runs
 # through it; above the banks the column holds full clusters again.
+#
+# Another outline gives its own columns and rows, and the height below
+# which the walker strip's clusters are small, in R2C_SPARE_COLUMNS,
+# R2C_SPARE_ROWS and R2C_SPARE_SMALL_BELOW.
 set spare_columns {c0 13.2 c1 57.4 c2 101.0 c3 144.4 c4 182.7}
 set spare_rows    {r0 19.98 r1 55.62 r2 91.26 r3 126.90 r4 162.54 r5 198.18 r6 233.82 r7 269.46}
+set spare_small_below 176.0
+if {[info exists ::env(R2C_SPARE_COLUMNS)]} {
+  set spare_columns     $::env(R2C_SPARE_COLUMNS)
+  set spare_rows        $::env(R2C_SPARE_ROWS)
+  set spare_small_below $::env(R2C_SPARE_SMALL_BELOW)
+}
 
 set spare_clusters {}
 foreach {column x} $spare_columns {
   foreach {row y} $spare_rows {
     set kind full
-    if {$column eq "c1" && $y < 176.0} {
+    if {$column eq "c1" && $y < $spare_small_below} {
       set kind small
     }
     lappend spare_clusters [list $column$row $x $y $kind]
@@ -80,4 +90,7 @@ foreach {column x} $spare_columns {
 # corner below, next to the AHB register read logic.
 set metal_pair_bits   8
 set metal_pair_origin {120.0 258.0}
+if {[info exists ::env(R2C_METAL_PAIR_ORIGIN)]} {
+  set metal_pair_origin $::env(R2C_METAL_PAIR_ORIGIN)
+}
 set metal_pair_cells  {u_tie_low u_keep u_tie_high}

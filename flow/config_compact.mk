@@ -1,0 +1,37 @@
+#==============================================================================
+# config_compact.mk : flow settings of the compact derivative
+#==============================================================================
+# Release 1.2's settings and hooks, with release 1.2.1's netlist of the
+# patched copy at 1111 ps and the derivative's own outline.
+
+include $(R2C_ROOT)/flow/config.mk
+
+export SYNTH_NETLIST_FILES  = $(R2C_ROOT)/build/eco/synth/r2c.v
+
+#------------------------------------------------------------------------------
+# Floorplan
+#------------------------------------------------------------------------------
+# Outline from 64 % starting utilization of the copy's netlist, long sides
+# west and east (specification, section 12).
+export DIE_AREA             = 0 0 175.392 261.360
+export CORE_AREA            = 2.160 2.160 173.232 259.200
+export R2C_UTILIZATION      = 0.64
+
+# Strips between the macro columns (um): the walker strip keeps release
+# 1.2's area, the others share the rest; the east strip takes what is left.
+export R2C_CHANNEL_WIDTHS   = west 15.552 walker 36.848 builder 18.704 value 18.704
+
+# Spare clusters down the middle of each strip, the value strip's 12 um
+# from the SRAM pin edge and the east strip's 9.2 um, in eight rows over
+# the core height; the walker strip's are small beside the row banks.
+export R2C_SPARE_COLUMNS    = c0 9.9 c1 52.9 c2 97.4 c3 135.4 c4 168.0
+export R2C_SPARE_ROWS       = r0 18.2 r1 50.4 r2 82.5 r3 114.6 r4 146.8 r5 178.9 r6 211.0 r7 243.1
+export R2C_SPARE_SMALL_BELOW = 176.0
+export R2C_METAL_PAIR_ORIGIN = 110.0 230.0
+
+#------------------------------------------------------------------------------
+# Placement
+#------------------------------------------------------------------------------
+# The densest strips hold 57 to 59 % of their area in release 1.2's cells,
+# so the target leaves room above that for repair.
+export PLACE_DENSITY        = 0.65
