@@ -381,3 +381,4 @@ include scripts/checks.mk
 include scripts/capture.mk
 include eco/eco.mk
 include grade/grade.mk
+include compact/compact.mk
