@@ -20,15 +20,21 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set config [expr {[info exists ::env(R2C_CONFIG)] ? $::env(R2C_CONFIG) : "flow/config.mk"}]
 
-# Settings of the flow, as config.mk gives them
-set settings {}
-set channel [open $config r]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# Settings of the flow, as the configuration gives them, with the files
+# that it includes read first
+proc read_settings {config settings} {
+  set channel [open $config r]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*include\s+\$\(R2C_ROOT\)/(\S+)\s*$} $line -> included]} {
+      set settings [read_settings $included $settings]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $channel
+  return $settings
 }
-close $channel
+set settings [read_settings $config {}]
 
 if {[info exists ::env(R2C_CASE)]} {
   source $::env(R2C_CASE)
@@ -43,12 +49,19 @@ set die  [$block getDieArea]
 set finished [expr {[info exists ::env(R2C_FINISHED)] && $::env(R2C_FINISHED)}]
 
 #------------------------------------------------------------------------------
-# Outline frozen at RTL freeze
+# Outline of each implementation
 #------------------------------------------------------------------------------
-# The outline is fixed with the RTL (specification, section 7), so any other
-# die or core fails, in the database and in the flow's settings alike.
-set frozen_die  {0.000 0.000 193.968 289.440}
-set frozen_core {2.160 2.160 191.808 287.280}
+# Releases 1.2, 1.2.1 and 1.3 keep the outline fixed at RTL freeze
+# (specification, section 7), the compact derivative has its own (section
+# 12). Any other die or core fails, in the database and in the flow's
+# settings alike; the utilization target is the implementation's own.
+set outlines {
+  flow/config.mk         {{0.000 0.000 193.968 289.440} {2.160 2.160 191.808 287.280}}
+  flow/config_1g.mk      {{0.000 0.000 193.968 289.440} {2.160 2.160 191.808 287.280}}
+  flow/config_compact.mk {{0.000 0.000 175.392 261.360} {2.160 2.160 173.232 259.200}}
+}
+set planned [expr {[dict exists $outlines $config] ? [dict get $outlines $config] : [dict get $outlines flow/config.mk]}]
+lassign $planned frozen_die frozen_core
 proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
 }
