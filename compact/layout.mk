@@ -27,7 +27,7 @@ COMPACT_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 COMPACT_STAGE_HOOKS := \
   1_synth.odb:$(subst $(space),$(comma),$(COMPACT_SDC_FILES)) \
-  2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS) $(COMPACT_CONFIG))) \
+  2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS) $(COMPACT_CONFIG) flow/fastroute_compact.tcl)) \
   $(filter-out 1_synth.odb:% 2_1_floorplan.odb:%,$(STAGE_HOOKS))
 
 compact-flow-inputs: eco-synth $(LIBRARY_LISTS)

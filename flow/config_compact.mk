@@ -35,3 +35,8 @@ export R2C_METAL_PAIR_ORIGIN = 110.0 230.0
 # The densest strips hold 57 to 59 % of their area in release 1.2's cells,
 # so the target leaves room above that for repair.
 export PLACE_DENSITY        = 0.65
+
+#------------------------------------------------------------------------------
+# Routing
+#------------------------------------------------------------------------------
+export FASTROUTE_TCL        = $(R2C_ROOT)/flow/fastroute_compact.tcl
