@@ -13,19 +13,26 @@ if {[info exists ::env(R2C_PROPAGATED)] && $::env(R2C_PROPAGATED)} {
   set ::clock_tree_built 1
 }
 set mode [expr {[info exists ::env(R2C_MODE)] ? $::env(R2C_MODE) : "1g_func"}]
-read_sdc constraints/r2c_$mode.sdc
 source flow/layer_rc.tcl
 set extracted [expr {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)}]
-if {$extracted} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} elseif {[info exists ::env(R2C_GRT)] && $::env(R2C_GRT)} {
-  if {![grt::have_routes]} {
-    error "path_classes: the database holds no global routes"
+proc r2c_parasitics {extracted} {
+  if {$extracted} {
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  } elseif {[info exists ::env(R2C_GRT)] && $::env(R2C_GRT)} {
+    if {![grt::have_routes]} {
+      error "path_classes: the database holds no global routes"
+    }
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
   }
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
 }
+
+# Wires before the SDC, whose port budgets count from the register nearest
+# the mean clock arrival as it is read (see scripts/timing_report.tcl).
+r2c_parasitics $extracted
+read_sdc constraints/r2c_$mode.sdc
+r2c_parasitics $extracted
 
 # A hold buffer within this much of the setup limit sits on a setup-critical
 # segment (ps).

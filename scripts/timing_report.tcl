@@ -18,13 +18,22 @@ if {[info exists ::env(R2C_PROPAGATED)] && $::env(R2C_PROPAGATED)} {
   set ::clock_tree_built 1
 }
 set mode [expr {[info exists ::env(R2C_MODE)] ? $::env(R2C_MODE) : "func"}]
-read_sdc constraints/r2c_$mode.sdc
 source flow/layer_rc.tcl
-if {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)} {
-  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-} else {
-  estimate_parasitics -placement
+proc r2c_parasitics {} {
+  if {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)} {
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC finds as it is read, so the wires come in first. Read after
+# them, the reference was 5 to 9 ps early and the ports looked that much
+# better than in sign-off (run r27).
+r2c_parasitics
+read_sdc constraints/r2c_$mode.sdc
+r2c_parasitics
 
 set walker_registers [get_cells -filter "is_sequential == true" {*g_walker*u_walker*}]
 set row_macros       [get_cells -filter "ref_name =~ fakeram*" {*u_rowbuf*}]
