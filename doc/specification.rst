@@ -877,3 +877,124 @@ Release 1.2.1 signed off again at the same head with its final DEF
 unchanged. Run
 r23's sign-off, on the layout without the hold stage, had found +23.4 ps of
 setup and the same hold, power and drop.
+
+12 Release 1.4: the compact derivative
+======================================
+
+Release 1.4 is a third implementation of release 1.2.1's function, at 900 MHz
+in a smaller outline, for a version of the accelerator whose four converters
+must take less silicon. It is built from the same patched copy as release
+1.2.1 (section 10), with the same design description at 1,111 ps, and its
+netlist is the one that synthesis of that copy gives for 1.2.1, so the copy
+is synthesized once for both. Floorplan, power grid, placement, clock tree
+and routing are made again. Ports, registers, ``REVISION`` (0x5232_1201) and
+cycle behaviour are those of 1.2.1, and the constraints are release 1.2's.
+
+The table below gives what changes against release 1.2.1. Every other target
+stays as it is.
+
+==========================  ==================================================
+Item                        Release 1.4
+==========================  ==================================================
+Die area                    at most 46,000 um2, against 56,142 um2
+Starting utilization        about 64 %, the derivative's own target; releases
+                            1.2.1 and 1.3 keep 52 % and 1.2's outline
+Pins                        same edges and the same order along each edge as
+                            release 1.2, at new positions
+Power                       at most 120 mW at TT on the workload with
+                            ``sram_clock_on`` at 0; with the bit at 1, stated
+==========================  ==================================================
+
+12.1 Outline
+------------
+
+The outline is derived as in section 7, from the netlist of the patched copy
+with flops counted at the size of their scan twins and each port with its
+buffer. The table below gives the figures that the flow prints before the
+first placement.
+
+===============================  ===================
+Item                             Value
+===============================  ===================
+Standard cells                   15,273.2 um2
+Macros (19)                      12,045.9 um2
+Taps (about 7,600)               221.8 um2
+Core area at 64 %                43,032 um2
+Core, about 1.5 to 1, on grid    171.072 x 257.040 um
+Die, 2.16 um margin              175.392 x 261.360 um
+Die area                         45,840.5 um2
+===============================  ===================
+
+The height is the multiple of 2.16 um next above a 1.5 to 1 core of that
+area. The width is set by the strips of section 12.2: the four macro
+columns, the walker strip at release 1.2's area and the other four strips,
+none narrower than the 14.04 um that a row needs for its taps, come to
+171.072 um. On this core the estimate above gives 62.6 %, and the floorplan
+check measures 64.5 % at the first placement (run r27), within the check's
+2 % of the target.
+
+The data flow, the macro columns and their orientation are those of section
+7. A column of four 256x64 banks with a 128x64 bank on top (the two value
+columns) is 4 x 42.0 + 21.6 um plus the stack gaps, 197.3 um of the core's
+257.0 um height. The row-bank columns are 175.9 um high, and the schema SRAM
+stands at the north edge above the east value column.
+
+12.2 Strips between the macro columns
+-------------------------------------
+
+Each strip takes the larger of two widths: the one that its cells need at the
+density they had in release 1.2, and the one that the wires running along it
+need on the vertical layers. The cell area and density of each strip are
+measured on release 1.2's placed database. The wire demand is the number of
+nets with a pin in the strip that cross its worst horizontal cut (of 16),
+which counts the read crossbar from the row banks to the walkers, the
+ingest's writes to the far bank column, the walkers' output to the column
+builder, the builder's writes and the drain's reads. The strip offers 48.2
+vertical tracks per um (M3, M5 and M7 less the router's 25 % reserve), and
+each macro column beside it 228 tracks on M5 and M7 over its nearer half.
+
+The table below gives the derivation. Widths are in um, areas in um2.
+
+=========  =====  =======  =======  ======  ======  ======  ===========
+Strip      1.2    Cells    Density  Demand  Cells   Wires   Release 1.4
+           width  in 1.2   in 1.2   (nets)  width   width   width
+=========  =====  =======  =======  ======  ======  ======  ===========
+West       22.03  2,267    36.1 %   312     24.44   1.7     15.55
+Walker     32.96  4,366    46.5 %   1,159   36.56   14.6    36.85
+Builder    24.75  2,749    39.0 %   698     27.46   5.0     18.70
+Value      24.75  2,828    40.1 %   668     27.46   4.4     18.70
+East       18.27  1,691    32.5 %   565     20.27   7.0     14.38
+=========  =====  =======  =======  ======  ======  ======  ===========
+
+The wire widths are a fraction of the cell widths, so the cells decide every
+strip. At release 1.2's densities the five strips would need 136.2 um, and
+the core has 104.2 um beside its macro columns. The walker strip, which holds
+W1 and W2, keeps release 1.2's area (36.85 um at the new height, 9,471 um2),
+and the other four strips share what is left. Their densities rise to about
+57 % (west), 57 % (builder), 59 % (value) and 46 % (east) of release 1.2's
+cells, against the 60 % that release 1.2's placement density allowed
+anywhere. The east strip keeps more room because the value banks' hold
+buffers and the drain's column output stand at its pin edge. The spaces above
+the macro columns (83.3 um over the row banks, 59.8 um over the value banks)
+take the rest of the cells. The placement density target is 0.65, so that
+the densest strips keep room for repair above their share.
+
+The first placement (run r27) confirmed the widths. W1 and W2 came to
++110.1 and +100.4 ps on placement estimates, against +103.6 and +104.8 ps on
+release 1.2's placement timed the same way, and no overflow was left before
+detailed routing. The placer put 5,399 um2 in the walker strip (57.0 %),
+more than release 1.2's, and less in the builder strip, whose wires from the
+walkers then cross the east row-bank column over the SRAMs on M6 only.
+
+12.3 Pins, grid and spares
+--------------------------
+
+Pins keep release 1.2's edges and order along each edge and are spread by the
+same script over the shorter edges. The power grid is release 1.2's script on
+the new outline: M1 and M2 rails, straps on M5 to M7 over the logic, and the
+M8 and M9 mesh at 14.4 um per net, under the 16.7 um macro width. The spare
+clusters are release 1.2's 40, in five columns down the middle of the strips
+(the value strip's 12 um and the east strip's 9.2 um from their SRAM pin
+edges) and eight rows 32.1 um apart, with small clusters in the walker strip
+beside the row banks. The metal revision pairs stand above the west value
+column near the AHB-Lite register logic.
