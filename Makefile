@@ -30,7 +30,7 @@ endif
 
 FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
-.PHONY: all synth floorplan place cts route eco finish signoff-1.2.1 signoff-1.2 final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+.PHONY: all synth floorplan place cts route eco finish signoff-1.4 signoff-1.3 signoff-1.2.1 signoff-1.2 release-layouts release-checks release-signoff final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -283,19 +283,94 @@ include scripts/power.mk
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# make signoff signs off release 1.3, the 1 GHz grade. It rebuilds release
-# 1.2's database, takes its final DEF as the grade's start (which stops
-# unless the DEF is 1.2's), lays the grade out to its final database and
-# writes its views, then runs the grade's own checks and the sign-off
-# command on signoff/r2c_1g.toml, each to its end, and the power checks
-# after them; any of them failing fails the target. make signoff-1.2.1
-# signs off release 1.2.1 (the metal-only change on 1.2's database, its own
-# checks and signoff/r2c_eco.toml) and make signoff-1.2 release 1.2, each
-# as it was released. SIGNOFF_FLAGS=--record writes runs/signoff.csv from a
-# whole run.
+# make signoff signs off every current release in one run: 1.2.1 (the
+# metal-only change on release 1.2's database, which is rebuilt and whose
+# DEF hash is checked), 1.3 (the 1 GHz grade) and 1.4 (the compact
+# derivative). The layouts are built in two streams side by side, each flow
+# on THREADS threads so that its results repeat. Then the sign-off command
+# runs on each release in turn on CPUS, while the releases' own checks run
+# on SIDE_CPUS, and the power checks follow, as they read the sign-off
+# runs' activity. Each release gets its own verdict, and the run one
+# overall. make signoff-1.3, signoff-1.2.1 and signoff-1.2 sign off one
+# release each. SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole
+# run.
 SIGNOFF_FLAGS ?=
+SIDE_CPUS     ?= 8-14
+RELEASE_LOGS  := $(BUILD)/release
 
-signoff: finish
+# The layouts. The copy that 1.2.1 and 1.4 share is made and synthesized
+# once, in the second stream, before the first stream's ECO reads it.
+release-layouts:
+	@mkdir -p $(RELEASE_LOGS)
+	@status=0; \
+	{ $(MAKE) --no-print-directory finish grade-finish grade-views; } > $(RELEASE_LOGS)/layouts_1.2_1.3.log 2>&1 & first=$$!; \
+	{ $(MAKE) --no-print-directory eco-source eco-synth compact-finish compact-views compact-picture compact-routed-pictures \
+	    CPUS=$(SIDE_CPUS) CHECK_CPUS=$(SIDE_CPUS); } > $(RELEASE_LOGS)/layouts_1.4.log 2>&1 & second=$$!; \
+	wait $$first || { status=1; echo "release-layouts: releases 1.2 and 1.3 failed, see $(RELEASE_LOGS)/layouts_1.2_1.3.log"; }; \
+	wait $$second || { status=1; echo "release-layouts: release 1.4 failed, see $(RELEASE_LOGS)/layouts_1.4.log"; }; \
+	[ $$status = 0 ] || exit 1; \
+	$(MAKE) --no-print-directory grade-start compact-start eco-layout eco-finish eco-picture eco-views cases-built \
+	  > $(RELEASE_LOGS)/layouts_1.2.1.log 2>&1 || { echo "release-layouts: release 1.2.1 failed, see $(RELEASE_LOGS)/layouts_1.2.1.log"; exit 1; }; \
+	grep -h -E "start: the DEF|^eco: |^hold_moves: [0-9]|global_route: [0-9]|^path_classes: setup" $(RELEASE_LOGS)/layouts_*.log
+
+# The own checks of each release, one after another on SIDE_CPUS
+RELEASE_CHECK_VARS = CPUS=$(SIDE_CPUS) CHECK_CPUS=$(SIDE_CPUS)
+
+release-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory compact-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.4.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory grade-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.3.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k eco-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.2.1.txt 2>&1 || status=1; \
+	exit $$status
+
+# Sign-off of each release, one after another on CPUS. Each release's power
+# checks read its sign-off run and follow it on SIDE_CPUS.
+release-signoff:
+	@status=0; powers=""; \
+	for release in 1.4:r2c_compact:compact 1.3:r2c_1g:grade 1.2.1:r2c_eco:eco; do \
+	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
+	  $(PIN) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory $$kind-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 & powers="$$powers $$!"; \
+	done; \
+	for power in $$powers; do wait $$power || status=1; done; \
+	exit $$status
+
+signoff:
+	@$(MAKE) --no-print-directory release-layouts || { echo "releases: FAIL, a layout was not built"; exit 1; }
+	@$(MAKE) --no-print-directory release-checks & checks=$$!; \
+	signoffs=0; $(MAKE) --no-print-directory release-signoff || signoffs=1; \
+	wait $$checks; \
+	overall=PASS; \
+	for release in 1.4:compact 1.3:grade 1.2.1:eco; do \
+	  name=$${release%%:*}; kind=$${release#*:}; checks=PASS; \
+	  grep -Eq "^$$kind-final-checks: PASS" $(RELEASE_LOGS)/checks_$$name.txt || checks=FAIL; \
+	  grep -Eq "^power-breakdown-bad: PASS" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
+	  grep -Eq "^power with sram_clock_on at 1" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
+	  grep -Eq "^(grade|compact)-power: FAIL" $(RELEASE_LOGS)/power_$$name.txt && checks=FAIL; \
+	  verdict=$$(grep -E "^SIGNOFF " $(RELEASE_LOGS)/signoff_$$name.txt | tail -1); \
+	  grep -Eq "^SIGNOFF PASS" $(RELEASE_LOGS)/signoff_$$name.txt || overall=FAIL; \
+	  [ $$checks = PASS ] || overall=FAIL; \
+	  echo "release $$name: own checks $$checks; $${verdict:-SIGNOFF no verdict}"; \
+	  grep -hE "^[a-z-]*final-checks: |core_clk: insertion|^power with sram_clock_on at 1|^power_breakdown: Table total" \
+	    $(RELEASE_LOGS)/checks_$$name.txt $(RELEASE_LOGS)/power_$$name.txt | sed "s/^/  /"; \
+	done; \
+	echo "releases: $$overall"; \
+	[ $$overall = PASS ] && [ $$signoffs = 0 ]
+
+# Release 1.4 alone
+signoff-1.4: finish
+	$(MAKE) --no-print-directory eco-source eco-synth compact-start compact-finish compact-views cases-built
+	mkdir -p $(RELEASE_LOGS)
+	checks=0; $(MAKE) --no-print-directory compact-final-checks > $(RELEASE_LOGS)/checks_1.4.txt 2>&1 || checks=1; \
+	grep -E "^compact-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(RELEASE_LOGS)/checks_1.4.txt; \
+	verdict=0; $(PIN) signoff run signoff/r2c_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
+	$(MAKE) --no-print-directory compact-power > $(RELEASE_LOGS)/power_1.4.txt 2>&1 || checks=1; \
+	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total)|sram_clock_on at 1|^compact-power:" $(RELEASE_LOGS)/power_1.4.txt; \
+	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
+	[ $$checks = 0 ] && [ $$verdict = 0 ]
+
+# Release 1.3 alone, as it was released
+signoff-1.3: finish
 	$(MAKE) --no-print-directory grade-start grade-finish grade-views cases-built
 	mkdir -p $(GRADE_CHECKS)
 	checks=0; $(MAKE) --no-print-directory grade-final-checks > $(GRADE_CHECKS)/final_checks.txt 2>&1 || checks=1; \
