@@ -163,6 +163,20 @@ set timer_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set complete [expr {abs($tns - $timer_tns) <= 0.5 + 0.001 * abs($timer_tns)}]
 
 #------------------------------------------------------------------------------
+# Worst path of every class, passing or not
+#------------------------------------------------------------------------------
+# For the comparison with sign-off's timing; classes with no endpoint
+# within this many ps of the limit are left out.
+set listed_margin 300.0
+set class_worst {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $listed_margin] {
+  set class [endpoint_class [get_property $path endpoint]]
+  if {![dict exists $class_worst $class] || [get_property $path slack] < [get_property [dict get $class_worst $class] slack]} {
+    dict set class_worst $class $path
+  }
+}
+
+#------------------------------------------------------------------------------
 # W1 and W2
 #------------------------------------------------------------------------------
 set walker_registers [get_cells -filter "is_sequential == true" {*g_walker*u_walker*}]
@@ -234,6 +248,13 @@ foreach {class pattern title} $classes {
 }
 puts $channel "W1: [path_line $w1]"
 puts $channel "W2: [path_line $w2]"
+puts $channel ""
+puts $channel [format "== worst path of every class, within %.0f ps of the limit" $listed_margin]
+foreach {class pattern title} $classes {
+  if {[dict exists $class_worst $class]} {
+    puts $channel "$title: [path_line [dict get $class_worst $class]]"
+  }
+}
 puts $channel ""
 puts $channel [format "== hold buffers within %.0f ps of the setup limit: %d of %d" $critical_margin [llength $critical] [llength $hold_buffers]]
 foreach {class pattern title} $classes {
