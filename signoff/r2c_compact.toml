@@ -168,6 +168,19 @@ built     = "build/model/cases/*/*.hex"
 committed = "tests/cases/README.rst"
 built     = "build/model/cases/README.rst"
 
+# Hand-off views of the derivative's final database, written by make compact-views
+[[rebuilt]]
+committed = "views/release_1.4/r2c.lef"
+built     = "$compact/flow/views/r2c.lef"
+
+[[rebuilt]]
+committed = "views/release_1.4/r2c_*.lib"
+built     = "$compact/flow/views/r2c_*.lib"
+
+[[rebuilt]]
+committed = "views/release_1.4/r2c_pin_order.csv"
+built     = "$compact/flow/views/r2c_pin_order.csv"
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
