@@ -134,7 +134,8 @@ compact-routed-timing: $(LIBRARY_LISTS)
 # Failing endpoints by unit, worst path of each, hold buffers near setup
 #------------------------------------------------------------------------------
 # COMPACT_STAGE is placed (ideal clocks), cts, grt (wires from global
-# routing) or routed (extracted wires).
+# routing) or routed (extracted wires, or with COMPACT_SPEF=FILE the wires
+# of a sign-off run, for the comparison of the two timings).
 COMPACT_STAGE       ?= placed
 COMPACT_ODB_placed  := 3_place
 COMPACT_ODB_cts     := 4_cts
@@ -144,7 +145,7 @@ COMPACT_ODB_routed  := 6_final
 compact-classes: $(LIBRARY_LISTS)
 	R2C_ODB=$(COMPACT_RESULTS)/$(COMPACT_ODB_$(COMPACT_STAGE)).odb R2C_REPORT=$(COMPACT_REPORTS)/$(COMPACT_STAGE)_classes.txt \
 	  R2C_PROPAGATED=$(if $(filter placed,$(COMPACT_STAGE)),0,1) R2C_EXTRACT=$(if $(filter routed,$(COMPACT_STAGE)),1,0) R2C_GRT=$(if $(filter grt,$(COMPACT_STAGE)),1,0) \
-	  R2C_MODE=func \
+	  R2C_MODE=func $(if $(COMPACT_SPEF),R2C_SPEF=$(COMPACT_SPEF)) \
 	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) grade/path_classes.tcl > $(COMPACT_LOGS)/$(COMPACT_STAGE)_classes.log 2>&1 \
 	  || { tail -20 $(COMPACT_LOGS)/$(COMPACT_STAGE)_classes.log; exit 1; }

@@ -2,7 +2,7 @@
 # path_classes.tcl : failing endpoints by unit, hold buffers near setup
 #==============================================================================
 # R2C_ODB=DB R2C_LIBS="..." R2C_REPORT=FILE [R2C_MODE=1g_func]
-#   [R2C_PROPAGATED=1] [R2C_EXTRACT=1 | R2C_GRT=1], run by make grade-classes (in the
+#   [R2C_PROPAGATED=1] [R2C_EXTRACT=1 [R2C_SPEF=FILE] | R2C_GRT=1], run by make grade-classes (in the
 #   place-and-route tool)
 
 foreach lib $::env(R2C_LIBS) {
@@ -16,7 +16,9 @@ set mode [expr {[info exists ::env(R2C_MODE)] ? $::env(R2C_MODE) : "1g_func"}]
 source flow/layer_rc.tcl
 set extracted [expr {[info exists ::env(R2C_EXTRACT)] && $::env(R2C_EXTRACT)}]
 proc r2c_parasitics {extracted} {
-  if {$extracted} {
+  if {[info exists ::env(R2C_SPEF)]} {
+    read_spef $::env(R2C_SPEF)
+  } elseif {$extracted} {
     extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   } elseif {[info exists ::env(R2C_GRT)] && $::env(R2C_GRT)} {
     if {![grt::have_routes]} {
@@ -219,6 +221,9 @@ foreach entry $critical {
 #------------------------------------------------------------------------------
 set clocks [expr {[info exists ::clock_tree_built] ? "propagated clocks" : "ideal clocks"}]
 set wires  [expr {$extracted ? "extracted wires" : "wires from placement"}]
+if {[info exists ::env(R2C_SPEF)]} {
+  set wires "wires from [file tail $::env(R2C_SPEF)]"
+}
 if {!$extracted && [info exists ::env(R2C_GRT)] && $::env(R2C_GRT)} {
   set wires "wires from global routing"
 }
