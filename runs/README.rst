@@ -34,6 +34,9 @@ database on extracted wires in func (WNS and TNS at SS, hold at FF), and
 their DRC column counts the router's markers.
 The r26 row is release 1.3, r25's layout rebuilt in a fresh clone and
 signed off, and its figures are that sign-off run's.
+The r27 row is the first layout of release 1.4, the compact derivative,
+judged by a whole sign-off run of the working build that failed only the
+record, and its figures are that run's.
 The power breakdown of 1.0, the baseline of release 1.1, is recorded in
 `r13_power_breakdown.rst`_.
 
@@ -68,6 +71,7 @@ r23    1 GHz grade         sign-off   +23.4   0        +14.1  0          0      
 r24    1 GHz grade         GDS        +29.1   0        +15.0  0          0       core 189.6 x 285.1 um             `r24_sram_clock_rounds.rst`_
 r25    1 GHz grade         GDS        +35.3   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r25_hold_stage.rst`_
 r26    1 GHz grade         release    +33.9   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r26_1g_release.rst`_
+r27    compact             sign-off   +64.5   0        +12.6  0          0       core 171.1 x 257.0 um, 65.6 %     `r27_compact_first_route.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -96,6 +100,7 @@ r26    1 GHz grade         release    +33.9   0        +14.1  0          0      
 .. _r24_sram_clock_rounds.rst: r24_sram_clock_rounds.rst
 .. _r25_hold_stage.rst: r25_hold_stage.rst
 .. _r26_1g_release.rst: r26_1g_release.rst
+.. _r27_compact_first_route.rst: r27_compact_first_route.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -116,6 +121,7 @@ r17    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89
 r20    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89.0 %, LVT 11.0 %  52.5 %, 53.4 %
 r23    4,167         +24.5 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
 r25    4,145         +41.4 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
+r27    2,924         +65.4 ps     322.5 ps, 54.4 ps   197.5 ps, 34.4 ps   RVT 90.8 %, LVT 9.2 %   64.5 %, 65.6 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
