@@ -19,3 +19,4 @@ compact-start:
 	cp $(RESULTS)/6_final.def $(COMPACT_START)/r2c.def
 
 include compact/layout.mk
+include compact/checks.mk
