@@ -176,3 +176,10 @@ compact-channels:
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/channel_table.tcl | grep "^channel_table:"
 	R2C_ODB=$(RESULTS)/$(COMPACT_ODB_$(COMPACT_STAGE)).odb R2C_REPORT=$(COMPACT_REPORTS)/$(COMPACT_STAGE)_channels_1.2.txt \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/channel_table.tcl | grep "^channel_table:"
+
+# Share of the tracks that the global route's guides take, by tile
+.PHONY: compact-congestion-map
+compact-congestion-map:
+	python3 scripts/congestion_map.py $(COMPACT_RESULTS)/route.guide $(COMPACT_FINAL)/r2c.def \
+	  $(COMPACT_REPORTS)/congestion_map.png $(COMPACT_REPORTS)/congestion_map.txt \
+	  $$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk lefs | tr ' ' '\n' | grep fakeram)
