@@ -73,6 +73,19 @@ over capacity and detailed routing with 0 markers::
   global_route: 0 gcell edges over capacity, worst setup slack 41.1 ps (floor -60)
   detail_route: 0 router markers
 
+The congestion map of the final global route (``r27_congestion.png``, ``make
+compact-congestion-map``) colours each tile of 4 x 4 gcells by the share of
+its tracks that the route's guides take, green empty to red full. In the
+crossbar region between the row banks and the value banks (the builder
+strip) no tile is over 80 % in either direction. The busiest horizontal
+tile (101 %) is the router's own tightest area, over the east edge of row
+bank 7 at 154 um, where the walkers' wires to the builder cross. Vertical
+use is highest in the walker strip, in the value strip east of the value
+banks' pin edge and along the east edge, where the column output runs to
+its pins above the value columns (496 of 8,778 tiles over 80 %, worst
+136 %). The map counts guides, not routed wires, and is coarser than the
+router's count, which left no edge over capacity.
+
 3 Closure by class
 ==================
 
