@@ -6,6 +6,8 @@
 # ODB is a laypnr database, STAGES the folder of gatesyn's inner stages of the
 # synthesis that made it, LIBLIST the slow libraries one a line, and OUT a
 # folder under build/. Exit 0 only when eqcheck proves the two equal.
+# R2C_DESIGN names the design description whose RTL is the reference
+# (design.json by default, build/eco/design.json for the patched copy).
 set -euo pipefail
 
 odb=$1
@@ -14,6 +16,7 @@ lib_list=$3
 out=$4
 
 root=$(pwd -P)
+design=${R2C_DESIGN:-design.json}
 threads=${R2C_THREADS:-8}
 cpus=${R2C_CPUS:-0-7}
 
@@ -25,7 +28,7 @@ stages=$(cd "$stages" && pwd -P)
 
 # Reference: the RTL without the scan outputs
 mapfile -t libraries < <(grep -v '^\s*$' "$lib_list")
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 lib_flags=()
 for library in "${libraries[@]}"; do
   lib_flags+=(--lib "$library")
