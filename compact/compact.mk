@@ -20,3 +20,4 @@ compact-start:
 
 include compact/layout.mk
 include compact/checks.mk
+include compact/ci.mk
