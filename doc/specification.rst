@@ -994,7 +994,9 @@ same script over the shorter edges. The power grid is release 1.2's script on
 the new outline: M1 and M2 rails, straps on M5 to M7 over the logic, and the
 M8 and M9 mesh at 14.4 um per net, under the 16.7 um macro width. The spare
 clusters are release 1.2's 40, in five columns down the middle of the strips
-(the value strip's 12 um and the east strip's 9.2 um from their SRAM pin
-edges) and eight rows 32.1 um apart, with small clusters in the walker strip
-beside the row banks. The metal revision pairs stand above the west value
+and eight rows 32.1 um apart, with small clusters in the walker strip beside
+the row banks. The value strip has SRAM pin edges on both sides at the
+validity banks, so its clusters stand midway between the 6 um kept clear in
+front of each; the east strip's stand 9.2 um from the pin edge of value
+banks 4 to 7. The metal revision pairs stand above the west value
 column near the AHB-Lite register logic.

@@ -21,13 +21,21 @@ export R2C_UTILIZATION      = 0.64
 # 1.2's area, the others share the rest; the east strip takes what is left.
 export R2C_CHANNEL_WIDTHS   = west 15.552 walker 36.848 builder 18.704 value 18.704
 
-# Spare clusters down the middle of each strip, the value strip's 12 um
-# from the SRAM pin edge and the east strip's 9.2 um, in eight rows over
-# the core height; the walker strip's are small beside the row banks.
-export R2C_SPARE_COLUMNS    = c0 9.9 c1 52.9 c2 97.4 c3 135.4 c4 168.0
+# Spare clusters down the middle of each strip, in eight rows over the
+# core height; the walker strip's are small beside the row banks. The
+# value strip has pin edges on both sides at the validity banks, so its
+# clusters stand midway between the 6 um kept in front of each, and the
+# east strip's 9.2 um from the pin edge of value banks 4 to 7.
+export R2C_SPARE_COLUMNS    = c0 9.9 c1 52.9 c2 97.4 c3 132.8 c4 168.0
 export R2C_SPARE_ROWS       = r0 18.2 r1 50.4 r2 82.5 r3 114.6 r4 146.8 r5 178.9 r6 211.0 r7 243.1
 export R2C_SPARE_SMALL_BELOW = 176.0
 export R2C_METAL_PAIR_ORIGIN = 110.0 230.0
+
+# Column output pins from the validity bank up, at about release 1.2's pin
+# pitch. Above the whole stack they stood 0.18 um apart, and their wires up
+# the east edge from the drain overflowed the vertical layers there by one
+# track (run r27).
+export R2C_COLUMN_PINS_AT_VALIDITY = 1
 
 #------------------------------------------------------------------------------
 # Placement

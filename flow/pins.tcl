@@ -76,9 +76,16 @@ r2c_spread [lrange $row_ports $half end] west [expr {$middle + 2.0}] [expr {$die
 # overflowed M6 over the east column; above the stack (four value banks and
 # a validity bank, R2C_STACK_GAP apart, see macro_place.tcl) every layer is
 # free.
+#
+# A shorter edge keeps about the same pin pitch by starting the pins at the
+# validity bank on top of the stack (R2C_COLUMN_PINS_AT_VALIDITY=1), whose
+# pins face the value strip, not the east edge.
 set db [ord::get_db]
 set stack_top [expr {double([[$block getCoreArea] yMin]) / $units + $::env(R2C_STACK_GAP) * 5 + \
   (4 * [[$db findMaster fakeram_256x64] getHeight] + [[$db findMaster fakeram7_128x64] getHeight]) / double($units)}]
+if {[info exists ::env(R2C_COLUMN_PINS_AT_VALIDITY)] && $::env(R2C_COLUMN_PINS_AT_VALIDITY)} {
+  set stack_top [expr {$stack_top - $::env(R2C_STACK_GAP) - [[$db findMaster fakeram7_128x64] getHeight] / double($units)}]
+}
 set col_ports [r2c_ports $block {col_tvalid col_tready col_tlast col_tid* col_tuser* col_tkeep* col_tdata*}]
 r2c_spread $col_ports east [expr {$stack_top + $corner}] [expr {$die_y1 - $corner}]
 
