@@ -929,7 +929,7 @@ table $traced_rows {0}
 if {[info exists unit_count(loop)] || [info exists unit_count(unreached)]} {
   set unplaced {}
   foreach name [lsort [array names inst_of]] {
-    if {[unit_of $name] ni $origins} continue
+    if {[unit_of $name] ni $origins || $class_of($name) eq "physical"} continue
     if {$waiting($name) || [dict size $reached($name)] == 0} {
       lappend unplaced $name
     }
