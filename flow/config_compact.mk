@@ -45,6 +45,16 @@ export R2C_COLUMN_PINS_AT_VALIDITY = 1
 export PLACE_DENSITY        = 0.65
 
 #------------------------------------------------------------------------------
+# Clock tree
+#------------------------------------------------------------------------------
+# SRAM clock window (ps after the reference registers: SS low and high, FF
+# low). On the routed wires row bank 3 came 12.9 ps (SS) and 12.7 ps (FF)
+# earlier against its walker than on the tree's estimates, and 1.0 ps
+# before it at FF (run r28), so the low ends stand 4 and 7 ps higher than
+# release 1.2's 12 and 8 ps.
+export R2C_SRAM_WINDOW      = 16.0 28.0 15.0
+
+#------------------------------------------------------------------------------
 # Routing
 #------------------------------------------------------------------------------
 export FASTROUTE_TCL        = $(R2C_ROOT)/flow/fastroute_compact.tcl

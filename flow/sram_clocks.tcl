@@ -12,7 +12,8 @@
 # banks came 3 to 11 ps earlier against their walkers than on these
 # estimates. At the fast corner the banks came earlier against their
 # walkers than at SS, so they must also come 8 ps after them there (early
-# arrivals). Where the largest buffer is still late, the buffer moves one
+# arrivals). Another layout may set its own window in R2C_SRAM_WINDOW (SS
+# low, SS high, FF low). Where the largest buffer is still late, the buffer moves one
 # level up the tree and starts again from the smallest. Where the smallest
 # is still early, a second smallest buffer goes in series before the gate.
 
@@ -24,6 +25,9 @@ set db    [ord::get_db]
 set sram_window_low  12.0
 set sram_window_high 24.0
 set sram_fast_low    8.0
+if {[info exists ::env(R2C_SRAM_WINDOW)]} {
+  lassign $::env(R2C_SRAM_WINDOW) sram_window_low sram_window_high sram_fast_low
+}
 set sram_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
 
 proc r2c_plain {name} {
