@@ -300,7 +300,7 @@ RELEASE_LOGS  := $(BUILD)/release
 
 # The layouts. The copy that 1.2.1 and 1.4 share is made and synthesized
 # once, in the second stream, before the first stream's ECO reads it.
-release-layouts:
+release-layouts: $(LIBRARY_LISTS)
 	@mkdir -p $(RELEASE_LOGS)
 	@status=0; \
 	{ $(MAKE) --no-print-directory finish grade-finish grade-views; } > $(RELEASE_LOGS)/layouts_1.2_1.3.log 2>&1 & first=$$!; \
@@ -323,14 +323,23 @@ release-checks:
 	$(MAKE) --no-print-directory -k eco-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.2.1.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of each release, one after another on CPUS. Each release's power
-# checks read its sign-off run and follow it on SIDE_CPUS.
+# Sign-off of each release, one after another on SIGNOFF_CPUS. Release 1.4's
+# power checks run sign-off's power and drop on their own and start at
+# once; those of 1.3 and 1.2.1 read their release's sign-off run and follow
+# it. Both run on SIDE_CPUS.
+SIGNOFF_CPUS ?= 0-14
+SIGNOFF_JOBS ?= 12
+
 release-signoff:
-	@status=0; powers=""; \
-	for release in 1.4:r2c_compact:compact 1.3:r2c_1g:grade 1.2.1:r2c_eco:eco; do \
+	@status=0; \
+	$(MAKE) --no-print-directory compact-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_1.4.txt 2>&1 & powers="$$!"; \
+	for release in 1.2.1:r2c_eco:eco 1.3:r2c_1g:grade 1.4:r2c_compact:compact; do \
 	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
-	  $(PIN) signoff run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || status=1; \
-	  $(MAKE) --no-print-directory $$kind-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 & powers="$$powers $$!"; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || status=1; \
+	  if [ $$kind != compact ]; then \
+	    $(MAKE) --no-print-directory $$kind-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 & powers="$$powers $$!"; \
+	  fi; \
 	done; \
 	for power in $$powers; do wait $$power || status=1; done; \
 	exit $$status
@@ -345,13 +354,13 @@ signoff:
 	  name=$${release%%:*}; kind=$${release#*:}; checks=PASS; \
 	  grep -Eq "^$$kind-final-checks: PASS" $(RELEASE_LOGS)/checks_$$name.txt || checks=FAIL; \
 	  grep -Eq "^power-breakdown-bad: PASS" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
-	  grep -Eq "^power with sram_clock_on at 1" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
+	  grep -Eq "^power with sram_clock_on at 1: [0-9]|^sram_clock_on at 1: power [0-9]" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
 	  grep -Eq "^(grade|compact)-power: FAIL" $(RELEASE_LOGS)/power_$$name.txt && checks=FAIL; \
 	  verdict=$$(grep -E "^SIGNOFF " $(RELEASE_LOGS)/signoff_$$name.txt | tail -1); \
 	  grep -Eq "^SIGNOFF PASS" $(RELEASE_LOGS)/signoff_$$name.txt || overall=FAIL; \
 	  [ $$checks = PASS ] || overall=FAIL; \
 	  echo "release $$name: own checks $$checks; $${verdict:-SIGNOFF no verdict}"; \
-	  grep -hE "^[a-z-]*final-checks: |core_clk: insertion|^power with sram_clock_on at 1|^power_breakdown: Table total" \
+	  grep -hE "^[a-z-]*final-checks: |core_clk: insertion|sram_clock_on at [01]: power|^power with sram_clock_on at 1|^power_breakdown: Table total" \
 	    $(RELEASE_LOGS)/checks_$$name.txt $(RELEASE_LOGS)/power_$$name.txt | sed "s/^/  /"; \
 	done; \
 	echo "releases: $$overall"; \
