@@ -74,7 +74,7 @@ r24    1 GHz grade         GDS        +29.1   0        +15.0  0          0      
 r25    1 GHz grade         GDS        +35.3   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r25_hold_stage.rst`_
 r26    1 GHz grade         release    +33.9   0        +14.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r26_1g_release.rst`_
 r27    compact             sign-off   +64.5   0        +12.6  0          0       core 171.1 x 257.0 um, 65.6 %     `r27_compact_first_route.rst`_
-r28    compact             GDS        +51.7   0        +10.5  0          0       core 171.1 x 257.0 um, 65.6 %     `r28_compact_layout_fixes.rst`_
+r28    compact             GDS        +51.7   0        +10.5  0          0       core 171.1 x 257.0 um, 65.7 %     `r28_compact_layout_fixes.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -126,7 +126,7 @@ r20    3,163         +31.7 ps     316.2 ps, 67.0 ps   179.2 ps, 35.2 ps   RVT 89
 r23    4,167         +24.5 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
 r25    4,145         +41.4 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79.7 %, LVT 20.3 %  52.3 %, 53.4 %
 r27    2,924         +65.4 ps     322.5 ps, 54.4 ps   197.5 ps, 34.4 ps   RVT 90.8 %, LVT 9.2 %   64.5 %, 65.6 %
-r28    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 89.3 %, LVT 10.7 %  64.4 %, 65.6 %
+r28    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs

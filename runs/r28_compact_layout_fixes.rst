@@ -95,7 +95,7 @@ Skew SS, FF                   54.4,        --           44.9,        49.7,
 ============================  ===========  ===========  ===========  ===========
 
 The last column is the layout of the release. Its floorplan check passed at
-64.4 % on the first placement and 65.6 % on the final database, and its
+64.4 % on the first placement and 65.7 % on the final database, and its
 spares check passed with the farthest logic cell 27.2 um from a cluster.
 Bank 3 keeps the least lag, 2.9 ps at FF. The layout with the later window
 holds 212 more hold buffers than the one before it: 460 at SRAM inputs
