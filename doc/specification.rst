@@ -979,6 +979,14 @@ the macro columns (83.3 um over the row banks, 59.8 um over the value banks)
 take the rest of the cells. The placement density target is 0.65, so that
 the densest strips keep room for repair above their share.
 
+The wire widths count the nets that have a cell pin in a strip, so they
+leave out the port nets. The column output's 305 port nets run up the east
+strip from the drain to their pins, and at the first routing the vertical
+layers of the value and east strips were the busiest (run r27's congestion
+map). Since no cell or SRAM has a pin above M4, the router's reserve for pin
+access on M5 and M7 is 15 % instead of the platform's 25 %, and on M6, the
+only horizontal layer over the SRAMs, 10 % (run r28).
+
 The first placement (run r27) confirmed the widths. W1 and W2 came to
 +110.1 and +100.4 ps on placement estimates, against +103.6 and +104.8 ps on
 release 1.2's placement timed the same way, and no overflow was left before
@@ -990,7 +998,9 @@ walkers then cross the east row-bank column over the SRAMs on M6 only.
 --------------------------
 
 Pins keep release 1.2's edges and order along each edge and are spread by the
-same script over the shorter edges. The power grid is release 1.2's script on
+same script over the shorter edges. The column output pins start at the
+validity bank on top of the east value column, not above it, so that they
+keep about release 1.2's pitch (75 um of edge for 305 pins). The power grid is release 1.2's script on
 the new outline: M1 and M2 rails, straps on M5 to M7 over the logic, and the
 M8 and M9 mesh at 14.4 um per net, under the 16.7 um macro width. The spare
 clusters are release 1.2's 40, in five columns down the middle of the strips
