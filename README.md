@@ -198,9 +198,16 @@ Open, and listed here rather than in sign-off:
   and raised the skew to 88.2 ps, so it was not kept. One attempt was
   made; the step would need a finer way to move a clock earlier than one
   level of the tree.
-- CI (`.ci/run` on a clean clone of c7c44b5 with an empty HOME) passed 11 of
-  11 steps in 62 minutes on three cores beside two whole sign-off runs; it
-  was not timed on four free cores.
+- CI does not reach the requirements' 20 minutes on four cores. On cores 8
+  to 11 a clean clone of fd9090f with an empty HOME passed 10 of 10 steps in
+  27.2 minutes, against 59.3 minutes for the old steps one after another on
+  the same cores. Its longest lane is the patched copy's testbench with
+  coverage and mutants (1,627 s on two cores). Eight cores were not timed.
+  Checks that left CI and the targets that still run them: release 1.2's
+  testbench, coverage and mutants on the unpatched RTL (`make signoff-1.2`),
+  its flow to global placement with the floorplan check (`make ci-flow`), its
+  early sign-off (`make early`) and the equivalence of its placed netlist
+  (`make equivalence`).
 - Sign-off's rtl check of 1.3 passed with 4 of 68,298 compare points (the
   four walkers' `check_fail_q`) resting on 20,000 random cycles rather
   than a proof.
@@ -258,8 +265,8 @@ Open, and listed here rather than in sign-off:
 - Sign-off's DRC deck on ASAP7 checks a fifth of the die's 10 um windows,
   drawn by seed, while the router's own check covers every wire (0
   markers).
-- The equivalence in CI (`make equivalence`) proves the placed netlist equal
-  to the RTL in the equivalence checker's settled mode, with `scan_en` and
+- The equivalence in CI (`make compact-equivalence`) proves release 1.4's
+  placed netlist equal to the patched copy's RTL in the equivalence checker's settled mode, with `scan_en` and
   `test_mode` at 0, `scan_out` left out and the SRAMs compared at their
   pins. It does not prove scan mode, the first ticks after power-up or the
   routed netlist; sign-off's equiv and rtl checks cover the routed netlist.
@@ -292,6 +299,7 @@ reads them back against the routed block. How the top must use them is in
 | Pin order                         | `build/eco/flow/views/r2c_pin_order.csv`                                             | `views/r2c_pin_order.csv` |
 | Netlist, SPEF, SDC by mode, GDS   | `build/eco/flow/views/r2c.v`, `r2c.spef`, `r2c_func.sdc`, `r2c_shift.sdc`, `r2c.gds` | no                        |
 | Release 1.3, every view above     | `build/grade/flow/views/`                                                            | `views/release_1.3/` (LEF, Liberty, pin order) |
+| Release 1.4, every view above     | `build/compact/flow/views/`                                                          | `views/release_1.4/` (LEF, Liberty, pin order) |
 
 ## RTL freeze
 
@@ -313,10 +321,11 @@ a review or a failing test, written in the commit.
 | `tests/`       | generated test cases, unit testbenches, mutant proofs, bad inputs of the own checks, scan capture bench                       |
 | `eco/`         | release 1.2.1's metal-only change: RTL and bench patch, layout edits, used spares, start hash, its make targets and checks     |
 | `grade/`       | release 1.3, the 1 GHz grade: the copy's make targets, its layout and own-check targets, the hold stage, the path-class report and the bad netlists of its checks (no RTL patch) |
+| `compact/`     | release 1.4, the compact derivative: its layout targets on 1.2.1's netlist, own checks, CI targets and the strip and congestion reports |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow; the 1 GHz grade's in `r2c_1g_*.sdc`                                             |
 | `flow/`        | flow settings and hooks: floorplan, pins, power grid, scan, clock tree, routing                                               |
 | `scripts/`     | own checks (floorplan, clocks, SLVT, utilization, hold buffers, scan flush, X check, views), hand-off tables, pictures and CI |
-| `views/`       | committed abstract, timing models and pin order of release 1.2.1; 1.2's in `views/release_1.2/`, 1.3's in `views/release_1.3/` |
+| `views/`       | committed abstract, timing models and pin order of release 1.2.1; 1.2's in `views/release_1.2/`, 1.3's in `views/release_1.3/`, 1.4's in `views/release_1.4/` |
 | `signoff/`     | sign-off configuration and the locked limits                                                                                  |
 | `runs/`        | run table and records, layout pictures, drop maps, `signoff.csv`                                                              |
 | `tools/`       | all that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst`                             |
@@ -330,10 +339,12 @@ result goes under `build/`.
 
 | Command        | What it does                                                                                                                                                                                                                  |
 |----------------|-------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|
-| `make ci`      | the test command: model self-test and cases, sign-off of the testbench with coverage and mutants, the testbench of 1.2.1's copy and of the 1 GHz grade's copy, flow to global placement with its checks, equivalence of the placed netlist with the RTL, the mutant proofs, early sign-off |
+| `make ci`      | the test command, in lanes side by side on cores of their own: model self-test and cases, the patched copy's testbench with coverage and mutants (shared by 1.2.1 and 1.4), the 1 GHz grade's testbench, release 1.4's flow to global placement with its floorplan check, equivalence of its placed netlist with the copy's RTL and its early sign-off, the mutant proofs; each step's time goes to `build/ci/times.txt` |
 | `make bench`   | every testbench run in Verilator                                                                                                                                                                                              |
 | `make place`   | synthesis, floorplan and placement                                                                                                                                                                                            |
-| `make signoff` | release 1.3: rebuilds 1.2 to GDS, checks its DEF hash, lays the 1 GHz grade out from the copy, writes its views, runs the grade's own checks and `signoff run signoff/r2c_1g.toml`, then the grade's power checks |
+| `make signoff` | every current release in one run: rebuilds 1.2 and checks its DEF hash, lays out 1.3 and 1.4 and makes 1.2.1's metal-only change, writes the views, runs each release's own checks, `signoff run` on `signoff/r2c_eco.toml`, `r2c_1g.toml` and `r2c_compact.toml`, and the power checks, with a verdict per release and one overall |
+| `make signoff-1.4` | release 1.4 alone: rebuilds 1.2 for the start DEF, lays out the derivative, writes its views, runs its own checks, `signoff run signoff/r2c_compact.toml` and its power checks |
+| `make signoff-1.3` | release 1.3 alone, as `make signoff` ran it at release 1.3 |
 | `make signoff-1.2.1` | release 1.2.1: rebuilds 1.2 to GDS, checks its DEF hash, makes the metal-only change, writes the views, runs the own checks on the ECO's database and `signoff run signoff/r2c_eco.toml` |
 | `make signoff-1.2` | release 1.2 alone: rebuilds to GDS and the views, runs the own checks and `signoff run signoff/r2c.toml` |
 | `make views`   | the hand-off views of the final database                                                                                                                                                                                      |
@@ -354,4 +365,11 @@ result goes under `build/`.
 | `make grade-views`    | the hand-off views of the grade (`grade-views-update` copies them into `views/release_1.3/`) |
 | `make grade-power`    | the grade's power by unit and sign-off's power with `sram_clock_on` at 1 (after `make signoff`) |
 | `make grade-routed-pictures` | the routed and cells pictures of the grade's final database |
+| `make compact-place`  | release 1.4's floorplan and placement on 1.2.1's netlist, with the floorplan check, timing by path class and the placed picture (`compact-picture`) |
+| `make compact-finish` | release 1.4 to its final database: clock tree, routing, the hold stage, the ECO, finishing and timing by path class |
+| `make compact-channels` | cell area, density and vertical wire demand by strip of release 1.4 and of 1.2 (`COMPACT_STAGE=placed` or `routed`) |
+| `make compact-congestion-map` | the share of tracks that release 1.4's global route takes, by tile, as a picture |
+| `make compact-final-checks` | every own check on release 1.4's final database, with its bad inputs (part of `make signoff`) |
+| `make compact-views`  | the hand-off views of release 1.4 (`compact-views-update` copies them into `views/release_1.4/`) |
+| `make compact-power`  | release 1.4's power and drop with `sram_clock_on` at 0, its power by unit, and its power with the bit at 1 |
 | `make cases`   | regenerates the test cases from the reference model                                                                                                                                                                           |
