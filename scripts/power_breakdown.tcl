@@ -505,22 +505,43 @@ foreach origin $origins {
     set origin_sum($origin,$figure) 0
   }
 }
+# LVT cells and their leakage by unit, split as the power is
+proc add_lvt {unit cells leakage} {
+  if {![info exists ::lvt_count($unit)]} {
+    set ::lvt_count($unit) 0
+    set ::lvt_leakage($unit) 0.0
+  }
+  incr ::lvt_count($unit) $cells
+  set ::lvt_leakage($unit) [expr {$::lvt_leakage($unit) + $leakage}]
+}
+
 foreach name [array names inst_of] {
   set class $class_of($name)
   set power [lindex $row($name) 3]
+  set lvt [expr {$class ni {physical sram} && [string match *_L $master_of($name)]}]
+  set leakage [lindex $row($name) 2]
   set unit [expr {$class eq "physical" ? "physical" : [unit_of $name]}]
   if {$unit ni $origins} {
     add_to_unit $unit $class $power 1 0
+    if {$lvt} {
+      add_lvt $unit 1 $leakage
+    }
     continue
   }
   incr origin_sum($unit,cells)
   set origin_sum($unit,power) [expr {$origin_sum($unit,power) + $power}]
   if {$waiting($name)} {
     add_to_unit loop $class $power 1 1
+    if {$lvt} {
+      add_lvt loop 1 $leakage
+    }
     continue
   }
   if {[dict size $reached($name)] == 0} {
     add_to_unit unreached $class $power 1 1
+    if {$lvt} {
+      add_lvt unreached 1 $leakage
+    }
     continue
   }
   set endpoint_count [tcl::mathop::+ {*}[dict values $reached($name)]]
@@ -532,6 +553,9 @@ foreach name [array names inst_of] {
   }
   dict for {each reached_count} $reached($name) {
     add_to_unit $each $class [expr {$power * $reached_count / double($endpoint_count)}] [expr {$each eq $counted}] 1
+    if {$lvt} {
+      add_lvt $each [expr {$each eq $counted}] [expr {$leakage * $reached_count / double($endpoint_count)}]
+    }
   }
   if {[dict size $reached($name)] == 1} {
     incr origin_sum($unit,one)
@@ -959,6 +983,24 @@ foreach vt $vt_classes label {"RVT (_R)" "LVT (_L)" "SLVT (_SL)" "SRAM macros" "
     [percent $vt_leakage($vt) $all(2)]]
 }
 table $vt_rows
+
+paragraph "The LVT cells are counted below by unit, as the power is in section 3:
+  a traced cell's leakage is split over the units it reaches, and the cell
+  is counted where it reaches the most endpoints."
+set lvt_rows [list [list Unit "LVT cells" "Leakage uW"]]
+set lvt_cells_sum 0
+set lvt_leakage_sum 0.0
+foreach unit [lsort -dictionary [array names lvt_count]] {
+  lappend lvt_rows [list $unit $lvt_count($unit) [format %.2f [expr {1e6 * $lvt_leakage($unit)}]]]
+  incr lvt_cells_sum $lvt_count($unit)
+  set lvt_leakage_sum [expr {$lvt_leakage_sum + $lvt_leakage($unit)}]
+}
+lappend lvt_rows [list Total $lvt_cells_sum [format %.2f [expr {1e6 * $lvt_leakage_sum}]]]
+table $lvt_rows {0}
+if {$lvt_cells_sum != $vt_count(LVT) || abs($lvt_leakage_sum - $vt_leakage(LVT)) > 1e-9 * max($vt_leakage(LVT), 1e-12)} {
+  fail [format "the LVT rows by unit hold %d cells and %.6g W, the Vt table %d cells and %.6g W" \
+    $lvt_cells_sum $lvt_leakage_sum $vt_count(LVT) $vt_leakage(LVT)]
+}
 
 #------------------------------------------------------------------------------
 # SRAMs
