@@ -45,6 +45,29 @@ r2c_1g,setup_slack_ns,0.033878
 r2c_1g,synth_cells,86791
 r2c_1g,timed_endpoints,92403
 r2c_1g,wire_length_um,905671
+r2c_compact,bench_cycles_per_row,4
+r2c_compact,bench_reads_per_row,8
+r2c_compact,bench_window_control_first_okay_ps,3
+r2c_compact,bench_window_control_last_error_ps,-3
+r2c_compact,bench_window_descriptor_first_okay_ps,3
+r2c_compact,bench_window_descriptor_last_error_ps,-3
+r2c_compact,bench_window_group_first_okay_ps,3
+r2c_compact,bench_window_group_last_error_ps,-3
+r2c_compact,bench_window_read_first_okay_ps,3
+r2c_compact,bench_window_read_last_error_ps,-3
+r2c_compact,cell_area_um2,16608.5
+r2c_compact,core_area_um2,43972.3
+r2c_compact,die_area_um2,45840.5
+r2c_compact,excepted_endpoints,8346
+r2c_compact,exceptions,7
+r2c_compact,hold_slack_ns,0.009903
+r2c_compact,max_delays_ns,1.111
+r2c_compact,period_ns,1.111
+r2c_compact,power_mw,104.967
+r2c_compact,setup_slack_ns,0.064082
+r2c_compact,synth_cells,87428
+r2c_compact,timed_endpoints,92404
+r2c_compact,wire_length_um,939618
 r2c_eco,bench_cycles_per_row,4
 r2c_eco,bench_reads_per_row,8
 r2c_eco,bench_window_control_first_okay_ps,3
