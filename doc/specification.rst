@@ -1010,3 +1010,77 @@ validity banks, so its clusters stand midway between the 6 um kept clear in
 front of each; the east strip's stand 9.2 um from the pin edge of value
 banks 4 to 7. The metal revision pairs stand above the west value
 column near the AHB-Lite register logic.
+
+12.4 Closure
+------------
+
+The derivative closed without an RTL change. The table below gives the flow's
+figures of the released layout at SS in ``func``, with hold at FF, from its
+first placement to its final database. Run r29 built it in a fresh clone
+with the same final DEF as the working build of run r28.
+
+============================  ==========  ==========  ==========  ==========
+Figure                        Placed      Tree        Global      Routed
+                                                      route       (final)
+============================  ==========  ==========  ==========  ==========
+Setup WNS                     -76.1 ps    +4.4 ps     +40.3 ps    +51.7 ps
+Failing endpoints             4           0           0           0
+W1                            +116.2 ps   +40.6 ps    +42.3 ps    +59.8 ps
+W2                            +99.9 ps    +12.8 ps    +42.2 ps    +51.7 ps
+Hold buffers                  0           2,152       3,443       3,443
+Within 100 ps of setup limit  0           140         205         162
+============================  ==========  ==========  ==========  ==========
+
+The four endpoints that failed at placement are registers of the column
+buffer fed from the drain, which the repair after the tree closed. The
+hold stage found no hold buffer within 40 ps of the setup limit, and the
+closest of the 3,443 left lies 51.7 ps from it, so none sits on a
+setup-critical segment. Global routing left no edge over capacity and
+detailed routing no marker.
+
+The SRAM clock step of release 1.2 aims at 12 to 24 ps after the reference
+registers at SS and at least 8 ps at FF on the tree's estimates. On this
+layout the routed wires brought row bank 3 about 13 ps earlier against its
+walker at both corners, more than release 1.2's layout had shown, and one
+layout clocked it 1.0 ps before its walker at FF (run r28). Release 1.4
+therefore aims at 16 to 28 ps at SS and at least 15 ps at FF. On the final
+database every row bank is clocked after its walker, by 13.2 to 38.4 ps at
+SS and by 2.9 to 19.2 ps at FF, bank 3 being the closest at FF.
+
+The table below sets the flow's timing of the worst path of each class
+against sign-off's, on the final database of run r29 at SS in ``func``. The
+middle column is the flow's timer on sign-off's parasitics file.
+
+=================================  =========  ===========  ====================
+Class (worst path)                 Flow       Flow timer,  Sign-off's report
+                                              sign-off's
+                                              wires
+=================================  =========  ===========  ====================
+W1, row bank to walker register    +59.8 ps   +64.6 ps     +65.6 ps (bank 0 to
+                                                           walker 0)
+W2, walker to row-bank address     +51.7 ps   +63.2 ps     +64.1 ps (walker 3
+                                                           to bank 7), worst
+                                                           path of the block
+Column buffer, bank queue entries  +60.3 ps   +63.7 ps
+Column buffer, other               +66.2 ps   +70.0 ps
+Column builder                     +62.5 ps   +73.9 ps
+Ingest                             +76.6 ps   +83.8 ps
+Drain                              +88.5 ps   +90.8 ps
+AHB                                +58.4 ps   +69.1 ps
+Walk control                       +91.1 ps   +88.6 ps
+Others (schema SRAM)               +88.8 ps   +93.7 ps
+=================================  =========  ===========  ====================
+
+Sign-off's report lists only its five worst paths of each group, which
+are named. The flow's timer on sign-off's parasitics comes within 1 ps of
+them, so the differences in the flow's own column come from the wires:
+the router's extraction gives more wire delay than the open extractor that
+sign-off uses on the same DEF (run r27 traced 8.9 of the AHB path's 9.8 ps
+to the parasitics and 0.9 ps to delay calculation). The flow reads 2.3 to
+11.5 ps worse on every class but walk control (2.5 ps better), and 11.5 ps
+worse on W2, the block's worst path in both timings. Every stage of the
+flow that decides on its own timing is therefore pessimistic by that much
+on setup. Release 1.3's
+difference of 10.1 ps on the ``row_tvalid`` path had another cause, the
+register that the port budgets count from, which the flow's timing scripts
+now find with the wires loaded (run r27).
