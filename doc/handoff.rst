@@ -319,3 +319,75 @@ All            101,316  58.99
 Of the 2.49 mW of leakage, 2.45 mW is in the SRAMs, 0.026 mW in LVT cells
 and 0.012 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
 144.5 mW on the same workload, 108.9 mW of it in the macros (run r26).
+
+10 Release 1.4
+==============
+
+Release 1.4 is release 1.2.1's function at 900 MHz in a smaller outline
+(specification, section 12). Its final database is that of run r28, which
+the release run r29 built again in a fresh clone (final DEF sha256
+cd5194f3...0f58) and signed off. The figures below come from r29's own
+checks and its sign-off run.
+
+The table below gives the Vt mix of the final database against release
+1.2's, counted over every cell but fill, tap and macros. The limit on SLVT
+is 0. The 1,109 clock cells of release 1.4 are all LVT.
+
+=====================  ==================  ==================
+Cells                  Release 1.2 (r17)   Release 1.4 (r29)
+=====================  ==================  ==================
+RVT                    90,986 (89.0 %)     92,580 (91.1 %)
+LVT                    11,248 (11.0 %)     9,024 (8.9 %)
+SLVT                   0                   0
+All                    102,234             101,604
+Hold buffers           3,163               3,443
+=====================  ==================  ==================
+
+The hold buffers of release 1.4 are 242 on scan links, 460 on SRAM inputs
+and 2,741 on functional paths, 284.0 um2 in all. None sits within 25 ps of
+the setup limit; the closest lies 51.7 ps (on the W2 path from walker 3 to bank 7) from it.
+
+The table below gives the arrival of ``core_clk`` at its sinks in run r29,
+measured as in section 3. The SRAM clock pins are estimates for the same
+reason.
+
+======  ==========================  ======  ============  ============  ===========
+Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
+======  ==========================  ======  ============  ============  ===========
+SS      flops                       22,161         283.0         311.5         28.5
+SS      SRAM clock pins (estimate)      19         309.6         332.7         23.1
+SS      all sinks (estimate)        22,180         283.0         332.7         49.7
+FF      flops                       22,161         170.7         197.5         26.8
+FF      SRAM clock pins (estimate)      19         181.8         200.2         18.4
+FF      all sinks (estimate)        22,180         170.7         200.2         29.4
+======  ==========================  ======  ============  ============  ===========
+
+Each row-buffer bank is clocked after the mean of its walker's registers, by
+13.2 to 38.4 ps at SS and 2.9 to 19.2 ps at FF. The SRAM clock step of
+release 1.4 aims at 16 to 28 ps after the reference registers at SS and at
+least 15 ps at FF on the tree's estimates (specification, section 12.4).
+
+The block draws 104.97 mW in ``func`` at TT on the reference workload in
+run r29, against the limit of 120.0 mW. Of it, 51.5 mW is the
+specification's fixed macro power, 21.7 mW the SRAMs' Liberty power and
+31.8 mW the logic cells (release 1.2.1: 51.5, 21.7 and 32.3 mW). The figure
+rests on the SRAMs' typical-only Liberty and is an estimate. The table below
+gives the power breakdown of r29 by class, without the fixed macro power.
+
+=============  =======  =====
+Class          Cells    mW
+=============  =======  =====
+SRAMs          19       21.67
+Flops          22,265   15.48
+Clock tree     1,109    6.94
+Hold buffers   3,443    0.57
+Combinational  74,787   8.80
+All            101,623  53.47
+=============  =======  =====
+
+Of the 2.48 mW of leakage, 2.45 mW is in the SRAMs, 0.014 mW in the 9,024
+LVT cells and 0.013 mW in the RVT cells. ``make power-breakdown`` gives the
+LVT cells and their leakage by unit: most are in the column buffer (4,775
+cells, 5.2 uW), the column builder (1,276, 2.8 uW) and the ingest (684,
+2.3 uW). With ``sram_clock_on`` at 1 the block draws 130.26 mW on the same
+workload, 98.13 mW of it in the macros (run r29).

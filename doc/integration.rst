@@ -381,3 +381,63 @@ built the same database in a fresh clone. There sign-off found the files in
 fresh models against the final database stayed within 2.0 ps (largest
 difference 1.44 ps, at SS). The netlist, parasitics, constraints by mode and
 GDS stay in the build folder.
+
+11 Release 1.4
+==============
+
+Release 1.4 is the compact derivative of release 1.2.1 (specification,
+section 12). Its ports, registers, cycle behaviour, ``REVISION``
+(0x5232_1201), ``CONTROL.sram_clock_on``, clocks, port budgets, reset bound
+and crossings are those of release 1.2.1, and so are its scan chains and
+their lengths. Its outline is smaller, and its pins keep release 1.2's
+edges and their order along each edge at new positions, which sign-off's
+frozen check held against 1.2's final DEF in the release run r29, so the
+top keeps its bus order but must place and route the block anew. The table
+below gives what changes for the top.
+
+=============================  =========================  =========================
+Item                           Release 1.2.1              Release 1.4
+=============================  =========================  =========================
+Die                            193.968 x 289.440 um       175.392 x 261.360 um
+                               (56,142 um2)               (45,840 um2)
+Pin positions                  ``views/r2c.lef``          ``views/release_1.4/r2c.lef``
+Pin order                      ``views/r2c_pin_order``    same edges and order,
+                               ``.csv``                   ``views/release_1.4``
+Column output pins             east edge above the        east edge from the
+                               value column stack         validity bank up
+Timing models                  ``views/``                 ``views/release_1.4``
+Power, func at TT              105.5 mW (r20)             104.97 mW (r29)
+Power with the bit at 1        130.8 mW (r20)             130.26 mW (r29)
+Worst rail drop                1.53 %                     1.29 %
+=============================  =========================  =========================
+
+The table below gives the arrival of ``core_clk`` in run r29, measured as
+in section 2, with the mean at the ``core_clk`` port registers from
+sign-off's clock check, at which the DMA and filter engines must clock
+their stream registers.
+
+======  ======================  ==========================  =============================
+Corner  Flops (ps)              SRAM clock pins (ps,        Mean at the port registers
+                                estimate)                   (ps)
+======  ======================  ==========================  =============================
+SS      283.0 to 311.5          309.6 to 332.7              290.5
+TT      not reported            not reported                218.7
+FF      170.7 to 197.5          181.8 to 200.2              179.0
+======  ======================  ==========================  =============================
+
+The insertion delay of ``core_clk`` is 332.7 ps at SS and 200.2 ps at FF,
+with 49.7 ps and 29.4 ps of skew over all sinks. Of the cells of the final
+database 91.1 % are RVT and 8.9 % LVT, with no SLVT (*r2c hand-off note*,
+section 10).
+
+The static drop of run r29 is 1.29 % on VSS and 1.27 % on VDD, which
+leaves 1.71 % (12.0 mV at 0.7 V) of the 3 % to the top on the worse rail.
+The drop was analysed with ``sram_clock_on`` at 0 only. The limit of
+120.0 mW applies with the bit at 0.
+
+The hand-off files of release 1.4 are those of section 9, built by ``make
+compact-views`` from its final database into ``build/compact/flow/views/``.
+``make compact-views-update`` copies the abstract, the five timing models
+and the pin order into ``views/release_1.4/``, where sign-off holds them
+equal to a fresh build; run r29 found them equal. The models are written
+against release 1.2's constraints, one corner a session.
