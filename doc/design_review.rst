@@ -658,3 +658,104 @@ r26, the release, which built r25's layout again and signed it off.
        ``row_tvalid`` to ``u_ingest.skid_q[165]`` through two hold buffers
        (+44.0 ps on the own timing), so no path lies within 25 ps of its
        limit. Met on the own timing and on sign-off's timing.
+
+8 Review of the release 1.4 plan
+================================
+
+The plan of release 1.4, the compact derivative of 1.2.1's function at
+900 MHz in a die of at most 46,000 um2 (specification, section 12), was
+reviewed in the same way, by reading only, against the requirements and
+the plan. The plan was corrected before work started. The table below
+lists the findings with the runs that judge them: r27, the first placement,
+route and sign-off of the working build, r28, the layout after the spare,
+pin, reserve and SRAM clock changes, and r29, the release run, which built
+every release in a fresh clone and signed them off in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 26 7 26 18 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Result
+   * - H1
+     - The smaller outline's cells, taps and macros start at about 64 % of
+       its core, while the requirements give 52 % and the floorplan check
+       held every placed design to 52 %.
+     - high
+     - The 64 % is the derivative's own target and purpose, in its locked
+       limits with the reason. Releases 1.2.1 and 1.3 keep 52 % and 1.2's
+       outline. The floorplan check takes the outline and the target from
+       each implementation's own settings.
+     - The floorplan check on 1.4's first placement and final database and
+       on 1.2.1's and 1.3's in the release run, and its bad inputs: 1.4's
+       database held to 52 % (``tests/cases/check_floorplan_target_bad.tcl``)
+       and 1.2's database held to 1.4's settings.
+     - r27: 64.5 % at the first placement, target 64 %. r28: 64.4 % first,
+       65.7 % final. r29: the check passed on the final databases of 1.4 (65.7 %, target 64 %), 1.3 and 1.2.1 (53.4 %, target 52 %), and failed on 1.4's database held to 52 % ("utilization 65.7%, target 52.0%") and on 1.2's database held to 1.4's outline and 64 %.
+   * - H2
+     - Channel widths from wires alone shrink the walker strip, which holds
+       the loop, from 1.2's 33 x 285 um to about 28 x 257 um, and the plan's
+       wire list left out the ingest's writes to the far bank column.
+     - high
+     - Each strip takes the larger of its cell-area width and its wire
+       width, the walker strip keeps at least 1.2's area (36.6 um at the
+       new height), the other strips take the loss, the ingest's writes
+       are in the wire list, and the first placement confirms W1 and W2 at
+       1.2's margins before the widths are final.
+     - The strip table in specification section 12.2, written from 1.2's
+       placed strips; W1, W2 and the strips' densities at the first
+       placement and after routing (``make compact-channels``).
+     - The walker strip is 36.85 um (9,471 um2). At 1.2's densities the
+       strips would need 136.2 um of the core's 104.2 um, so the four other
+       strips rose to 46 to 59 % of 1.2's cells. r27 placed: W1 +110.1 ps,
+       W2 +100.4 ps against +103.6 and +104.8 ps on 1.2's placement, walker
+       strip 57.0 %. The wire widths left out the port nets, and the
+       vertical layers of the value and east strips ran short at routing
+       (r27, r28), which the routing reserves of section 12.2 made up for.
+       r28 final: W1 +59.8 ps and W2 +51.7 ps on the flow's timing, W2 +64.1 ps and W1 +65.6 ps on sign-off's (r29), above 1.2.1's +65.7 and +31.7 ps for W2; walker strip 58 % after routing.
+   * - H3
+     - Four 256x64 and two 128x64 banks stacked in one column come to
+       211.2 um, not about 200 um.
+     - none
+     - No change: each 128x64 bank stands on its own value column, so a
+       column is 4 x 42.0 + 21.6 um before gaps, and the schema SRAM stands
+       at the north edge.
+     - The outline derivation in specification section 12.1.
+     - The value columns are 197.3 um high with their gaps, the row-bank
+       columns 175.9 um, in the 257.0 um core; the macro check of the
+       release run passed.
+   * - H4
+     - The plan called release 1.2 signed off while the release run only
+       rebuilds it as the ECO's start.
+     - low
+     - Release 1.2.1 supersedes 1.2 on the same base layers. The release
+       run rebuilds 1.2 and checks its DEF hash, and 1.2's own sign-off
+       stays available by ``make signoff-1.2``.
+     - The start-DEF hash check of the release run (``compact-start``,
+       ``grade-start`` and the ECO's start); ``make signoff-1.2`` named in
+       the README.
+     - r29: 1.2 rebuilt with its final DEF hash 2c345cd2...1702c2 checked by the ECO, ``grade-start`` and ``compact-start``; 1.2.1's final ECO DEF equal to r20's, 1.3's to r26's. ``make signoff-1.2`` was not run in this release.
+   * - H5
+     - CI took 62 minutes on three cores at release 1.3, three times the
+       requirements' aim, and 1.4 adds its own flow to placement, early
+       sign-off, floorplan check and equivalence.
+     - medium
+     - Checks that 1.2.1 and 1.4 share on the same copy at the same clock
+       run once, the flow to placement and its checks run on 1.4, the
+       steps run side by side on their own cores, each step's time is
+       recorded, and a check that leaves CI is named in the README with the
+       target that still runs it.
+     - CI's step times on a clean clone with an empty HOME.
+     - On four cores (8 to 11) a clean clone of fd9090f passed 10 of 10
+       steps in 27.2 minutes, against 59.3 minutes for the old steps one
+       after another on the same cores. The longest lane is the patched
+       copy's bench with coverage and mutants (1,627 s on two cores). Still
+       over the 20-minute aim on four cores; eight cores were not measured.
+       Release 1.2's bench, coverage and mutants, its flow to placement,
+       early sign-off and equivalence left CI and stay in ``make
+       signoff-1.2``, ``make ci-flow``, ``make early`` and ``make
+       equivalence``.
