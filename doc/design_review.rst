@@ -669,7 +669,7 @@ the plan. The plan was corrected before work started. The table below
 lists the findings with the runs that judge them: r27, the first placement,
 route and sign-off of the working build, r28, the layout after the spare,
 pin, reserve and SRAM clock changes, and r29, the release run, which built
-every release in a fresh clone and signed them off in one run.
+every release in a fresh clone and ran sign-off on each in one run.
 
 .. list-table::
    :header-rows: 1

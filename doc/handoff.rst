@@ -326,7 +326,8 @@ and 0.012 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
 Release 1.4 is release 1.2.1's function at 900 MHz in a smaller outline
 (specification, section 12). Its final database is that of run r28, which
 the release run r29 built again in a fresh clone (final DEF sha256
-cd5194f3...0f58) and signed off. The figures below come from r29's own
+cd5194f3...0f58) and judged: sign-off passed, and the own checks passed once
+one check was corrected. The figures below come from r29's own
 checks and its sign-off run.
 
 The table below gives the Vt mix of the final database against release
