@@ -10,72 +10,77 @@ into 16-word blocks, and a drain sends each block as one packet on a second
 32-bit AHB-Lite port. The block is built flat in ASAP7 with RVT and LVT cells
 only (no SLVT), at 900 MHz at the SS corner, with 19 SRAM macros. A second
 implementation of the same function, release 1.3, runs at 1 GHz in the same
-outline and pins.
+outline and pins, and a third, release 1.4, runs at 900 MHz in a die a fifth
+smaller.
 
-<img src="runs/r25_routed.png" alt="Routed layout of runs r25 and r26, release 1.3" width="240"> <img src="runs/r25_cells.png" alt="Cells of runs r25 and r26, release 1.3" width="240">
+<img src="runs/r29_routed.png" alt="Routed layout of run r29, release 1.4" width="240"> <img src="runs/r29_cells.png" alt="Cells of run r29, release 1.4" width="240">
 
-The left picture shows the routed block of release 1.3 (runs r25 and r26,
-whose final DEF is the same) with its supply mesh. The right one shows only
-its cells: the 19 macros (blue, pin edge red), the placed standard cells
-(grey), the 120 clock gates (orange), the spare clusters (green) and the
-metal revision bits (purple). Release 1.2.1's pictures are
-`runs/r20_routed.png` and `runs/r20_eco_cells.png`.
+The left picture shows the routed block of release 1.4 (run r29) with its
+supply mesh. The right one shows only its cells: the 19 macros (blue, pin
+edge red), the placed standard cells (grey), the 120 clock gates (orange),
+the spare clusters (green) and the metal revision bits (purple). Release
+1.3's pictures are `runs/r25_routed.png` and `runs/r25_cells.png`, release
+1.2.1's `runs/r20_routed.png` and `runs/r20_eco_cells.png`.
 
-**Status: signed off, release 1.3 (1 GHz grade) and release 1.2.1.**
-Release 1.3 is release 1.2.1's function with `core_clk` at 1,000 ps,
-synthesized and laid out anew in 1.2's outline, pins and pin order
-(specification, section 11). Run r26 (`runs/r26_1g_release.rst`) built it
-from a fresh clone with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--record` on commit 0aff38d rebuilt release 1.2, checked its
-final DEF against 1.2's hash, laid the grade out and ended SIGNOFF PASS (30
-checks) with the own checks passing. `signoff run signoff/r2c_1g.toml
---release` on commit 778339c, which adds the recorded figures, passed the
-release bars (SIGNOFF PASS, 31 checks).
-Release 1.2.1 is release 1.2 with metal revision 1, made in the metal layers
-only: a new bit `CONTROL[1]` (`sram_clock_on`) holds the 19 SRAM clock gates
-open, and `REVISION` reads 0x5232_1201. It was signed off by run r20
-(`runs/r20_release.rst`) and again by run r21 with the testbench for a
-drifting clock phase. In run r26, `make signoff-1.2.1` at the same head
-rebuilt it in the same clone with its final ECO DEF equal to r20's; its
-own checks on the ECO's database passed and sign-off ended SIGNOFF PASS (31
-checks).
+**Status: releases 1.3 and 1.2.1 signed off; release 1.4 passed sign-off,
+and its whole release run is to be made again.**
+Run r29 (`runs/r29_release_1_4.rst`) built every release from a fresh clone
+of commit 86bfd28 with an empty build folder: `make signoff
+SIGNOFF_FLAGS=--record` rebuilt release 1.2 and checked its final DEF hash,
+made 1.2.1's metal-only change (final ECO DEF equal to r20's), laid out 1.3
+(final DEF equal to r26's) and 1.4, and ended SIGNOFF PASS for each of the
+three configurations (30 checks each) in 143.5 minutes. The own checks of
+1.2.1 and 1.3 passed. Those of 1.4 failed in that run on one case of the
+SRAM clock gate check, a fault of the check (it counted unknown column
+beats during scan shift); with the check corrected (commit 06cc4a8) they
+passed on the same database in the same clone. The run's overall line was
+therefore `releases: FAIL`, and one `make signoff` in which every check
+passes is still to be run for release 1.4. `signoff run signoff/r2c_compact.toml --release` on commit 82b49f2,
+which adds r29's figures, passed the release bars (SIGNOFF PASS, 31 checks).
+Release 1.4 is release 1.2.1's function at 900 MHz in a die of 45,840 um2
+against 56,142 um2, at 64 % starting utilization, with 1.2's ports and pin
+order (specification, section 12). Release 1.3 is the 1 GHz grade in 1.2's
+outline (section 11), and release 1.2.1 is release 1.2 with metal revision
+1, made in the metal layers only (section 10).
 Nothing is open in sign-off, so neither `signoff/pending` nor `tb/pending`
-exists. The own views check waives one figure of 1.2.1 on the cautious side
-(below).
+exists. The own views check waives one figure of 1.2.1 and of 1.4 on the
+cautious side (below).
 
 ## Targets and results
 
-Each figure names the run that made it. Runs r03 to r26 are recorded in
-`runs/` (table in `runs/README.rst`). Release 1.3's figures come from r26,
-the sign-off of the 1 GHz grade on commit 0aff38d, and release 1.2.1's from
-r20, the sign-off on commit a730c05, unless a run is named beside them. The
-limits are 1.3's where the two differ (1.2.1's in brackets).
+Each figure names the run that made it. Runs r03 to r29 are recorded in
+`runs/` (table in `runs/README.rst`). Release 1.4's figures come from r29,
+release 1.3's from r26, the sign-off of the 1 GHz grade on commit 0aff38d,
+and release 1.2.1's from r20, the sign-off on commit a730c05, unless a run
+is named beside them; r29 signed 1.3 and 1.2.1 off again with the same
+figures. The limits are 1.3's where they differ (1.2.1's in brackets,
+1.4's in braces).
 
-| Target                                | Limit                    | Release 1.3, 1 GHz (r26)            | Release 1.2.1, 900 MHz (r20)        |
-|---------------------------------------|--------------------------|-------------------------------------|-------------------------------------|
-| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | 4.0 cycles/row                      |
-| Walker reads per reference row        | 8                        | 8.0                                 | 8.0                                 |
-| Testbench runs                        | all pass                 | 12 of 12 (16 items), any clock phase | 12 of 12 (16 items), any clock phase (r21) |
-| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | 99.9 %, 98.8 % (r21)                |
-| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | 28 of 30, 20 of 20 (r21)            |
-| Setup and hold, every corner and mode | slack at least 0         | +33.9 ps, +14.1 ps                  | +49.5 ps, +11.3 ps                  |
-| W1 and W2 (walker and row bank) at SS | slack at least 0         | +51.5 ps, +41.4 ps                  | +65.7 ps, +31.7 ps                  |
-| Hold buffers within 25 ps of setup    | none                     | none (closest +40.5 ps)             | not held                            |
-| core_clk insertion delay, SS and FF   | at most 350 ps           | 329.3 ps, 198.0 ps                  | 316.2 ps, 179.2 ps                  |
-| core_clk skew, SS and FF              | at most 80 ps            | 60.1 ps, 30.7 ps                    | 67.0 ps, 35.2 ps                    |
-| SLVT instances                        | 0                        | 0 (RVT 79.7 %, LVT 20.3 %)          | 0 (RVT 89.0 %, LVT 11.0 %)          |
-| Starting utilization                  | 52 %                     | 50.9 % at the floorplan, 52.3 % placed (r22); 53.4 % final | 52.5 % (53.4 % final) (r17) |
-| Outline, pins, pin order and ports    | 1.2's                    | equal to 1.2's (frozen check), pin order byte for byte | die 193.968 x 289.440 um, 1.50:1 |
-| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | M2 to M7                            |
-| Global-route overflow, router markers | 0                        | 0, 0                                | 0, 0                                |
-| Cells after synthesis                 | ceiling 100,000          | 86,791                              | 88,350 (1.2), 87,428 (patched copy) |
-| Spare cells and their reach           | about 1 % of the logic, 30 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, 36 used, 28.0 um |
-| Metal revision bits                   | in place                 | 8 pairs, revision 0x01              | 8 pairs, revision 0x01              |
-| Hold buffers                          | about 3,000 (plan)       | 4,145                               | 3,163                               |
-| Static IR drop, worst rail            | at most 3 %              | 2.46 % (estimate)                   | 1.53 %                              |
-| Power, func at TT on the workload     | at most 133.3 mW (120.0) | 116.3 mW (estimate)                 | 105.5 mW (estimate)                 |
-| Power with `sram_clock_on` at 1       | stated, not held         | 144.5 mW (estimate)                 | 130.8 mW (estimate)                 |
-| Whole sign-off run, release           | SIGNOFF PASS             | PASS (30 checks), release PASS (31) | PASS (30 checks), release PASS (31) |
+| Target                                | Limit                    | Release 1.3, 1 GHz (r26)            | Release 1.2.1, 900 MHz (r20)        | Release 1.4, compact (r29)          |
+|---------------------------------------|--------------------------|-------------------------------------|-------------------------------------|-------------------------------------|
+| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | 4.0 cycles/row                      | 4.0 cycles/row |
+| Walker reads per reference row        | 8                        | 8.0                                 | 8.0                                 | 8.0 |
+| Testbench runs                        | all pass                 | 12 of 12 (16 items), any clock phase | 12 of 12 (16 items), any clock phase (r21) | 12 of 12 (16 items), any clock phase |
+| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | 99.9 %, 98.8 % (r21)                | 99.9 %, 98.8 % |
+| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | 28 of 30, 20 of 20 (r21)            | 28 of 30, 20 of 20 |
+| Setup and hold, every corner and mode | slack at least 0         | +33.9 ps, +14.1 ps                  | +49.5 ps, +11.3 ps                  | +64.1 ps, +9.9 ps |
+| W1 and W2 (walker and row bank) at SS | slack at least 0         | +51.5 ps, +41.4 ps                  | +65.7 ps, +31.7 ps                  | +65.6 ps, +64.1 ps (flow: +59.8, +51.7) |
+| Hold buffers within 25 ps of setup    | none                     | none (closest +40.5 ps)             | not held                            | none (closest +51.7 ps) |
+| core_clk insertion delay, SS and FF   | at most 350 ps           | 329.3 ps, 198.0 ps                  | 316.2 ps, 179.2 ps                  | 332.7 ps, 200.2 ps |
+| core_clk skew, SS and FF              | at most 80 ps            | 60.1 ps, 30.7 ps                    | 67.0 ps, 35.2 ps                    | 49.7 ps, 29.4 ps |
+| SLVT instances                        | 0                        | 0 (RVT 79.7 %, LVT 20.3 %)          | 0 (RVT 89.0 %, LVT 11.0 %)          | 0 (RVT 91.1 %, LVT 8.9 %) |
+| Starting utilization                  | 52 % {about 64 %}        | 50.9 % at the floorplan, 52.3 % placed (r22); 53.4 % final | 52.5 % (53.4 % final) (r17) | 64.4 % placed; 65.7 % final |
+| Outline, pins, pin order and ports    | 1.2's {ports, pin order; die at most 46,000 um2} | equal to 1.2's (frozen check), pin order byte for byte | die 193.968 x 289.440 um, 1.50:1 | die 175.392 x 261.360 um, 45,840 um2, 1.49:1; ports and pin order equal to 1.2's (frozen check) |
+| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | M2 to M7                            | M2 to M7 |
+| Global-route overflow, router markers | 0                        | 0, 0                                | 0, 0                                | 0, 0 |
+| Cells after synthesis                 | ceiling 100,000          | 86,791                              | 88,350 (1.2), 87,428 (patched copy) | 87,428 (the patched copy, shared with 1.2.1) |
+| Spare cells and their reach           | about 1 % of the logic, 30 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, 36 used, 28.0 um | 900 in 40 clusters, none used, 27.2 um |
+| Metal revision bits                   | in place                 | 8 pairs, revision 0x01              | 8 pairs, revision 0x01              | 8 pairs, revision 0x01 |
+| Hold buffers                          | about 3,000 (plan)       | 4,145                               | 3,163                               | 3,443 |
+| Static IR drop, worst rail            | at most 3 %              | 2.46 % (estimate)                   | 1.53 %                              | 1.29 % (estimate) |
+| Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 116.3 mW (estimate)                 | 105.5 mW (estimate)                 | 104.97 mW (estimate) |
+| Power with `sram_clock_on` at 1       | stated, not held         | 144.5 mW (estimate)                 | 130.8 mW (estimate)                 | 130.26 mW (estimate) |
+| Whole sign-off run, release           | SIGNOFF PASS             | PASS (30 checks), release PASS (31) | PASS (30 checks), release PASS (31) | PASS (30 checks), release PASS (31) |
 
 The power and drop figures rest on the SRAMs' typical-only Liberty and are
 estimates. Release 1.3's 116.3 mW holds 57.3 mW of fixed macro power from
@@ -102,6 +107,7 @@ write their names into this table.
 | 1.2.1   | a730c05 | 0533da4 | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
 | 1.2.1   | ebc659c | dc8c14f | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
 | 1.3     | 778339c | 2516481 | r26 | 116.3 mW | the 1 GHz grade: 1.2.1's function synthesized and laid out anew at 1,000 ps in 1.2's outline and pins, with a hold stage after routing |
+| 1.4     | 82b49f2 | @@DOC@@ | r29 | 105.0 mW | the compact derivative: 1.2.1's function laid out anew at 900 MHz in a 45,840 um2 die at 64 % starting utilization, with 1.2's ports and pin order; 1.2.1 and 1.3 signed off again in the same run; 1.4's own checks passed only after one check was corrected, so its release run is to be repeated |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
@@ -177,8 +183,39 @@ through the whole period in every run, which each run checks, and near edges
 are decided from the simulated order with a 25 ps window at a synchronizer
 (interface, section 6.1).
 
-To rebuild and sign off release 1.2.1, run `make signoff-1.2.1` on the
-present commit. To rebuild and sign off release 1.2 alone, run `make signoff-1.2` on the
+Release 1.4, the compact derivative, lays the patched copy's netlist of
+release 1.2.1 (synthesized once for both) out anew in its own outline,
+derived in specification section 12 from the copy's cell area and release
+1.2's placed strips: the walker strip keeps 1.2's area and the other strips
+share what is left. Its settings are `flow/config_compact.mk`, its make
+targets `compact/layout.mk`, `compact/checks.mk` and `compact/ci.mk`, and
+its sign-off configuration `signoff/r2c_compact.toml`, which includes the
+locked `signoff/r2c_compact.limits.toml` and keeps ports and pin order
+against 1.2's final DEF (`make compact-start`, after its hash check). What
+it brings:
+
+- A die of 175.392 x 261.360 um (45,840 um2, limit 46,000) at 64.4 %
+  starting utilization, the derivative's own target; the floorplan check
+  takes each implementation's outline and target from its own settings and
+  fails on a database held to another's (design review H1).
+- The same function, ports, registers, constraints and clocks as 1.2.1,
+  with setup +64.1 ps, hold +9.9 ps, W2 +64.1 ps at SS on sign-off's
+  timing, and 104.97 mW (run r29).
+- Column output pins from the validity bank up at about 1.2's pitch, router
+  reserves of 15 % on M5 and M7 and 10 % on M6, and an SRAM clock window of
+  16 to 28 ps (15 ps at FF) instead of 1.2's 12 to 24 ps (8 ps), each from a
+  failure of an earlier layout (runs r27 and r28).
+- A table of cell area and wire demand by strip (`make compact-channels`),
+  a congestion map from the global route (`make compact-congestion-map`),
+  and the flow's timing by class on sign-off's parasitics for the
+  comparison of the two timings (`make compact-classes COMPACT_SPEF=...`).
+- Own checks (`make compact-final-checks`) with the bad inputs of 1.3's and
+  the derivative's own, its views in `views/release_1.4/`, and CI on its
+  flow to placement.
+
+To rebuild and sign off every current release, run `make signoff`; to sign
+off release 1.4, 1.3 or 1.2.1 alone, run `make signoff-1.4`, `make
+signoff-1.3` or `make signoff-1.2.1` on the present commit. To rebuild and sign off release 1.2 alone, run `make signoff-1.2` on the
 present commit, which judges it with `signoff/r2c.toml` and 1.2's views, or
 check out bf43f23 and run `make signoff`. To rebuild 1.1, check out 8ed5f1d
 (or 045c4e0 for the design alone) and run `make signoff`; for 1.0, d73c0d0.
@@ -188,6 +225,34 @@ runs did. The rehearsal of a metal-only change (run r18) is replaced by
 release 1.2.1, and its record stays.
 
 Open, and listed here rather than in sign-off:
+
+- Release 1.4's row bank 3 is clocked 2.9 ps after its walker at FF, the
+  smallest lag of any bank. The routed wires brought it about 13 ps earlier
+  against its walker than the tree's estimates did, and the SRAM clock
+  window was raised by 4 ps at SS and 7 ps at FF to cover that (run r28).
+- Release 1.4 has 3,443 hold buffers against 1.2's 3,163, 212 of them
+  added by the later SRAM clock window; the shift between the classes was
+  not traced.
+- The flow's own timing of release 1.4 reads 2.3 to 11.5 ps worse than
+  sign-off's on every path class but walk control, because the router's
+  extraction gives more wire delay than sign-off's (runs r27, r29). The
+  flow's decisions on setup are therefore pessimistic; on hold the two
+  timings came within 1.3 ps (sign-off +12.6 ps in r27 and +9.9 ps in r29,
+  the flow +11.3 and +10.5 ps).
+- The strips' wire widths in specification section 12.2 count nets with a
+  cell pin in a strip and leave out port nets, which the routing reserves
+  made up for (run r28).
+- The router's region adjustment, tried over the SRAMs to keep a smaller
+  reserve there, took capacity away instead (228 edges over, run r27) and
+  was not used.
+- The hold stage (`grade/hold_moves.tcl`) only considers hold buffers of
+  the `BUF` kind, so a delay cell (`HB*`) on a setup-critical segment would
+  stay. In release 1.3 one such cell (`hold18331`) sits on the ingest path
+  from `row_tvalid`; release 1.4 has none within 40 ps of its limit.
+- In run r29 the own checks of release 1.4 failed on the SRAM clock gate
+  check's shift case, which counted unknown column beats that scan shift
+  brings out of registers without a reset. The check was corrected and run
+  again on the same database, not the whole run.
 
 - Release 1.3 has 4,145 hold buffers against 1.2's 3,163. Of the 1,065 more
   after the clock tree, 893 are on SRAM inputs, because the grade's SRAM
