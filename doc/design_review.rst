@@ -668,8 +668,9 @@ reviewed in the same way, by reading only, against the requirements and
 the plan. The plan was corrected before work started. The table below
 lists the findings with the runs that judge them: r27, the first placement,
 route and sign-off of the working build, r28, the layout after the spare,
-pin, reserve and SRAM clock changes, and r29, the release run, which built
-every release in a fresh clone and ran sign-off on each in one run.
+pin, reserve and SRAM clock changes, r29, the release run, which built
+every release in a fresh clone and ran sign-off on each in one run, and
+r30, the same release run made again with every own check passing.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +739,7 @@ every release in a fresh clone and ran sign-off on each in one run.
      - The start-DEF hash check of the release run (``compact-start``,
        ``grade-start`` and the ECO's start); ``make signoff-1.2`` named in
        the README.
-     - r29: 1.2 rebuilt with its final DEF hash 2c345cd2...1702c2 checked by the ECO, ``grade-start`` and ``compact-start``; 1.2.1's final ECO DEF equal to r20's, 1.3's to r26's. ``make signoff-1.2`` was not run in this release.
+     - r29 and r30: 1.2 rebuilt with its final DEF hash 2c345cd2...1702c2 checked by the ECO, ``grade-start`` and ``compact-start``; 1.2.1's final ECO DEF equal to r20's, 1.3's to r26's. r30: ``make signoff-1.2`` on the same build gave SIGNOFF PASS (30 checks, record within its tolerance) and own checks PASS.
    * - H5
      - CI took 62 minutes on three cores at release 1.3, three times the
        requirements' aim, and 1.4 adds its own flow to placement, early
@@ -755,6 +756,7 @@ every release in a fresh clone and ran sign-off on each in one run.
        after another on the same cores. The longest lane is the patched
        copy's bench with coverage and mutants (1,627 s on two cores). Still
        over the 20-minute aim on four cores; eight cores were not measured.
+       The landing CI of commit 86617d9 passed in 681 s on the CI machine.
        Release 1.2's bench, coverage and mutants, its flow to placement,
        early sign-off and equivalence left CI and stay in ``make
        signoff-1.2``, ``make ci-flow``, ``make early`` and ``make

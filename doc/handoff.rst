@@ -325,10 +325,10 @@ and 0.012 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
 
 Release 1.4 is release 1.2.1's function at 900 MHz in a smaller outline
 (specification, section 12). Its final database is that of run r28, which
-the release run r29 built again in a fresh clone (final DEF sha256
-cd5194f3...0f58) and judged: sign-off passed, and the own checks passed once
-one check was corrected. The figures below come from r29's own
-checks and its sign-off run.
+the release runs r29 and r30 built again in fresh clones (final DEF sha256
+cd5194f3...0f58). In r30 sign-off and every own check passed, with the
+same figures as r29. The figures below come from r29's own checks and its
+sign-off run.
 
 The table below gives the Vt mix of the final database against release
 1.2's, counted over every cell but fill, tap and macros. The limit on SLVT

@@ -391,7 +391,7 @@ section 12). Its ports, registers, cycle behaviour, ``REVISION``
 and crossings are those of release 1.2.1, and so are its scan chains and
 their lengths. Its outline is smaller, and its pins keep release 1.2's
 edges and their order along each edge at new positions, which sign-off's
-frozen check held against 1.2's final DEF in the release run r29, so the
+frozen check held against 1.2's final DEF in the release runs r29 and r30, so the
 top keeps its bus order but must place and route the block anew. The table
 below gives what changes for the top.
 
@@ -439,5 +439,5 @@ The hand-off files of release 1.4 are those of section 9, built by ``make
 compact-views`` from its final database into ``build/compact/flow/views/``.
 ``make compact-views-update`` copies the abstract, the five timing models
 and the pin order into ``views/release_1.4/``, where sign-off holds them
-equal to a fresh build; run r29 found them equal. The models are written
+equal to a fresh build; runs r29 and r30 found them equal. The models are written
 against release 1.2's constraints, one corner a session.

@@ -1016,8 +1016,8 @@ column near the AHB-Lite register logic.
 
 The derivative closed without an RTL change. The table below gives the flow's
 figures of the released layout at SS in ``func``, with hold at FF, from its
-first placement to its final database. Run r29 built it in a fresh clone
-with the same final DEF as the working build of run r28.
+first placement to its final database. Runs r29 and r30 built it in fresh
+clones with the same final DEF as the working build of run r28.
 
 ============================  ==========  ==========  ==========  ==========
 Figure                        Placed      Tree        Global      Routed

@@ -30,7 +30,9 @@ sign-off run that failed only the record, and its figures are that run's. The r2
 release 1.4 after the spare, pin, reserve and SRAM clock changes, not
 signed off, with the flow's own figures of its final database. The r29
 row is the release run of 1.4, which signed 1.2.1 and 1.3 off again in the
-same run, and its figures are 1.4's sign-off run's.
+same run, and its figures are 1.4's sign-off run's. The r30 row is the
+same release run made again with every own check passing, and its figures
+are equal to r29's.
 The r24 row is a trial of more SRAM clock sizing rounds, which was not
 kept, and the r25 row is r23's layout with the hold-buffer stage. Neither
 was signed off, so their rows give the flow's own figures of the final
@@ -78,6 +80,7 @@ r26    1 GHz grade         release    +33.9   0        +14.1  0          0      
 r27    compact             sign-off   +64.5   0        +12.6  0          0       core 171.1 x 257.0 um, 65.6 %     `r27_compact_first_route.rst`_
 r28    compact             GDS        +51.7   0        +10.5  0          0       core 171.1 x 257.0 um, 65.7 %     `r28_compact_layout_fixes.rst`_
 r29    compact             release    +64.1   0        +9.9   0          0       core 171.1 x 257.0 um, 65.7 %     `r29_release_1_4.rst`_
+r30    compact             release    +64.1   0        +9.9   0          0       core 171.1 x 257.0 um, 65.7 %     `r30_release_run.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -109,6 +112,7 @@ r29    compact             release    +64.1   0        +9.9   0          0      
 .. _r27_compact_first_route.rst: r27_compact_first_route.rst
 .. _r28_compact_layout_fixes.rst: r28_compact_layout_fixes.rst
 .. _r29_release_1_4.rst: r29_release_1_4.rst
+.. _r30_release_run.rst: r30_release_run.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
@@ -132,6 +136,7 @@ r25    4,145         +41.4 ps     329.3 ps, 60.1 ps   198.0 ps, 30.7 ps   RVT 79
 r27    2,924         +65.4 ps     322.5 ps, 54.4 ps   197.5 ps, 34.4 ps   RVT 90.8 %, LVT 9.2 %   64.5 %, 65.6 %
 r28    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
 r29    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
+r30    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs

@@ -22,21 +22,20 @@ the spare clusters (green) and the metal revision bits (purple). Release
 1.3's pictures are `runs/r25_routed.png` and `runs/r25_cells.png`, release
 1.2.1's `runs/r20_routed.png` and `runs/r20_eco_cells.png`.
 
-**Status: releases 1.3 and 1.2.1 signed off; release 1.4 passed sign-off,
-and its whole release run is to be made again.**
-Run r29 (`runs/r29_release_1_4.rst`) built every release from a fresh clone
-of commit 86bfd28 with an empty build folder: `make signoff
+**Status: releases 1.4, 1.3 and 1.2.1 signed off.**
+Run r30 (`runs/r30_release_run.rst`) built every release from a fresh clone
+of commit 86617d9 with an empty build folder: `make signoff
 SIGNOFF_FLAGS=--record` rebuilt release 1.2 and checked its final DEF hash,
 made 1.2.1's metal-only change (final ECO DEF equal to r20's), laid out 1.3
-(final DEF equal to r26's) and 1.4, and ended SIGNOFF PASS for each of the
-three configurations (30 checks each) in 143.5 minutes. The own checks of
-1.2.1 and 1.3 passed. Those of 1.4 failed in that run on one case of the
-SRAM clock gate check, a fault of the check (it counted unknown column
-beats during scan shift); with the check corrected (commit 06cc4a8) they
-passed on the same database in the same clone. The run's overall line was
-therefore `releases: FAIL`, and one `make signoff` in which every check
-passes is still to be run for release 1.4. `signoff run signoff/r2c_compact.toml --release` on commit 82b49f2,
-which adds r29's figures, passed the release bars (SIGNOFF PASS, 31 checks).
+(final DEF equal to r26's) and 1.4 (final DEF equal to r29's), and ended
+SIGNOFF PASS for each of the three configurations (30 checks each), own
+checks PASS for each release and `releases: PASS`, in 118.1 minutes. The
+recorded figures came out equal to those already committed, so
+`runs/signoff.csv` did not change. `signoff run signoff/r2c_compact.toml
+--release` on that commit passed the release bars (SIGNOFF PASS, 31
+checks, the record among them). `make signoff-1.2` on the same build
+signed release 1.2 off again with r17's figures (SIGNOFF PASS, 30 checks,
+own checks PASS).
 Release 1.4 is release 1.2.1's function at 900 MHz in a die of 45,840 um2
 against 56,142 um2, at 64 % starting utilization, with 1.2's ports and pin
 order (specification, section 12). Release 1.3 is the 1 GHz grade in 1.2's
@@ -48,12 +47,13 @@ cautious side (below).
 
 ## Targets and results
 
-Each figure names the run that made it. Runs r03 to r29 are recorded in
+Each figure names the run that made it. Runs r03 to r30 are recorded in
 `runs/` (table in `runs/README.rst`). Release 1.4's figures come from r29,
+whose recorded sign-off figures the release run r30 repeated unchanged,
 release 1.3's from r26, the sign-off of the 1 GHz grade on commit 0aff38d,
 and release 1.2.1's from r20, the sign-off on commit a730c05, unless a run
-is named beside them; r29 signed 1.3 and 1.2.1 off again with the same
-figures. The limits are 1.3's where they differ (1.2.1's in brackets,
+is named beside them; r29 and r30 signed 1.3 and 1.2.1 off again with
+the same figures. The limits are 1.3's where they differ (1.2.1's in brackets,
 1.4's in braces).
 
 | Target                                | Limit                    | Release 1.3, 1 GHz (r26)            | Release 1.2.1, 900 MHz (r20)        | Release 1.4, compact (r29)          |
@@ -107,7 +107,8 @@ write their names into this table.
 | 1.2.1   | a730c05 | 0533da4 | r20 | 105.5 mW | metal revision 1: `CONTROL[1]` `sram_clock_on` holds the SRAM clock gates open (130.8 mW with it at 1), from 36 spare cells |
 | 1.2.1   | ebc659c | dc8c14f | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
 | 1.3     | 778339c | 2516481 | r26 | 116.3 mW | the 1 GHz grade: 1.2.1's function synthesized and laid out anew at 1,000 ps in 1.2's outline and pins, with a hold stage after routing |
-| 1.4     | 82b49f2 | 476f5fc | r29 | 105.0 mW | the compact derivative: 1.2.1's function laid out anew at 900 MHz in a 45,840 um2 die at 64 % starting utilization, with 1.2's ports and pin order; 1.2.1 and 1.3 signed off again in the same run; 1.4's own checks passed only after one check was corrected, so its release run is to be repeated |
+| 1.4     | 82b49f2 | 476f5fc | r29 | 105.0 mW | the compact derivative: 1.2.1's function laid out anew at 900 MHz in a 45,840 um2 die at 64 % starting utilization, with 1.2's ports and pin order; 1.2.1 and 1.3 signed off again in the same run; 1.4's own checks passed only after one check was corrected |
+| 1.4     | 86617d9 | @DOCS@ | r30 | 105.0 mW | signed off in one release run with 1.3 and 1.2.1 in which every own check passed; figures equal to r29's; `make signoff-1.2` run on the same build |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
@@ -249,10 +250,6 @@ Open, and listed here rather than in sign-off:
   the `BUF` kind, so a delay cell (`HB*`) on a setup-critical segment would
   stay. In release 1.3 one such cell (`hold18331`) sits on the ingest path
   from `row_tvalid`; release 1.4 has none within 40 ps of its limit.
-- In run r29 the own checks of release 1.4 failed on the SRAM clock gate
-  check's shift case, which counted unknown column beats that scan shift
-  brings out of registers without a reset. The check was corrected and run
-  again on the same database, not the whole run.
 
 - Release 1.3 has 4,145 hold buffers against 1.2's 3,163. Of the 1,065 more
   after the clock tree, 893 are on SRAM inputs, because the grade's SRAM
@@ -267,7 +264,9 @@ Open, and listed here rather than in sign-off:
   to 11 a clean clone of fd9090f with an empty HOME passed 10 of 10 steps in
   27.2 minutes, against 59.3 minutes for the old steps one after another on
   the same cores. Its longest lane is the patched copy's testbench with
-  coverage and mutants (1,627 s on two cores). Eight cores were not timed.
+  coverage and mutants (1,627 s on two cores). Eight cores were not timed
+  here. The landing CI of commit 86617d9 passed in 681 s (11.4 minutes) on
+  the CI machine, whose core count is not recorded.
   Checks that left CI and the targets that still run them: release 1.2's
   testbench, coverage and mutants on the unpatched RTL (`make signoff-1.2`),
   its flow to global placement with the floorplan check (`make ci-flow`), its
