@@ -96,7 +96,7 @@ a unit in `make power-breakdown` (`doc/handoff.rst`, section 4). With
 ## Releases
 
 Each release is named by the commit of its figures and the commit of its
-documents. Tags are not used. The commits after 0533da4, 2516481 and 476f5fc only
+documents. Tags are not used. The commits after 0533da4, 2516481 and 6e05b71 only
 write their names into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
@@ -108,7 +108,7 @@ write their names into this table.
 | 1.2.1   | ebc659c | dc8c14f | r21 | 105.4 mW | signed off again, same layout, with the testbench for a drifting clock phase (`hclk` across every `core_clk` phase, 25 ps window at a synchronizer) |
 | 1.3     | 778339c | 2516481 | r26 | 116.3 mW | the 1 GHz grade: 1.2.1's function synthesized and laid out anew at 1,000 ps in 1.2's outline and pins, with a hold stage after routing |
 | 1.4     | 82b49f2 | 476f5fc | r29 | 105.0 mW | the compact derivative: 1.2.1's function laid out anew at 900 MHz in a 45,840 um2 die at 64 % starting utilization, with 1.2's ports and pin order; 1.2.1 and 1.3 signed off again in the same run; 1.4's own checks passed only after one check was corrected |
-| 1.4     | 86617d9 | @DOCS@ | r30 | 105.0 mW | signed off in one release run with 1.3 and 1.2.1 in which every own check passed; figures equal to r29's; `make signoff-1.2` run on the same build |
+| 1.4     | 86617d9 | 6e05b71 | r30 | 105.0 mW | signed off in one release run with 1.3 and 1.2.1 in which every own check passed; figures equal to r29's; `make signoff-1.2` run on the same build |
 
 Release 1.2.1 changes release 1.2 in the metal layers only (specification,
 section 10.4). `make signoff` rebuilds 1.2 from the released RTL and
