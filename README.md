@@ -264,9 +264,11 @@ Open, and listed here rather than in sign-off:
   to 11 a clean clone of fd9090f with an empty HOME passed 10 of 10 steps in
   27.2 minutes, against 59.3 minutes for the old steps one after another on
   the same cores. Its longest lane is the patched copy's testbench with
-  coverage and mutants (1,627 s on two cores). Eight cores were not timed
-  here. The landing CI of commit 86617d9 passed in 681 s (11.4 minutes) on
-  the CI machine, whose core count is not recorded.
+  coverage and mutants (1,627 s on two cores). On eight cores (0 to 7) a
+  clean clone of 8ecc61e with an empty HOME passed 10 of 10 steps in 848 s
+  (14.1 minutes), the same lane being the longest (846 s on four cores).
+  The landing CI of commit 86617d9 passed in 681 s on the CI machine, whose
+  core count is not recorded.
   Checks that left CI and the targets that still run them: release 1.2's
   testbench, coverage and mutants on the unpatched RTL (`make signoff-1.2`),
   its flow to global placement with the floorplan check (`make ci-flow`), its
