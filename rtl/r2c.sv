@@ -87,6 +87,7 @@ module r2c
   logic [6:0]                   cfg_group;
   logic [6:0]                   cfg_columns;
   logic                         cfg_changed;
+  logic                         sram_clock_on;
   logic                         cfg_request;
   logic                         cfg_write;
   logic [5:0]                   cfg_index;
@@ -220,17 +221,18 @@ module r2c
   );
 
   r2c_rowbuf u_rowbuf (
-    .clk        (core_clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .write      (write),
-    .write_side (write_side),
-    .write_addr (write_addr),
-    .write_data (write_data),
-    .read       (read),
-    .read_side  (read_side),
-    .read_addr  (read_addr),
-    .read_data  (read_data)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .sram_clock_on (sram_clock_on),
+    .write         (write),
+    .write_side    (write_side),
+    .write_addr    (write_addr),
+    .write_data    (write_data),
+    .read          (read),
+    .read_side     (read_side),
+    .read_addr     (read_addr),
+    .read_data     (read_data)
   );
 
   // ==========================================================================
@@ -297,18 +299,19 @@ module r2c
   );
 
   r2c_schema u_schema (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .desc_read   (desc_read),
-    .desc_index  (desc_index),
-    .desc_data   (desc_data),
-    .cfg_request (cfg_request),
-    .cfg_write   (cfg_write),
-    .cfg_index   (cfg_index),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack),
-    .cfg_rdata   (cfg_rdata)
+    .clk           (core_clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .sram_clock_on (sram_clock_on),
+    .desc_read     (desc_read),
+    .desc_index    (desc_index),
+    .desc_data     (desc_data),
+    .cfg_request   (cfg_request),
+    .cfg_write     (cfg_write),
+    .cfg_index     (cfg_index),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata)
   );
 
   // ==========================================================================
@@ -355,6 +358,7 @@ module r2c
     .clk                  (core_clk),
     .rst_n                (rst_n),
     .scan_en              (scan_en),
+    .sram_clock_on        (sram_clock_on),
     .value_ready          (value_ready),
     .value_ready_block    (value_ready_block),
     .value_take           (value_take),
@@ -443,6 +447,7 @@ module r2c
     .cfg_group         (cfg_group),
     .cfg_columns       (cfg_columns),
     .cfg_changed       (cfg_changed),
+    .sram_clock_on     (sram_clock_on),
     .cfg_request       (cfg_request),
     .cfg_write         (cfg_write),
     .cfg_index         (cfg_index),
@@ -458,7 +463,8 @@ module r2c
     .count_discard     (count_discard),
     .count_check_error (count_check_error),
     .count_block       (count_block),
-    .count_read        (count_read)
+    .count_read        (count_read),
+    .test_mode         (test_mode)
   );
 
   // ==========================================================================

@@ -35,6 +35,7 @@ module r2c_ahb #(
   output logic [6:0]             cfg_group,
   output logic [6:0]             cfg_columns,
   output logic                   cfg_changed,
+  output logic                   sram_clock_on,
 
   // schema store configuration port
   output logic                   cfg_request,
@@ -56,7 +57,10 @@ module r2c_ahb #(
   input  logic                   count_discard,
   input  logic [NUM_WALKERS-1:0] count_check_error,
   input  logic                   count_block,
-  input  logic [NUM_WALKERS-1:0] count_read
+  input  logic [NUM_WALKERS-1:0] count_read,
+
+  // test
+  input  logic                   test_mode
 );
 
   // ==========================================================================
@@ -73,10 +77,10 @@ module r2c_ahb #(
   localparam logic [3:0] REG_READS    = 4'd8;
   localparam logic [3:0] REG_REVISION = 4'd9;
 
-  // block identity (ASCII "R2") and full-layer revision 1.2
+  // block identity (ASCII "R2") and full-layer revision 1.5
   localparam logic [15:0] BLOCK_ID       = 16'h5232;
   localparam logic [3:0]  REVISION_MAJOR = 4'd1;
-  localparam logic [3:0]  REVISION_MINOR = 4'd2;
+  localparam logic [3:0]  REVISION_MINOR = 4'd5;
 
   localparam logic [6:0] MAX_GROUP   = 7'd64;
   localparam logic [6:0] MAX_COLUMNS = 7'd64;
@@ -327,7 +331,7 @@ module r2c_ahb #(
     register_value = '0;
 
     case (register_number)
-      REG_CONTROL:  register_value = {31'd0, enable_q};
+      REG_CONTROL:  register_value = {30'd0, sram_clock_on, enable_q};
       REG_GROUP:    register_value = {25'd0, group_q};
       REG_COLUMNS:  register_value = {25'd0, columns_q};
       REG_STATUS:   register_value = {31'd0, idle};
@@ -424,6 +428,19 @@ module r2c_ahb #(
       endcase
     end
   end
+
+  // SRAM clock gates held open, CONTROL[1]
+  logic sram_clock_on_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_clock_on_q <= 1'b0;
+    end else if (core_state_q == CORE_DECODE && accept_control) begin
+      sram_clock_on_q <= command_wdata_q[1];
+    end
+  end
+
+  assign sram_clock_on = sram_clock_on_q && !test_mode;
 
   // answer, loaded once per request and held while the acknowledge is up
   always_ff @(posedge clk) begin

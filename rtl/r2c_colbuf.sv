@@ -6,6 +6,7 @@ module r2c_colbuf (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
+  input  logic                 sram_clock_on,
 
   // free blocks, one per side
   output logic [1:0]           value_ready,
@@ -255,6 +256,7 @@ module r2c_colbuf (
     r2c_sram_256x64 u_sram (
       .clk       (clk),
       .scan_en   (scan_en),
+      .clock_on  (sram_clock_on),
       .enable (reading[bank] || writing[bank]),
       .write  (writing[bank]),
       .addr   (reading[bank] ? value_read_address : entry_address[bank][head[bank]]),
@@ -267,6 +269,7 @@ module r2c_colbuf (
     r2c_sram_128x64 u_sram (
       .clk       (clk),
       .scan_en   (scan_en),
+      .clock_on  (sram_clock_on),
       .enable (reading[VALUE_BANKS + bank] || writing[VALUE_BANKS + bank]),
       .write  (writing[VALUE_BANKS + bank]),
       .addr   (reading[VALUE_BANKS + bank] ? validity_read_address[6:0]

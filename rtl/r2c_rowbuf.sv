@@ -11,6 +11,7 @@ module r2c_rowbuf
   input  logic             rst_n,
   // verilator lint_on UNUSEDSIGNAL
   input  logic             scan_en,
+  input  logic             sram_clock_on,
 
   input  logic [3:0]       write,
   input  logic [3:0]       write_side,
@@ -44,13 +45,14 @@ module r2c_rowbuf
     assign addr       = read_here ? read_addr[LANE] : write_addr[LANE];
 
     r2c_sram_256x64 u_sram (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (read_here || write_here),
-      .write   (!read_here && write_here),
-      .addr    (addr),
-      .wdata   (write_data[LANE]),
-      .rdata   (bank_data[b])
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .clock_on (sram_clock_on),
+      .enable   (read_here || write_here),
+      .write    (!read_here && write_here),
+      .addr     (addr),
+      .wdata    (write_data[LANE]),
+      .rdata    (bank_data[b])
     );
 
     read_write_apart : assert property (@(posedge clk) disable iff (!rst_n) !(read_here && write_here));

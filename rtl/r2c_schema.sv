@@ -6,6 +6,7 @@ module r2c_schema (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        sram_clock_on,
 
   // walk control, first in priority
   input  logic        desc_read,
@@ -82,6 +83,7 @@ module r2c_schema (
   r2c_sram_64x28 u_sram (
     .clk       (clk),
     .scan_en   (scan_en),
+    .clock_on  (sram_clock_on),
     .enable (sram_enable),
     .write  (sram_write),
     .addr   (sram_addr),

@@ -5,6 +5,7 @@
 module r2c_sram_256x64 (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        clock_on,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -13,6 +14,10 @@ module r2c_sram_256x64 (
 );
 
   logic macro_clk;
+  logic test_enable;
+
+  // CONTROL[1] holds the gate open as scan_en does
+  assign test_enable = scan_en | clock_on;
 
   // The macro's model charges its clock power on every edge, enabled or not,
   // so its clock stops in cycles without an access. The enable is the one
@@ -20,7 +25,7 @@ module r2c_sram_256x64 (
   r2c_clock_gate u_clock_gate (
     .clk       (clk),
     .enable    (enable),
-    .scan_en   (scan_en),
+    .scan_en   (test_enable),
     .gated_clk (macro_clk)
   );
 
