@@ -55,6 +55,9 @@ run_seeds() {
 # ----------------------------------------------------------------------------
 verilate ahb_tb ahb.f && run_seeds ahb_tb '^TEST PASS'
 
+# Two instances apart only in when a reset falls, one seed a clock phase
+verilate ahb_skew_tb ahb_skew.f && run_seeds ahb_skew_tb '^TEST PASS'
+
 # ----------------------------------------------------------------------------
 # Wrappers
 # ----------------------------------------------------------------------------
