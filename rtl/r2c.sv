@@ -87,6 +87,7 @@ module r2c
   logic [6:0]                   cfg_group;
   logic [6:0]                   cfg_columns;
   logic                         cfg_changed;
+  logic                         cfg_busy;
   logic                         sram_clock_on;
   logic                         cfg_request;
   logic                         cfg_write;
@@ -203,6 +204,7 @@ module r2c
     .row_tuser        (row_tuser),
     .cfg_enable       (cfg_enable),
     .cfg_group        (cfg_group),
+    .cfg_busy         (cfg_busy),
     .write            (write),
     .write_side       (write_side),
     .write_addr       (write_addr),
@@ -447,6 +449,7 @@ module r2c
     .cfg_group         (cfg_group),
     .cfg_columns       (cfg_columns),
     .cfg_changed       (cfg_changed),
+    .cfg_busy          (cfg_busy),
     .sram_clock_on     (sram_clock_on),
     .cfg_request       (cfg_request),
     .cfg_write         (cfg_write),

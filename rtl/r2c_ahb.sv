@@ -35,6 +35,7 @@ module r2c_ahb #(
   output logic [6:0]             cfg_group,
   output logic [6:0]             cfg_columns,
   output logic                   cfg_changed,
+  output logic                   cfg_busy,
   output logic                   sram_clock_on,
 
   // schema store configuration port
@@ -171,9 +172,12 @@ module r2c_ahb #(
     end
   end
 
-  // transfer registers, loaded only with the handshake at zero
+  // Transfer registers, loaded in every wait cycle before the request rises.
+  // Their enable leaves out the reset, which falls asynchronously: a fall at
+  // the launch edge could otherwise raise request_q over a partly loaded
+  // transfer.
   always_ff @(posedge hclk) begin
-    if (launch) begin
+    if (bus_state_q == BUS_WAIT && !request_q) begin
       transfer_addr_q    <= address_q;
       transfer_write_q   <= write_q;
       transfer_size_ok_q <= (size_q == 3'd2);
@@ -442,12 +446,15 @@ module r2c_ahb #(
 
   assign sram_clock_on = sram_clock_on_q && !test_mode;
 
-  // answer, loaded once per request and held while the acknowledge is up
+  // Answer, loaded once per request and held while the acknowledge is up.
+  // As for the transfer registers, the enable leaves out the reset, so that
+  // a core reset at the decode edge cannot raise the acknowledge over a
+  // partly loaded answer.
   always_ff @(posedge clk) begin
-    if (rst_n && core_state_q == CORE_DECODE && !(is_descriptor && !command_error)) begin
+    if (!acknowledge_q && core_state_q == CORE_DECODE && !(is_descriptor && !command_error)) begin
       answer_error_q <= command_error;
       answer_rdata_q <= (command_write_q || command_error) ? 32'd0 : register_value;
-    end else if (rst_n && core_state_q == CORE_SCHEMA && cfg_ack) begin
+    end else if (!acknowledge_q && core_state_q == CORE_SCHEMA && cfg_ack) begin
       answer_error_q <= 1'b0;
       answer_rdata_q <= command_write_q ? 32'd0 : {4'd0, cfg_rdata};
     end
@@ -457,6 +464,7 @@ module r2c_ahb #(
   assign cfg_group   = group_q;
   assign cfg_columns = columns_q;
   assign cfg_changed = changed_q;
+  assign cfg_busy    = (core_state_q == CORE_SCHEMA && command_write_q) || changed_q;
 
   assign cfg_request = schema_request_q;
   assign cfg_write   = command_write_q;

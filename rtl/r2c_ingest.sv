@@ -20,6 +20,7 @@ module r2c_ingest
 
   input  logic                 cfg_enable,
   input  logic [6:0]           cfg_group,
+  input  logic                 cfg_busy,
 
   output logic [3:0]           write,
   output logic [3:0]           write_side,
@@ -181,6 +182,7 @@ module r2c_ingest
   logic        lane_room;
   logic        close_room;
   logic        close_fire;
+  logic        hold_open;
   logic        stall;
 
   assign first = !in_row_q;
@@ -286,7 +288,10 @@ module r2c_ingest
   // A close before the row takes a cycle of its own, so at most one group
   // closes per cycle. The room tests use registered counts only and may hold
   // a beat that would push or close nothing.
-  assign stall = close_before || !lane_room || !close_room;
+  // A GROUP, COLUMNS or descriptor write judged idle acts a few cycles after
+  // its decision, so the first beat of a new group waits until it has.
+  assign hold_open = first && !group_open_q && cfg_busy;
+  assign stall = close_before || hold_open || !lane_room || !close_room;
   assign take       = main_valid_q && !stall;
   assign close_fire = (close_before && close_room) || (take && close_after);
 
@@ -421,6 +426,7 @@ module r2c_ingest
     logic        lane_push;
     logic        bank_ok;
     logic        flip_pending;
+    logic        target_side;
     logic        close_valid;
     logic [4:0]  close_rows;
     logic        group_done;
@@ -543,7 +549,11 @@ module r2c_ingest
     // After a close with rows the writer goes on into the other bank at once,
     // while walk control is still moving fill_side, so a hand-over costs no
     // write cycle: the lane has none to spare on the reference workload.
+    // closed_side_q is the side of the writer's last close with rows. Walk
+    // control moves fill_side two cycles after a close, so the two sides are
+    // equal exactly while that close is on its way.
     assign flip_pending = flip_wait_q && (fill_side[w] == closed_side_q);
+    assign target_side  = flip_pending ? !fill_side[w] : fill_side[w];
     assign bank_ok      = flip_pending ? other_ready[w] : fill_ready[w];
     // Everything but bank_ok comes from registers, so the late fill_side and
     // fill_ready inputs meet the close decision at its last gate.
@@ -595,7 +605,7 @@ module r2c_ingest
           if (close_rows != 5'd0) begin
             pointer_q     <= 8'd0;
             flip_wait_q   <= 1'b1;
-            closed_side_q <= fill_side[w];
+            closed_side_q <= target_side;
           end
         end
       end
@@ -608,7 +618,7 @@ module r2c_ingest
       if (fire) begin
         rows_q <= close_rows;
       end
-      side_q <= flip_pending ? !fill_side[w] : fill_side[w];
+      side_q <= target_side;
       addr_q <= fix ? base_q : pointer_q;
       word_q <= fix ? NULL_ROW : column_data[column_q];
     end
