@@ -72,17 +72,18 @@ and ``col_tvalid`` are forced low by the asserted ``core_rst_n`` itself, without
 waiting for a clock edge, so neither stream completes a transfer at the edge on
 which the reset is first seen.
 
-=================  ===========================  ============================
-Output             ``core_rst_n`` low           ``hresetn`` low
-=================  ===========================  ============================
-``row_tready``     0                            unchanged behaviour
-``col_tvalid``     0                            unchanged behaviour
-``col_*`` others   any value, no beat is valid  unchanged behaviour
-``ahb_hreadyout``  1 between accesses           1 from the third hclk edge
-``ahb_hresp``      ERROR response (5.3)         0
-``ahb_hrdata``     0                            0
-``scan_out``       0 (functional mode)          0 (functional mode)
-=================  ===========================  ============================
+=================  ===============================================  ============================
+Output             ``core_rst_n`` low                               ``hresetn`` low
+=================  ===============================================  ============================
+``row_tready``     0                                                unchanged behaviour
+``col_tvalid``     0                                                unchanged behaviour
+``col_*`` others   any value, no beat is valid                      unchanged behaviour
+``ahb_hreadyout``  1 between accesses                               1 from the third hclk edge
+``ahb_hresp``      ERROR response (5.3)                             0
+``ahb_hrdata``     0, except the data phase of a read that ends     0
+                   OKAY in the window of section 5.3
+``scan_out``       0 (functional mode)                              0 (functional mode)
+=================  ===============================================  ============================
 
 2 Row input
 ===========
@@ -97,9 +98,9 @@ n-1 only (n from 1 to 4). ``row_tuser`` is read on the last beat only. When 1,
 it closes the current row group after this row (end of batch).
 
 The block accepts a beat while ``row_tvalid`` and ``row_tready`` are both 1.
-``row_tready`` is 0 while ``CONTROL.enable`` is 0, while the core reset is
-asserted, and while the ingest has no room. The rate is at most one row per
-four cycles for 128-byte rows (section 6).
+``row_tready`` is 0 while ``CONTROL.enable`` is 0 and no row is under way,
+while the core reset is asserted, and while the ingest has no room. The rate
+is at most one row per four cycles for 128-byte rows (section 7).
 
 2.2 Row format
 --------------
@@ -279,9 +280,13 @@ The port is an AHB-Lite subordinate with a 4 KB window. Only 32-bit transfers
 transfers with ``ahb_hsel`` and ``ahb_hready`` at 1 start an access, and IDLE
 and BUSY transfers get a zero-wait OKAY. Every register and descriptor lives in
 the core clock domain, so every access crosses to it and back through a
-four-phase handshake, and ``ahb_hreadyout`` is 0 until the answer returns
-(about 3 to 4 hclk cycles and 3 to 4 core_clk cycles). An error ends with the
-two-cycle ERROR response of AHB-Lite.
+four-phase handshake, and ``ahb_hreadyout`` is 0 until the answer returns.
+At the rated clocks a register access has at most 6 wait states and a
+descriptor access at most 8, because the schema store serves walk control's
+reads first. An access whose address phase comes within two hclk cycles of the
+end of the one before waits up to 2 cycles more, while the previous handshake
+returns to zero (8 and 10). An error ends with the two-cycle ERROR response of
+AHB-Lite.
 
 5.2 Register map
 ----------------
@@ -304,32 +309,38 @@ Address     Name            Type  Reset        Content
 0x018       ``ERRORS``      RO    0            discarded rows and failed checks
 0x01C       ``BLOCKS``      RO    0            blocks sent
 0x020       ``READS``       RO    0            walker reads of the row buffer
-0x024       ``REVISION``    RO    0x5232_1201  ``[31:16]`` block identity 0x5232, ``[15:12]``
-                                               full-layer revision major 1, ``[11:8]`` minor 2,
+0x024       ``REVISION``    RO    0x5232_1500  ``[31:16]`` block identity 0x5232, ``[15:12]``
+                                               full-layer revision major 1, ``[11:8]`` minor 5,
                                                ``[7:0]`` metal revision
 0x100+4c    ``DESC[c]``     RW    none         ``[27:0]`` descriptor c, c = 0 to 63
 ==========  ==============  ====  ===========  ===================================================
 
 Unused bits read as 0 and are ignored on writes. The counters wrap at 2^32.
 
+A counter counts an event a few cycles after it. ``ROWS`` and ``DISCARDS``
+count a row when the ingest takes its last beat, which can be later than the
+port handshake while the ingest has no room. Once a read of ``STATUS`` has
+returned idle 1, every counter holds every event before it.
+
 ``CONTROL.sram_clock_on`` holds the clock gates of all 19 SRAMs open, so that
 every SRAM is clocked in every cycle, as in release 1.0. It takes effect at
 once, like ``enable``, and can be written while rows flow. Conversion, the
 column output and the rate do not change with it, only the power (*r2c
 integration*, section 4). While ``test_mode`` is 1 it reads 0 and has no
-effect, and the SRAM clock gates follow ``scan_en`` and their own enables as
-in release 1.2. The bit exists from metal revision 1. In release 1.2
-(``REVISION`` 0x5232_1200) it reads 0 and writes to it are ignored.
+effect, and the SRAM clock gates follow ``scan_en`` and their own enables.
 
 ``REVISION`` is constant in a given layout and is not changed by either reset.
 Its identity and full-layer revision come from the RTL. The metal revision is
-0 at full-layer revision 1.2 and is raised by each later change made in the
-metal layers only, which rewires the constants of its bits. Release 1.2.1 is
-metal revision 1.
+0 at each full-layer revision and is raised by each later change made in the
+metal layers only, which rewires the constants of its bits. Releases 1.5, 1.6
+and 1.7 are full-layer revision 1.5, metal revision 0.
 
 The core is idle when no row is in the ingest, no row group is open, all eight
 row-buffer banks are empty, the walkers and the column builder have nothing
-to do and the drain has sent every block. ``STATUS.idle`` is that state.
+to do and the drain has sent every block. ``STATUS.idle`` is that state. When
+no row is accepted after the last beat of the last block, ``STATUS.idle`` is 1
+from the second ``core_clk`` cycle after the cycle in which that beat is
+accepted.
 
 5.3 Outcomes
 ------------
@@ -379,7 +390,10 @@ are converted as usual.
 
 A descriptor or ``COLUMNS`` write that is accepted discards the walk control's
 descriptors fetched ahead, so the next group is walked with the new schema
-from its first pass.
+from its first pass. The decision of a ``GROUP``, ``COLUMNS`` or descriptor
+write and its effect are one step against the row input: the first beat of a
+row that arrives while an accepted write is still acting waits until it has
+acted, so an OKAY means that the write came before the row.
 
 6 Resets
 ========
@@ -402,6 +416,9 @@ cycles, with both clocks running, so that the other domain sees it.
   5.3 says. An access in the first hclk cycle after release is served
   normally.
 - Both together leave the block as after power-up, with the descriptors kept.
+
+``hclk`` may stop while no AHB-Lite access is under way. Conversion does not
+depend on it.
 
 In ``test_mode`` the synchronized resets are taken from the ports directly.
 

@@ -88,9 +88,13 @@ Every AHB-Lite access crosses into the core domain by a four-phase request and
 acknowledge handshake with two-stage synchronizers (``r2c_sync``). The address,
 write flag and write data are held stable by the hclk side while the request
 is up, and the read data and response by the core side while the acknowledge
-is up. These registers have no reset and are loaded only when a new transfer
-starts with the previous handshake returned to zero, so a reset of one domain
-never changes a value that the other is about to sample. They cross as
+is up. These registers have no reset, and their load enables come from
+registered state only, without the reset that asserts asynchronously: the
+transfer registers load in every wait cycle before the request rises, and the
+answer registers in the cycle before the acknowledge rises. A reset that
+falls at the edge that raises the request or the acknowledge therefore finds
+the whole transfer or answer loaded, and a reset of one domain never changes a
+value that the other is about to sample. They cross as
 qualified data under ``set_max_delay`` of one core_clk period. A
 synchronized copy of the core reset tells the hclk side to answer ERROR while
 the core is in reset.
@@ -149,7 +153,9 @@ receives no row of a group keeps its fill bank.
 
 The ingest knows the row length from the header in the first beat. It closes
 a group after G rows, after a row with ``row_tuser``, or before a row that does
-not fit the free words of its lane's fill bank. A discarded row is stored as
+not fit the free words of its lane's fill bank. A row fits when its header
+length L, or one word when L is 0 or over 256, is at most the free words of the
+fill bank. A row whose ``row_tlast`` comes early is judged on its L. A discarded row is stored as
 one header word with bit 63 set and L = 1, which the walker reads as a null row.
 When the length mismatch is seen only at ``row_tlast``, the ingest rewrites the
 stored header and takes back the words it wrote.
@@ -340,6 +346,10 @@ last row of the group is completely written (at once when the lane has no row
 in the group). The ingest's writer goes on into the other bank in the cycle after a
 close when ``other_ready`` shows it free, without waiting for ``fill_side`` to
 move, because a lane has no write cycle to spare on the reference workload.
+Walk control moves ``fill_side`` two cycles after a close, so the writer keeps
+the side that it last closed with rows and takes a close as still on its way
+while ``fill_side`` equals that side. Closes of one lane in consecutive cycles
+then each leave the writer on the bank that walk control hands over next.
 
 =======================  ======  =======  ====================================
 Signal                   Width   From     Meaning
