@@ -30,7 +30,25 @@ endif
 
 FLOW_SDC_FILES := constraints/r2c_flow.sdc constraints/r2c_common.sdc
 
-.PHONY: all synth floorplan place cts route eco finish signoff-1.4 signoff-1.3 signoff-1.2.1 signoff-1.2 release-layouts release-checks release-signoff final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
+#------------------------------------------------------------------------------
+# Values that every release's own checks hold
+#------------------------------------------------------------------------------
+# REVISION of rtl/ (full-layer revision 1.5, metal revision 0), and the value
+# read with metal revision bit 0 flipped, a bad input of the checks
+REVISION         := 5232_1500
+METAL_REVISION   := 0x00
+FLIPPED_REVISION := 52321501
+
+# Release 1.2's pin order and abstract. Releases 1.5 and 1.6 keep both,
+# release 1.7 the order of the pins along each edge. They are read from the
+# commit, not the work tree, so that views copied in by views-update cannot
+# stand in for them.
+PIN_ORDER_REFERENCE := views/r2c_pin_order.csv
+LEF_REFERENCE       := views/r2c.lef
+REFERENCE_COMMIT    ?= HEAD
+committed_copy       = git show $(REFERENCE_COMMIT):$(1) > $(2)
+
+.PHONY: all synth floorplan place cts route eco finish signoff-1.5 signoff-1.6 signoff-1.7 release-layouts release-checks release-signoff final-checks spares-check spares-check-bad utilization hold-buffers routed-picture cells-picture routed-timing views signoff ci-flow clock-report slvt-count check-floorplan placed-timing cts-timing picture clean-flow clean
 all: finish
 
 #------------------------------------------------------------------------------
@@ -202,8 +220,10 @@ finish: eco
 #------------------------------------------------------------------------------
 # Own checks
 #------------------------------------------------------------------------------
+# The SRAM gates' SE is scan_en ORed with sram_clock_on, which test_mode
+# masks, so the check holds them to that instead of scan_en alone.
 check-floorplan:
-	R2C_ODB=$(RESULTS)/3_3_place_gp.odb $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	R2C_ODB=$(RESULTS)/3_3_place_gp.odb R2C_MASKED_GATES=sram $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl
 
 # The database under check: the tree by default, the routed block with
 # extracted wires from final-checks.
@@ -283,57 +303,59 @@ include scripts/power.mk
 #------------------------------------------------------------------------------
 # Sign-off
 #------------------------------------------------------------------------------
-# make signoff signs off every current release in one run: 1.2.1 (the
-# metal-only change on release 1.2's database, which is rebuilt and whose
-# DEF hash is checked), 1.3 (the 1 GHz grade) and 1.4 (the compact
-# derivative). The layouts are built in two streams side by side, each flow
-# on THREADS threads so that its results repeat. Then the sign-off command
-# runs on each release in turn on CPUS, while the releases' own checks run
-# on SIDE_CPUS, and the power checks follow, as they read the sign-off
-# runs' activity. Each release gets its own verdict, and the run one
-# overall. make signoff-1.3, signoff-1.2.1 and signoff-1.2 sign off one
-# release each. SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole
-# run.
+# make signoff signs off every current release in one run, each a full
+# layout of rtl/: 1.5 (the main flow), 1.6 (the 1 GHz grade) and 1.7 (the
+# compact derivative). Synthesis runs first, as 1.5 and 1.7 share it, then
+# the layouts are built in two streams side by side, each flow on THREADS
+# threads so that its results repeat. Then the sign-off command runs on
+# each release in turn, while the releases' own checks run on SIDE_CPUS,
+# and the power checks follow, as they read the sign-off runs' activity.
+# Each release gets its own verdict, and the run one overall. make
+# signoff-1.5, signoff-1.6 and signoff-1.7 sign off one release each.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run.
 SIGNOFF_FLAGS ?=
 SIDE_CPUS     ?= 8-14
 RELEASE_LOGS  := $(BUILD)/release
 
-# The layouts. The copy that 1.2.1 and 1.4 share is made and synthesized
-# once, in the second stream, before the first stream's ECO reads it.
+# The layouts. The second stream takes the netlist as made (-o), so that
+# neither stream stamps or runs synthesis while the other reads it.
 release-layouts: $(LIBRARY_LISTS)
 	@mkdir -p $(RELEASE_LOGS)
+	@$(MAKE) --no-print-directory synth > $(RELEASE_LOGS)/synth.log 2>&1 \
+	  || { echo "release-layouts: synthesis failed, see $(RELEASE_LOGS)/synth.log"; exit 1; }
 	@status=0; \
-	{ $(MAKE) --no-print-directory finish grade-finish grade-views; } > $(RELEASE_LOGS)/layouts_1.2_1.3.log 2>&1 & first=$$!; \
-	{ $(MAKE) --no-print-directory eco-source eco-synth compact-finish compact-views compact-picture compact-routed-pictures \
-	    CPUS=$(SIDE_CPUS) CHECK_CPUS=$(SIDE_CPUS); } > $(RELEASE_LOGS)/layouts_1.4.log 2>&1 & second=$$!; \
-	wait $$first || { status=1; echo "release-layouts: releases 1.2 and 1.3 failed, see $(RELEASE_LOGS)/layouts_1.2_1.3.log"; }; \
-	wait $$second || { status=1; echo "release-layouts: release 1.4 failed, see $(RELEASE_LOGS)/layouts_1.4.log"; }; \
+	{ $(MAKE) --no-print-directory finish views grade-finish grade-views; } > $(RELEASE_LOGS)/layouts_1.5_1.6.log 2>&1 & first=$$!; \
+	{ $(MAKE) --no-print-directory -o $(SYNTH)/r2c.v compact-finish compact-views compact-picture compact-routed-pictures \
+	    CPUS=$(SIDE_CPUS) CHECK_CPUS=$(SIDE_CPUS); } > $(RELEASE_LOGS)/layouts_1.7.log 2>&1 & second=$$!; \
+	wait $$first || { status=1; echo "release-layouts: releases 1.5 and 1.6 failed, see $(RELEASE_LOGS)/layouts_1.5_1.6.log"; }; \
+	wait $$second || { status=1; echo "release-layouts: release 1.7 failed, see $(RELEASE_LOGS)/layouts_1.7.log"; }; \
 	[ $$status = 0 ] || exit 1; \
-	$(MAKE) --no-print-directory grade-start compact-start eco-layout eco-finish eco-picture eco-views cases-built \
-	  > $(RELEASE_LOGS)/layouts_1.2.1.log 2>&1 || { echo "release-layouts: release 1.2.1 failed, see $(RELEASE_LOGS)/layouts_1.2.1.log"; exit 1; }; \
-	grep -h -E "start: the DEF|^eco: |^hold_moves: [0-9]|global_route: [0-9]|^path_classes: setup" $(RELEASE_LOGS)/layouts_*.log
+	$(MAKE) --no-print-directory grade-start compact-start cases-built > $(RELEASE_LOGS)/starts.log 2>&1 \
+	  || { echo "release-layouts: the starts of 1.6 and 1.7 failed, see $(RELEASE_LOGS)/starts.log"; exit 1; }; \
+	grep -h -E "start: the DEF|^eco: |^hold_moves: [0-9]|global_route: [0-9]|^path_classes: setup" \
+	  $(RELEASE_LOGS)/layouts_*.log $(RELEASE_LOGS)/starts.log
 
 # The own checks of each release, one after another on SIDE_CPUS
 RELEASE_CHECK_VARS = CPUS=$(SIDE_CPUS) CHECK_CPUS=$(SIDE_CPUS)
 
 release-checks:
 	@status=0; \
-	$(MAKE) --no-print-directory compact-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.4.txt 2>&1 || status=1; \
-	$(MAKE) --no-print-directory grade-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.3.txt 2>&1 || status=1; \
-	$(MAKE) --no-print-directory -k eco-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.2.1.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory compact-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.7.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory grade-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.6.txt 2>&1 || status=1; \
+	$(MAKE) --no-print-directory base-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of each release, one after another on SIGNOFF_CPUS. Release 1.4's
+# Sign-off of each release, one after another on SIGNOFF_CPUS. Release 1.7's
 # power checks run sign-off's power and drop on their own and start at
-# once; those of 1.3 and 1.2.1 read their release's sign-off run and follow
+# once; those of 1.5 and 1.6 read their release's sign-off run and follow
 # it. Both run on SIDE_CPUS.
 SIGNOFF_CPUS ?= 0-14
 SIGNOFF_JOBS ?= 12
 
 release-signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory compact-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_1.4.txt 2>&1 & powers="$$!"; \
-	for release in 1.2.1:r2c_eco:eco 1.3:r2c_1g:grade 1.4:r2c_compact:compact; do \
+	$(MAKE) --no-print-directory compact-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_1.7.txt 2>&1 & powers="$$!"; \
+	for release in 1.5:r2c:base 1.6:r2c_1g:grade 1.7:r2c_compact:compact; do \
 	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
 	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	    > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || status=1; \
@@ -350,12 +372,12 @@ signoff:
 	signoffs=0; $(MAKE) --no-print-directory release-signoff || signoffs=1; \
 	wait $$checks; \
 	overall=PASS; \
-	for release in 1.4:compact 1.3:grade 1.2.1:eco; do \
+	for release in 1.7:compact 1.6:grade 1.5:base; do \
 	  name=$${release%%:*}; kind=$${release#*:}; checks=PASS; \
 	  grep -Eq "^$$kind-final-checks: PASS" $(RELEASE_LOGS)/checks_$$name.txt || checks=FAIL; \
 	  grep -Eq "^power-breakdown-bad: PASS" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
 	  grep -Eq "^power with sram_clock_on at 1: [0-9]|^sram_clock_on at 1: power [0-9]" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
-	  grep -Eq "^(grade|compact)-power: FAIL" $(RELEASE_LOGS)/power_$$name.txt && checks=FAIL; \
+	  grep -Eq "^$$kind-power: PASS" $(RELEASE_LOGS)/power_$$name.txt || checks=FAIL; \
 	  verdict=$$(grep -E "^SIGNOFF " $(RELEASE_LOGS)/signoff_$$name.txt | tail -1); \
 	  grep -Eq "^SIGNOFF PASS" $(RELEASE_LOGS)/signoff_$$name.txt || overall=FAIL; \
 	  [ $$checks = PASS ] || overall=FAIL; \
@@ -366,51 +388,41 @@ signoff:
 	echo "releases: $$overall"; \
 	[ $$overall = PASS ] && [ $$signoffs = 0 ]
 
-# Release 1.4 alone
-signoff-1.4: finish
-	$(MAKE) --no-print-directory eco-source eco-synth compact-start compact-finish compact-views cases-built
-	mkdir -p $(RELEASE_LOGS)
-	checks=0; $(MAKE) --no-print-directory compact-final-checks > $(RELEASE_LOGS)/checks_1.4.txt 2>&1 || checks=1; \
-	grep -E "^compact-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(RELEASE_LOGS)/checks_1.4.txt; \
-	verdict=0; $(PIN) signoff run signoff/r2c_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
-	$(MAKE) --no-print-directory compact-power > $(RELEASE_LOGS)/power_1.4.txt 2>&1 || checks=1; \
-	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total)|sram_clock_on at 1|^compact-power:" $(RELEASE_LOGS)/power_1.4.txt; \
-	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
-	[ $$checks = 0 ] && [ $$verdict = 0 ]
-
-# Release 1.3 alone, as it was released
-signoff-1.3: finish
-	$(MAKE) --no-print-directory grade-start grade-finish grade-views cases-built
-	mkdir -p $(GRADE_CHECKS)
-	checks=0; $(MAKE) --no-print-directory grade-final-checks > $(GRADE_CHECKS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^grade-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(GRADE_CHECKS)/final_checks.txt; \
-	verdict=0; $(PIN) signoff run signoff/r2c_1g.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
-	$(MAKE) --no-print-directory grade-power > $(GRADE_CHECKS)/power_checks.txt 2>&1 || checks=1; \
-	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)|sram_clock_on at 1|^grade-power:" \
-	  $(GRADE_CHECKS)/power_checks.txt; \
-	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
-	[ $$checks = 0 ] && [ $$verdict = 0 ]
-
-signoff-1.2.1: finish
-	$(MAKE) --no-print-directory eco-source eco-synth eco-layout eco-finish eco-picture eco-views cases-built
-	checks=0; $(MAKE) --no-print-directory -k eco-final-checks > $(ECO_REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(slvt_count|utilization|hold_buffers|check_views|views-check-bad|eco-[a-z-]*|xcheck|sram_clocks netlist|read_revision netlist|bad [a-z]*|scan-flush|scan-capture|check_floorplan|check_spares):|insertion|row bank|core_clk: (PASS|FAIL)|^bit D|^gate test enables" \
-	  $(ECO_REPORTS)/final_checks.txt; \
-	verdict=0; $(PIN) signoff run signoff/r2c_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
-	$(MAKE) --no-print-directory eco-power > $(ECO_REPORTS)/power_checks.txt 2>&1 || checks=1; \
-	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)|sram_clock_on at 1" \
-	  $(ECO_REPORTS)/power_checks.txt; \
-	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
-	[ $$checks = 0 ] && [ $$verdict = 0 ]
-
-signoff-1.2: finish
+# Release 1.5 alone
+signoff-1.5: finish
 	$(MAKE) --no-print-directory views cases-built
-	checks=0; $(MAKE) --no-print-directory -k final-checks views-check views-check-bad spares-check-bad scan-capture scan-capture-bad \
-	  > $(REPORTS)/final_checks.txt 2>&1 || checks=1; \
-	grep -E "^(check_floorplan|slvt_count|utilization|hold_buffers|own-checks|check_views|views-check-bad|check_spares|spares-check-bad|scan-capture|scan-capture-bad):|insertion|row bank|core_clk: (PASS|FAIL)" $(REPORTS)/final_checks.txt; \
+	mkdir -p $(RELEASE_LOGS)
+	checks=0; $(MAKE) --no-print-directory base-final-checks > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || checks=1; \
+	grep -E "^base-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(RELEASE_LOGS)/checks_1.5.txt; \
 	verdict=0; $(PIN) signoff run signoff/r2c.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
-	$(MAKE) --no-print-directory power-breakdown power-breakdown-bad > $(REPORTS)/power_checks.txt 2>&1 || checks=1; \
-	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)" $(REPORTS)/power_checks.txt; \
+	$(MAKE) --no-print-directory base-power > $(RELEASE_LOGS)/power_1.5.txt 2>&1 || checks=1; \
+	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)|sram_clock_on at 1|^base-power:" \
+	  $(RELEASE_LOGS)/power_1.5.txt; \
+	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
+	[ $$checks = 0 ] && [ $$verdict = 0 ]
+
+# Release 1.6 alone, after release 1.5's layout for its start
+signoff-1.6: finish
+	$(MAKE) --no-print-directory grade-start grade-finish grade-views cases-built
+	mkdir -p $(RELEASE_LOGS)
+	checks=0; $(MAKE) --no-print-directory grade-final-checks > $(RELEASE_LOGS)/checks_1.6.txt 2>&1 || checks=1; \
+	grep -E "^grade-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(RELEASE_LOGS)/checks_1.6.txt; \
+	verdict=0; $(PIN) signoff run signoff/r2c_1g.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
+	$(MAKE) --no-print-directory grade-power > $(RELEASE_LOGS)/power_1.6.txt 2>&1 || checks=1; \
+	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total|SRAMs|Flops|Clock tree|Hold|Combinational)|sram_clock_on at 1|^grade-power:" \
+	  $(RELEASE_LOGS)/power_1.6.txt; \
+	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
+	[ $$checks = 0 ] && [ $$verdict = 0 ]
+
+# Release 1.7 alone, after release 1.5's layout for its start
+signoff-1.7: finish
+	$(MAKE) --no-print-directory compact-start compact-finish compact-views cases-built
+	mkdir -p $(RELEASE_LOGS)
+	checks=0; $(MAKE) --no-print-directory compact-final-checks > $(RELEASE_LOGS)/checks_1.7.txt 2>&1 || checks=1; \
+	grep -E "^compact-[a-z-]*: (PASS|FAIL)|core_clk: insertion" $(RELEASE_LOGS)/checks_1.7.txt; \
+	verdict=0; $(PIN) signoff run signoff/r2c_compact.toml -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=1; \
+	$(MAKE) --no-print-directory compact-power > $(RELEASE_LOGS)/power_1.7.txt 2>&1 || checks=1; \
+	grep -E "^power-breakdown-bad:|^power_breakdown: (FAIL|Table total)|sram_clock_on at 1|^compact-power:" $(RELEASE_LOGS)/power_1.7.txt; \
 	echo "own checks: $$([ $$checks = 0 ] && echo PASS || echo FAIL)"; \
 	[ $$checks = 0 ] && [ $$verdict = 0 ]
 
@@ -427,7 +439,7 @@ clean:
 #==============================================================================
 include model/model.mk
 
-.PHONY: bench bench-random-start placed-def early equivalence proofs ci
+.PHONY: bench bench-random-start placed-def early equivalence proofs ci unit-skew
 
 # Every run of the testbench in the simulator that sign-off uses
 bench:
@@ -461,8 +473,14 @@ proofs:
 # The checks of every landing
 ci:
 	bash scripts/ci.sh
+
+# The AHB unit under reset skew: two copies whose reset falls just before and
+# just after the launch or acknowledge edge must hold the same transfer
+unit-skew:
+	$(PIN) bash tests/unit/run_ahb_skew.sh
+
 include scripts/checks.mk
 include scripts/capture.mk
-include eco/eco.mk
+include scripts/base_checks.mk
 include grade/grade.mk
 include compact/compact.mk

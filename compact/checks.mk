@@ -17,12 +17,11 @@ COMPACT_SIGNOFF_FLAGS ?=
 COMPACT_SDC_STEM      := constraints/r2c
 COMPACT_RESET_BOUND   := 1111
 COMPACT_MASKED_KIND   := sram
-COMPACT_REVISION      := 0x01
-COMPACT_PIN_ORDER     := views/release_1.2/r2c_pin_order.csv
+COMPACT_REVISION      := $(METAL_REVISION)
+COMPACT_PIN_ORDER     := $(PIN_ORDER_REFERENCE)
 
-# Release 1.2's netlist and database, read as bad inputs
-COMPACT_RELEASE_NETLIST ?= $(FINAL)/r2c.v
-COMPACT_RELEASE_ODB     ?= $(RESULTS)/6_final.odb
+# Release 1.5's database, in release 1.2's outline, read as a bad input
+COMPACT_RELEASE_ODB   ?= $(RESULTS)/6_final.odb
 
 # Spare plan of the derivative, from its flow settings
 COMPACT_SPARE_SETTINGS := R2C_SPARE_COLUMNS R2C_SPARE_ROWS R2C_SPARE_SMALL_BELOW R2C_METAL_PAIR_ORIGIN
@@ -32,7 +31,8 @@ COMPACT_SPARE_MISSING  = $(foreach setting,$(COMPACT_SPARE_SETTINGS),$(if $(call
 
 COMPACT_FLOORPLAN_CHECK = R2C_FINISHED=1 R2C_MASKED_GATES=$(COMPACT_MASKED_KIND) R2C_CONFIG=$(COMPACT_CONFIG) \
   $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl
-COMPACT_SPARES_CHECK    = $(COMPACT_SPARE_PLAN) $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_spares.tcl
+COMPACT_SPARES_CHECK    = $(COMPACT_SPARE_PLAN) $(if $(COMPACT_SPARES_CASE),R2C_CASE=$(COMPACT_SPARES_CASE)) \
+  $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_spares.tcl
 COMPACT_SCAN_INPUTS     = NETLIST=$(COMPACT_INPUT)/6_final.v STITCH_LOG=$(COMPACT_INPUT)/3_3_place_gp.log
 COMPACT_CAPTURE_FLAGS   = --masked-kind $(COMPACT_MASKED_KIND)
 COMPACT_CELL_VARS       = CHECK_ODB=$(COMPACT_INPUT)/6_final.odb LOGS=$(COMPACT_CHECKS)/logs
@@ -92,7 +92,7 @@ compact-check-input:
 	  "DEF sha256 $$(grep 6_final.def $(COMPACT_INPUT)/sha256.txt | cut -c1-16)"
 
 #------------------------------------------------------------------------------
-# Views of the copied database, against release 1.2's constraints
+# Views of the copied database, against release 1.5's constraints
 #------------------------------------------------------------------------------
 compact-views:
 	$(MAKE) --no-print-directory compact-check-input
@@ -101,10 +101,10 @@ compact-views:
 	  VIEWS_MADE_BY="make compact-views"
 	$(MAKE) --no-print-directory compact-pin-order
 
-# The committed copies in views/release_1.4, which sign-off holds equal to
+# The committed copies in views/release_1.7, which sign-off holds equal to
 # a fresh build
 compact-views-update:
-	$(MAKE) --no-print-directory views-update VIEWS=$(COMPACT_VIEWS) VIEWS_COMMITTED=views/release_1.4
+	$(MAKE) --no-print-directory views-update VIEWS=$(COMPACT_VIEWS) VIEWS_COMMITTED=views/release_1.7
 
 # Pin positions are the derivative's own, so each port is compared by its
 # edge and its rank along that edge only.
@@ -120,13 +120,15 @@ compact-pin-order:
 	  echo "compact-pin-order: FAIL no pin order $(COMPACT_PIN_ORDER_BUILT)"; exit 1; \
 	fi; \
 	work=$(dir $(COMPACT_PIN_ORDER_DIFF)); mkdir -p $$work; \
-	$(call pin_order_ranks,$(COMPACT_PIN_ORDER)) > $$work/pin_ranks_release.txt; \
+	$(call committed_copy,$(COMPACT_PIN_ORDER),$$work/pin_order_reference.csv) \
+	  || { echo "compact-pin-order: FAIL no $(COMPACT_PIN_ORDER) at $(REFERENCE_COMMIT)"; exit 1; }; \
+	$(call pin_order_ranks,$$work/pin_order_reference.csv) > $$work/pin_ranks_release.txt; \
 	$(call pin_order_ranks,$(COMPACT_PIN_ORDER_BUILT)) > $$work/pin_ranks_built.txt; \
 	[ -s $$work/pin_ranks_built.txt ] || status=1; \
 	diff $$work/pin_ranks_release.txt $$work/pin_ranks_built.txt > $(COMPACT_PIN_ORDER_DIFF) || status=1; \
 	head -6 $(COMPACT_PIN_ORDER_DIFF); \
 	echo "compact-pin-order: $(compact_verdict) $(COMPACT_PIN_ORDER_BUILT), $$(grep -c . $$work/pin_ranks_built.txt) ports," \
-	  "edges and order along each edge $$([ $$status = 0 ] && echo equal to || echo differ from) $(COMPACT_PIN_ORDER)"; \
+	  "edges and order along each edge $$([ $$status = 0 ] && echo equal to || echo differ from) $(COMPACT_PIN_ORDER) at $(REFERENCE_COMMIT)"; \
 	exit $$status
 
 #------------------------------------------------------------------------------
@@ -201,10 +203,10 @@ compact-floorplan-check:
 	exit $$status
 
 # The derivative uses no spare cell, so every spare must stay tied. The
-# pairs are built by synthesis from the patched RTL, which sets metal
-# revision 1.
-COMPACT_SPARES_ODB ?= $(COMPACT_INPUT)/6_final.odb
-COMPACT_SPARES_LOG ?= $(COMPACT_CHECKS)/logs/spares.log
+# pairs are built by synthesis from the RTL, which sets metal revision 0.
+COMPACT_SPARES_ODB  ?= $(COMPACT_INPUT)/6_final.odb
+COMPACT_SPARES_LOG  ?= $(COMPACT_CHECKS)/logs/spares.log
+COMPACT_SPARES_CASE ?=
 
 compact-spares-check:
 	@[ -z "$(strip $(COMPACT_SPARE_MISSING))" ] \
@@ -233,13 +235,13 @@ compact-scan-capture:
 # SRAM clocks, REVISION and CONTROL, reset X check on the netlist
 #------------------------------------------------------------------------------
 compact-sram-clocks:
-	@status=0; $(CHECK_PIN) python3 eco/sram_clocks.py --simulate $(SIMULATE) --work $(COMPACT_CHECKS)/clocks \
+	@status=0; $(CHECK_PIN) python3 scripts/sram_clocks.py --simulate $(SIMULATE) --work $(COMPACT_CHECKS)/clocks \
 	  --netlist $(COMPACT_INPUT)/6_final.v || status=1; \
 	echo "compact-sram-clocks: $(compact_verdict)"; exit $$status
 
 compact-revision:
-	@status=0; $(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $(COMPACT_CHECKS)/revision \
-	  --netlist $(COMPACT_INPUT)/6_final.v --expect 5232_1201 --control 3 || status=1; \
+	@status=0; $(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $(COMPACT_CHECKS)/revision \
+	  --netlist $(COMPACT_INPUT)/6_final.v --expect $(REVISION) --control 3 || status=1; \
 	echo "compact-revision: $(compact_verdict)"; exit $$status
 
 compact-xcheck:
@@ -277,18 +279,16 @@ compact-pin-order-bad:
 #------------------------------------------------------------------------------
 # Bad inputs of the floorplan check's outline and target
 #------------------------------------------------------------------------------
-# The derivative's database held to releases 1.2.1 and 1.3's 52 %, and
-# release 1.2's database held to the derivative's settings. The latter runs
-# without masked gates, since 1.2's SRAM gates take scan_en alone.
+# The derivative's database held to releases 1.5 and 1.6's 52 %, and
+# release 1.5's database held to the derivative's settings.
 compact-floorplan-check-bad:
 	@status=0; bad=$(COMPACT_CHECKS)/floorplan_bad; rm -rf $$bad; mkdir -p $$bad; \
 	$(COMPACT_EXPECT_FAIL); \
 	R2C_ODB=$(COMPACT_INPUT)/6_final.odb R2C_CASE=tests/cases/check_floorplan_target_bad.tcl $(COMPACT_FLOORPLAN_CHECK) \
 	  > $$bad/target.log 2>&1; \
 	expect_fail check_floorplan_target_bad $$bad/target.log "FAIL utilization " ", target 52.0%"; \
-	R2C_ODB=$(COMPACT_RELEASE_ODB) R2C_FINISHED=1 R2C_CONFIG=$(COMPACT_CONFIG) \
-	  $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl > $$bad/release.log 2>&1; \
-	expect_fail "release 1.2 database" $$bad/release.log \
+	R2C_ODB=$(COMPACT_RELEASE_ODB) $(COMPACT_FLOORPLAN_CHECK) > $$bad/release.log 2>&1; \
+	expect_fail "release 1.5 database" $$bad/release.log \
 	  "FAIL die 0.000 0.000 193.968 289.440, frozen outline 0.000 0.000 175.392 261.360" \
 	  "FAIL core 2.160 2.160 191.808 287.280, frozen outline 2.160 2.160 173.232 259.200" \
 	  ", target 64.0%"; \
@@ -300,10 +300,10 @@ compact-floorplan-check-bad:
 #------------------------------------------------------------------------------
 # Release 1.2's floorplan and pair cases and the grade's case of gate test
 # enables on the derivative's database, a spare case of its own (release
-# 1.2's moves cluster c1r2 onto a macro in this outline), release 1.2's
-# database read as metal revision 1, and the scan cases on the derivative's
-# netlist. The used-spares cases of metal revision 1 do not apply, as the
-# derivative uses no spare cell.
+# 1.2's moves cluster c1r2 onto a macro in this outline), metal revision
+# bit 0 flipped by wiring, which the pairs pass and the revision must not,
+# and the scan cases on the derivative's netlist. The used-spares cases of
+# release 1.2.1 do not apply, as the derivative uses no spare cell.
 compact-structure-checks-bad:
 	@status=0; bad=$(COMPACT_CHECKS)/structure_bad; input=$(COMPACT_INPUT); rm -rf $$bad; mkdir -p $$bad; \
 	$(COMPACT_EXPECT_FAIL); \
@@ -333,11 +333,11 @@ compact-structure-checks-bad:
 	expect_fail check_pairs_bad $$bad/check_pairs_bad.log \
 	  "FAIL metal revision bit 3: no u_tie_high" \
 	  "u_tie_high does not abut the buffer" \
-	  "6 of 8 metal revision pairs whole, metal revision 0x41"; \
-	$(MAKE) --no-print-directory compact-spares-check COMPACT_SPARES_ODB=$(COMPACT_RELEASE_ODB) COMPACT_SPARE_PLAN= \
-	  COMPACT_SPARES_LOG=$$bad/release_spares.log > $$bad/release_revision.log 2>&1; \
-	expect_fail "release 1.2 database, its own spare plan" $$bad/release_revision.log \
-	  "check_spares: PASS" "metal revision 0x00, expected $(COMPACT_REVISION)"; \
+	  "6 of 8 metal revision pairs whole, metal revision 0x40"; \
+	$(MAKE) --no-print-directory compact-spares-check COMPACT_SPARES_CASE=tests/cases/check_revision_bad.tcl \
+	  COMPACT_SPARES_LOG=$$bad/flipped_spares.log > $$bad/flipped_revision.log 2>&1; \
+	expect_fail "flipped revision bit" $$bad/flipped_revision.log \
+	  "check_spares: PASS" "metal revision 0x01, expected $(COMPACT_REVISION)"; \
 	\
 	$(MAKE) --no-print-directory checks-bad-inputs $(COMPACT_SCAN_INPUTS) BAD_WORK=$$bad/checks \
 	  > $$bad/checks_bad_inputs.log 2>&1 || status=1; \
@@ -361,21 +361,18 @@ compact-structure-checks-bad:
 #------------------------------------------------------------------------------
 # Bad inputs of the gate-level checks
 #------------------------------------------------------------------------------
-# Edits of grade/bad_netlist.py on the derivative's netlist, an output left
-# unknown by eco/make_bad_netlist.py, and release 1.2's netlist read with
-# metal revision 1's values expected.
+# Edits of grade/bad_netlist.py on the derivative's netlist, and an output
+# left unknown and metal revision bit 0 flipped by scripts/make_bad_netlist.py.
 COMPACT_BAD_SRAM ?= u_rowbuf.g_bank[5].u_sram
 
 compact-gate-checks-bad:
 	@status=0; bad=$(COMPACT_CHECKS)/gates_bad; rm -rf $$bad; mkdir -p $$bad; \
 	$(COMPACT_EXPECT_FAIL); \
-	cp $(COMPACT_RELEASE_NETLIST) $$bad/release.v && cmp -s $(COMPACT_RELEASE_NETLIST) $$bad/release.v \
-	  || { echo "compact-gate-checks-bad: FAIL no whole copy of $(COMPACT_RELEASE_NETLIST)"; status=1; }; \
 	for fault in gate mask reset; do \
 	  python3 grade/bad_netlist.py $$fault $(COMPACT_INPUT)/6_final.v $$bad/$$fault.v '$(COMPACT_BAD_SRAM)' > $$bad/edit_$$fault.log 2>&1 \
 	    || { echo "bad netlist ($$fault): not made, $$(tail -1 $$bad/edit_$$fault.log)"; status=1; }; \
 	  echo "bad netlist ($$fault): $$(cat $$bad/edit_$$fault.log)"; \
-	  $(CHECK_PIN) python3 eco/sram_clocks.py --simulate $(SIMULATE) --work $$bad/clocks_$$fault \
+	  $(CHECK_PIN) python3 scripts/sram_clocks.py --simulate $(SIMULATE) --work $$bad/clocks_$$fault \
 	    --netlist $$bad/$$fault.v > $$bad/clocks_$$fault.log 2>&1; \
 	done; \
 	sram='$(COMPACT_BAD_SRAM)'; sram=$${sram%.u_sram}; \
@@ -386,16 +383,18 @@ compact-gate-checks-bad:
 	expect_fail "bad netlist (mask)" $$bad/clocks_mask.log \
 	  "sram_clock: idle, bit 1, test_mode 1: FAIL" "sram_clock: traffic, bit 1, test_mode 1: FAIL"; \
 	expect_fail "bad netlist (reset)" $$bad/clocks_reset.log "sram_clock: idle, bit 0, test_mode 0: FAIL"; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_reset \
-	  --netlist $$bad/reset.v --expect 5232_1201 --control 3 > $$bad/revision_reset.log 2>&1; \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_reset \
+	  --netlist $$bad/reset.v --expect $(REVISION) --control 3 > $$bad/revision_reset.log 2>&1; \
 	expect_fail "bad netlist (reset), CONTROL sequence" $$bad/revision_reset.log \
 	  "control: 0x000 read 0x00000002 after the core reset, expected 0x00000000: FAIL" "read_revision netlist: FAIL"; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_release \
-	  --netlist $$bad/release.v --expect 5232_1201 --control 3 > $$bad/revision_release.log 2>&1; \
-	expect_fail "1.2 netlist as metal revision 1" $$bad/revision_release.log \
-	  "read 0x52321200, expected 0x52321201, and 4 CONTROL sequence errors" \
-	  "control: 0x000 read 0x00000001 after a write of 0x3, expected 0x00000003: FAIL"; \
-	python3 eco/make_bad_netlist.py unknown $(COMPACT_INPUT)/6_final.v $$bad/unknown.v > $$bad/edit_unknown.log 2>&1 \
+	python3 scripts/make_bad_netlist.py revision $(COMPACT_INPUT)/6_final.v $$bad/revision.v > $$bad/edit_revision.log 2>&1 \
+	  || { echo "bad netlist (revision): not made, $$(tail -1 $$bad/edit_revision.log)"; status=1; }; \
+	echo "bad netlist (revision): $$(cat $$bad/edit_revision.log)"; \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_flipped \
+	  --netlist $$bad/revision.v --expect $(REVISION) --control 3 > $$bad/revision_flipped.log 2>&1; \
+	expect_fail "bad netlist (revision)" $$bad/revision_flipped.log \
+	  "read_revision netlist: FAIL" "read 0x$(FLIPPED_REVISION), expected 0x$(subst _,,$(REVISION))"; \
+	python3 scripts/make_bad_netlist.py unknown $(COMPACT_INPUT)/6_final.v $$bad/unknown.v > $$bad/edit_unknown.log 2>&1 \
 	  || { echo "bad netlist (unknown): not made, $$(tail -1 $$bad/edit_unknown.log)"; status=1; }; \
 	$(CHECK_PIN) python3 scripts/xcheck.py --simulate $(SIMULATE) --work $$bad/xcheck_unknown \
 	  --netlist $$bad/unknown.v > $$bad/xcheck_unknown.log 2>&1; \

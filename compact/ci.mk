@@ -26,10 +26,9 @@ compact-early: compact-placed-def
 	$(PIN) signoff run signoff/r2c_compact.toml --early $(COMPACT_PLACED_DEF) -j $(THREADS) --out $(COMPACT_EARLY)
 
 #------------------------------------------------------------------------------
-# Placed netlist against the patched copy
+# Placed netlist against the RTL
 #------------------------------------------------------------------------------
-# The reference is the RTL of 1.2.1's copy, and the hints come from its
-# synthesis, which made the derivative's netlist.
+# The hints come from the main synthesis, which made the derivative's netlist.
 compact-equivalence:
-	R2C_CPUS=$(CPUS) R2C_THREADS=$(THREADS) R2C_DESIGN=$(ECO)/design.json bash tools/equivalence.sh \
-	  $(COMPACT_RESULTS)/3_place.odb $(ECO_SYNTH)/stages $(ECO_SYNTH)/libs.list $(COMPACT_EQUIVALENCE)
+	R2C_CPUS=$(CPUS) R2C_THREADS=$(THREADS) bash tools/equivalence.sh \
+	  $(COMPACT_RESULTS)/3_place.odb $(SYNTH)/stages $(SYNTH)/libs.list $(COMPACT_EQUIVALENCE)

@@ -9,16 +9,15 @@ COMPACT_LOGS      := $(COMPACT_FLOW)/logs/asap7/r2c/base
 COMPACT_CONFIG    := flow/config_compact.mk
 COMPACT_SDC_FILES := $(FLOW_SDC_FILES)
 
-# Release 1.2.1's synthesis of the patched copy at 1111 ps is the
-# derivative's netlist too, so the copy is synthesized once for both.
-COMPACT_NETLIST   := $(ECO_SYNTH)/r2c.v
+# Release 1.5's synthesis at 1111 ps is the derivative's netlist too.
+COMPACT_NETLIST   := $(SYNTH)/r2c.v
 
 .PHONY: compact-flow-inputs compact-place compact-placed-timing compact-cts compact-cts-timing compact-classes compact-picture
 
 #------------------------------------------------------------------------------
 # Layout flow on the derivative's own outline, macros, pins and grid
 #------------------------------------------------------------------------------
-# As the release flow: the netlist and SDC go in as the flow's synthesis
+# As the main flow: the netlist and SDC go in as the flow's synthesis
 # results, and a changed hook or setting removes the database of its stage.
 COMPACT_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/$(COMPACT_CONFIG) WORK_HOME=$(COMPACT_FLOW) \
@@ -30,7 +29,7 @@ COMPACT_STAGE_HOOKS := \
   2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS) $(COMPACT_CONFIG) flow/fastroute_compact.tcl)) \
   $(filter-out 1_synth.odb:% 2_1_floorplan.odb:%,$(STAGE_HOOKS))
 
-compact-flow-inputs: eco-synth $(LIBRARY_LISTS)
+compact-flow-inputs: $(COMPACT_NETLIST) $(LIBRARY_LISTS)
 	mkdir -p $(COMPACT_RESULTS)
 	if ! cmp -s $(COMPACT_NETLIST) $(COMPACT_RESULTS)/1_2_yosys.v || ! cmp -s constraints/r2c_flow.sdc $(COMPACT_RESULTS)/1_2_yosys.sdc; then \
 	  cp $(COMPACT_NETLIST) $(COMPACT_RESULTS)/1_2_yosys.v; \
@@ -49,15 +48,13 @@ compact-flow-inputs: eco-synth $(LIBRARY_LISTS)
 	  fi; \
 	done
 
-# 1.2's targets take the derivative's folders; its constraints are 1.2's.
+# The main flow's targets take the derivative's folders; its constraints
+# are release 1.5's.
 COMPACT_VARS = RESULTS=$(COMPACT_RESULTS) REPORTS=$(COMPACT_REPORTS) LOGS=$(COMPACT_LOGS)
 
-# The copy carries 1.2.1's SRAM gates, whose SE is scan_en ORed with
-# sram_clock_on and masked in test mode, so the floorplan check takes them
-# as the ECO's checks do.
 compact-place: compact-flow-inputs
 	$(COMPACT_ORFS) place
-	$(MAKE) --no-print-directory check-floorplan compact-placed-timing $(COMPACT_VARS) R2C_MASKED_GATES=sram R2C_CONFIG=$(COMPACT_CONFIG)
+	$(MAKE) --no-print-directory check-floorplan compact-placed-timing $(COMPACT_VARS) R2C_CONFIG=$(COMPACT_CONFIG)
 
 compact-placed-timing: $(LIBRARY_LISTS)
 	$(MAKE) --no-print-directory placed-timing $(COMPACT_VARS)
@@ -78,8 +75,8 @@ compact-cts-timing: $(LIBRARY_LISTS)
 #------------------------------------------------------------------------------
 # Routing, ECO on the routed database, finishing
 #------------------------------------------------------------------------------
-# As release 1.2's: the ECO reads the filled route and takes the place of
-# 5_route.odb, which finishing reads.
+# As in the main flow: the ECO reads the filled route and takes the place
+# of 5_route.odb, which finishing reads.
 COMPACT_FINAL := $(COMPACT_FLOW)/final
 
 .PHONY: compact-route compact-eco compact-finish compact-routed-timing
@@ -169,12 +166,13 @@ compact-picture:
 # Cell area and wire demand by strip
 #------------------------------------------------------------------------------
 # On the derivative's placed (or routed, COMPACT_STAGE=routed) database and
-# on release 1.2's, which the specification derives the widths from
+# on release 1.5's in release 1.2's outline, from which the specification
+# derives the widths
 .PHONY: compact-channels
 compact-channels:
 	R2C_ODB=$(COMPACT_RESULTS)/$(COMPACT_ODB_$(COMPACT_STAGE)).odb R2C_REPORT=$(COMPACT_REPORTS)/$(COMPACT_STAGE)_channels.txt \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/channel_table.tcl | grep "^channel_table:"
-	R2C_ODB=$(RESULTS)/$(COMPACT_ODB_$(COMPACT_STAGE)).odb R2C_REPORT=$(COMPACT_REPORTS)/$(COMPACT_STAGE)_channels_1.2.txt \
+	R2C_ODB=$(RESULTS)/$(COMPACT_ODB_$(COMPACT_STAGE)).odb R2C_REPORT=$(COMPACT_REPORTS)/$(COMPACT_STAGE)_channels_1.5.txt \
 	  $(PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/channel_table.tcl | grep "^channel_table:"
 
 # Share of the tracks that the global route's guides take, by tile

@@ -1,6 +1,9 @@
 #==============================================================================
 # eco.mk : metal-only ECO on the release 1.2 database
 #==============================================================================
+# Release 1.2.1's build, which the Makefile no longer includes: rtl/ holds
+# the change since release 1.5, so the patches no longer apply. Release
+# 1.2.1 is rebuilt from its own commit.
 
 ECO          := $(BUILD)/eco
 ECO_SOURCE   := $(ECO)/src
@@ -44,7 +47,7 @@ eco-source:
 	cp -r rtl tb $(ECO_SOURCE)/
 	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_PATCH)
 	patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
-	python3 eco/design_json.py design.json $(ECO_SOURCE) $(ECO)/design.json
+	python3 scripts/design_json.py design.json $(ECO_SOURCE) $(ECO)/design.json
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
 	  $(ECO)/design.json > $(ECO)/rtl.list
 
@@ -135,7 +138,7 @@ eco-picture:
 # REVISION and CONTROL read on the patched RTL
 #------------------------------------------------------------------------------
 # The netlists are read by eco-gate-checks (eco/gates.mk).
-ECO_READ = $(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE)
+ECO_READ = $(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE)
 
 eco-revision:
 	@rm -rf $(ECO_CHECKS)/revision_*

@@ -35,11 +35,11 @@ XCHECK_RESULT = sed -n 's/^xcheck netlist: \(.*\) on [^:]*: \(.*\), [0-9]* s$$/\
 eco-gate-checks:
 	$(call gate_netlists,$(GATE_CHECKS))
 	@status=0; \
-	$(CHECK_PIN) python3 eco/sram_clocks.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/clocks \
+	$(CHECK_PIN) python3 scripts/sram_clocks.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/clocks \
 	  --netlist $(GATE_CHECKS)/eco.v || status=1; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/revision_eco \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/revision_eco \
 	  --netlist $(GATE_CHECKS)/eco.v --expect 5232_1201 --control 3 || status=1; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/revision_start \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/revision_start \
 	  --netlist $(GATE_CHECKS)/start.v --expect 5232_1200 --control 1 || status=1; \
 	for netlist in eco start; do \
 	  $(CHECK_PIN) python3 scripts/xcheck.py --simulate $(SIMULATE) --work $(GATE_CHECKS)/xcheck_$$netlist \
@@ -58,18 +58,18 @@ eco-gate-checks:
 #------------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check
 #------------------------------------------------------------------------------
-# Netlist edits of eco/make_bad_netlist.py, and the 1.2 netlist read with
+# Netlist edits of scripts/make_bad_netlist.py, and the 1.2 netlist read with
 # metal revision 1's values expected. Each must fail for the expected reason.
 eco-gate-checks-bad:
 	$(call gate_netlists,$(GATE_BAD))
 	@status=0; \
 	for fault in gate mask reset unknown; do \
-	  $(CHECK_PIN) python3 eco/make_bad_netlist.py $$fault $(GATE_BAD)/eco.v $(GATE_BAD)/$$fault.v '$(GATE_BAD_SRAM)' \
+	  $(CHECK_PIN) python3 scripts/make_bad_netlist.py $$fault $(GATE_BAD)/eco.v $(GATE_BAD)/$$fault.v '$(GATE_BAD_SRAM)' \
 	    > $(GATE_BAD)/edit_$$fault.log 2>&1 \
 	    || { echo "bad netlist ($$fault): not made, $$(tail -1 $(GATE_BAD)/edit_$$fault.log)"; status=1; }; \
 	done; \
 	for fault in gate mask reset; do \
-	  $(CHECK_PIN) python3 eco/sram_clocks.py --simulate $(SIMULATE) --work $(GATE_BAD)/clocks_$$fault \
+	  $(CHECK_PIN) python3 scripts/sram_clocks.py --simulate $(SIMULATE) --work $(GATE_BAD)/clocks_$$fault \
 	    --netlist $(GATE_BAD)/$$fault.v > $(GATE_BAD)/clocks_$$fault.log 2>&1; \
 	done; \
 	sram='$(GATE_BAD_SRAM)'; sram=$${sram%.u_sram}; \
@@ -96,7 +96,7 @@ eco-gate-checks-bad:
 	else \
 	  echo "bad netlist (reset): sram_clocks did not fail the first idle case, see $(GATE_BAD)/clocks_reset.log"; status=1; \
 	fi; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $(GATE_BAD)/revision_start \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $(GATE_BAD)/revision_start \
 	  --netlist $(GATE_BAD)/start.v --expect 5232_1201 --control 3 > $(GATE_BAD)/revision_start.log 2>&1; \
 	if grep -q '^read_revision netlist: FAIL .*read 0x52321200, expected 0x52321201, and 4 CONTROL' \
 	      $(GATE_BAD)/revision_start.log \
@@ -106,7 +106,7 @@ eco-gate-checks-bad:
 	  echo "1.2 netlist as metal revision 1: the reads did not fail as expected, see $(GATE_BAD)/revision_start.log"; \
 	  status=1; \
 	fi; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $(GATE_BAD)/revision_reset \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $(GATE_BAD)/revision_reset \
 	  --netlist $(GATE_BAD)/reset.v --expect 5232_1201 --control 3 > $(GATE_BAD)/revision_reset.log 2>&1; \
 	if grep -q '^read_revision netlist: FAIL' $(GATE_BAD)/revision_reset.log \
 	    && [ "$$(grep -c '^control: 0x000 read 0x00000002 after the core reset.*: FAIL' $(GATE_BAD)/revision_reset.log)" = 2 ]; then \

@@ -1,7 +1,7 @@
 #==============================================================================
 # config_1g.mk : flow settings of the 1 GHz grade
 #==============================================================================
-# Release 1.2's settings and hooks, with the grade's netlist and constraints.
+# Release 1.5's settings and hooks, with the grade's netlist and constraints.
 
 include $(R2C_ROOT)/flow/config.mk
 

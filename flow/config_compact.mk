@@ -1,17 +1,15 @@
 #==============================================================================
 # config_compact.mk : flow settings of the compact derivative
 #==============================================================================
-# Release 1.2's settings and hooks, with release 1.2.1's netlist of the
-# patched copy at 1111 ps and the derivative's own outline.
+# Release 1.5's settings, hooks and netlist at 1111 ps, in the derivative's
+# own outline.
 
 include $(R2C_ROOT)/flow/config.mk
-
-export SYNTH_NETLIST_FILES  = $(R2C_ROOT)/build/eco/synth/r2c.v
 
 #------------------------------------------------------------------------------
 # Floorplan
 #------------------------------------------------------------------------------
-# Outline from 64 % starting utilization of the copy's netlist, long sides
+# Outline from 64 % starting utilization of the netlist, long sides
 # west and east (specification, section 12).
 export DIE_AREA             = 0 0 175.392 261.360
 export CORE_AREA            = 2.160 2.160 173.232 259.200

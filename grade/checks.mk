@@ -18,17 +18,13 @@ GRADE_SIGNOFF_FLAGS ?=
 GRADE_SDC_STEM      := constraints/r2c_1g
 GRADE_RESET_BOUND   := 1000
 GRADE_MASKED_KIND   := sram
-GRADE_REVISION      := 0x01
-GRADE_PIN_ORDER     := views/release_1.2/r2c_pin_order.csv
-
-# Release 1.2's netlist and database, read as bad inputs of the grade's
-# gate-level and revision checks
-GRADE_RELEASE_NETLIST ?= $(FINAL)/r2c.v
-GRADE_RELEASE_ODB     ?= $(RESULTS)/6_final.odb
+GRADE_REVISION      := $(METAL_REVISION)
+GRADE_PIN_ORDER     := $(PIN_ORDER_REFERENCE)
 
 GRADE_FLOORPLAN_CHECK = R2C_FINISHED=1 R2C_MASKED_GATES=$(GRADE_MASKED_KIND) \
   $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_floorplan.tcl
-GRADE_SPARES_CHECK    = $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_spares.tcl
+GRADE_SPARES_CHECK    = $(if $(GRADE_SPARES_CASE),R2C_CASE=$(GRADE_SPARES_CASE)) \
+  $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/check_spares.tcl
 GRADE_SCAN_INPUTS     = NETLIST=$(GRADE_INPUT)/r2c.v STITCH_LOG=$(GRADE_INPUT)/3_3_place_gp.log
 GRADE_CAPTURE_FLAGS   = --masked-kind $(GRADE_MASKED_KIND)
 GRADE_CELL_VARS       = CHECK_ODB=$(GRADE_INPUT)/6_final.odb LOGS=$(GRADE_CHECKS)/logs
@@ -64,10 +60,10 @@ grade-views:
 	  VIEWS_MADE_BY="make grade-views"
 	$(MAKE) --no-print-directory grade-pin-order
 
-# The committed copies in views/release_1.3, which sign-off holds equal to
+# The committed copies in views/release_1.6, which sign-off holds equal to
 # a fresh build
 grade-views-update:
-	$(MAKE) --no-print-directory views-update VIEWS=$(GRADE_VIEWS) VIEWS_COMMITTED=views/release_1.3
+	$(MAKE) --no-print-directory views-update VIEWS=$(GRADE_VIEWS) VIEWS_COMMITTED=views/release_1.6
 
 # The grade drops into 1.2's place at the top, so its pin order file must
 # be release 1.2's, byte for byte.
@@ -79,11 +75,13 @@ grade-pin-order:
 	if [ ! -f $(GRADE_PIN_ORDER_BUILT) ]; then \
 	  echo "grade-pin-order: FAIL no pin order $(GRADE_PIN_ORDER_BUILT)"; exit 1; \
 	fi; \
-	mkdir -p $(dir $(GRADE_PIN_ORDER_DIFF)); \
-	diff $(GRADE_PIN_ORDER) $(GRADE_PIN_ORDER_BUILT) > $(GRADE_PIN_ORDER_DIFF) || status=1; \
+	work=$(dir $(GRADE_PIN_ORDER_DIFF)); mkdir -p $$work; \
+	$(call committed_copy,$(GRADE_PIN_ORDER),$$work/pin_order_reference.csv) \
+	  || { echo "grade-pin-order: FAIL no $(GRADE_PIN_ORDER) at $(REFERENCE_COMMIT)"; exit 1; }; \
+	diff $$work/pin_order_reference.csv $(GRADE_PIN_ORDER_BUILT) > $(GRADE_PIN_ORDER_DIFF) || status=1; \
 	head -6 $(GRADE_PIN_ORDER_DIFF); \
 	echo "grade-pin-order: $(grade_verdict) $(GRADE_PIN_ORDER_BUILT), $$(grep -c '^[a-z]*,[0-9]' $(GRADE_PIN_ORDER_BUILT)) ports," \
-	  "$$([ $$status = 0 ] && echo equal to || echo differs from) $(GRADE_PIN_ORDER)"; \
+	  "$$([ $$status = 0 ] && echo equal to || echo differs from) $(GRADE_PIN_ORDER) at $(REFERENCE_COMMIT)"; \
 	exit $$status
 
 #------------------------------------------------------------------------------
@@ -176,9 +174,10 @@ grade-floorplan-check:
 	echo "grade-floorplan-check: $(grade_verdict) finished database, $(GRADE_MASKED_KIND) gates masked"; exit $$status
 
 # The grade uses no spare cell, so every spare must stay tied. The pairs
-# are built by synthesis from the patched RTL, which sets metal revision 1.
-GRADE_SPARES_ODB ?= $(GRADE_INPUT)/6_final.odb
-GRADE_SPARES_LOG ?= $(GRADE_CHECKS)/logs/spares.log
+# are built by synthesis from the RTL, which sets metal revision 0.
+GRADE_SPARES_ODB  ?= $(GRADE_INPUT)/6_final.odb
+GRADE_SPARES_LOG  ?= $(GRADE_CHECKS)/logs/spares.log
+GRADE_SPARES_CASE ?=
 
 grade-spares-check:
 	@status=0; R2C_ODB=$(GRADE_SPARES_ODB) $(GRADE_SPARES_CHECK) > $(GRADE_SPARES_LOG) 2>&1 || status=1; \
@@ -202,13 +201,13 @@ grade-scan-capture:
 # SRAM clocks, REVISION and CONTROL, reset X check on the netlist
 #------------------------------------------------------------------------------
 grade-sram-clocks:
-	@status=0; $(CHECK_PIN) python3 eco/sram_clocks.py --simulate $(SIMULATE) --work $(GRADE_CHECKS)/clocks \
+	@status=0; $(CHECK_PIN) python3 scripts/sram_clocks.py --simulate $(SIMULATE) --work $(GRADE_CHECKS)/clocks \
 	  --netlist $(GRADE_INPUT)/r2c.v || status=1; \
 	echo "grade-sram-clocks: $(grade_verdict)"; exit $$status
 
 grade-revision:
-	@status=0; $(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $(GRADE_CHECKS)/revision \
-	  --netlist $(GRADE_INPUT)/r2c.v --expect 5232_1201 --control 3 || status=1; \
+	@status=0; $(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $(GRADE_CHECKS)/revision \
+	  --netlist $(GRADE_INPUT)/r2c.v --expect $(REVISION) --control 3 || status=1; \
 	echo "grade-revision: $(grade_verdict)"; exit $$status
 
 grade-xcheck:
@@ -234,8 +233,10 @@ grade-views-check-bad:
 grade-pin-order-bad:
 	@status=0; bad=$(GRADE_CHECKS)/pin_order_bad; rm -rf $$bad; mkdir -p $$bad; \
 	$(GRADE_EXPECT_FAIL); \
+	$(call committed_copy,$(GRADE_PIN_ORDER),$$bad/pin_order_reference.csv) || status=1; \
 	sed -e 's/,row_tvalid,/,row_swapped,/; s/,row_tready,/,row_tvalid,/; s/,row_swapped,/,row_tready,/' \
-	  $(GRADE_PIN_ORDER) > $$bad/r2c_pin_order.csv; \
+	  $$bad/pin_order_reference.csv > $$bad/r2c_pin_order.csv; \
+	cmp -s $$bad/pin_order_reference.csv $$bad/r2c_pin_order.csv && { echo "swapped ports: no port was swapped"; status=1; }; \
 	$(MAKE) --no-print-directory grade-pin-order GRADE_PIN_ORDER_BUILT=$$bad/r2c_pin_order.csv \
 	  GRADE_PIN_ORDER_DIFF=$$bad/pin_order.diff > $$bad/check.log 2>&1; \
 	expect_fail "swapped ports" $$bad/check.log "grade-pin-order: FAIL" ",row_tvalid,input" ",row_tready,output"; \
@@ -247,10 +248,10 @@ grade-pin-order-bad:
 #------------------------------------------------------------------------------
 # Release 1.2's floorplan, spare and pair cases on the grade's database, its
 # own case of gate test enables (row bank 0's SRAM gate and walker 0's
-# register gate swap their SE nets), release 1.2's database read as the
-# grade's metal revision, and the scan cases on the grade's netlist. The
-# used-spares cases of metal revision 1 do not apply, as the grade uses no
-# spare cell.
+# register gate swap their SE nets), metal revision bit 0 flipped by
+# wiring, which the pairs pass and the revision must not, and the scan
+# cases on the grade's netlist. The used-spares cases of release 1.2.1 do
+# not apply, as the grade uses no spare cell.
 grade-structure-checks-bad:
 	@status=0; bad=$(GRADE_CHECKS)/structure_bad; input=$(GRADE_INPUT); rm -rf $$bad; mkdir -p $$bad; \
 	$(GRADE_EXPECT_FAIL); \
@@ -278,11 +279,11 @@ grade-structure-checks-bad:
 	expect_fail check_pairs_bad $$bad/check_pairs_bad.log \
 	  "FAIL metal revision bit 3: no u_tie_high" \
 	  "u_tie_high does not abut the buffer" \
-	  "6 of 8 metal revision pairs whole, metal revision 0x41"; \
-	$(MAKE) --no-print-directory grade-spares-check GRADE_SPARES_ODB=$(GRADE_RELEASE_ODB) \
-	  GRADE_SPARES_LOG=$$bad/release_spares.log > $$bad/release_revision.log 2>&1; \
-	expect_fail "release 1.2 database" $$bad/release_revision.log \
-	  "check_spares: PASS" "metal revision 0x00, expected $(GRADE_REVISION)"; \
+	  "6 of 8 metal revision pairs whole, metal revision 0x40"; \
+	$(MAKE) --no-print-directory grade-spares-check GRADE_SPARES_CASE=tests/cases/check_revision_bad.tcl \
+	  GRADE_SPARES_LOG=$$bad/flipped_spares.log > $$bad/flipped_revision.log 2>&1; \
+	expect_fail "flipped revision bit" $$bad/flipped_revision.log \
+	  "check_spares: PASS" "metal revision 0x01, expected $(GRADE_REVISION)"; \
 	\
 	$(MAKE) --no-print-directory checks-bad-inputs $(GRADE_SCAN_INPUTS) BAD_WORK=$$bad/checks \
 	  > $$bad/checks_bad_inputs.log 2>&1 || status=1; \
@@ -306,21 +307,18 @@ grade-structure-checks-bad:
 #------------------------------------------------------------------------------
 # Bad inputs of the gate-level checks
 #------------------------------------------------------------------------------
-# Edits of grade/bad_netlist.py on the grade's netlist, an output left
-# unknown by eco/make_bad_netlist.py, and release 1.2's netlist read with
-# metal revision 1's values expected.
+# Edits of grade/bad_netlist.py on the grade's netlist, and an output left
+# unknown and metal revision bit 0 flipped by scripts/make_bad_netlist.py.
 GRADE_BAD_SRAM ?= u_rowbuf.g_bank[5].u_sram
 
 grade-gate-checks-bad:
 	@status=0; bad=$(GRADE_CHECKS)/gates_bad; rm -rf $$bad; mkdir -p $$bad; \
 	$(GRADE_EXPECT_FAIL); \
-	cp $(GRADE_RELEASE_NETLIST) $$bad/release.v && cmp -s $(GRADE_RELEASE_NETLIST) $$bad/release.v \
-	  || { echo "grade-gate-checks-bad: FAIL no whole copy of $(GRADE_RELEASE_NETLIST)"; status=1; }; \
 	for fault in gate mask reset; do \
 	  python3 grade/bad_netlist.py $$fault $(GRADE_INPUT)/r2c.v $$bad/$$fault.v '$(GRADE_BAD_SRAM)' > $$bad/edit_$$fault.log 2>&1 \
 	    || { echo "bad netlist ($$fault): not made, $$(tail -1 $$bad/edit_$$fault.log)"; status=1; }; \
 	  echo "bad netlist ($$fault): $$(cat $$bad/edit_$$fault.log)"; \
-	  $(CHECK_PIN) python3 eco/sram_clocks.py --simulate $(SIMULATE) --work $$bad/clocks_$$fault \
+	  $(CHECK_PIN) python3 scripts/sram_clocks.py --simulate $(SIMULATE) --work $$bad/clocks_$$fault \
 	    --netlist $$bad/$$fault.v > $$bad/clocks_$$fault.log 2>&1; \
 	done; \
 	sram='$(GRADE_BAD_SRAM)'; sram=$${sram%.u_sram}; \
@@ -331,16 +329,18 @@ grade-gate-checks-bad:
 	expect_fail "bad netlist (mask)" $$bad/clocks_mask.log \
 	  "sram_clock: idle, bit 1, test_mode 1: FAIL" "sram_clock: traffic, bit 1, test_mode 1: FAIL"; \
 	expect_fail "bad netlist (reset)" $$bad/clocks_reset.log "sram_clock: idle, bit 0, test_mode 0: FAIL"; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_reset \
-	  --netlist $$bad/reset.v --expect 5232_1201 --control 3 > $$bad/revision_reset.log 2>&1; \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_reset \
+	  --netlist $$bad/reset.v --expect $(REVISION) --control 3 > $$bad/revision_reset.log 2>&1; \
 	expect_fail "bad netlist (reset), CONTROL sequence" $$bad/revision_reset.log \
 	  "control: 0x000 read 0x00000002 after the core reset, expected 0x00000000: FAIL" "read_revision netlist: FAIL"; \
-	$(CHECK_PIN) python3 eco/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_release \
-	  --netlist $$bad/release.v --expect 5232_1201 --control 3 > $$bad/revision_release.log 2>&1; \
-	expect_fail "1.2 netlist as metal revision 1" $$bad/revision_release.log \
-	  "read 0x52321200, expected 0x52321201, and 4 CONTROL sequence errors" \
-	  "control: 0x000 read 0x00000001 after a write of 0x3, expected 0x00000003: FAIL"; \
-	python3 eco/make_bad_netlist.py unknown $(GRADE_INPUT)/r2c.v $$bad/unknown.v > $$bad/edit_unknown.log 2>&1 \
+	python3 scripts/make_bad_netlist.py revision $(GRADE_INPUT)/r2c.v $$bad/revision.v > $$bad/edit_revision.log 2>&1 \
+	  || { echo "bad netlist (revision): not made, $$(tail -1 $$bad/edit_revision.log)"; status=1; }; \
+	echo "bad netlist (revision): $$(cat $$bad/edit_revision.log)"; \
+	$(CHECK_PIN) python3 scripts/read_revision.py --simulate $(SIMULATE) --work $$bad/revision_flipped \
+	  --netlist $$bad/revision.v --expect $(REVISION) --control 3 > $$bad/revision_flipped.log 2>&1; \
+	expect_fail "bad netlist (revision)" $$bad/revision_flipped.log \
+	  "read_revision netlist: FAIL" "read 0x$(FLIPPED_REVISION), expected 0x$(subst _,,$(REVISION))"; \
+	python3 scripts/make_bad_netlist.py unknown $(GRADE_INPUT)/r2c.v $$bad/unknown.v > $$bad/edit_unknown.log 2>&1 \
 	  || { echo "bad netlist (unknown): not made, $$(tail -1 $$bad/edit_unknown.log)"; status=1; }; \
 	$(CHECK_PIN) python3 scripts/xcheck.py --simulate $(SIMULATE) --work $$bad/xcheck_unknown \
 	  --netlist $$bad/unknown.v > $$bad/xcheck_unknown.log 2>&1; \

@@ -31,9 +31,9 @@ $(GRADE_SYNTH)/r2c.v: $(GRADE_SYNTH)/inputs.sha
 	grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(GRADE_SYNTH)/synth.log
 
 #------------------------------------------------------------------------------
-# Layout flow on 1.2's floorplan, macro placement, pins and grid
+# Layout flow on release 1.5's floorplan, macro placement, pins and grid
 #------------------------------------------------------------------------------
-# As the release flow: the netlist and SDC go in as the flow's synthesis
+# As the main flow: the netlist and SDC go in as the flow's synthesis
 # results, and a changed hook or setting removes the database of its stage.
 GRADE_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(R2C_ROOT)/$(GRADE_CONFIG) WORK_HOME=$(GRADE_FLOW) \
@@ -64,16 +64,13 @@ grade-flow-inputs: $(GRADE_SYNTH)/r2c.v $(LIBRARY_LISTS)
 	  fi; \
 	done
 
-# 1.2's targets take the grade's folders and its func SDC (R2C_MODE picks
-# constraints/r2c_1g_func.sdc).
+# The main flow's targets take the grade's folders and its func SDC
+# (R2C_MODE picks constraints/r2c_1g_func.sdc).
 GRADE_VARS = RESULTS=$(GRADE_RESULTS) REPORTS=$(GRADE_REPORTS) LOGS=$(GRADE_LOGS) R2C_MODE=1g_func
 
-# The copy carries 1.2.1's SRAM gates, whose SE is scan_en ORed with
-# sram_clock_on and masked in test mode, so the floorplan check takes them
-# as the ECO's checks do.
 grade-place: grade-flow-inputs
 	$(GRADE_ORFS) place
-	$(MAKE) --no-print-directory check-floorplan grade-placed-timing $(GRADE_VARS) R2C_MASKED_GATES=sram
+	$(MAKE) --no-print-directory check-floorplan grade-placed-timing $(GRADE_VARS)
 
 grade-placed-timing: $(LIBRARY_LISTS)
 	$(MAKE) --no-print-directory placed-timing $(GRADE_VARS)
@@ -95,8 +92,8 @@ grade-cts-timing: $(LIBRARY_LISTS)
 #------------------------------------------------------------------------------
 # Routing, ECO on the routed database, finishing
 #------------------------------------------------------------------------------
-# As release 1.2's: the ECO reads the filled route and takes the place of
-# 5_route.odb, which finishing reads.
+# As in the main flow: the ECO reads the filled route and takes the place
+# of 5_route.odb, which finishing reads.
 GRADE_FINAL := $(GRADE_FLOW)/final
 
 .PHONY: grade-route grade-eco grade-finish grade-routed-timing
@@ -167,9 +164,9 @@ grade-classes: $(LIBRARY_LISTS)
 	  || { tail -20 $(GRADE_LOGS)/$(GRADE_STAGE)_classes.log; exit 1; }
 	grep "^path_classes:" $(GRADE_LOGS)/$(GRADE_STAGE)_classes.log
 
-# Release 1.2's own databases (placed, tree, routed) timed at 1000 ps, as
+# Release 1.5's own databases (placed, tree, routed) timed at 1000 ps, as
 # the figures that the grade's are set against
-GRADE_RELEASE := $(GRADE)/release_1.2
+GRADE_RELEASE := $(GRADE)/release_1.5
 
 .PHONY: grade-release-classes
 grade-release-classes: grade-start $(LIBRARY_LISTS)

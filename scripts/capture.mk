@@ -8,9 +8,10 @@ CAPTURE_WORK := $(CHECKS)/capture
 CAPTURE_BAD  := $(CHECKS)/capture_bad
 CAPTURE_SEED ?= 1
 
-# Options of the test for a metal-only change, such as the used-spares
-# list and the gate kind whose SE is ORed with a bit that test_mode masks
-CAPTURE_FLAGS ?=
+# Options of the test: the gate kind whose SE is ORed with a bit that
+# test_mode masks (the SRAM gates, with sram_clock_on), and the used-spares
+# list of a metal-only change
+CAPTURE_FLAGS ?= --masked-kind sram
 
 .PHONY: scan-capture scan-capture-bad
 

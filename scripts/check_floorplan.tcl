@@ -51,7 +51,7 @@ set finished [expr {[info exists ::env(R2C_FINISHED)] && $::env(R2C_FINISHED)}]
 #------------------------------------------------------------------------------
 # Outline of each implementation
 #------------------------------------------------------------------------------
-# Releases 1.2, 1.2.1 and 1.3 keep the outline fixed at RTL freeze
+# Releases 1.5 and 1.6 keep release 1.2's outline, fixed at RTL freeze
 # (specification, section 7), the compact derivative has its own (section
 # 12). Any other die or core fails, in the database and in the flow's
 # settings alike; the utilization target is the implementation's own.
@@ -370,7 +370,8 @@ if {$chained != $scan_flops} {
 
 # scan_en reaches the scan enable pins of the flops and of the clock gates
 # through a tree; a gate's SE must trace back to scan_en through buffers and
-# an even number of inverters (repair may pair inverters on a long net)
+# an even number of inverters (repair may pair inverters on a long net, and
+# may use the clock inverters, CKINVDC, as the scan capture test allows)
 proc from_scan_enable {net} {
   set inverters 0
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -382,10 +383,10 @@ proc from_scan_enable {net} {
       return [expr {[$driver getName] eq "scan_en" && $inverters % 2 == 0}]
     }
     set cell [[[$driver getInst] getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $cell]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $cell]} {
       return 0
     }
-    if {[string match INV* $cell]} {
+    if {[regexp {^(INV|CKINV)} $cell]} {
       incr inverters
     }
     set net [[[$driver getInst] findITerm A] getNet]

@@ -55,10 +55,11 @@ take() {
   cores=${list[*]}
 }
 
-# Cores of the copy's bench, the compact flow, the grade's bench and the
-# proofs. The copy's bench has the most to do (three simulator builds of
-# about seven minutes each, then the mutants). With five cores or fewer the
-# proofs follow the grade's bench on its core.
+# Cores of the bench, the compact flow, the grade's bench and the proofs.
+# The bench has the most to do (three simulator builds of about seven
+# minutes each, then the mutants). With five cores or fewer the proofs
+# follow the grade's bench on its core. make unit-skew follows the proofs
+# on their cores.
 case $count in
   1 | 2 | 3 | 4) sizes=(2 1 1 0) ;;
   5)             sizes=(3 1 1 0) ;;
@@ -71,40 +72,34 @@ esac
 next=0
 take "$count"; all=$cores
 next=0
-take "${sizes[0]}"; eco_cores=$cores
+take "${sizes[0]}"; bench_cores=$cores
 take "${sizes[1]}"; compact_cores=$cores
 take "${sizes[2]}"; grade_cores=$cores
 proofs_cores=$grade_cores proofs_size=${sizes[2]}
 ((sizes[3] == 0)) || { take "${sizes[3]}"; proofs_cores=$cores proofs_size=${sizes[3]}; }
 
 #------------------------------------------------------------------------------
-# Programs, model and the two copies
+# Programs, model and the grade's copy
 #------------------------------------------------------------------------------
 step installed    "$all" bash tools/installed.sh
 step model        "$all" make --no-print-directory model-test cases-built CPUS="$all" THREADS="$count"
-step eco-source   "$all" make --no-print-directory eco-source CPUS="$all" THREADS="$count"
 step grade-source "$all" make --no-print-directory grade-source CPUS="$all" THREADS="$count"
-eco_source=$(awk '$1 == "eco-source" {print $2}' "$times")
 grade_source=$(awk '$1 == "grade-source" {print $2}' "$times")
 
 #------------------------------------------------------------------------------
 # Lanes, side by side
 #------------------------------------------------------------------------------
-# Release 1.2's own checks are not run here. Its bench, coverage and mutants
-# are in make signoff-1.2, its flow to placement with the floorplan check in
-# make ci-flow, its early sign-off in make early and the equivalence of its
-# placed netlist in make equivalence.
+# Release 1.5's flow to placement with the floorplan check (make ci-flow),
+# its early sign-off (make early) and the equivalence of its placed netlist
+# (make equivalence) are not run here. The compact lane runs the same steps
+# on the same netlist in the derivative's outline.
 
 # The simulator's build of a bench reserves four of sign-off's cores but
-# runs on one, so the copy's run is given at least twelve and builds its
-# bench, coverage and mutant models at once.
-eco_lane() {
-  if [ "$eco_source" != PASS ]; then
-    not_run eco-bench "eco-source failed"
-    return
-  fi
-  step eco-bench "$eco_cores" signoff run signoff/r2c_eco.toml --only lock,design,bench,coverage,mutants \
-    -j $((sizes[0] > 12 ? sizes[0] : 12)) --out build/signoff/ci_eco
+# runs on one, so the bench is given at least twelve and builds its bench,
+# coverage and mutant models at once.
+bench_lane() {
+  step bench "$bench_cores" signoff run signoff/r2c.toml --only lock,design,bench,coverage,mutants \
+    -j $((sizes[0] > 12 ? sizes[0] : 12)) --out build/signoff/ci_bench
 }
 
 grade_lane() {
@@ -116,20 +111,13 @@ grade_lane() {
     -j "${sizes[2]}" --out build/signoff/ci_1g
 }
 
-# eco-source empties build/eco/src while the copy's bench reads it, so the
-# flow takes it as made (-o). The placed database is still checked when the
-# floorplan check after placement fails.
+# The compact flow synthesizes rtl/ first. The placed database is still
+# checked when the floorplan check after placement fails.
 compact_lane() {
   local placed=build/compact/flow/results/asap7/r2c/base/3_place.odb
   local settings=(CPUS="$compact_cores" THREADS="${sizes[1]}")
-  if [ "$eco_source" != PASS ]; then
-    for name in compact-flow compact-equivalence compact-early; do
-      not_run $name "eco-source failed"
-    done
-    return
-  fi
   touch "$log/compact-flow.start"
-  step compact-flow "$compact_cores" make --no-print-directory -o eco-source compact-ci-flow "${settings[@]}"
+  step compact-flow "$compact_cores" make --no-print-directory compact-ci-flow "${settings[@]}"
   if [ ! "$placed" -nt "$log/compact-flow.start" ]; then
     not_run compact-equivalence "compact-flow wrote no placed database"
     not_run compact-early "compact-flow wrote no placed database"
@@ -143,20 +131,24 @@ proofs_lane() {
   step proofs "$proofs_cores" make --no-print-directory proofs CPUS="$proofs_cores" THREADS="$proofs_size"
 }
 
-eco_lane &
+unit_skew_lane() {
+  step unit-skew "$proofs_cores" make --no-print-directory unit-skew CPUS="$proofs_cores"
+}
+
+bench_lane &
 compact_lane &
 if ((sizes[3] == 0)); then
-  { grade_lane; proofs_lane; } &
+  { grade_lane; proofs_lane; unit_skew_lane; } &
 else
   grade_lane &
-  proofs_lane &
+  { proofs_lane; unit_skew_lane; } &
 fi
 wait
 
 #------------------------------------------------------------------------------
 # Times and verdict
 #------------------------------------------------------------------------------
-for name in eco-bench compact-flow compact-equivalence compact-early grade-bench proofs; do
+for name in bench compact-flow compact-equivalence compact-early grade-bench proofs unit-skew; do
   grep -q "^$name " "$times" || not_run $name "its lane ended without a result"
 done
 printf '%-20s %-6s %8s  %s\n' total - $((SECONDS - begin)) "$all" >> "$times"

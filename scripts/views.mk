@@ -52,8 +52,8 @@ views: $(LIBRARY_LISTS)
 	python3 scripts/pin_order.py --def $(RESULTS)/6_final.def --out $(VIEWS)/r2c_pin_order.csv
 	ls -l $(VIEWS)
 
-# The committed copies in views/ (release 1.2.1; release 1.2's in
-# views/release_1.2), which sign-off holds equal to a fresh build
+# The committed copies in views/ (release 1.5), which sign-off holds equal
+# to a fresh build
 VIEWS_COMMITTED ?= views
 
 views-update:

@@ -1,5 +1,5 @@
 # ============================================================================
-# r2c.toml : sign-off configuration of the converter block
+# r2c.toml : sign-off of release 1.5, the converter block
 # ============================================================================
 
 include = "signoff/r2c.limits.toml"
@@ -9,10 +9,12 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 # The layout's and synthesis folders; -D flow=FOLDER -D synth=FOLDER judge
-# a trial build made elsewhere
+# a trial build made elsewhere. The power run is the workload of the goal;
+# make base-power gives another with sram_clock_on at 1.
 [vars]
-flow  = "build/flow"
-synth = "build/synth"
+flow      = "build/flow"
+synth     = "build/synth"
+power_run = "test=workload"
 
 [files]
 synth = "$synth/r2c.v"
@@ -29,6 +31,18 @@ sdc  = ["constraints/r2c_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/r2c_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ----------------------------------------------------------------------------
+# The same testbench with the runs of the lane writer's closes and of
+# configuration writes racing a row, which the twelve-run cap of the main
+# bench leaves out. Coverage and mutants run them; tb/run.sh and make bench
+# run them with the others.
+[[extra_bench]]
+top      = "r2c_tb"
+files    = ["tb/r2c_tb_checks.sv", "tb/r2c_tb.sv"]
+plusargs = ["+test=lane_close", "+test=lane_close +seed=2", "+test=config_race", "+test=config_race +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -158,25 +172,24 @@ built     = "build/model/cases/*/*.hex"
 committed = "tests/cases/README.rst"
 built     = "build/model/cases/README.rst"
 
-# Release 1.2's hand-off views written by make views, kept under
-# views/release_1.2 since views/ holds those of release 1.2.1
+# Hand-off views of the final database, written by make views
 [[rebuilt]]
-committed = "views/release_1.2/r2c.lef"
-built     = "build/flow/views/r2c.lef"
+committed = "views/r2c.lef"
+built     = "$flow/views/r2c.lef"
 
 [[rebuilt]]
-committed = "views/release_1.2/r2c_*.lib"
-built     = "build/flow/views/r2c_*.lib"
+committed = "views/r2c_*.lib"
+built     = "$flow/views/r2c_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1.2/r2c_pin_order.csv"
-built     = "build/flow/views/r2c_pin_order.csv"
+committed = "views/r2c_pin_order.csv"
+built     = "$flow/views/r2c_pin_order.csv"
 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]
-workload = "test=workload"
+workload = "$power_run"
 
 # Release 1.1: the power at the workload, after the SRAM and staging clock gates
 [[goal]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# r2c_1g.toml : sign-off of release 1.3, the 1 GHz grade
+# r2c_1g.toml : sign-off of release 1.6, the 1 GHz grade
 # ============================================================================
 
 include = "signoff/r2c_1g.limits.toml"
@@ -8,8 +8,8 @@ design  = "$grade/design.json"
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
-# The grade's folder from make: the patched copy's design description at
-# 1 GHz, its synthesis and layout, and release 1.2's layout as the start.
+# The grade's folder from make: the copy's design description at 1 GHz, its
+# synthesis and layout, and release 1.5's layout as the start.
 [vars]
 grade     = "build/grade"
 power_run = "test=workload"
@@ -22,7 +22,8 @@ gds   = "$grade/flow/final/r2c.gds"
 # ----------------------------------------------------------------------------
 # Ports, pins and outline of release 1.2
 # ----------------------------------------------------------------------------
-# Macros and cells may move; the faster part takes 1.2's place at the top.
+# The start is release 1.5's final DEF, which has them. Macros and cells may
+# move; the faster part takes 1.2's place at the top.
 [frozen]
 start  = "$grade/start/r2c.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
@@ -38,6 +39,18 @@ sdc  = ["constraints/r2c_1g_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/r2c_1g_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ----------------------------------------------------------------------------
+# The same testbench with the runs of the lane writer's closes and of
+# configuration writes racing a row, which the twelve-run cap of the main
+# bench leaves out. Coverage and mutants run them; tb/run.sh and make bench
+# run them with the others.
+[[extra_bench]]
+top      = "r2c_tb"
+files    = ["$grade/src/tb/r2c_tb_checks.sv", "$grade/src/tb/r2c_tb.sv"]
+plusargs = ["+test=lane_close", "+test=lane_close +seed=2", "+test=config_race", "+test=config_race +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -169,15 +182,15 @@ built     = "build/model/cases/README.rst"
 
 # Hand-off views of the grade's final database, written by make grade-views
 [[rebuilt]]
-committed = "views/release_1.3/r2c.lef"
+committed = "views/release_1.6/r2c.lef"
 built     = "$grade/flow/views/r2c.lef"
 
 [[rebuilt]]
-committed = "views/release_1.3/r2c_*.lib"
+committed = "views/release_1.6/r2c_*.lib"
 built     = "$grade/flow/views/r2c_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1.3/r2c_pin_order.csv"
+committed = "views/release_1.6/r2c_pin_order.csv"
 built     = "$grade/flow/views/r2c_pin_order.csv"
 
 # ----------------------------------------------------------------------------

@@ -1,29 +1,30 @@
 # ============================================================================
-# r2c_compact.toml : sign-off of release 1.4, the compact derivative
+# r2c_compact.toml : sign-off of release 1.7, the compact derivative
 # ============================================================================
 
 include = "signoff/r2c_compact.limits.toml"
-design  = "$eco/design.json"
+design  = "design.json"
 
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
-# Release 1.2.1's patched copy, its design description at 1111 ps and its
-# synthesis, which the derivative shares, and the derivative's own layout.
+# Release 1.5's synthesis at 1111 ps, which the derivative shares, and the
+# derivative's own layout
 [vars]
-eco       = "build/eco"
+synth     = "build/synth"
 compact   = "build/compact"
 power_run = "test=workload"
 
 [files]
-synth = "$eco/synth/r2c.v"
+synth = "$synth/r2c.v"
 def   = "$compact/flow/final/r2c.def"
 gds   = "$compact/flow/final/r2c.gds"
 
 # ----------------------------------------------------------------------------
 # Ports and pin order of release 1.2
 # ----------------------------------------------------------------------------
-# The outline and pin positions are the derivative's own.
+# The start is release 1.5's final DEF, which has them. The outline and pin
+# positions are the derivative's own.
 [frozen]
 start  = "$compact/start/r2c.def"
 keep   = ["ports", "pin_order"]
@@ -39,6 +40,18 @@ sdc  = ["constraints/r2c_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/r2c_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Runs beyond the bench's twelve
+# ----------------------------------------------------------------------------
+# The same testbench with the runs of the lane writer's closes and of
+# configuration writes racing a row, which the twelve-run cap of the main
+# bench leaves out. Coverage and mutants run them; tb/run.sh and make bench
+# run them with the others.
+[[extra_bench]]
+top      = "r2c_tb"
+files    = ["tb/r2c_tb_checks.sv", "tb/r2c_tb.sv"]
+plusargs = ["+test=lane_close", "+test=lane_close +seed=2", "+test=config_race", "+test=config_race +seed=2"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -170,15 +183,15 @@ built     = "build/model/cases/README.rst"
 
 # Hand-off views of the derivative's final database, written by make compact-views
 [[rebuilt]]
-committed = "views/release_1.4/r2c.lef"
+committed = "views/release_1.7/r2c.lef"
 built     = "$compact/flow/views/r2c.lef"
 
 [[rebuilt]]
-committed = "views/release_1.4/r2c_*.lib"
+committed = "views/release_1.7/r2c_*.lib"
 built     = "$compact/flow/views/r2c_*.lib"
 
 [[rebuilt]]
-committed = "views/release_1.4/r2c_pin_order.csv"
+committed = "views/release_1.7/r2c_pin_order.csv"
 built     = "$compact/flow/views/r2c_pin_order.csv"
 
 # ----------------------------------------------------------------------------

@@ -76,18 +76,19 @@ module r2c_desc_path
   );
 
   r2c_schema u_schema (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .desc_read   (desc_read),
-    .desc_index  (desc_index),
-    .desc_data   (desc_data),
-    .cfg_request (cfg_request),
-    .cfg_write   (cfg_write),
-    .cfg_index   (cfg_index),
-    .cfg_wdata   (cfg_wdata),
-    .cfg_ack     (cfg_ack),
-    .cfg_rdata   (cfg_rdata)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (1'b0),
+    .sram_clock_on (1'b0),
+    .desc_read     (desc_read),
+    .desc_index    (desc_index),
+    .desc_data     (desc_data),
+    .cfg_request   (cfg_request),
+    .cfg_write     (cfg_write),
+    .cfg_index     (cfg_index),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_ack       (cfg_ack),
+    .cfg_rdata     (cfg_rdata)
   );
 
 endmodule

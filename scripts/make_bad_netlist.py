@@ -1,15 +1,19 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_bad_netlist.py : ECO netlist copy with one wrong connection
+# make_bad_netlist.py : netlist copy with one wrong connection
 # ============================================================================
-"""make_bad_netlist.py gate|mask|reset|unknown NETLIST OUT [SRAM]
+"""make_bad_netlist.py gate|mask|reset|unknown|revision NETLIST OUT [SRAM]
 
 The copy OUT has one fault:
-  gate     the SE pin of SRAM's clock gate (default u_rowbuf.g_bank[5].u_sram)
-           is back on its scan-enable net, so that gate ignores sram_clock_on;
-  mask     test_mode no longer masks the bit;
-  reset    the bit holds through a core reset;
-  unknown  the output buffer of ahb_hresp takes an unknown input.
+  gate      the SE pin of SRAM's clock gate (default u_rowbuf.g_bank[5].u_sram)
+            is back on its scan-enable net, so that gate ignores sram_clock_on;
+  mask      test_mode no longer masks the bit;
+  reset     the bit holds through a core reset;
+  unknown   the output buffer of ahb_hresp takes an unknown input;
+  revision  metal revision bit 0 is flipped, its buffer moved to the tie-high.
+
+mask and reset edit spare cells by name, so they apply to release 1.2.1's
+netlist only.
 """
 
 import re
@@ -17,6 +21,7 @@ import sys
 
 MASK_GATE = "spare_c2r7_nor2x1_r_12"
 NEXT_GATE = "spare_c2r7_ao22x1_r_19"
+REVISION_BIT = "u_ahb.g_metal_revision[0].u_bit"
 
 
 def statement(text, instance):
@@ -80,8 +85,19 @@ def main():
     elif fault == "unknown":
         text = reconnect(text, driver(text, "ahb_hresp"), "A", "1'bx")
         change = "ahb_hresp output buffer A unknown"
+    elif fault == "revision":
+        # The open tie-high may have no net of its own, so one is added.
+        high = statement(text, f"{REVISION_BIT}.u_tie_high")
+        high_net = pin_net(high, "H")
+        if not high_net:
+            high_net = "bad_revision_high"
+            text = reconnect(text, high, "H", high_net)
+            start = text.rfind("\n", 0, statement(text, f"{REVISION_BIT}.u_tie_high").start() + 1) + 1
+            text = text[:start] + f" wire {high_net};\n" + text[start:]
+        text = reconnect(text, statement(text, f"{REVISION_BIT}.u_keep"), "A", high_net)
+        change = f"{REVISION_BIT}.u_keep A on {high_net} (tie-high), metal revision bit 0 flipped"
     else:
-        sys.exit(f"make_bad_netlist.py: unknown fault {fault} (gate, mask, reset or unknown)")
+        sys.exit(f"make_bad_netlist.py: unknown fault {fault} (gate, mask, reset, unknown or revision)")
 
     open(out, "w").write(text)
     print(change)

@@ -4,7 +4,7 @@
 # ============================================================================
 """sram_clocks.py --work DIR --simulate CMD --netlist V
 
-Exit 0 only when every case of eco/sram_clock_tb.sv passes on the netlist.
+Exit 0 only when every case of scripts/sram_clock_tb.sv passes on the netlist.
 """
 
 import argparse
@@ -40,7 +40,7 @@ def main():
 
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        for name in [f"{ROOT}/eco/sram_clock_tb.sv", os.path.abspath(options.netlist)] + macros:
+        for name in [f"{ROOT}/scripts/sram_clock_tb.sv", os.path.abspath(options.netlist)] + macros:
             handle.write(name + "\n")
         for name in cells:
             handle.write(f"-v {name}\n")

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# design_json.py : design.json for the patched RTL copy
+# design_json.py : design.json for a copy of the RTL
 # ============================================================================
 """design_json.py SOURCE COPY OUT [CLOCK=PERIOD_NS ...]
 

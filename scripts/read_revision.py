@@ -53,7 +53,7 @@ def main():
 
     file_list = os.path.join(work, "files.f")
     with open(file_list, "w") as handle:
-        for name in [f"{ROOT}/eco/revision_tb.sv"] + design + macros:
+        for name in [f"{ROOT}/scripts/revision_tb.sv"] + design + macros:
             handle.write(name + "\n")
         for name in cells:
             handle.write(f"-v {name}\n")
