@@ -7,7 +7,7 @@
 # synthesis that made it, LIBLIST the slow libraries one a line, and OUT a
 # folder under build/. Exit 0 only when eqcheck proves the two equal.
 # R2C_DESIGN names the design description whose RTL is the reference
-# (design.json by default, build/eco/design.json for the patched copy).
+# (design.json by default).
 set -euo pipefail
 
 odb=$1
