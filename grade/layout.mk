@@ -42,7 +42,7 @@ GRADE_ORFS = $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 GRADE_STAGE_HOOKS := \
   1_synth.odb:$(subst $(space),$(comma),$(GRADE_SDC_FILES)) \
-  2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS) $(GRADE_CONFIG))) \
+  2_1_floorplan.odb:$(subst $(space),$(comma),$(strip $(FLOORPLAN_HOOKS) $(GRADE_CONFIG) flow/fastroute_1g.tcl)) \
   $(filter-out 1_synth.odb:% 2_1_floorplan.odb:%,$(STAGE_HOOKS))
 
 grade-flow-inputs: $(GRADE_SYNTH)/r2c.v $(LIBRARY_LISTS)
@@ -108,7 +108,7 @@ $(GRADE_RESULTS)/5_4_eco.sha: FORCE
 # Hold buffers on setup-critical segments come out first, then the ECO
 # repairs what is left.
 $(GRADE_RESULTS)/5_3_hold.sha: FORCE
-	$(call stamp,grade/hold_moves.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/config.mk $(GRADE_CONFIG))
+	$(call stamp,grade/hold_moves.tcl flow/layer_rc.tcl flow/fastroute.tcl flow/fastroute_1g.tcl flow/config.mk $(GRADE_CONFIG))
 
 $(GRADE_RESULTS)/5_3_hold.odb: $(GRADE_RESULTS)/5_3_fillcell.odb $(GRADE_RESULTS)/5_3_hold.sha
 	R2C_IN=$(GRADE_RESULTS)/5_3_fillcell.odb R2C_SDC=$(GRADE_RESULTS)/5_route.sdc R2C_OUT=$@.tmp \
