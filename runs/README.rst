@@ -81,6 +81,9 @@ r27    compact             sign-off   +64.5   0        +12.6  0          0      
 r28    compact             GDS        +51.7   0        +10.5  0          0       core 171.1 x 257.0 um, 65.7 %     `r28_compact_layout_fixes.rst`_
 r29    compact             release    +64.1   0        +9.9   0          0       core 171.1 x 257.0 um, 65.7 %     `r29_release_1_4.rst`_
 r30    compact             release    +64.1   0        +9.9   0          0       core 171.1 x 257.0 um, 65.7 %     `r30_release_run.rst`_
+r31    revision 1.5        release    +50.0   0        +15.5  0          0       core 189.6 x 285.1 um, 53.7 %     `r31_mended_releases.rst`_
+r31    1.5, 1 GHz grade    release    +37.5   0        +13.8  0          0       core 189.6 x 285.1 um, 53.2 %     `r31_mended_releases.rst`_
+r31    1.5, compact        release    +40.0   0        +11.8  0          0       core 171.1 x 257.0 um, 66.0 %     `r31_mended_releases.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -113,12 +116,14 @@ r30    compact             release    +64.1   0        +9.9   0          0      
 .. _r28_compact_layout_fixes.rst: r28_compact_layout_fixes.rst
 .. _r29_release_1_4.rst: r29_release_1_4.rst
 .. _r30_release_run.rst: r30_release_run.rst
+.. _r31_mended_releases.rst: r31_mended_releases.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
 skew over every flop and the 19 SRAM clock pins, W2 at SS in func mode).
 The clock figures of r25 come from the clock report of r26, whose final
-database is r25's.
+database is r25's. The three r31 rows are releases 1.5, 1.6 and 1.7, whose W2 is
+the flow's timer on sign-off's parasitics.
 
 =====  ============  ===========  ==================  ==================  ======================  ===============
 Run    Hold buffers  W2 slack     core_clk SS         core_clk FF         Vt mix (logic cells)    Utilization
@@ -137,6 +142,9 @@ r27    2,924         +65.4 ps     322.5 ps, 54.4 ps   197.5 ps, 34.4 ps   RVT 90
 r28    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
 r29    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
 r30    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91.1 %, LVT 8.9 %   64.4 %, 65.7 %
+r31    3,665         +64.2 ps     321.3 ps, 64.8 ps   193.5 ps, 39.5 ps   RVT 92.0 %, LVT 8.0 %   52.6 %, 53.7 %
+r31    3,246         +47.8 ps     327.7 ps, 49.3 ps   201.5 ps, 34.5 ps   RVT 78.3 %, LVT 21.7 %  52.3 %, 53.2 %
+r31    3,755         +54.8 ps     320.1 ps, 59.2 ps   191.2 ps, 31.2 ps   RVT 94.3 %, LVT 5.7 %   64.6 %, 66.0 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
@@ -152,4 +160,7 @@ spare cells and the new wire of metal revision 1 are black. The 1 GHz
 grade's placed trial (r22) is in ``r22_placed.png``, and its routed layout
 with the hold-buffer stage (r25), which release 1.3 (r26) keeps, in
 ``r25_routed.png`` and ``r25_cells.png``.
+Releases 1.5, 1.6 and 1.7 (r31) are in ``r31_routed.png`` and
+``r31_cells.png``, ``r31_1g_routed.png`` and ``r31_1g_cells.png``, and
+``r31_compact_routed.png`` and ``r31_compact_cells.png``.
 The gate-level reset failure of r09 is traced in ``gatesim_core_reset.rst``.
