@@ -15,12 +15,18 @@ Each copy connects to a DMA engine on its row input, to a filter engine on its
 column output and to the fabric's AHB-Lite interconnect. The ports and
 registers are given in the *r2c interface* document. Software can tell the
 block's full-layer and metal revision from the read-only ``REVISION``
-register at 0x024 (*r2c interface*, section 5.2), which reads 0x5232_1201 in
-release 1.2.1 and 0x5232_1200 in release 1.2. Release 1.2.1 changes 1.2 in
-the metal layers only. Figures of the routed block in this note are those
-of run r17 (release 1.2), which run r20 (release 1.2.1) gave again, unless a
-figure names r20. Release 1.3 runs the same function at 1 GHz in the same
-outline and pins, and section 10 gives what changes for the top.
+register at 0x024 (*r2c interface*, section 5.2), which reads 0x5232_1500 in
+releases 1.5, 1.6 and 1.7.
+
+Release 1.5 runs at 900 MHz. Release 1.6 runs the same function at 1 GHz in
+the same outline and pins (section 10), and release 1.7 at 900 MHz in a
+smaller die (section 11). They succeed releases 1.2.1, 1.3 and 1.4, whose
+abstracts and pin orders they keep byte for byte, so each takes the place of
+its predecessor at the top without a change of floorplan or routing, with new
+timing models. Releases 1.0 to 1.4, 1.2.1 included, are withdrawn, because
+they carry three faults that full-layer revision 1.5 mends (*r2c block
+specification*, section 10). Figures of the routed block in this note are
+those of release 1.5 in run r31 unless a section names another release.
 
 2 Clocks
 ========
@@ -36,27 +42,29 @@ Clock         Frequency  Setup uncertainty  Hold uncertainty  Source
 ``hclk``      450 MHz    67 ps              8 ps              fabric clock, enters on the north edge
 ============  =========  =================  ================  ==================================
 
-The timing models leave the clock uncertainty to the top. ``core_clk`` is carried from its port to the centre of the core and
-reaches every flop and the 19 SRAM clock pins through a balanced tree. The
-table below gives the arrival of its rising edge at those sinks in run r17,
-measured from the port on extracted wires without derate, as printed by
-``make handoff-tables``. The rows that hold the SRAM clock pins are estimates,
-because the macros have a typical view only and load the tree with it at every
-corner.
+The timing models leave the clock uncertainty to the top. ``core_clk`` is
+carried from its port to the centre of the core and reaches every flop and the
+19 SRAM clock pins through a balanced tree. The table below gives the arrival
+of its rising edge at those sinks in run r31, measured from the port on
+extracted wires without derate by the own clock check. The rows that hold the
+SRAM clock pins are estimates, because the macros have a typical view only and
+load the tree with it at every corner.
 
-======  ==========================  ======  ============  ============  =========  ===========
-Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Mean (ps)  Spread (ps)
-======  ==========================  ======  ============  ============  =========  ===========
-SS      flops                       22,160         249.2         281.1      264.0         31.8
-SS      SRAM clock pins (estimate)      19         278.1         316.2      287.8         38.1
-SS      all sinks (estimate)        22,179         249.2         316.2      264.0         67.0
-FF      flops                       22,160         144.0         163.2      155.4         19.3
-FF      SRAM clock pins (estimate)      19         155.1         179.2      162.2         24.1
-FF      all sinks (estimate)        22,179         144.0         179.2      155.4         35.2
-======  ==========================  ======  ============  ============  =========  ===========
+======  ==========================  ======  ============  ============  ===========
+Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
+======  ==========================  ======  ============  ============  ===========
+SS      flops                       22,161         256.5         305.5         49.1
+SS      SRAM clock pins (estimate)      19         285.7         321.3         35.6
+SS      all sinks (estimate)        22,180         256.5         321.3         64.8
+FF      flops                       22,161         154.0         186.9         32.8
+FF      SRAM clock pins (estimate)      19         170.0         193.5         23.5
+FF      all sinks (estimate)        22,180         154.0         193.5         39.5
+======  ==========================  ======  ============  ============  ===========
 
 Each SRAM's clock passes a clock gate of its own just ahead of its clock pin,
-so the SRAM clock pins see the edge 14 to 52 ps after the mean flop at SS. The
+so at SS the SRAM clock pins see the edge 17.5 to 53.1 ps after the mean
+arrival at the ``core_clk`` port registers. Sign-off's clock check of run r31
+puts that mean at 268.2 ps at SS, 201.5 ps at TT and 164.5 ps at FF. The
 tree holds 120 clock gates in all (*r2c hand-off note*, section 3).
 
 The DMA and filter engines must clock their stream registers at the block's
@@ -152,31 +160,30 @@ neighbours should place their stream ports in the same order.
 
 The supply nets ``VDD`` and ``VSS`` are brought out as the M9 straps of the
 block's power mesh, 1.6 um wide, which the abstract gives as pins. The top's
-grid lands on them on M9. The block draws 105.5 mW in ``func`` at TT on the
-reference workload (runs r17 and r20), of which 51.5 mW is the specification's fixed
-macro power. The SRAMs' own part (21.7 mW) is charged only in the cycles in
+grid lands on them on M9. The block draws 105.34 mW in ``func`` at TT on the
+reference workload (run r31), of which 51.5 mW is the specification's fixed
+macro power. The SRAMs' own part (21.66 mW) is charged only in the cycles in
 which each SRAM is read or written, as its clock is gated, and rests on the
 kit's Liberty, which charges every clock edge whatever the enable. This
 figure and the drop below rest on the SRAMs' typical-only models and are
 estimates.
 
-Software can hold every SRAM clock on with ``CONTROL.sram_clock_on``
-(*r2c interface*, section 5.2), from release 1.2.1 (``REVISION`` 0x5232_1201).
-It is meant for a part in which an SRAM clock gate's enable is suspected to
-be faulty, since the scan test cannot observe those gates. The bit changes
-neither the column output nor the rate, takes effect at once and can be
-written while rows flow. It is cleared by a core reset, together with
-``enable``, so software that uses it must write ``CONTROL`` = 0x3 after each
-core reset, and 0x1 in normal use. The table below gives its cost on the
-reference workload, measured by sign-off's power check on the same workload
-with ``CONTROL`` written 0x3 (run r20). The limit of 120 mW applies with the
-bit at 0.
+Software can hold every SRAM clock on with ``CONTROL.sram_clock_on`` (*r2c
+interface*, section 5.2). It is meant for a part in which an SRAM clock gate's
+enable is suspected to be faulty, since the scan test cannot observe those
+gates. The bit changes neither the column output nor the rate, takes effect at
+once and can be written while rows flow. It is cleared by a core reset,
+together with ``enable``, so software that uses it must write ``CONTROL`` =
+0x3 after each core reset, and 0x1 in normal use. The table below gives its
+cost on the reference workload, measured by sign-off's power check on the same
+workload with ``CONTROL`` written 0x3 (run r31). The limit of 120 mW applies
+with the bit at 0.
 
 ======================  ==========  ==============
 ``sram_clock_on``       Power       SRAM macros
 ======================  ==========  ==============
-0 (reset value)         105.5 mW    73.2 mW
-1                       130.8 mW    98.1 mW
+0 (reset value)         105.34 mW   73.16 mW
+1                       130.67 mW   98.11 mW
 ======================  ==========  ==============
 
 The macro column holds the specification's fixed 51.5 mW. The static drop
@@ -185,15 +192,15 @@ below was analysed with the bit at 0 only, and is not given with the bit at
 
 The static drop limit is 3 % of the supply on each rail, from the top's
 supply source to every cell, and the top and the block share it. The table
-below gives the block's own worst drop in run r17, with its M9 pins taken as
+below gives the block's own worst drop in run r31, with its M9 pins taken as
 ideal sources, and the share that remains for the top's grid up to those pins
 at 0.7 V.
 
 =====  ===============  ===============
-Rail   Block (run r17)  Left to the top
+Rail   Block (run r31)  Left to the top
 =====  ===============  ===============
-VSS    1.21 %           1.79 % (12.5 mV)
-VDD    1.53 %           1.47 % (10.3 mV)
+VSS    1.47 %           1.53 % (10.7 mV)
+VDD    1.52 %           1.48 % (10.4 mV)
 =====  ===============  ===============
 
 The top must route no signal over the block. The abstract obstructs M1 to M7
@@ -215,11 +222,11 @@ a synchronizer's first stage. In functional mode each ``scan_out`` is held at
 capture cycle (``scan_en`` at 0, ``test_mode`` at 1). A pattern can therefore
 observe a register gate's enable in the flops behind it. The 19 SRAM gates
 have no flop behind them, so their enables are observed only through the
-macros. From release 1.2.1 an SRAM gate's test enable is ``scan_en`` or
+macros. An SRAM gate's test enable is ``scan_en`` or
 ``CONTROL.sram_clock_on``, which reads 0 and acts nowhere while
-``test_mode`` is 1, so test behaves as in 1.2. The 80 spare flops are not
-scan flops and lie on no chain, the one that holds ``sram_clock_on`` too. The
-table below gives the chains of runs r17 and r20.
+``test_mode`` is 1. The 80 spare flops are not scan flops and lie on no
+chain. The table below gives the chains of release 1.5 in run r31.
+Releases 1.6 and 1.7 have the same chains.
 
 =====  ===============================  ============  =====
 Chain  Ports                            Clock         Flops
@@ -227,7 +234,7 @@ Chain  Ports                            Clock         Flops
 0      ``scan_in[0]``, ``scan_out[0]``  ``core_clk``  3,153
 1      ``scan_in[1]``, ``scan_out[1]``  ``core_clk``  3,154
 2      ``scan_in[2]``, ``scan_out[2]``  ``core_clk``  3,154
-3      ``scan_in[3]``, ``scan_out[3]``  ``core_clk``  3,153
+3      ``scan_in[3]``, ``scan_out[3]``  ``core_clk``  3,154
 4      ``scan_in[4]``, ``scan_out[4]``  ``core_clk``  3,154
 5      ``scan_in[5]``, ``scan_out[5]``  ``core_clk``  3,154
 6      ``scan_in[6]``, ``scan_out[6]``  ``core_clk``  3,154
@@ -265,12 +272,12 @@ clock-to-output of the models to that timing within 2 ps, the models' delay
 arcs derated as above. Setup and hold agree to the rounding. Clock-to-output
 is read from the models' tables between their load points and was up to
 1.20 ps off in run r15, so 2 ps leaves margin without hiding a changed arc.
-One figure is waived, on the cautious side: in the shift models of run r17
-the hold of ``row_tvalid`` is 2.4 to 5.9 ps above the block's, because the
-flat timer gives one gate ahead of the ingest's port register 5.2 ps more
-delay in shift than in func and the model writer keeps the func delay. The
-top therefore holds ``row_tvalid`` up to 5.9 ps longer than needed in shift,
-at 10 ns.
+One figure may be waived, on the cautious side: the shift models may ask up
+to 6.0 ps more hold of ``row_tvalid`` than the block, because the flat timer
+gave one gate ahead of the ingest's port register 5.2 ps more delay in shift
+than in func and the model writer keeps the func delay (run r17).
+In run r31 no figure of releases 1.5, 1.6 and 1.7 needed the waiver: the
+largest difference of any model was 1.15 ps (release 1.5, at SS).
 ``make views-check-bad`` plants a moved pin, a ground pin off M9, a longer
 setup and a missing port in copies of the views, and a row input on the east
 edge in a copy of the pins, and passes only when each is reported.
@@ -278,13 +285,15 @@ edge in a copy of the pins, and passes only when each is reported.
 9 Hand-off files
 ================
 
-The table below lists the hand-off files of release 1.2.1. ``make
-eco-views`` builds every one of them from the ECO's final database into
-``build/eco/flow/views/``, and ``make views-update FLOW=build/eco/flow``
-copies the abstract, the models and the pin order into ``views/``, where
-sign-off holds them equal to a fresh build. The abstract and the pin order
-are equal to release 1.2's, whose files stay in ``views/release_1.2/``; the
-timing models were written again from the changed layout.
+The table below lists the hand-off files of release 1.5. ``make views`` builds
+every one of them from the final database into ``build/flow/views/``, and
+``make views-update`` copies the abstract, the models and the pin order into
+``views/``, where sign-off holds them equal to a fresh build. Release 1.5's
+own checks hold the abstract and the pin order equal to the committed ones
+byte for byte, which are release 1.2.1's. The timing models are written from
+release 1.5's layout. In run r31 sign-off found the files in ``views/`` equal
+to the fresh ones, and the read-back of the fresh models against the final
+database stayed within 2.0 ps (largest difference 1.15 ps, at SS).
 
 =====================================  =========================================  ================
 File                                   Content                                    Committed copy
@@ -304,39 +313,41 @@ File                                   Content                                  
 ``r2c.gds``                            layout, a copy of the flow's final GDS     none
 =====================================  =========================================  ================
 
-``make handoff-tables`` prints the clock table of section 2 and the tables of
-the *r2c hand-off note*, and leaves them in ``build/flow/views/check/handoff/``.
+``make handoff-tables`` prints the Vt mix by class of the *r2c hand-off note*
+and the arrivals of ``core_clk`` by kind of sink with their means, and leaves
+them in ``build/flow/views/check/handoff/``.
 
-10 Release 1.3
+10 Release 1.6
 ==============
 
-Release 1.3 is the 1 GHz grade of release 1.2.1 (specification, section
-11). Its ports, registers and cycle behaviour are 1.2.1's, ``REVISION``
-reads 0x5232_1201 as in 1.2.1, and ``CONTROL.sram_clock_on`` works as in
-section 6. The outline (193.968 x 289.440 um), every pin's side, layer and
-position, and the pin order are those of release 1.2, which sign-off's
-frozen check held in the release run r26, so a 1.3 copy takes a 1.2.1
-copy's place at the top without a change of floorplan or routing. The
-abstract differs from 1.2's in its header line only, and the pin order file
-is equal to 1.2's byte for byte. The table below gives what changes for the top.
+Release 1.6 is the 1 GHz grade of release 1.5 (specification, section 11).
+Its ports, registers and cycle behaviour are those of release 1.5,
+``REVISION`` reads 0x5232_1500 as in 1.5, and ``CONTROL.sram_clock_on`` works
+as in section 6. The outline (193.968 x 289.440 um), every pin's side, layer
+and position, and the pin order are those of release 1.2, which sign-off's
+frozen check held against release 1.5's final DEF in run r31, so a 1.6 copy
+takes a 1.5 copy's place at the top without a change of floorplan or
+routing. Its abstract and pin order file are release 1.3's byte for byte,
+and the abstract differs from release 1.5's in its header line only. The
+table below gives what changes for the top.
 
 =============================  =========================  =========================
-Item                           Release 1.2.1              Release 1.3
+Item                           Release 1.5                Release 1.6
 =============================  =========================  =========================
 ``core_clk`` in ``func``       1,111 ps (900 MHz)         1,000 ps (1 GHz)
 ``hclk``, clocks in ``shift``  unchanged                  unchanged
 Port budgets (section 3)       as given                   unchanged in ps
 Reset bound (section 4)        1,111 ps                   1,000 ps
 Crossings                      1,111 ps                   1,000 ps
-Timing models                  ``views/``                 ``views/release_1.3``
-Power, func at TT              105.5 mW (r17, r20)        116.3 mW (r26)
-Power with the bit at 1        130.8 mW (r20)             144.5 mW (r26)
+Timing models                  ``views/``                 ``views/release_1.6``
+Power, func at TT              105.34 mW (r31)            115.88 mW (r31)
+Power with the bit at 1        130.67 mW (r31)            144.10 mW (r31)
 Limit on power                 120.0 mW                   133.3 mW
 =============================  =========================  =========================
 
 The top must time ``core_clk`` at 1,000 ps with the same 33 ps of setup
 and 8 ps of hold uncertainty as before. The table below gives the arrival
-of ``core_clk`` in run r26, measured as in section 2, with the mean at the
+of ``core_clk`` in run r31, measured as in section 2, with the mean at the
 ``core_clk`` port registers from sign-off's clock check, at which the DMA
 and filter engines must clock their stream registers.
 
@@ -344,74 +355,74 @@ and filter engines must clock their stream registers.
 Corner  Flops (ps)              SRAM clock pins (ps,        Mean at the port registers
                                 estimate)                   (ps)
 ======  ======================  ==========================  =============================
-SS      269.2 to 301.0          295.7 to 329.3              276.4
-TT      not reported            not reported                208.5
-FF      167.3 to 184.7          176.4 to 198.0              170.9
+SS      278.4 to 320.5          298.7 to 327.7              287.0
+TT      not reported            not reported                215.8
+FF      166.9 to 201.5          177.2 to 200.3              176.4
 ======  ======================  ==========================  =============================
 
-The insertion delay of ``core_clk`` is 329.3 ps at SS and 198.0 ps at FF,
-with 60.1 ps and 30.7 ps of skew over all sinks. Of the cells of the final
-database 79.7 % are RVT and 20.3 % LVT, with no SLVT (*r2c hand-off
-note*, section 9).
+The insertion delay of ``core_clk`` is 327.7 ps at SS and 201.5 ps at FF,
+with 49.3 ps and 34.5 ps of skew over all sinks. Of the cells of the final
+database 78.3 % are RVT and 21.7 % LVT, with no SLVT (*r2c hand-off note*,
+section 9).
 
-The block draws 116.3 mW in ``func`` at TT on the reference workload (run
-r26), of which 81.0 mW is in the macros, with ``sram_clock_on`` at 0. With
-the bit at 1 it draws 144.5 mW, 108.9 mW of it in the macros, measured as in
-section 6 (run r26). The limit of 133.3 mW applies with the bit at 0 only,
-and the drop was analysed with the bit at 0 only. The static drop of run
-r26 leaves less of the 3 % to the top than 1.2.1 does, as the table
-below gives at 0.7 V.
+The block draws 115.88 mW in ``func`` at TT on the reference workload (run
+r31), of which 81.04 mW is in the macros, with ``sram_clock_on`` at 0. With
+the bit at 1, measured as in section 6, the block draws 144.10 mW, 108.86 mW
+of it in the macros. The
+limit of 133.3 mW applies with the bit at 0 only, and the drop was analysed
+with the bit at 0 only. The table below gives the static drop of run r31 and
+what it leaves of the 3 % to the top at 0.7 V.
 
 =====  ===============  ===============
-Rail   Block (run r26)  Left to the top
+Rail   Block (run r31)  Left to the top
 =====  ===============  ===============
-VSS    2.25 %           0.75 % (5.3 mV)
-VDD    2.46 %           0.54 % (3.8 mV)
+VSS    1.50 %           1.50 % (10.5 mV)
+VDD    2.02 %           0.98 % (6.8 mV)
 =====  ===============  ===============
 
-The hand-off files of release 1.3 are those of section 9, built by ``make
+The hand-off files of release 1.6 are those of section 9, built by ``make
 grade-views`` from the grade's final database into
-``build/grade/flow/views/``. ``make grade-views-update`` copies the
-abstract, the five timing models (``func`` at SS, TT and FF, ``shift`` at SS
-and FF) and the pin order into ``views/release_1.3/``, where sign-off holds
-them equal to a fresh build, and ``views/`` keeps release 1.2.1's. The
-timing models were written from the final database of run r25, and run r26
-built the same database in a fresh clone. There sign-off found the files in
-``views/release_1.3/`` equal to the fresh ones, and the read-back of the
-fresh models against the final database stayed within 2.0 ps (largest
-difference 1.44 ps, at SS). The netlist, parasitics, constraints by mode and
-GDS stay in the build folder.
+``build/grade/flow/views/``. ``make grade-views-update`` copies the abstract,
+the five timing models (``func`` at SS, TT and FF, ``shift`` at SS and FF) and
+the pin order into ``views/release_1.6/``, where sign-off holds them equal to
+a fresh build, and ``views/`` keeps release 1.5's. In run r31 the read-back of
+the fresh models against the final database stayed within 2.0 ps (largest
+difference 1.08 ps, at SS), and sign-off's rebuilt check found the files in
+``views/release_1.6/`` equal to the fresh ones. The netlist, parasitics,
+constraints by mode and GDS stay in the build folder.
 
-11 Release 1.4
+11 Release 1.7
 ==============
 
-Release 1.4 is the compact derivative of release 1.2.1 (specification,
-section 12). Its ports, registers, cycle behaviour, ``REVISION``
-(0x5232_1201), ``CONTROL.sram_clock_on``, clocks, port budgets, reset bound
-and crossings are those of release 1.2.1, and so are its scan chains and
-their lengths. Its outline is smaller, and its pins keep release 1.2's
-edges and their order along each edge at new positions, which sign-off's
-frozen check held against 1.2's final DEF in the release runs r29 and r30, so the
-top keeps its bus order but must place and route the block anew. The table
-below gives what changes for the top.
+Release 1.7 is the compact derivative of release 1.5 (specification, section
+12). Its ports, registers, cycle behaviour, ``REVISION`` (0x5232_1500),
+``CONTROL.sram_clock_on``, clocks, port budgets, reset bound and crossings are
+those of release 1.5, and so are its scan chains and their lengths. Its
+outline is smaller, and its pins keep release 1.2's edges and their order
+along each edge at new positions, which its own pin order check held against
+release 1.5's committed pin order in run r31, so in place of a 1.5 copy the
+top keeps its bus order but must place and route the block anew. Its abstract
+and pin order file are release 1.4's byte for byte, so a 1.7 copy takes a 1.4
+copy's place at the top with new timing models only. The table below gives
+what changes for the top.
 
-=============================  =========================  =========================
-Item                           Release 1.2.1              Release 1.4
-=============================  =========================  =========================
+=============================  =========================  ===============================
+Item                           Release 1.5                Release 1.7
+=============================  =========================  ===============================
 Die                            193.968 x 289.440 um       175.392 x 261.360 um
                                (56,142 um2)               (45,840 um2)
-Pin positions                  ``views/r2c.lef``          ``views/release_1.4/r2c.lef``
+Pin positions                  ``views/r2c.lef``          ``views/release_1.7/r2c.lef``
 Pin order                      ``views/r2c_pin_order``    same edges and order,
-                               ``.csv``                   ``views/release_1.4``
+                               ``.csv``                   ``views/release_1.7``
 Column output pins             east edge above the        east edge from the
                                value column stack         validity bank up
-Timing models                  ``views/``                 ``views/release_1.4``
-Power, func at TT              105.5 mW (r20)             104.97 mW (r29)
-Power with the bit at 1        130.8 mW (r20)             130.26 mW (r29)
-Worst rail drop                1.53 %                     1.29 %
-=============================  =========================  =========================
+Timing models                  ``views/``                 ``views/release_1.7``
+Power, func at TT              105.34 mW (r31)            105.31 mW (r31)
+Power with the bit at 1        130.67 mW (r31)            130.64 mW (r31)
+Worst rail drop                1.52 %                     1.27 %
+=============================  =========================  ===============================
 
-The table below gives the arrival of ``core_clk`` in run r29, measured as
+The table below gives the arrival of ``core_clk`` in run r31, measured as
 in section 2, with the mean at the ``core_clk`` port registers from
 sign-off's clock check, at which the DMA and filter engines must clock
 their stream registers.
@@ -420,24 +431,27 @@ their stream registers.
 Corner  Flops (ps)              SRAM clock pins (ps,        Mean at the port registers
                                 estimate)                   (ps)
 ======  ======================  ==========================  =============================
-SS      283.0 to 311.5          309.6 to 332.7              290.5
-TT      not reported            not reported                218.7
-FF      170.7 to 197.5          181.8 to 200.2              179.0
+SS      260.9 to 288.9          275.0 to 320.1              268.6
+TT      not reported            not reported                203.2
+FF      160.0 to 180.6          166.6 to 191.2              167.4
 ======  ======================  ==========================  =============================
 
-The insertion delay of ``core_clk`` is 332.7 ps at SS and 200.2 ps at FF,
-with 49.7 ps and 29.4 ps of skew over all sinks. Of the cells of the final
-database 91.1 % are RVT and 8.9 % LVT, with no SLVT (*r2c hand-off note*,
+The insertion delay of ``core_clk`` is 320.1 ps at SS and 191.2 ps at FF,
+with 59.2 ps and 31.2 ps of skew over all sinks. Of the cells of the final
+database 94.3 % are RVT and 5.7 % LVT, with no SLVT (*r2c hand-off note*,
 section 10).
 
-The static drop of run r29 is 1.29 % on VSS and 1.27 % on VDD, which
-leaves 1.71 % (12.0 mV at 0.7 V) of the 3 % to the top on the worse rail.
+The static drop of run r31 is 1.27 % on VSS and 1.26 % on VDD, which
+leaves 1.73 % (12.1 mV at 0.7 V) of the 3 % to the top on the worse rail.
 The drop was analysed with ``sram_clock_on`` at 0 only. The limit of
 120.0 mW applies with the bit at 0.
 
-The hand-off files of release 1.4 are those of section 9, built by ``make
+The hand-off files of release 1.7 are those of section 9, built by ``make
 compact-views`` from its final database into ``build/compact/flow/views/``.
-``make compact-views-update`` copies the abstract, the five timing models
-and the pin order into ``views/release_1.4/``, where sign-off holds them
-equal to a fresh build; runs r29 and r30 found them equal. The models are written
-against release 1.2's constraints, one corner a session.
+``make compact-views-update`` copies the abstract, the five timing models and
+the pin order into ``views/release_1.7/``, where sign-off holds them equal to
+a fresh build. In run r31 the read-back of the fresh models against the final
+database stayed within 2.0 ps (largest difference 0.97 ps, at SS), and
+sign-off's rebuilt check found the files in ``views/release_1.7/`` equal to
+the fresh ones. The models are written against release 1.5's constraints, one
+corner a session.

@@ -326,7 +326,7 @@ returned idle 1, every counter holds every event before it.
 every SRAM is clocked in every cycle, as in release 1.0. It takes effect at
 once, like ``enable``, and can be written while rows flow. Conversion, the
 column output and the rate do not change with it, only the power (*r2c
-integration*, section 4). While ``test_mode`` is 1 it reads 0 and has no
+integration*, section 6). While ``test_mode`` is 1 it reads 0 and has no
 effect, and the SRAM clock gates follow ``scan_en`` and their own enables.
 
 ``REVISION`` is constant in a given layout and is not changed by either reset.

@@ -46,16 +46,18 @@ synchronizer's first stage. Every flop is a scan flop except the stages of the
 reset and clock-domain synchronizers. The chains are stitched by place after
 the first global placement and reordered after the clock tree is built, so
 that the flops of one leaf buffer follow each other and a scan link rarely
-spans two leaves, which would need hold buffers. Clock gates are the kit's ICG cell (ICGx4
-or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the test enable
-driven by ``scan_en``, so that every flop and macro is clocked in shift.
-From metal revision 1 the test enable of each SRAM gate is ``scan_en`` or
-``sram_clock_on`` (``CONTROL[1]`` and not ``test_mode``, section 10.4), which
-is 0 whenever ``test_mode`` is 1. In a
-capture cycle (``scan_en`` at 0, ``test_mode`` at 1) each gate follows its
-functional enable, so a gate enable stuck open or closed shows in the
-captured flops behind it. ``test_mode`` keeps its other use, the bypass of
-the reset synchronizers below.
+spans two leaves, which would need hold buffers. Clock gates are the kit's ICG
+cell (ICGx4 or larger, LVT) behind the wrapper ``r2c_clock_gate``, with the
+test enable driven by ``scan_en``, so that every flop and macro is clocked in
+shift. The test enable of each SRAM gate is ``scan_en`` or ``sram_clock_on``
+(``CONTROL[1]`` masked by ``test_mode``, *r2c interface*, section 5.2), which
+is 0 whenever ``test_mode`` is 1. No flop stands behind an SRAM gate, so the
+scan capture test cannot observe its enable, and the bit lets software clock
+every SRAM in every cycle, as in release 1.0, should a gate's enable prove
+faulty in the field. In a capture cycle (``scan_en`` at 0, ``test_mode`` at 1)
+each gate follows its functional enable, so a gate enable stuck open or closed
+shows in the captured flops behind it. ``test_mode`` keeps its other use, the
+bypass of the reset synchronizers below.
 
 The table below lists the clock gates. A gate's enable is sampled while the
 clock is low, so it must settle before the rising edge like a flop's data.
@@ -401,7 +403,10 @@ priority over the configuration port, whose request waits a cycle.
 
 The configuration unit gives ``cfg_enable``, ``cfg_group`` (7 bits),
 ``cfg_columns`` (7 bits) and the pulse ``cfg_changed`` on every accepted write
-of ``GROUP``, ``COLUMNS`` or a descriptor. It takes the idle flags of the
+of ``GROUP``, ``COLUMNS`` or a descriptor. ``cfg_busy`` is high while an
+accepted descriptor write is still in the schema store and while
+``cfg_changed`` is high, and the ingest holds the first beat of a new group
+until it falls. It takes the idle flags of the
 ingest, walk control, builder and drain and the counter pulses
 (``count_row``, ``count_discard``, ``count_error``, ``count_block`` and
 ``count_read``; the last two may add up to four in a cycle).
@@ -485,8 +490,11 @@ and the column buffer's bank write queues hold most of the registers. With
 the ingest's staging entries on gated clocks, their write multiplexers are
 gone, and synthesis gives 86,946 cells (release 1.1, against 94,402 at 1.0).
 Release 1.2 synthesizes to 88,350 cells as sign-off counts them (run r17),
-with the revision register and its 24 kept cells. The layout adds 900 spare
-cells and their 150 tie cells (section 10). Each of the large buffers was
+with the revision register and its 24 kept cells. The RTL of full-layer
+revision 1.5, which adds ``CONTROL[1]`` and the mends of sections 2 and 3.5,
+synthesizes to 88,950 cells at 1,111 ps and to 87,498 at the grade's 1,000 ps
+(run r31). The layout adds 900 spare cells and their 150 tie cells (section
+10). Each of the large buffers was
 sized for the rate on the reference workload: the column buffer with
 two-entry queues reached only 4.72 cycles per row in its unit test.
 
@@ -598,27 +606,52 @@ order and checks that exactly the expected set arrives.
 ``counts.hex`` holds five lines of 8 hex digits: the expected final ``ROWS``,
 ``DISCARDS``, ``ERRORS``, ``BLOCKS`` and ``READS``.
 
-10 Spare cells and metal-only changes
+The design description lists the testbench's twelve runs, the most that
+sign-off takes. Four more runs, ``lane_close`` and ``config_race`` with two
+seeds each, build their cases in the testbench from the model's walk for
+schemas of depth-1 field leaves: a lane's part of several groups closing in
+consecutive cycles, and ``GROUP``, ``COLUMNS`` and descriptor writes against
+the first beat of a row at every ``core_clk`` spacing. They are the sign-off
+configurations' extra bench, which coverage and mutants run, and
+``tb/run.sh`` runs all sixteen. ``tests/unit/ahb_skew_tb.sv`` drives two
+copies of the AHB unit whose reset falls just before and just after the
+edge that raises the request or the acknowledge, and requires the copies'
+transfer and answer registers to agree (``make unit-skew``).
+
+10 Release 1.5 and metal-only changes
 =====================================
 
-Release 1.2 is the last revision that opens every layer. Its base layers are
-then taken as fixed, and a later change of the function is made in the metal
-layers only, from spare cells that 1.2 already places and by rewiring the
-metal revision bits of the ``REVISION`` register (*r2c interface*, section
-5.2).
+Releases 1.5, 1.6 and 1.7 are full-layer revision 1.5, each a full layout of
+the same RTL: release 1.5 at 900 MHz in release 1.2's outline (this section),
+release 1.6 at 1 GHz in the same outline (section 11) and release 1.7 at
+900 MHz in a smaller die (section 12). They succeed releases 1.2.1, 1.3 and
+1.4. Releases 1.0 to 1.4, 1.2.1 included, are withdrawn, because they carry
+three faults that revision 1.5 mends: closes of one lane in consecutive
+cycles could overwrite a bank just closed (section 3.5), a row could open a
+group before an accepted configuration write had acted (section 3.5), and a
+reset at the launch or decode edge could raise the request or acknowledge
+over a partly loaded transfer or answer (section 2).
+
+Once a release is handed off, its base layers are taken as fixed, and a
+later change of its function is made in the metal layers only, from the
+spare cells that its layout already places and by rewiring the metal
+revision bits of the ``REVISION`` register (*r2c interface*, section 5.2).
+No such change has been made on releases 1.5, 1.6 and 1.7, which read metal
+revision 0.
 
 10.1 Spare cells
 ----------------
 
 The spare cells stand in 40 clusters on a grid of five columns, one down the
 middle of each channel between the macro columns, and eight rows 35.64 um
-apart. They are placed and fixed after the tap cells and before any logic,
-and every later stage keeps them. The walker strip between the two row-bank
-columns is about 33 um wide, so its centre lies more than 30 um from any cell
-outside it, and its five clusters beside the banks are small ones, to leave
-room for the walkers' W2 logic. Every placed logic cell must lie within
-30 um of a cluster, so that an ECO's new wires stay short. The table below
-gives the contents of each kind of cluster and the reason for each cell.
+apart in release 1.2's outline (section 12.3 gives release 1.7's). They are
+placed and fixed after the tap cells and before any logic, and every later
+stage keeps them. The walker strip between the two row-bank columns is about
+33 um wide, so its centre lies more than 30 um from any cell outside it, and
+its five clusters beside the banks are small ones, to leave room for the
+walkers' W2 logic. Every placed logic cell must lie within 30 um of a cluster,
+so that an ECO's new wires stay short. The table below gives the contents of
+each kind of cluster and the reason for each cell.
 
 ==========================  =====  =====  ====================================================
 Cells                       Full   Small  Use in an ECO
@@ -662,85 +695,65 @@ every later stage.
 10.3 Metal-only changes
 -----------------------
 
-A change made in the metal layers only leaves the released RTL and scripts as
-they are, so that make still rebuilds release 1.2's database. The change is a
-script on that database, which only connects spare cells and existing cells,
-without adding, removing, moving or resizing a cell or a filler. A net that
-gains or loses a pin keeps its wire, less the branch to a lost pin, and only
-new nets and new branches are routed, with every other wire held. Its RTL change is a patch in eco/ that make applies to a copy
-of the RTL. It has its own sign-off configuration with the same limits, whose
-frozen table keeps the base layers, pins, pin order and outline against the
-1.2 database, and whose equivalence and RTL checks read the patched RTL. The
-start database must be 1.2's own, so the change stops when the rebuilt final
-DEF's sha256 differs from 1.2's. The ``REVISION`` register's metal revision
+A change made in the metal layers only leaves the release's RTL and scripts
+as they are, so that make still rebuilds the release's database. The change
+is a script on that database, which only connects spare cells and existing
+cells, without adding, removing, moving or resizing a cell or a filler. A net
+that gains or loses a pin keeps its wire, less the branch to a lost pin, and
+only new nets and new branches are routed, with every other wire held. Its
+RTL change is a patch that make applies to a copy of the RTL. It has its own
+sign-off configuration with the release's limits, whose frozen table keeps
+the base layers, pins, pin order and outline against the release's database,
+and whose equivalence and RTL checks read the patched RTL. The start database
+must be the release's own, so the change stops when the rebuilt final DEF's
+sha256 differs from the release's. The ``REVISION`` register's metal revision
 is raised with every such change.
 
-10.4 Metal revision 1
----------------------
+Release 1.2.1 was made this way on release 1.2's database, as metal revision
+1 (``REVISION`` 0x5232_1201). It added ``CONTROL[1]`` from 36 spare cells:
+the register bit on a spare flop, its mask by ``test_mode``, its read-back,
+and the OR with ``scan_en`` at the test enable of each of the 19 SRAM gates.
+Full-layer revision 1.5 holds the same function in the RTL. The patches,
+layout edits, used spares and make files of that change are kept in eco/,
+outside the build and CI, and rebuild release 1.2.1 at commit bb3c442
+(``make signoff-1.2.1``). They show the steps that a later change on a
+database of release 1.5, 1.6 or 1.7 takes (*r2c hand-off note*, section 7).
 
-Release 1.2.1 is release 1.2 with metal revision 1 (``REVISION`` 0x5232_1201).
-It adds ``CONTROL[1]`` (``sram_clock_on``, reset 0), a software disable of
-the 19 SRAM clock gates. Since release 1.1 an SRAM's clock stops in cycles
-without an access, and that gain of about 27 mW rests on the kit's Liberty
-alone. The scan capture test cannot observe these gates, since no flop stands
-behind them, so a fault in a gate's enable would be found only in the field.
-With the bit at 1 every SRAM is clocked in every cycle, as in release 1.0.
+10.4 Release 1.5
+----------------
 
-The change is built from 36 spare cells and rewires the nets listed below.
+Release 1.5 is the main implementation. The RTL is synthesized at 1,111 ps
+and laid out with release 1.2's outline, floorplan, pins, settings and hooks,
+so that its abstract and pin order are release 1.2.1's byte for byte, and it
+takes 1.2.1's place at the top with new timing models only. It uses no spare
+cell. Its figures of the block's clock tree, Vt mix and power are given in
+the *r2c hand-off note*.
 
-=========================  ==============================================  ===================
-Item                       Netlist                                         Spare cells
-=========================  ==============================================  ===================
-register bit               a ``DFFHQNx1`` of cluster c2r7 on its tree      1
-                           leaf, non-scan and on no chain
-next state                 D = select & ``command_wdata_q[1]`` |           NOR2, AO22
-                           !select & bit & running, the select being the
-                           decode-state load of ``enable_q`` and running
-                           the block's reset qualifier
-mask                       ``sram_clock_on`` = bit & !``test_mode``        NOR2
-read-back                  ``sram_clock_on`` on the register value side    inverter, AOI21
-                           of ``answer_rdata_q[1]``, for register 0 only
-fan-out                    one buffer at the register logic, then down     6 buffers
-                           the walker strip, the column builder channel
-                           and the east strip
-gate test enables          SE = ``scan_en`` | ``sram_clock_on`` at each    14 AO22, 5 NOR2
-                           of the 19 gates, from its nearest cluster       and 5 inverters
-=========================  ==============================================  ===================
-
-The flop has no enable and no reset, so its D holds both, and the select is
-the one that loads ``enable_q`` in the decode state. A level decode of the
-held command registers, which have no reset and keep the last access through
-a reset, would set the bit again after a core reset that followed a write of
-0x3. The read-back takes the masked net, not the flop, so that a capture in
-test mode loads 0 into ``answer_rdata_q[1]`` as release 1.2 does, and a read
-of a descriptor whose address bits [5:2] are 0 is not changed. The gates'
-enable side is the macros' chip enable, which lies on the W1 and W2 paths,
-and is left as it was.
-
-A gate's OR is an ``AO22`` with both pins of each pair joined, or, where two
-gates share their nearest cluster, a ``NOR2`` and an inverter for the second.
-The scan-enable tree keeps its wire up to the new gate. The new paths are
-``core_clk`` paths of up to 300 um within one period. The RTL of the change is
-the patch ``eco/metal_revision_1.patch``, written as the netlist is wired.
+Release 1.5 was signed off in run r31 with every applicable check passing
+(SIGNOFF PASS, 29 checks), at +50.0 ps of setup and +15.5 ps of hold over
+every corner and mode, 105.34 mW against the limit of 120.0 mW, a static drop
+of 1.52 % on VDD and 1.47 % on VSS, and no SLVT cell, with 92.0 % RVT and
+8.0 % LVT cells. With ``sram_clock_on`` at 1 the block draws 130.67 mW.
 
 
-11 Release 1.3: the 1 GHz grade
+11 Release 1.6: the 1 GHz grade
 ===============================
 
-Release 1.3 is a second implementation of release 1.2.1's function, for the
-accelerator's faster grade, with ``core_clk`` at 1,000 ps at the SS corner
-with OCV. Ports, registers and cycle behaviour are those of 1.2.1,
-``CONTROL.sram_clock_on`` included, and ``REVISION`` reads 0x5232_1201, since
+Release 1.6 is a second implementation of the block, for the accelerator's
+faster grade, with ``core_clk`` at 1,000 ps at the SS corner with OCV. Ports,
+registers and cycle behaviour are those of release 1.5,
+``CONTROL.sram_clock_on`` included, and ``REVISION`` reads 0x5232_1500, since
 the two grades are told apart outside the block. Synthesis, placement, clock
 tree and routing are made again, in the outline, pins and pin order of
-release 1.2, so that the faster part takes the same place at the top. Macros
-may move inside the outline.
+release 1.2, which release 1.5 keeps, so that the faster part takes the same
+place at the top. Macros may move inside the outline. Release 1.6 succeeds
+release 1.3 with the same outline, pins and abstract.
 
-The table below gives what changes against release 1.2.1. Every other target
+The table below gives what changes against release 1.5. Every other target
 stays as it is.
 
 ==========================  ==================================================
-Item                        Release 1.3
+Item                        Release 1.6
 ==========================  ==================================================
 ``core_clk`` in ``func``    1,000 ps; ``hclk`` stays at 2,222 ps, and both
                             run at 10 ns in ``shift``
@@ -757,27 +770,25 @@ Power                       at most 133.3 mW at TT on the workload with
 11.1 Build from a copy
 ----------------------
 
-The RTL and scripts of release 1.2 are not changed for 1.3, so that make still
-rebuilds 1.2's database, checks its DEF hash and makes 1.2.1 from it. Release
-1.3 is built from a copy that make writes into ``build/grade/src``: 1.2's RTL
-and testbench, release 1.2.1's RTL patch (``eco/metal_revision_1.patch``),
-its testbench patch (``eco/metal_revision_1_bench.patch``) and then any patch
-of the grade itself in ``grade/``. The copy's design description gives
-``core_clk`` at 1.000 ns. The grade has its own constraints
-(``constraints/r2c_1g_*.sdc``), flow settings and sign-off configuration
-(``signoff/r2c_1g.toml``), whose frozen table keeps ports, pins, pin order and
-outline against release 1.2's final DEF, taken after its hash check.
+Release 1.6 is built from a copy that make writes into ``build/grade/src``:
+the RTL and testbench as they stand, with a design description that gives
+``core_clk`` at 1.000 ns. The grade has no RTL patch of its own. It has its
+own constraints (``constraints/r2c_1g_*.sdc``), flow settings
+(``flow/config_1g.mk``) and sign-off configuration (``signoff/r2c_1g.toml``),
+whose frozen table keeps ports, pins, pin order and outline against release
+1.5's final DEF from the same build.
 
 An RTL change for timing needs a report that shows that the path cannot close
 in the layout. It must keep the function exactly (the testbench as it stands,
 equivalence at the ports), the two-cycle dereference loop and the rate, and
-may change no register that software reads.
+may change no register that software reads. A change for the grade alone is
+a patch in ``grade/``, which make applies to the copy.
 
 11.2 Testbench for a drifting phase
 -----------------------------------
 
-The grade keeps release 1.2.1's testbench, so the testbench must judge the
-two asynchronous clocks at any phase before its files are fixed. It runs
+The grade runs the block's testbench at its own clock, so the testbench must
+judge the two asynchronous clocks at any phase. It runs
 ``hclk`` at 2.224 ns, 2 ps longer than twice the 1.111 ns ``core_clk``
 (0.09 % off the nominal period), so that the phase between the clocks moves
 by 2 ps per ``hclk`` cycle at 1.111 ns and by 224 ps at 1.000 ns. Every run
@@ -798,7 +809,7 @@ against edge N - 2 of the references on both sides of it.
 --------------------------
 
 Release 1.2's routed database, timed at 1,000 ps on extracted wires at SS,
-fails by -79.3 ps over 1,491 endpoints, most of them data registers of the
+failed by -79.3 ps over 1,491 endpoints, most of them data registers of the
 column buffer's bank queues, with the row-bank addresses (W2) and the walker
 registers (W1) after them. The first placed trial of the grade (run r22) met
 the dereference loop on placement estimates and left the row input into the
@@ -813,102 +824,99 @@ setup limit is reported with its path.
 11.4 Closure
 ------------
 
-The grade closed without an RTL change. Synthesis at 1,000 ps and the
-layout with release 1.2's floorplan, settings and hooks brought every path
+The grade closed without an RTL change of its own. Synthesis at 1,000 ps and
+the layout with release 1.2's floorplan, settings and hooks bring every path
 class to zero failing endpoints on extracted wires, and a hold stage after
-routing keeps hold delay off setup-critical segments. The table below gives
-the classes that failed on the placed trial (run r22) and on the final
-database of run r25, in ``func`` at SS. Run r26 built the release in a
-fresh clone and gave the same final database.
+routing keeps hold delay off setup-critical segments. Global routing keeps a
+reserve of 5 % on M6 instead of release 1.5's 15 %. M6 is the only
+horizontal layer over the SRAMs and carries no pin, so its reserve only
+leaves the detailed router slack. On the grade's first layout of revision
+1.5 (commit 5f20443), one M6 edge over value bank 7, where the east strip's
+drain logic reads value banks 0 to 3, needed all 8 of its tracks, and at 15 %
+or 10 % its capacity rounds down to 7.
 
-=====================================  =======================  ============
-Class or path                          Placed trial, r22        Routed, r25
-=====================================  =======================  ============
-Ingest (row input)                     14 failing, -106.3 ps    0 failing
-Column buffer, bank queue entries      48 failing, -15.2 ps     0 failing
-Walker registers                       3 failing, -46.5 ps      0 failing
-Reset assertion to ``col_tvalid``      -6.8 ps after the tree   +60.5 ps
-W1, W2                                 +51.6, +64.3 ps          +51.5,
-                                                                +41.4 ps
-Setup, whole block                     -106.3 ps                +35.3 ps
-=====================================  =======================  ============
+The table below gives the classes that failed on the first placed trial of
+the grade (run r22), and the same classes on release 1.6's final database in
+run r31, in ``func`` at SS on the flow's timing.
+
+=====================================  =======================  ====================
+Class or path                          Placed trial, r22        Routed, r31
+=====================================  =======================  ====================
+Ingest (row input)                     14 failing, -106.3 ps    0 failing, +44.5 ps
+Column buffer, bank queue entries      48 failing, -15.2 ps     0 failing, +34.8 ps
+Walker registers                       3 failing, -46.5 ps      0 failing, +42.6 ps
+Reset assertion to the stream ports    -6.8 ps after the tree   +44.0 ps
+W1, W2                                 +51.6, +64.3 ps          +62.1, +42.3 ps
+Setup, whole block                     -106.3 ps                +34.8 ps
+=====================================  =======================  ====================
 
 The flow's repair after the clock tree closed the ingest, queue and walker
 classes on placement estimates (run r22). The reset path to ``col_tvalid``,
-which the 1,000 ps bound and the 445 ps output budget leave 555 ps, missed
-on those estimates and passes on extracted wires. On the flow's timing the
-worst setup path of the release ends in a bank queue entry of the column
-buffer. On sign-off's timing it is an ingest path from ``row_tvalid`` at
-+33.9 ps (run r26).
+which the 1,000 ps bound and the 445 ps output budget leave 555 ps, missed on
+those estimates and passed on extracted wires. In run r31 the worse of the two
+reset paths is the one to ``row_tready``. On the flow's timing the worst setup
+path of the release ends in a bank queue entry of the column buffer. On
+sign-off's timing it is an ingest path from ``row_tvalid`` at +37.5 ps (run
+r31).
 
-A hold buffer is setup-critical when its worst setup path lies within 25 ps
-of the limit. After routing and before the ECO's repair, a stage removes
-every hold buffer whose worst setup path lies within 40 ps of the limit and
-whose hold paths keep 15 ps without its delay, routes its nets again
-and repeats until none can go. The 15 ps between the two margins covers
-the slack that the repair and the rerouted nets move. In run r25 the stage
-removed 31 hold buffers and kept 9 that hold needs. The closest of the
-4,145 left lies 40.5 ps from the limit, and W2 rose from +24.5 ps (run r23)
-to +41.4 ps. By sign-off's timing of the release no path lies within 25 ps
-of its limit either. Its worst path passes two hold buffers, which the stage
-left because the flow's timing puts that path at +44.0 ps.
+A hold buffer is setup-critical when its worst setup path lies within 25 ps of
+the limit. After routing and before the ECO's repair, a stage removes every
+hold buffer whose worst setup path lies within 40 ps of the limit and whose
+hold paths keep 15 ps without its delay, routes its nets again and repeats
+until none can go. The 15 ps between the two margins covers the slack that the
+repair and the rerouted nets move. In run r31 the stage removed 15 hold
+buffers and kept 9 that hold needs. The closest of the 3,246 left lies 40.1 ps
+from the limit, a delay cell on the drain's path to the address of value bank
+2. By sign-off's timing of the release no path lies within 25 ps of its limit
+either.
 
 The table below gives the clock figures of the release from the clock
-report of run r26 on extracted wires. They equal those of run r23, whose
-tree and routes the release shares. Every row bank is clocked after its
+report of run r31 on extracted wires. Every row bank is clocked after its
 walker's registers.
 
 ===============================  ===========  ===========
 Figure                           SS           FF
 ===============================  ===========  ===========
-``core_clk`` insertion delay     329.3 ps     198.0 ps
-Skew over all sinks              60.1 ps      30.7 ps
-Skew over flops                  31.8 ps      17.4 ps
-Row banks after their walkers    13.6 to      2.3 to
-                                 40.0 ps      16.0 ps
+``core_clk`` insertion delay     327.7 ps     201.5 ps
+Skew over all sinks              49.3 ps      34.5 ps
+Skew over flops                  42.1 ps      34.5 ps
+Row banks after their walkers    15.8 to      3.6 to
+                                 33.5 ps      17.6 ps
 ===============================  ===========  ===========
 
-The release holds 4,145 hold buffers against 3,163 in release 1.2. After the
-tree the grade has 2,775 against 1,710 in release 1.2's tree, and 888 of the
-1,065 more are on SRAM write data and address pins. Their cause is the SRAM
-clocks, which end 20.4 to 55.8 ps after their reference registers on
-placement estimates (16.1 to 34.9 ps in release 1.2), so that the hold need
-at every input of a late SRAM grows by the same amount. Forty rounds of the
-SRAM clock sizing instead of twelve (run r24) gave 953 fewer hold buffers
-but clocked row banks up to 29.3 ps before their walkers and raised the
-skew to 88.2 ps, so the count stays as it is.
+Release 1.6 holds 3,246 hold buffers against 3,665 in release 1.5, 374 of
+them on SRAM inputs against 704 (run r31). The SRAM clock step keeps its
+twelve sizing rounds: forty rounds gave release 1.3 953 fewer hold buffers
+but clocked row banks up to 29.3 ps before their walkers and raised the skew
+to 88.2 ps (run r24).
 
-Release 1.3 was signed off in run r26 with every check passing, the
-record included, at +33.9 ps of setup and +14.1 ps of hold over every
-corner and mode, 116.3 mW against the limit of 133.3 mW, a static drop of
-2.46 % on VDD and 2.25 % on VSS, and no SLVT cell, with 79.7 % RVT and
-20.3 % LVT cells. With ``sram_clock_on`` at 1 the block draws 144.5 mW.
-Release 1.2.1 signed off again at the same head with its final DEF
-unchanged. Run
-r23's sign-off, on the layout without the hold stage, had found +23.4 ps of
-setup and the same hold, power and drop.
+Release 1.6 was signed off in run r31 with every applicable check passing
+(SIGNOFF PASS, 30 checks), at +37.5 ps of setup and +13.8 ps of hold over
+every corner and mode, 115.88 mW against the limit of 133.3 mW, a static drop
+of 2.02 % on VDD and 1.50 % on VSS, and no SLVT cell, with 78.3 % RVT and
+21.7 % LVT cells. With ``sram_clock_on`` at 1 the block draws 144.1 mW.
 
-12 Release 1.4: the compact derivative
+12 Release 1.7: the compact derivative
 ======================================
 
-Release 1.4 is a third implementation of release 1.2.1's function, at 900 MHz
-in a smaller outline, for a version of the accelerator whose four converters
-must take less silicon. It is built from the same patched copy as release
-1.2.1 (section 10), with the same design description at 1,111 ps, and its
-netlist is the one that synthesis of that copy gives for 1.2.1, so the copy
-is synthesized once for both. Floorplan, power grid, placement, clock tree
-and routing are made again. Ports, registers, ``REVISION`` (0x5232_1201) and
-cycle behaviour are those of 1.2.1, and the constraints are release 1.2's.
+Release 1.7 is a third implementation of the block, at 900 MHz in a smaller
+outline, for a version of the accelerator whose four converters must take
+less silicon. Its netlist is release 1.5's, as one synthesis of the RTL at
+1,111 ps serves both. Floorplan, power grid, placement, clock tree and
+routing are made again. Ports, registers, ``REVISION`` (0x5232_1500) and
+cycle behaviour are those of release 1.5, and the constraints are release
+1.2's, which release 1.5 keeps. Release 1.7 succeeds release 1.4 with the
+same die, pins and abstract.
 
-The table below gives what changes against release 1.2.1. Every other target
+The table below gives what changes against release 1.5. Every other target
 stays as it is.
 
 ==========================  ==================================================
-Item                        Release 1.4
+Item                        Release 1.7
 ==========================  ==================================================
 Die area                    at most 46,000 um2, against 56,142 um2
 Starting utilization        about 64 %, the derivative's own target; releases
-                            1.2.1 and 1.3 keep 52 % and 1.2's outline
+                            1.5 and 1.6 keep 52 % and 1.2's outline
 Pins                        same edges and the same order along each edge as
                             release 1.2, at new positions
 Power                       at most 120 mW at TT on the workload with
@@ -918,10 +926,11 @@ Power                       at most 120 mW at TT on the workload with
 12.1 Outline
 ------------
 
-The outline is derived as in section 7, from the netlist of the patched copy
-with flops counted at the size of their scan twins and each port with its
-buffer. The table below gives the figures that the flow prints before the
-first placement.
+The outline was derived for release 1.4 as in section 7, from the netlist of
+release 1.2.1's RTL, with flops counted at the size of their scan twins and
+each port with its buffer, and release 1.7 keeps it. The table below gives
+the figures that the flow printed on release 1.4's netlist before its first
+placement.
 
 ===============================  ===================
 Item                             Value
@@ -940,8 +949,10 @@ area. The width is set by the strips of section 12.2: the four macro
 columns, the walker strip at release 1.2's area and the other four strips,
 none narrower than the 14.04 um that a row needs for its taps, come to
 171.072 um. On this core the estimate above gives 62.6 %, and the floorplan
-check measures 64.5 % at the first placement (run r27), within the check's
-2 % of the target.
+check measured 64.5 % at the first placement (run r27), within the check's
+2 % of the target. On release 1.7's netlist the flow prints 15,364.3 um2 of
+standard cells and an estimate of 62.8 %, and the finished database holds
+66.0 % (run r31).
 
 The data flow, the macro columns and their orientation are those of section
 7. A column of four 256x64 banks with a 128x64 bank on top (the two value
@@ -966,7 +977,7 @@ each macro column beside it 228 tracks on M5 and M7 over its nearer half.
 The table below gives the derivation. Widths are in um, areas in um2.
 
 =========  =====  =======  =======  ======  ======  ======  ===========
-Strip      1.2    Cells    Density  Demand  Cells   Wires   Release 1.4
+Strip      1.2    Cells    Density  Demand  Cells   Wires   Release 1.7
            width  in 1.2   in 1.2   (nets)  width   width   width
 =========  =====  =======  =======  ======  ======  ======  ===========
 West       22.03  2,267    36.1 %   312     24.44   1.7     15.55
@@ -1025,72 +1036,43 @@ column near the AHB-Lite register logic.
 ------------
 
 The derivative closed without an RTL change. The table below gives the flow's
-figures of the released layout at SS in ``func``, with hold at FF, from its
-first placement to its final database. Runs r29 and r30 built it in fresh
-clones with the same final DEF as the working build of run r28.
+figures of release 1.7's layout at SS in ``func``, from its first placement
+to its final database in run r31. The placed and tree columns come from
+``make compact-classes`` on a working build whose final DEF equals r31's.
 
-============================  ==========  ==========  ==========  ==========
-Figure                        Placed      Tree        Global      Routed
-                                                      route       (final)
-============================  ==========  ==========  ==========  ==========
-Setup WNS                     -76.1 ps    +4.4 ps     +40.3 ps    +51.7 ps
-Failing endpoints             4           0           0           0
-W1                            +116.2 ps   +40.6 ps    +42.3 ps    +59.8 ps
-W2                            +99.9 ps    +12.8 ps    +42.2 ps    +51.7 ps
-Hold buffers                  0           2,152       3,443       3,443
-Within 100 ps of setup limit  0           140         205         162
-============================  ==========  ==========  ==========  ==========
+============================  ==============  ==============  ==========  ==========
+Figure                        Placed          Tree            Global      Routed
+                                                              route       (final)
+============================  ==============  ==============  ==========  ==========
+Setup WNS                     -46.3 ps        +6.0 ps         +14.8 ps    +29.6 ps
+Failing endpoints             11              0               0           0
+W1                            +137.5 ps       +43.6 ps        +20.1 ps    +41.8 ps
+W2                            +113.8 ps       +20.7 ps        +16.2 ps    +42.6 ps
+Hold buffers                  0               2,165           3,520       3,755
+Within 100 ps of setup limit  0               160             350         235
+============================  ==============  ==============  ==========  ==========
 
-The four endpoints that failed at placement are registers of the column
-buffer fed from the drain, which the repair after the tree closed. The
-hold stage found no hold buffer within 40 ps of the setup limit, and the
-closest of the 3,443 left lies 51.7 ps from it, so none sits on a
-setup-critical segment. Global routing left no edge over capacity and
-detailed routing no marker.
+Global routing left no edge over capacity and detailed routing no marker.
+The hold stage found no hold buffer within 40 ps of the setup limit, and the
+ECO's repair after routing added 235. The closest of the 3,755 left lies
+42.6 ps from the limit, on W2 from walker 2 to row bank 2, so none sits on a
+setup-critical segment.
 
 The SRAM clock step of release 1.2 aims at 12 to 24 ps after the reference
-registers at SS and at least 8 ps at FF on the tree's estimates. On this
-layout the routed wires brought row bank 3 about 13 ps earlier against its
-walker at both corners, more than release 1.2's layout had shown, and one
-layout clocked it 1.0 ps before its walker at FF (run r28). Release 1.4
+registers at SS and at least 8 ps at FF on the tree's estimates. On release
+1.4's layout the routed wires brought row bank 3 about 13 ps earlier against
+its walker at both corners, more than release 1.2's layout had shown, and one
+layout clocked it 1.0 ps before its walker at FF (run r28). The derivative
 therefore aims at 16 to 28 ps at SS and at least 15 ps at FF. On the final
-database every row bank is clocked after its walker, by 13.2 to 38.4 ps at
-SS and by 2.9 to 19.2 ps at FF, bank 3 being the closest at FF.
+database of run r31 every row bank is clocked after its walker, by 25.8 to
+46.1 ps at SS and by 10.8 to 22.4 ps at FF, bank 7 being the closest at FF.
 
-The table below sets the flow's timing of the worst path of each class
-against sign-off's, on the final database of run r29 at SS in ``func``. The
-middle column is the flow's timer on sign-off's parasitics file.
-
-=================================  =========  ===========  ====================
-Class (worst path)                 Flow       Flow timer,  Sign-off's report
-                                              sign-off's
-                                              wires
-=================================  =========  ===========  ====================
-W1, row bank to walker register    +59.8 ps   +64.6 ps     +65.6 ps (bank 0 to
-                                                           walker 0)
-W2, walker to row-bank address     +51.7 ps   +63.2 ps     +64.1 ps (walker 3
-                                                           to bank 7), worst
-                                                           path of the block
-Column buffer, bank queue entries  +60.3 ps   +63.7 ps
-Column buffer, other               +66.2 ps   +70.0 ps
-Column builder                     +62.5 ps   +73.9 ps
-Ingest                             +76.6 ps   +83.8 ps
-Drain                              +88.5 ps   +90.8 ps
-AHB                                +58.4 ps   +69.1 ps
-Walk control                       +91.1 ps   +88.6 ps
-Others (schema SRAM)               +88.8 ps   +93.7 ps
-=================================  =========  ===========  ====================
-
-Sign-off's report lists only its five worst paths of each group, which
-are named. The flow's timer on sign-off's parasitics comes within 1 ps of
-them, so the differences in the flow's own column come from the wires:
-the router's extraction gives more wire delay than the open extractor that
-sign-off uses on the same DEF (run r27 traced 8.9 of the AHB path's 9.8 ps
-to the parasitics and 0.9 ps to delay calculation). The flow reads 2.3 to
-11.5 ps worse on every class but walk control (2.5 ps better), and 11.5 ps
-worse on W2, the block's worst path in both timings. Every stage of the
-flow that decides on its own timing is therefore pessimistic by that much
-on setup. Release 1.3's
-difference of 10.1 ps on the ``row_tvalid`` path had another cause, the
-register that the port budgets count from, which the flow's timing scripts
-now find with the wires loaded (run r27).
+The flow's own timing is pessimistic on setup against sign-off's. On release
+1.4's final database (run r29) it read 2.3 to 11.5 ps worse than sign-off on
+every path class but walk control, while the flow's timer on sign-off's
+parasitics file came within 1 ps of sign-off, so the difference lies in the
+wires: the router's extraction gives more wire delay than the open extractor
+that sign-off uses on the same DEF (run r27 traced 8.9 of the AHB path's
+9.8 ps to the parasitics). Every stage of the flow that decides on its own
+timing therefore keeps some margin on setup. In run r31 the flow gives
+release 1.7 +29.6 ps of setup at SS and sign-off gives +40.0 ps.
