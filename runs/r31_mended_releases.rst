@@ -151,7 +151,7 @@ Vt (logic cells)                       RVT 92.0 %          RVT 78.3 %          R
 Hold buffers                           3,665               3,246               3,755
 Utilization placed, final              52.6, 53.7 %        52.3, 53.2 %        64.6, 66.0 %
 Spare reach                            28.2 um             28.3 um             27.3 um
-Power, bit at 0 and at 1 (estimate)    105.3, 130.7 mW     115.9, 144.1 mW   105.3, 130.6 mW
+Power, bit at 0 and at 1 (estimate)    105.3, 130.7 mW     115.9, 144.1 mW     105.3, 130.6 mW
 Worst drop (estimate)                  1.52 %              2.02 %              1.27 %
 Mutants, all and control               28 of 30, 20 of 20  28 of 30, 20 of 20  28 of 30, 20 of 20
 =====================================  ==================  ==================  ==================

@@ -84,7 +84,7 @@ at 1 every SRAM is clocked in every cycle.
 
 Each release is named by the commit of its figures and the commit of its
 documents. Tags are not used. The commits after 0533da4, 2516481, 6e05b71
-and «DOCS31» only write their names into this table.
+and 19e1143 only write their names into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
 |---------|------------|--------------|-----|----------|-------------------------------------------------------------------------------------------------------------------------------------------|
@@ -96,9 +96,9 @@ and «DOCS31» only write their names into this table.
 | 1.3     | 778339c | 2516481 | r26 | 116.3 mW | the 1 GHz grade: 1.2.1's function synthesized and laid out anew at 1,000 ps in 1.2's outline and pins, with a hold stage after routing |
 | 1.4     | 82b49f2 | 476f5fc | r29 | 105.0 mW | the compact derivative: 1.2.1's function laid out anew at 900 MHz in a 45,840 um2 die at 64 % starting utilization, with 1.2's ports and pin order; 1.2.1 and 1.3 signed off again in the same run; 1.4's own checks passed only after one check was corrected |
 | 1.4     | 86617d9 | 6e05b71 | r30 | 105.0 mW | signed off in one release run with 1.3 and 1.2.1 in which every own check passed; figures equal to r29's; `make signoff-1.2` run on the same build |
-| 1.5     | e52fea4 | «DOCS31» | r31 | 105.3 mW | full-layer revision 1.5: 1.2.1's function with the three mends below, laid out anew at 900 MHz in 1.2's outline and pins; successor of 1.2.1 |
-| 1.6     | e52fea4 | «DOCS31» | r31 | 115.9 mW | the 1 GHz grade of revision 1.5, in 1.3's outline and pins; successor of 1.3 |
-| 1.7     | e52fea4 | «DOCS31» | r31 | 105.3 mW | the compact derivative of revision 1.5, in 1.4's die and pin order; successor of 1.4 |
+| 1.5     | e52fea4 | 19e1143 | r31 | 105.3 mW | full-layer revision 1.5: 1.2.1's function with the three mends below, laid out anew at 900 MHz in 1.2's outline and pins; successor of 1.2.1 |
+| 1.6     | e52fea4 | 19e1143 | r31 | 115.9 mW | the 1 GHz grade of revision 1.5, in 1.3's outline and pins; successor of 1.3 |
+| 1.7     | e52fea4 | 19e1143 | r31 | 105.3 mW | the compact derivative of revision 1.5, in 1.4's die and pin order; successor of 1.4 |
 
 Releases 1.0 to 1.4, 1.2.1 included, share three faults of the RTL, which
 revision 1.5 mends, and are withdrawn. An integration that holds one of
