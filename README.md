@@ -67,8 +67,9 @@ another run is named beside it. Runs r03 to r31 are recorded in `runs/`
 | Static IR drop, worst rail            | at most 3 %              | 2.02 % (estimate)                              | 1.52 % (estimate)                              | 1.27 % (estimate)                              |
 | Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.9 mW (estimate)            | 105.3 mW (estimate)                    | 105.3 mW (estimate)                    |
 | Power with `sram_clock_on` at 1       | stated, not held         | 144.1 mW (estimate)                  | 130.7 mW (estimate)                  | 130.6 mW (estimate)                  |
-| Whole sign-off run, release           | SIGNOFF PASS             | PASS (30 checks)                              | PASS (29 checks)                              | PASS (30 checks), release bars not run                              |
+| Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                              | PASS (29 checks)                              | PASS (30 checks)                              |
 
+The release bars (`signoff run ... --release`) were not run in r31.
 W1 and W2 come from the flow's timer by path class on sign-off's SS
 parasitics of run r31, whose worst setup slack lies within 0.7 ps of
 sign-off's; "flow" gives the same timer on the flow's own extraction.
