@@ -482,6 +482,114 @@ module ahb_skew_tb;
     rst_n_late   = 1'b1;
   endtask
 
+  // --------------------------------------------------------------------------
+  // Write data under a reset of the bus
+  // --------------------------------------------------------------------------
+  // A manager in reset keeps HTRANS at IDLE but may change HWDATA, here to 0
+  // from 20 ps after hresetn falls. The unit's flops see the fall 100 ps after
+  // it, all at once, so after the next hclk edge. The try first writes the
+  // register whole, then writes it again with the reset falling before one
+  // edge of the data phase, and requires the register to hold the old or the
+  // new value once the core has answered.
+  localparam int DATA_TRIES     = 4;
+  localparam int DATA_EDGES     = 4;
+  localparam int DATA_OFFSETS   = 3;
+  localparam int MANAGER_PS     = 20;
+  localparam int RESET_TREE_PS  = 100;
+  localparam int SETTLE         = 24;
+
+  logic [11:0] data_addr  [DATA_TRIES] = '{ADDR_CONTROL, ADDR_DESC + 12'd20, ADDR_COLUMNS, ADDR_DESC + 12'd36};
+  logic [31:0] data_first [DATA_TRIES] = '{32'h0000_0001, 32'h0111_1111, 32'h0000_0007, 32'h0222_2222};
+  logic [31:0] data_value [DATA_TRIES] = '{32'h0000_0001, 32'h0ABC_DEF0, 32'h0000_0003, 32'h0123_4567};
+  int          data_offset_ps [DATA_OFFSETS] = '{90, 60, 30};
+
+  // One write from the next hclk edge on, as bus_access
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] value, output longint phase_ps);
+    int waited;
+    @(posedge hclk);
+    #(INPUT_PS);
+    ahb_hsel   = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr  = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'd2;
+    @(posedge hclk);
+    phase_ps = $time;
+    #(INPUT_PS);
+    drive_idle();
+    ahb_hwdata = value;
+    waited = 0;
+    do begin
+      @(posedge hclk);
+      #(INPUT_PS);
+      waited++;
+    end while (hreadyout_late !== 1'b1 && waited < TIMEOUT);
+    check(waited < TIMEOUT, $sformatf("write of %08h to %s not answered after %0d hclk cycles",
+                                      value, address_text(address), TIMEOUT));
+    repeat (REST) @(posedge hclk);
+  endtask
+
+  // The register's value in the core of L
+  function automatic logic [27:0] core_value(input logic [11:0] address);
+    if (address == ADDR_CONTROL)
+      return {26'd0, u_late.sram_clock_on_q, u_late.enable_q};
+    if (address == ADDR_COLUMNS)
+      return {21'd0, u_late.columns_q};
+    return u_late_schema.store[address[7:2]];
+  endfunction
+
+  task automatic data_try(input int index, input int edge_number, input int offset_ps);
+    longint      phase_ps;
+    longint      fall_ps;
+    logic [27:0] first;
+    logic [27:0] value;
+    logic [27:0] result;
+    string       outcome;
+
+    first = data_first[index][27:0];
+    value = data_value[index][27:0];
+    reset_both();
+    bus_write(data_addr[index], data_first[index], phase_ps);
+    check(core_value(data_addr[index]) === first,
+          $sformatf("%s write of %08h without a reset: the core holds %07h",
+                    address_text(data_addr[index]), data_first[index], core_value(data_addr[index])));
+
+    fork
+      bus_write(data_addr[index], data_value[index], phase_ps);
+      begin
+        @(posedge hclk);
+        fall_ps = $time + HCLK_PS + longint'(edge_number) * HCLK_PS - offset_ps;
+        #(fall_ps - $time);
+        #(MANAGER_PS);
+        ahb_hwdata = '0;
+        #(RESET_TREE_PS - MANAGER_PS);
+        hrst_n_early = 1'b0;
+        hrst_n_late  = 1'b0;
+      end
+    join
+
+    repeat (HOLD) @(posedge hclk);
+    #300;
+    hrst_n_early = 1'b1;
+    hrst_n_late  = 1'b1;
+    repeat (SETTLE) @(posedge hclk);
+
+    result = core_value(data_addr[index]);
+    check(result === first || result === value,
+          $sformatf("bus reset, %s write of %08h over %07h, hresetn falling %0d ps before edge %0d of the data phase: the core holds %07h, expected %07h (abandoned) or %07h (whole)",
+                    address_text(data_addr[index]), data_value[index], first, offset_ps, edge_number,
+                    result, first, value));
+    if (result === value && value !== first)
+      outcome = "whole";
+    else if (value !== first)
+      outcome = "abandoned";
+    else
+      outcome = "abandoned or whole";
+    if (result === first || result === value)
+      $display("   bus reset, %s write, %0d ps before data edge %0d: %s",
+               address_text(data_addr[index]), offset_ps, edge_number, outcome);
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -502,6 +610,11 @@ module ahb_skew_tb;
           $display("   %s side, access %0d (%s): E and L agree", side == SIDE_HCLK ? "hclk" : "core",
                    index, access_text(index));
       end
+
+    for (int index = 0; index < DATA_TRIES; index++)
+      for (int edge_number = 1; edge_number <= DATA_EDGES; edge_number++)
+        for (int offset = 0; offset < DATA_OFFSETS; offset++)
+          data_try(index, edge_number, data_offset_ps[offset]);
 
     $display("ahb_skew_tb: %0d checks, %0d failures", checks, failures);
     if (failures == 0) begin
