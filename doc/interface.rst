@@ -281,12 +281,14 @@ transfers with ``ahb_hsel`` and ``ahb_hready`` at 1 start an access, and IDLE
 and BUSY transfers get a zero-wait OKAY. Every register and descriptor lives in
 the core clock domain, so every access crosses to it and back through a
 four-phase handshake, and ``ahb_hreadyout`` is 0 until the answer returns.
-At the rated clocks a register access has at most 6 wait states and a
-descriptor access at most 8, because the schema store serves walk control's
-reads first. An access whose address phase comes within two hclk cycles of the
-end of the one before waits up to 2 cycles more, while the previous handshake
-returns to zero (8 and 10). An error ends with the two-cycle ERROR response of
-AHB-Lite.
+At the rated clocks a register read has at most 6 wait states and a
+descriptor read at most 8, because the schema store serves walk control's
+reads first. A write has one more (7 and 9), since its handshake starts one
+hclk cycle after its data is taken from ``ahb_hwdata``. An access whose
+address phase comes within two hclk cycles of the end of the one before waits
+while the previous handshake returns to zero, up to 8 wait states for a
+register and 10 for a descriptor, read or write. An error ends with the
+two-cycle ERROR response of AHB-Lite.
 
 5.2 Register map
 ----------------
@@ -383,6 +385,13 @@ OKAY is answered as any access during the reset, with the two-cycle ERROR, and
 no ERROR cycle ever appears in the data phase of a transfer that follows an
 OKAY.
 
+A manager in reset drives IDLE but may change ``ahb_hwdata`` as soon as
+``hresetn`` falls. The block takes a write's data at the first edge of its
+data phase and starts the handshake at a later edge, and the asserted reset
+reaches every hclk register within one hclk cycle, so data taken after the
+fall never reaches the core. The write then takes effect with the data of
+the transfer or not at all.
+
 The group size and the column count are latched at the start of each group, so
 ``CONTROL`` is the only register that acts on a group already open. Clearing
 enable stops the row input after the current row, and the rows already taken
@@ -455,9 +464,9 @@ Both together         As for ``core_rst_n`` alone                   As for ``cor
                                                                                                     on, OKAY.
 ====================  ============================================  ==============================  ============================================
 
-The handshake of an access starts at the hclk edge after its address phase
-when the previous access has returned its handshake to zero, a few hclk
-cycles after its answer. The counts across the two clocks take
+The handshake of a read starts at the first hclk edge after its address
+phase, and that of a write at the second, when the previous access has
+returned its handshake to zero, a few hclk cycles after its answer. The counts across the two clocks take
 the first stage of each synchronizer as sampling a new value at the first edge
 after it changes. In silicon a change close to an edge can be taken one edge
 later, so R and the first row beat can each come one edge of the receiving

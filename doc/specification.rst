@@ -92,12 +92,19 @@ write flag and write data are held stable by the hclk side while the request
 is up, and the read data and response by the core side while the acknowledge
 is up. These registers have no reset, and their load enables come from
 registered state only, without the reset that asserts asynchronously: the
-transfer registers load in every wait cycle before the request rises, and the
-answer registers in the cycle before the acknowledge rises. A reset that
-falls at the edge that raises the request or the acknowledge therefore finds
-the whole transfer or answer loaded, and a reset of one domain never changes a
-value that the other is about to sample. They cross as
-qualified data under ``set_max_delay`` of one core_clk period. A
+transfer registers load at the first edge of the data phase, and the answer
+registers in the cycle before the acknowledge rises. A reset that falls at
+the edge that raises the request or the acknowledge therefore finds the whole
+transfer or answer loaded, and a reset of one domain never changes a value
+that the other is about to sample. A read's request rises at the edge that
+loads the transfer, since its address and control come from the address
+phase registers. A write's request rises one hclk edge later, because
+``ahb_hwdata`` is taken from the port at that edge, and a manager in reset
+may change it as soon as ``hresetn`` falls. The asserted reset reaches every
+hclk register within one core_clk period, the ``set_max_delay`` of the reset
+ports, which is less than one hclk cycle, so a fall before the data edge
+clears the request before it can rise. The registers cross as qualified data under
+``set_max_delay`` of one core_clk period. A
 synchronized copy of the core reset tells the hclk side to answer ERROR while
 the core is in reset.
 
@@ -616,7 +623,12 @@ configurations' extra bench, which coverage and mutants run, and
 ``tb/run.sh`` runs all sixteen. ``tests/unit/ahb_skew_tb.sv`` drives two
 copies of the AHB unit whose reset falls just before and just after the
 edge that raises the request or the acknowledge, and requires the copies'
-transfer and answer registers to agree (``make unit-skew``).
+transfer and answer registers to agree (``make unit-skew``). The same bench
+writes ``CONTROL``, ``COLUMNS`` and two descriptors with ``hresetn`` falling
+90, 60 and 30 ps before each of the first four edges of the data phase,
+the bus data going to 0 20 ps after the fall and the unit seeing the reset
+100 ps after it, and requires each register to hold its old or its new
+value.
 
 10 Release 1.5 and metal-only changes
 =====================================

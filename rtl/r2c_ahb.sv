@@ -157,11 +157,17 @@ module r2c_ahb #(
   logic        write_q;
   logic [2:0]  size_q;
 
+  logic        transfer_loaded_q;
   logic        address_phase;
   logic        launch;
 
+  // A write launches one edge after its data was taken from the bus, never in
+  // the same edge. A reset that falls before the data edge then reaches
+  // request_q before the launch edge, so write data that a manager in reset
+  // has already changed never crosses.
   assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1] && (bus_state_q == BUS_READY);
-  assign launch        = hrst_n && (bus_state_q == BUS_WAIT) && core_running && !acknowledge_bus;
+  assign launch        = hrst_n && (bus_state_q == BUS_WAIT) && core_running && !acknowledge_bus
+                         && (transfer_loaded_q || !write_q);
 
   // address phase
   always_ff @(posedge hclk) begin
@@ -172,16 +178,24 @@ module r2c_ahb #(
     end
   end
 
-  // Transfer registers, loaded in every wait cycle before the request rises.
-  // Their enable leaves out the reset, which falls asynchronously: a fall at
-  // the launch edge could otherwise raise request_q over a partly loaded
-  // transfer.
+  // Transfer registers, loaded at the first edge of the data phase and held
+  // until the access ends. Their enable leaves out the reset, which falls
+  // asynchronously: a fall at the launch edge could otherwise raise request_q
+  // over a partly loaded transfer.
   always_ff @(posedge hclk) begin
-    if (bus_state_q == BUS_WAIT && !request_q) begin
+    if (bus_state_q == BUS_WAIT && !transfer_loaded_q) begin
       transfer_addr_q    <= address_q;
       transfer_write_q   <= write_q;
       transfer_size_ok_q <= (size_q == 3'd2);
       transfer_wdata_q   <= ahb_hwdata[27:0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      transfer_loaded_q <= 1'b0;
+    end else begin
+      transfer_loaded_q <= (bus_state_q == BUS_WAIT);
     end
   end
 
