@@ -308,8 +308,9 @@ include scripts/power.mk
 # compact derivative). Synthesis runs first, as 1.5 and 1.7 share it, then
 # the layouts are built in two streams side by side, each flow on THREADS
 # threads so that its results repeat. Then the sign-off command runs on
-# each release in turn, while the releases' own checks run on SIDE_CPUS,
-# and the power checks follow, as they read the sign-off runs' activity.
+# the three releases side by side, while the releases' own checks run on
+# SIDE_CPUS, and the power checks follow, as they read the sign-off runs'
+# activity.
 # Each release gets its own verdict, and the run one overall. make
 # signoff-1.5, signoff-1.6 and signoff-1.7 sign off one release each.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run.
@@ -345,25 +346,23 @@ release-checks:
 	$(MAKE) --no-print-directory base-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of each release, one after another on SIGNOFF_CPUS. Release 1.7's
-# power checks run sign-off's power and drop on their own and start at
-# once; those of 1.5 and 1.6 read their release's sign-off run and follow
-# it. Both run on SIDE_CPUS.
-SIGNOFF_CPUS ?= 0-14
-SIGNOFF_JOBS ?= 12
+# Sign-off of the three releases side by side, each on its own five cores.
+# The power checks of each release follow its sign-off run on the same
+# cores, as those of 1.5 and 1.6 read that run's activity.
+SIGNOFF_JOBS ?= 5
+SIGNOFF_SETS ?= 1.5:r2c:base:0-4 1.6:r2c_1g:grade:5-9 1.7:r2c_compact:compact:10-14
 
 release-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory compact-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_1.7.txt 2>&1 & powers="$$!"; \
-	for release in 1.5:r2c:base 1.6:r2c_1g:grade 1.7:r2c_compact:compact; do \
-	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
-	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || status=1; \
-	  if [ $$kind != compact ]; then \
-	    $(MAKE) --no-print-directory $$kind-power CPUS=$(SIDE_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 & powers="$$powers $$!"; \
-	  fi; \
+	@status=0; runs=""; \
+	for release in $(SIGNOFF_SETS); do \
+	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; rest=$${rest#*:}; kind=$${rest%%:*}; cpus=$${rest#*:}; \
+	  { verdict=0; \
+	    taskset -c $$cpus signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	      > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || verdict=1; \
+	    $(MAKE) --no-print-directory $$kind-power CPUS=$$cpus THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 || verdict=1; \
+	    exit $$verdict; } & runs="$$runs $$!"; \
 	done; \
-	for power in $$powers; do wait $$power || status=1; done; \
+	for run in $$runs; do wait $$run || status=1; done; \
 	exit $$status
 
 signoff:
