@@ -100,10 +100,11 @@ that the other is about to sample. A read's request rises at the edge that
 loads the transfer, since its address and control come from the address
 phase registers. A write's request rises one hclk edge later, because
 ``ahb_hwdata`` is taken from the port at that edge, and a manager in reset
-may change it as soon as ``hresetn`` falls. The asserted reset reaches every
-hclk register within one core_clk period, the ``set_max_delay`` of the reset
-ports, which is less than one hclk cycle, so a fall before the data edge
-clears the request before it can rise. The registers cross as qualified data under
+may change it as soon as ``hresetn`` falls. The ``set_max_delay`` of one
+core_clk period on the reset ports, less than one hclk cycle, bounds the
+path from ``hresetn`` through the synchronizer's clear to the input of every
+hclk register, so a fall before the data edge clears the request before it
+can rise. The registers cross as qualified data under
 ``set_max_delay`` of one core_clk period. A
 synchronized copy of the core reset tells the hclk side to answer ERROR while
 the core is in reset.
@@ -840,12 +841,13 @@ The grade closed without an RTL change of its own. Synthesis at 1,000 ps and
 the layout with release 1.2's floorplan, settings and hooks bring every path
 class to zero failing endpoints on extracted wires, and a hold stage after
 routing keeps hold delay off setup-critical segments. Global routing keeps a
-reserve of 5 % on M6 instead of release 1.5's 15 %. M6 is the only
-horizontal layer over the SRAMs and carries no pin, so its reserve only
-leaves the detailed router slack. On the grade's first layout of revision
-1.5 (commit 5f20443), one M6 edge over value bank 7, where the east strip's
-drain logic reads value banks 0 to 3, needed all 8 of its tracks, and at 15 %
-or 10 % its capacity rounds down to 7.
+reserve of 5 % on M6, the only horizontal layer over the SRAMs, which
+carries no pin, so its reserve only leaves the detailed router slack. At
+15 % or 10 % an edge's 8 tracks round down to 7. On the grade's first layout
+of revision 1.5 (commit 5f20443), one M6 edge over value bank 7, where the
+east strip's drain logic reads value banks 0 to 3, needed all 8. Release 1.5
+keeps the same 5 % since run r32, in which one M6 edge at row bank 7's pin
+edge, between row banks 6 and 7, needed one track more than 15 % left.
 
 The table below gives the classes that failed on the first placed trial of
 the grade (run r22), and the same classes on release 1.6's final database in
