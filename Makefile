@@ -308,7 +308,7 @@ include scripts/power.mk
 # compact derivative). Synthesis runs first, as 1.5 and 1.7 share it, then
 # the layouts are built in two streams side by side, each flow on THREADS
 # threads so that its results repeat. Then the sign-off command runs on
-# the three releases side by side, while the releases' own checks run on
+# the releases in two lanes side by side, while the releases' own checks run on
 # SIDE_CPUS, and the power checks follow, as they read the sign-off runs'
 # activity.
 # Each release gets its own verdict, and the run one overall. make
@@ -346,20 +346,25 @@ release-checks:
 	$(MAKE) --no-print-directory base-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of the three releases side by side, each on its own five cores.
-# The power checks of each release follow its sign-off run on the same
-# cores, as those of 1.5 and 1.6 read that run's activity.
-SIGNOFF_JOBS ?= 5
-SIGNOFF_SETS ?= 1.5:r2c:base:0-4 1.6:r2c_1g:grade:5-9 1.7:r2c_compact:compact:10-14
+# Sign-off of the releases in two lanes side by side: 1.5 and then 1.7 on
+# one set of cores, 1.6 on the other. Three runs side by side ran out of
+# memory in the router's check (run r32). The power checks of each release
+# follow its sign-off run on the same cores, as those of 1.5 and 1.6 read
+# that run's activity.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_LANES ?= 1.5:r2c:base,1.7:r2c_compact:compact@0-7 1.6:r2c_1g:grade@8-14
 
 release-signoff:
 	@status=0; runs=""; \
-	for release in $(SIGNOFF_SETS); do \
-	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; rest=$${rest#*:}; kind=$${rest%%:*}; cpus=$${rest#*:}; \
+	for lane in $(SIGNOFF_LANES); do \
+	  cpus=$${lane#*@}; \
 	  { verdict=0; \
-	    taskset -c $$cpus signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	      > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || verdict=1; \
-	    $(MAKE) --no-print-directory $$kind-power CPUS=$$cpus THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 || verdict=1; \
+	    for release in $$(echo $${lane%@*} | tr , ' '); do \
+	      name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
+	      taskset -c $$cpus signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || verdict=1; \
+	      $(MAKE) --no-print-directory $$kind-power CPUS=$$cpus THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 || verdict=1; \
+	    done; \
 	    exit $$verdict; } & runs="$$runs $$!"; \
 	done; \
 	for run in $$runs; do wait $$run || status=1; done; \
