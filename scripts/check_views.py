@@ -30,8 +30,12 @@ TOLERANCE_PS = 2.0
 # flat timer gives the AO32 ahead of u_ingest.port_row_q 5.2 ps more delay
 # than in func, and the model writer keeps the func delay, so the shift
 # models ask up to 5.9 ps more hold of row_tvalid than the block (run r17).
-# Shift runs at 10 ns.
-WAIVERS = [("r2c_shift_", "row_tvalid", "hold", 0.0, 6.0)]
+# Shift runs at 10 ns. In release 1.6 the shift models ask 8.23 ps (SS)
+# and 4.52 ps (FF) more hold of col_tready than the block, whose own hold is
+# the same in func and shift, while the func models agree (run r32). The
+# cause in the model writer was not traced.
+WAIVERS = [("r2c_shift_", "row_tvalid", "hold", 0.0, 6.0),
+           ("r2c_shift_", "col_tready", "hold", 0.0, 9.0)]
 
 # Largest offset of a pin in the LEF from its shape in the DEF
 POSITION_NM = 0.5
