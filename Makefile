@@ -308,7 +308,7 @@ include scripts/power.mk
 # compact derivative). Synthesis runs first, as 1.5 and 1.7 share it, then
 # the layouts are built in two streams side by side, each flow on THREADS
 # threads so that its results repeat. Then the sign-off command runs on
-# the releases in two lanes side by side, while the releases' own checks run on
+# the releases one after another, while the releases' own checks run on
 # SIDE_CPUS, and the power checks follow, as they read the sign-off runs'
 # activity.
 # Each release gets its own verdict, and the run one overall. make
@@ -346,13 +346,15 @@ release-checks:
 	$(MAKE) --no-print-directory base-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of the releases in two lanes side by side: 1.5 and then 1.7 on
-# one set of cores, 1.6 on the other. Three runs side by side ran out of
-# memory in the router's check (run r32). The power checks of each release
-# follow its sign-off run on the same cores, as those of 1.5 and 1.6 read
-# that run's activity.
-SIGNOFF_JOBS  ?= 6
-SIGNOFF_LANES ?= 1.5:r2c:base,1.7:r2c_compact:compact@0-7 1.6:r2c_1g:grade@8-14
+# Sign-off of the releases one after another on every core. A lane is a
+# comma-separated list of releases run in turn on its cores, and lanes run
+# side by side. Three runs side by side with five jobs each ran out of
+# memory in the router's check, and two lanes with six jobs each took over
+# two hours a release, against about an hour alone with twelve jobs (runs
+# r31 and r32). The power checks of each release follow its sign-off run on
+# the same cores, as those of 1.5 and 1.6 read that run's activity.
+SIGNOFF_JOBS  ?= 12
+SIGNOFF_LANES ?= 1.5:r2c:base,1.6:r2c_1g:grade,1.7:r2c_compact:compact@0-14
 
 release-signoff:
 	@status=0; runs=""; \
