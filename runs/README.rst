@@ -32,7 +32,13 @@ signed off, with the flow's own figures of its final database. The r29
 row is the release run of 1.4, which signed 1.2.1 and 1.3 off again in the
 same run, and its figures are 1.4's sign-off run's. The r30 row is the
 same release run made again with every own check passing, and its figures
-are equal to r29's.
+are equal to r29's. The three r31 rows are releases 1.5, 1.6 and 1.7
+before the AHB write-data mend, withdrawn, and the three r32 rows the same
+releases laid out again after it. The r31 figures are their sign-off
+runs'. The r32 release run was stopped before its verdict: the 1.5 and 1.6
+rows give WNS, TNS and hold from their sign-off runs' timing reports, and
+the 1.7 row the flow's own figures after the ECO; the DRC column of all
+three counts the router's markers, as the sign-off deck had not run.
 The r24 row is a trial of more SRAM clock sizing rounds, which was not
 kept, and the r25 row is r23's layout with the hold-buffer stage. Neither
 was signed off, so their rows give the flow's own figures of the final
@@ -84,6 +90,9 @@ r30    compact             release    +64.1   0        +9.9   0          0      
 r31    revision 1.5        release    +50.0   0        +15.5  0          0       core 189.6 x 285.1 um, 53.7 %     `r31_mended_releases.rst`_
 r31    1.5, 1 GHz grade    release    +37.5   0        +13.8  0          0       core 189.6 x 285.1 um, 53.2 %     `r31_mended_releases.rst`_
 r31    1.5, compact        release    +40.0   0        +11.8  0          0       core 171.1 x 257.0 um, 66.0 %     `r31_mended_releases.rst`_
+r32    1.5, write mend     GDS        +62.3   0        +12.5  0          0       core 189.6 x 285.1 um, 53.5 %     `r32_write_data_releases.rst`_
+r32    1.5, 1 GHz grade    GDS        +28.8   0        +13.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r32_write_data_releases.rst`_
+r32    1.5, compact        GDS        +67.6   0        +12.6  0          0       core 171.1 x 257.0 um, 65.6 %     `r32_write_data_releases.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -117,13 +126,15 @@ r31    1.5, compact        release    +40.0   0        +11.8  0          0      
 .. _r29_release_1_4.rst: r29_release_1_4.rst
 .. _r30_release_run.rst: r30_release_run.rst
 .. _r31_mended_releases.rst: r31_mended_releases.rst
+.. _r32_write_data_releases.rst: r32_write_data_releases.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
 skew over every flop and the 19 SRAM clock pins, W2 at SS in func mode).
 The clock figures of r25 come from the clock report of r26, whose final
-database is r25's. The three r31 rows are releases 1.5, 1.6 and 1.7, whose W2 is
-the flow's timer on sign-off's parasitics.
+database is r25's. The three r31 rows and the three r32 rows are releases
+1.5, 1.6 and 1.7, whose W2 is the flow's timer on sign-off's parasitics,
+except r32's 1.7, on the flow's own extraction.
 
 =====  ============  ===========  ==================  ==================  ======================  ===============
 Run    Hold buffers  W2 slack     core_clk SS         core_clk FF         Vt mix (logic cells)    Utilization
@@ -145,6 +156,9 @@ r30    3,443         +51.7 ps     332.7 ps, 49.7 ps   200.2 ps, 29.4 ps   RVT 91
 r31    3,665         +64.2 ps     321.3 ps, 64.8 ps   193.5 ps, 39.5 ps   RVT 92.0 %, LVT 8.0 %   52.6 %, 53.7 %
 r31    3,246         +47.8 ps     327.7 ps, 49.3 ps   201.5 ps, 34.5 ps   RVT 78.3 %, LVT 21.7 %  52.3 %, 53.2 %
 r31    3,755         +54.8 ps     320.1 ps, 59.2 ps   191.2 ps, 31.2 ps   RVT 94.3 %, LVT 5.7 %   64.6 %, 66.0 %
+r32    2,890         +64.5 ps     302.4 ps, 39.8 ps   194.5 ps, 35.7 ps   RVT 92.2 %, LVT 7.8 %   52.5 %, 53.5 %
+r32    3,966         +51.5 ps     336.1 ps, 66.5 ps   197.8 ps, 36.6 ps   RVT 85.5 %, LVT 14.5 %  52.4 %, 53.4 %
+r32    3,196         +76.1 ps     321.4 ps, 54.2 ps   196.9 ps, 36.4 ps   RVT 89.4 %, LVT 10.6 %  64.4 %, 65.6 %
 =====  ============  ===========  ==================  ==================  ======================  ===============
 
 The placed layout of r06 is in ``placed.png``: standard cells grey, SRAMs
@@ -160,7 +174,10 @@ spare cells and the new wire of metal revision 1 are black. The 1 GHz
 grade's placed trial (r22) is in ``r22_placed.png``, and its routed layout
 with the hold-buffer stage (r25), which release 1.3 (r26) keeps, in
 ``r25_routed.png`` and ``r25_cells.png``.
-Releases 1.5, 1.6 and 1.7 (r31) are in ``r31_routed.png`` and
+Releases 1.5, 1.6 and 1.7 of r31, withdrawn, are in ``r31_routed.png`` and
 ``r31_cells.png``, ``r31_1g_routed.png`` and ``r31_1g_cells.png``, and
-``r31_compact_routed.png`` and ``r31_compact_cells.png``.
+``r31_compact_routed.png`` and ``r31_compact_cells.png``, and those of r32
+in ``r32_routed.png`` and ``r32_cells.png``, ``r32_1g_routed.png`` and
+``r32_1g_cells.png``, and ``r32_compact_routed.png`` and
+``r32_compact_cells.png``.
 The gate-level reset failure of r09 is traced in ``gatesim_core_reset.rst``.
