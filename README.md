@@ -13,67 +13,74 @@ released in three layouts: release 1.5 at 900 MHz at the SS corner, release
 1.6 at 1 GHz in the same outline and pins, and release 1.7 at 900 MHz in a
 die a fifth smaller.
 
-<img src="runs/r31_routed.png" alt="Routed layout of run r31, release 1.5" width="240"> <img src="runs/r31_cells.png" alt="Cells of run r31, release 1.5" width="240">
+<img src="runs/r32_routed.png" alt="Routed layout of run r32, release 1.5" width="240"> <img src="runs/r32_cells.png" alt="Cells of run r32, release 1.5" width="240">
 
-The left picture shows the routed block of release 1.5 (run r31) with its
+The left picture shows the routed block of release 1.5 (run r32) with its
 supply mesh. The right one shows only its cells: the 19 macros (blue, pin
 edge red), the placed standard cells (grey), the 120 clock gates (orange),
 the spare clusters (green) and the metal revision bits (purple). Release
-1.6's pictures are `runs/r31_1g_routed.png` and `runs/r31_1g_cells.png`,
-release 1.7's `runs/r31_compact_routed.png` and `runs/r31_compact_cells.png`.
+1.6's pictures are `runs/r32_1g_routed.png` and `runs/r32_1g_cells.png`,
+release 1.7's `runs/r32_compact_routed.png` and `runs/r32_compact_cells.png`.
 
-**Status: releases 1.5, 1.6 and 1.7 signed off.**
-Run r31 (`runs/r31_mended_releases.rst`) built every release from a fresh
-clone of commit 28779fb with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--record` synthesized the RTL once, laid out 1.5, 1.6 and
-1.7, ran every release's own checks and power checks (all PASS) and signed
-1.5 and 1.6 off (SIGNOFF PASS, 29 and 30 checks) in 159.6 minutes. Release
-1.7's sign-off ran in the same clone beside 1.6's, started by hand to save
-time, and the run's own 1.7 sign-off was stopped, so the run itself ended
-`releases: FAIL` for want of 1.7's verdict; the side run gave `SIGNOFF PASS r2c_compact: 30 passed; not applicable: antenna, levels, faults, record`.
-Releases 1.0 to 1.4, 1.2.1 included, are withdrawn. Their RTL has three
-faults that lose or corrupt data on legal input or on an AHB reset, which
-full-layer revision 1.5 mends (section Releases). Nothing is open in
-sign-off, so neither `signoff/pending` nor `tb/pending` exists.
+**Status: not signed off.** The layouts of releases 1.5, 1.6 and 1.7 in
+run r31 take a write's data from the AHB port in the edge that raises the
+request, so an AHB reset can write the manager's reset data into
+`CONTROL` or a descriptor (section Releases). They are withdrawn, and so
+are releases 1.0 to 1.4. Run r32 (`runs/r32_write_data_releases.rst`) laid
+the three releases out again from the mended RTL in a fresh clone of commit
+58f16e1, with `make signoff SIGNOFF_FLAGS=--record`, and their views are in
+`views/`. Every own check of the three releases passed in that run, and
+the sign-off runs of 1.5 and 1.6 passed (`SIGNOFF PASS r2c: 29 passed`,
+`SIGNOFF PASS r2c_1g: 30 passed`). The run ran its sign-off runs in two
+lanes, 1.5 and then 1.7 beside 1.6, which took over two and a half hours
+each, and it was stopped at the end of the working session while 1.5's
+power checks ran, before 1.7's sign-off had started, so it gave no verdict
+of its own. `make signoff` now runs the three sign-off runs one after
+another on every core. The
+open item is one `make signoff` from a clean checkout that signs all three
+off. Nothing else is open in sign-off, so neither `signoff/pending` nor
+`tb/pending` exists.
 
 ## Targets and results
 
-Each figure names the run that made it: r31 for every release unless
-another run is named beside it. Runs r03 to r31 are recorded in `runs/`
+Each figure names the run that made it: r32 for every release unless
+another run is named beside it. Runs r03 to r32 are recorded in `runs/`
 (table in `runs/README.rst`). The limits are 1.6's where they differ
-(1.5's in brackets, 1.7's in braces).
+(1.5's in brackets, 1.7's in braces). "Not reached" marks a figure of a
+sign-off item that run r32 did not finish.
 
 | Target                                | Limit                    | Release 1.6, 1 GHz                  | Release 1.5, 900 MHz                | Release 1.7, compact                |
 |---------------------------------------|--------------------------|-------------------------------------|-------------------------------------|-------------------------------------|
-| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                 | 4.0 cycles/row                 | 4.0 cycles/row                 |
-| Walker reads per reference row        | 8                        | 8.0                           | 8.0                           | 8.0                           |
-| Testbench runs                        | all pass                 | 12 of 12 and 4 extra, any clock phase | 12 of 12 and 4 extra, any clock phase | 12 of 12 and 4 extra, any clock phase |
-| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 % (100 %, 98.9 % with the extra bench)                             | 99.9 %, 98.8 % (100 %, 98.9 % with the extra bench)                             | 99.9 %, 98.8 % (100 %, 98.9 % with the extra bench)                             |
-| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                             | 28 of 30, 20 of 20                             | 28 of 30, 20 of 20                             |
-| Setup and hold, every corner and mode | slack at least 0         | +37.5 ps, +13.8 ps                              | +50.0 ps, +15.5 ps                              | +40.0 ps, +11.8 ps                              |
-| W1 and W2 (walker and row bank) at SS | slack at least 0         | +69.3 ps, +47.8 ps (flow: +62.1, +42.3) | +51.9 ps, +64.2 ps (flow: +48.6, +54.3) | +47.3 ps, +54.8 ps (flow: +41.8, +42.6) |
-| Hold buffers within 25 ps of setup    | none                     | none (closest +40.1 ps)             | none (closest +50.2 ps), not held   | none (closest +42.6 ps)             |
-| core_clk insertion delay, SS and FF   | at most 350 ps           | 327.7 ps, 201.5 ps                  | 321.3 ps, 193.5 ps                  | 320.1 ps, 191.2 ps                  |
-| core_clk skew, SS and FF              | at most 80 ps            | 49.3 ps, 34.5 ps                    | 64.8 ps, 39.5 ps                    | 59.2 ps, 31.2 ps                    |
-| SLVT instances                        | 0                        | 0 (RVT 78.3 %, LVT 21.7 %)          | 0 (RVT 92.0 %, LVT 8.0 %)           | 0 (RVT 94.3 %, LVT 5.7 %)           |
-| Starting utilization                  | 52 % {about 64 %}        | 52.3 % placed, 53.2 % final         | 52.6 % placed, 53.7 % final         | 64.6 % placed, 66.0 % final         |
-| Outline, pins, pin order and ports    | 1.2's {ports, pin order; die at most 46,000 um2} | 1.5's (frozen check), LEF and pin order equal to 1.3's | die 193.968 x 289.440 um, 1.50:1; LEF and pin order equal to 1.2.1's | die 175.392 x 261.360 um, 45,840 um2; ports and pin order equal to 1.5's (frozen check), LEF equal to 1.4's |
-| Signals on M1 to M7                   | M7 at most               | M2 to M7                            | M2 to M7                            | M2 to M7                            |
+| Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | 4.0 cycles/row                      | 4.0 cycles/row (1.5's RTL)          |
+| Walker reads per reference row        | 8                        | 8.0                                 | 8.0                                 | 8.0 (1.5's RTL)                     |
+| Testbench runs                        | all pass                 | 12 of 12 and 4 extra, any clock phase | 12 of 12 and 4 extra, any clock phase | as 1.5 (1.5's RTL)                |
+| Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | 99.9 %, 98.8 %                      | as 1.5 (1.5's RTL)                  |
+| Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | 28 of 30, 20 of 20                  | as 1.5 (1.5's RTL)                  |
+| Setup and hold, every corner and mode | slack at least 0         | +28.8 ps, +13.1 ps                  | +62.3 ps, +12.5 ps                  | not reached (flow: +67.6, +12.6 ps) |
+| W1 and W2 (walker and row bank) at SS | slack at least 0         | +54.3 ps, +51.5 ps (flow: +56.2, +41.5) | +69.8 ps, +64.5 ps (flow: +67.9, +60.2) | flow: +97.4, +76.1 ps          |
+| Hold buffers within 25 ps of setup    | none                     | none (closest +29.1 ps, flow)       | none (closest +62.0 ps), not held   | none (closest +71.2 ps, flow)       |
+| core_clk insertion delay, SS and FF   | at most 350 ps           | 336.1 ps, 197.8 ps                  | 302.4 ps, 194.5 ps                  | 321.4 ps, 196.9 ps                  |
+| core_clk skew, SS and FF              | at most 80 ps            | 66.5 ps, 36.6 ps                    | 39.8 ps, 35.7 ps                    | 54.2 ps, 36.4 ps                    |
+| SLVT instances                        | 0                        | 0 (RVT 85.5 %, LVT 14.5 %)          | 0 (RVT 92.2 %, LVT 7.8 %)           | 0 (RVT 89.4 %, LVT 10.6 %)          |
+| Starting utilization                  | 52 % {about 64 %}        | 52.4 % placed, 53.4 % final         | 52.5 % placed, 53.5 % final         | 64.4 % placed, 65.6 % final         |
+| Outline, pins, pin order and ports    | 1.2's {ports, pin order; die at most 46,000 um2} | 1.5's (frozen check), LEF and pin order equal to 1.3's | die 193.968 x 289.440 um, 1.50:1; LEF and pin order equal to 1.2.1's | die 175.392 x 261.360 um, 45,840 um2; ports and pin order equal to 1.5's (own check), LEF equal to 1.4's |
+| Signals on M1 to M7                   | M7 at most               | M7 at most (setting, own floorplan check) | M7 at most (setting, own floorplan check) | M7 at most (setting, own floorplan check) |
 | Global-route overflow, router markers | 0                        | 0, 0                                | 0, 0                                | 0, 0                                |
-| Cells after synthesis                 | ceiling 100,000          | 87,517                              | 88,969                              | 88,969 (1.5's netlist)              |
-| Spare cells and their reach           | about 1 % of the logic, 30 um | 900 in 40 clusters, none used, 28.3 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, none used, 27.3 um |
+| Cells after synthesis                 | ceiling 100,000          | 88,056                              | 87,389 (sign-off: 87,370 without the SRAMs) | 87,389 (1.5's netlist)  |
+| Spare cells and their reach           | about 1 % of the logic, 30 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, none used, 27.3 um |
 | Metal revision bits                   | in place                 | 8 pairs, revision 0x00              | 8 pairs, revision 0x00              | 8 pairs, revision 0x00              |
-| Hold buffers                          | about 3,000 (plan)       | 3,246                               | 3,665                               | 3,755                               |
-| Static IR drop, worst rail            | at most 3 %              | 2.02 % (estimate)                              | 1.52 % (estimate)                              | 1.27 % (estimate)                              |
-| Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.9 mW (estimate)            | 105.3 mW (estimate)                    | 105.3 mW (estimate)                    |
-| Power with `sram_clock_on` at 1       | stated, not held         | 144.1 mW (estimate)                  | 130.7 mW (estimate)                  | 130.6 mW (estimate)                  |
-| Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                              | PASS (29 checks)                              | PASS (30 checks)                              |
+| Hold buffers                          | about 3,000 (plan)       | 3,966                               | 2,890                               | 3,196                               |
+| Static IR drop, worst rail            | at most 3 %              | 1.70 % (estimate)                   | 1.43 % (estimate)                   | not reached                         |
+| Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.7 mW (estimate)                 | 105.1 mW (estimate)                 | not reached                         |
+| Power with `sram_clock_on` at 1       | stated, not held         | not reached                         | not reached                         | not reached                         |
+| Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                    | PASS (29 checks)                    | not reached                         |
 
-The release bars (`signoff run ... --release`) were not run in r31.
-W1 and W2 come from the flow's timer by path class on sign-off's SS
-parasitics of run r31, whose worst setup slack lies within 0.7 ps of
-sign-off's; "flow" gives the same timer on the flow's own extraction.
-The power and drop figures rest on the SRAMs' typical-only Liberty and are
+The release bars (`signoff run ... --release`) were not run in r32. The
+CI trial is the test command on a clean clone of commit 9c9bf0b (section
+Open). W1 and W2 come from the flow's timer by path class on sign-off's SS
+parasitics of run r32, whose worst setup slack lies within 0.4 ps of
+sign-off's; "flow" gives the same timer on the flow's own extraction, the
+only one for 1.7. The power and drop figures of earlier runs rest on the SRAMs' typical-only Liberty and are
 estimates. Each holds the specification's fixed macro power (51.5 mW at
 900 MHz, 57.3 mW scaled to 1 GHz) and the SRAM power of the kit's Liberty,
 which charges an SRAM's internal power on every clock edge whatever its
@@ -97,14 +104,19 @@ and 19e1143 only write their names into this table.
 | 1.3     | 778339c | 2516481 | r26 | 116.3 mW | the 1 GHz grade: 1.2.1's function synthesized and laid out anew at 1,000 ps in 1.2's outline and pins, with a hold stage after routing |
 | 1.4     | 82b49f2 | 476f5fc | r29 | 105.0 mW | the compact derivative: 1.2.1's function laid out anew at 900 MHz in a 45,840 um2 die at 64 % starting utilization, with 1.2's ports and pin order; 1.2.1 and 1.3 signed off again in the same run; 1.4's own checks passed only after one check was corrected |
 | 1.4     | 86617d9 | 6e05b71 | r30 | 105.0 mW | signed off in one release run with 1.3 and 1.2.1 in which every own check passed; figures equal to r29's; `make signoff-1.2` run on the same build |
-| 1.5     | e52fea4 | 19e1143 | r31 | 105.3 mW | full-layer revision 1.5: 1.2.1's function with the three mends below, laid out anew at 900 MHz in 1.2's outline and pins; successor of 1.2.1 |
-| 1.6     | e52fea4 | 19e1143 | r31 | 115.9 mW | the 1 GHz grade of revision 1.5, in 1.3's outline and pins; successor of 1.3 |
-| 1.7     | e52fea4 | 19e1143 | r31 | 105.3 mW | the compact derivative of revision 1.5, in 1.4's die and pin order; successor of 1.4 |
+| 1.5     | e52fea4 | 19e1143 | r31 | 105.3 mW | full-layer revision 1.5: 1.2.1's function with the first three mends below, laid out anew at 900 MHz in 1.2's outline and pins; successor of 1.2.1; withdrawn (fourth fault) |
+| 1.6     | e52fea4 | 19e1143 | r31 | 115.9 mW | the 1 GHz grade of revision 1.5, in 1.3's outline and pins; successor of 1.3; withdrawn (fourth fault) |
+| 1.7     | e52fea4 | 19e1143 | r31 | 105.3 mW | the compact derivative of revision 1.5, in 1.4's die and pin order; successor of 1.4; withdrawn (fourth fault) |
 
-Releases 1.0 to 1.4, 1.2.1 included, share three faults of the RTL, which
-revision 1.5 mends, and are withdrawn. An integration that holds one of
-them should take its successor (1.5 for 1.0 to 1.2.1, 1.6 for 1.3, 1.7 for
-1.4), which keeps its abstract and pin order byte for byte:
+Releases 1.0 to 1.4, 1.2.1 included, share the four faults of the RTL
+below and are withdrawn. The layouts of releases 1.5, 1.6 and 1.7 in run
+r31 mend the first three and carry the fourth, and are withdrawn too. Run
+r32 laid the three releases out again from the mended RTL, under the same
+names and the same `REVISION`, so that register does not tell an r31 layout
+from an r32 one. The r32 layouts are not signed off yet (section Status),
+and the table gets their rows once they are. Each keeps the abstract and
+pin order of the release that it succeeds (1.5 for 1.0 to 1.2.1, 1.6 for
+1.3, 1.7 for 1.4) byte for byte, and its timing models are in `views/`:
 
 - After a lane's part of a group closed, the ingest's writer took walk
   control's fill side, which follows the writer's own closes by two cycles,
@@ -127,8 +139,21 @@ them should take its successor (1.5 for 1.0 to 1.2.1, 1.6 for 1.3, 1.7 for
   same pattern with the core reset. Both now load from registered state
   only (`make unit-skew`, a bench of two copies of the unit whose reset
   falls 10 ps before and after the edge).
+- The same transfer registers took a write's data from `ahb_hwdata` in the
+  edge that raised the request. A manager in reset may change its write
+  data as soon as `hresetn` falls, before the unit's registers see the
+  reset, so a fall up to about 100 ps before that edge wrote the manager's
+  reset data (0) into `CONTROL` or a descriptor, and `CONTROL.enable` could
+  fall under `hresetn` alone. The transfer registers now load once, at the
+  first edge of the data phase, and a write's request rises one hclk edge
+  later, by which time the asserted reset has reached every hclk register.
+  Writes take one more wait state (interface, section 5.1). The skew bench
+  writes `CONTROL`, `COLUMNS` and two descriptors with `hresetn` falling
+  90, 60 and 30 ps before each of the first four edges of the data phase
+  (`make unit-skew`). The layouts of run r31 carry this fault and are
+  withdrawn, and run r32 laid the releases out again with the mend.
 
-Every current release is a full layout of `rtl/` in `make signoff`, which
+Releases 1.5, 1.6 and 1.7 are each a full layout of `rtl/` in `make signoff`, which
 synthesizes once, lays out 1.5 and then 1.6 in one stream and 1.7 beside
 it, takes 1.5's final DEF as the reference of ports, pins, pin order and
 outline for 1.6 and 1.7 (`make grade-start`, `make compact-start`), runs
@@ -167,7 +192,7 @@ gives `core_clk` at 1.000 ns) with its own constraints
 after routing (`grade/hold_moves.tcl`), which takes out every hold buffer
 whose worst setup path lies within 40 ps of the limit where hold keeps 15
 ps without it, and an M6 routing reserve of 5 % (`flow/fastroute_1g.tcl`,
-run r31). Release 1.7 lays the main synthesis netlist out in 1.4's outline
+run r31), which the main flow has kept too since run r32. Release 1.7 lays the main synthesis netlist out in 1.4's outline
 (`flow/config_compact.mk`, `compact/`, `views/release_1.7/`), derived in
 specification section 12, with 1.4's pin pitch, routing reserves and SRAM
 clock window.
@@ -204,20 +229,36 @@ Open, and listed here rather than in sign-off:
   bench's built cases name an `expect.hex` line, which is the position in
   the built list, as no such file exists.
 - The wait states and the idle bound of interface sections 5.1 and 5.2 are
-  derived from the RTL; a probe on the twelve bench runs, not committed,
+  derived from the RTL. A probe on the twelve bench runs, not committed,
   saw at most 6 and 7 wait states on a quiet bus and 7 and 9 after another
-  access, and 1 or 2 cycles to idle.
+  access, and 1 or 2 cycles to idle, on the RTL before the write-data mend,
+  which adds one wait state to a write; it was not repeated on the present
+  RTL.
+- The skew bench's bus-reset writes model the manager's write data going to
+  0 20 ps after `hresetn` falls and the unit's hclk flops seeing the reset
+  100 ps after the fall, all at once. The mend rests on the asserted reset
+  reaching the input of every hclk register within the reset ports'
+  `set_max_delay` of one core_clk period (specification, section 2). The
+  timer follows that path through the synchronizer's clear only with its
+  preset and clear arcs enabled, which are off by default, so sign-off's
+  timing may end it at the synchronizer. A probe in the timer with the arcs
+  on, on each release's r32 database at SS with the func constraints, not
+  committed, gave at most 551.6 ps from `hresetn` to an hclk register
+  (`request_q` 467.3 ps) in 1.5, 426.8 ps (369.3 ps) in 1.6 and 514.7 ps
+  (452.7 ps) in 1.7, all within the bound.
 - The hold stage (`grade/hold_moves.tcl`) only considers hold buffers of
   the `BUF` kind, so a delay cell (`HB*`) on a setup-critical segment would
-  stay; in 1.6 the closest to the setup limit is `hold16199` (HB, +40.1 ps,
-  flow's extraction). The stage reroutes its nets with the main flow's
+  stay. In 1.6 the closest to the setup limit is `hold18031` (BUF, +29.1
+  ps, flow's extraction), which the stage kept. The stage reroutes its nets with the main flow's
   routing reserves (`flow/fastroute.tcl`), not 1.6's or 1.7's own.
 - In 1.7 the M6 reserve of 10 % gives the same capacity as 15 %, since an
   edge's 8 tracks round to 7 at both (found on 1.6 in run r31).
-- 1.6 has 3,246 hold buffers, 1.5 3,665 and 1.7 3,755, against 3,163 in
-  1.2.1; the shift between the classes was not traced. Row bank 5 of 1.5
-  is clocked 3.0 ps after its walker at FF and row bank 3 of 1.6 3.6 ps,
-  the smallest lags.
+- 1.6 has 3,966 hold buffers, 1.5 2,890 and 1.7 3,196 in r32 (3,246,
+  3,665 and 3,755 in r31), against 3,163 in 1.2.1; the shift between the
+  classes was not traced. In r31 row bank 5 of 1.5 was clocked 3.0 ps after
+  its walker at FF, the smallest lag of 1.5, which was not read again in
+  r32. In r32 the smallest lag of 1.6 is 7.9 ps at FF (specification,
+  section 11).
 - The flow's own timing reads a few ps worse than sign-off's on most path
   classes, because the router's extraction gives more wire delay (2.3 to
   11.5 ps in runs r27 and r29 on release 1.4); it was not measured again in
@@ -227,13 +268,13 @@ Open, and listed here rather than in sign-off:
   made up for (run r28). The router's region adjustment, tried over the
   SRAMs to keep a smaller reserve there, took capacity away instead (228
   edges over, run r27) and was not used.
-- CI does not reach the requirements' 20 minutes on four cores. A clean clone of 28779fb with an empty HOME passed 10 of
-  10 steps in 2,571 s on cores 0 to 7, run at low priority beside the
-  release run r31, so that time holds the run's load; its longest lane is
-  the testbench with coverage and mutants (2,568 s on four cores), which now
-  also runs the four runs of the extra bench. Before this change, on eight
-  cores alone, a clean clone of 8ecc61e passed in 848 s, and on four cores
-  one of fd9090f in 27.2 minutes.
+- CI does not reach the requirements' 20 minutes. A clean clone of
+  9c9bf0b with an empty HOME passed 10 of 10 steps in 2,746 s on cores 0
+  to 14 at the lowest priority, beside the layouts and sign-off runs of
+  r32, so that time holds their load; its longest lane is the testbench
+  with coverage and mutants (2,742 s on ten cores). Before, on eight cores
+  alone, a clean clone of 8ecc61e passed in 848 s, and on four cores one of
+  fd9090f in 27.2 minutes.
   Checks that left CI and the targets that still run them: the flow to
   global placement of 1.5 with the floorplan check (`make ci-flow`), its
   early sign-off (`make early`) and the equivalence of its placed netlist
@@ -264,9 +305,11 @@ Open, and listed here rather than in sign-off:
   only, so it passes a netlist whose `sram_clock_on` stays unknown until a
   CONTROL write; the gate-level SRAM clock checks catch that netlist.
 - The drop is analysed with `sram_clock_on` at 0 only.
-- The views check's waiver of `row_tvalid`'s hold in the two shift models
-  (`runs/r16_spares.rst`, `doc/integration.rst`) was not needed by any
-  release in r31.
+- The views check waives up to 6 ps more hold of `row_tvalid` and up to
+  9 ps more of `col_tready` in the two shift models than the block's own
+  timing (`doc/integration.rst`). Release 1.6's r32 models needed the second
+  (+8.23 ps at SS, +4.52 ps at FF), whose cause in the model writer was not
+  traced; no r32 model needed the first.
 - Sign-off's structure and logic checks raise nothing on the spare cells, so
   the configurations name none of them.
 - Sign-off's DRC deck on ASAP7 checks a fifth of the die's 10 um windows,
@@ -307,9 +350,9 @@ the Vt mix and clock tree figures are in `doc/handoff.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `c617abf`, the last that touches `rtl/`
-(full-layer revision 1.5: the three mends, on the function of release 1.2.1
-folded into `rtl/` by commit c1bbda3). Release 1.2 was frozen at `d92ed85`,
+The RTL is frozen at commit `c5ab9dc`, the last that touches `rtl/`
+(full-layer revision 1.5: the four mends, on the function of release 1.2.1
+folded into `rtl/` by commit c1bbda3; the first three by commit c617abf). Release 1.2 was frozen at `d92ed85`,
 1.1 at `d89668a` and 1.0 at `f5cb5b8`. Later RTL changes need a reason from
 a report, a review or a failing test, written in the commit.
 
@@ -349,7 +392,7 @@ result goes under `build/`.
 | `make signoff-1.5`, `signoff-1.6`, `signoff-1.7` | one release alone; 1.6 and 1.7 build 1.5's layout first for their start DEF |
 | `make base-final-checks` | every own check on release 1.5's final database, with its bad inputs (part of `make signoff`) |
 | `make base-power` | release 1.5's power by unit and sign-off's power with `sram_clock_on` at 1 (after `make signoff`) |
-| `make unit-skew` | the bench of two copies of the AHB unit whose reset falls just before and just after the launch or acknowledge edge |
+| `make unit-skew` | the bench of two copies of the AHB unit whose reset falls just before and just after the launch or acknowledge edge, and of writes under an AHB reset that clears the manager's write data |
 | `make views`   | the hand-off views of release 1.5's final database |
 | `make proofs`  | the proofs that mutants of the sign-off draw change no output |
 | `make power-breakdown` | sign-off's power of the final layout by class, unit, type and Vt, with each SRAM's and clock gate's enabled share (after `make signoff`) |
