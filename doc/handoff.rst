@@ -15,7 +15,7 @@ the *r2c integration* note. Three releases are handed off, each a full layout
 of full-layer revision 1.5: release 1.5 at 900 MHz in release 1.2's outline,
 release 1.6 at 1 GHz in the same outline and release 1.7 at 900 MHz in a
 smaller die. The figures of sections 2 to 6 are those of release 1.5's final
-database in run r31, from its own checks and its sign-off run. Sections 8 to
+database in run r32, from its own checks and its sign-off run. Sections 8 to
 10 give what each release is, and the figures of releases 1.6 and 1.7.
 
 2 Vt mix
@@ -25,36 +25,36 @@ Cells are classed by instance name and origin. The clock tree holds the flow's
 clock buffers (``clkbuf_*``), the clock gates (``*.u_icg``) and the SRAM clock
 buffers (``sram_clkbuf_*``, ``sram_clkdelay_*``). Hold buffers are the
 ``hold*`` cells placed before the routed-block ECO. ECO cells are the cells
-that the ECO adds, 295 in run r31. The spare cells and their tie cells
+that the ECO adds, 284 in run r32. The spare cells and their tie cells
 (section 5) count as logic. A cell that the ECO only resized stays in its own
 class. The ECO places the fill cells again, so fill and tap cells form a class
 of their own whatever their origin. The 19 macros are left out.
 
 The table below gives the count and area of each class by Vt in release
 1.5, printed by ``make handoff-tables`` on a working build whose final DEF
-equals run r31's. The limit on SLVT is 0.
+equals run r32's. The limit on SLVT is 0.
 
 ====================  =========  =======  =========  =======  ==========  ========
 Class                 RVT cells  RVT um2  LVT cells  LVT um2  SLVT cells  SLVT um2
 ====================  =========  =======  =========  =======  ==========  ========
-logic                    91,228   15,408      6,832      738           0         0
-clock tree                    0        0      1,402      277           0         0
-hold buffers              3,370      278          0        0           0         0
-ECO cells                   295       17          0        0           0         0
-fill and tap            149,807   22,151      8,177      965           0         0
-all but fill and tap     94,893   15,704      8,234    1,015           0         0
+logic                    90,540   15,382      6,452      690           0         0
+clock tree                    0        0      1,414      284           0         0
+hold buffers              2,606      212          0        0           0         0
+ECO cells                   284       17          0        0           0         0
+fill and tap            149,390   22,191      8,330    1,059           0         0
+all but fill and tap     93,430   15,611      7,866      974           0         0
 ====================  =========  =======  =========  =======  ==========  ========
 
-The own count of run r31 agrees: 94,893 RVT cells (92.0 %), 8,234 LVT cells
-(8.0 %) and no SLVT cell over every cell but fill, tap and macros, and the
-1,417 clock cells all LVT.
+The own count of run r32 agrees: 93,430 RVT cells (92.2 %), 7,866 LVT cells
+(7.8 %) and no SLVT cell over every cell but fill, tap and macros, and the
+1,426 clock cells all LVT.
 
 3 Clock tree
 ============
 
 The insertion delay of ``core_clk`` is the latest arrival of its rising edge
 at any sink, and its skew is the spread of the arrivals. The table below gives
-both at SS and FF in run r31, from the own clock check, measured from the port
+both at SS and FF in run r32, from the own clock check, measured from the port
 on extracted wires without derate, over the flops and the 19 SRAM clock pins.
 The rows that hold the SRAM clock pins are estimates, because the macros have
 a typical view only and load the tree with it at every corner. The
@@ -63,61 +63,61 @@ specification's limits are 350 ps of insertion delay and 80 ps of skew at SS.
 ======  ==========================  ======  ============  ============  ===========
 Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
 ======  ==========================  ======  ============  ============  ===========
-SS      flops                       22,161         256.5         305.5         49.1
-SS      SRAM clock pins (estimate)      19         285.7         321.3         35.6
-SS      all sinks (estimate)        22,180         256.5         321.3         64.8
-FF      flops                       22,161         154.0         186.9         32.8
-FF      SRAM clock pins (estimate)      19         170.0         193.5         23.5
-FF      all sinks (estimate)        22,180         154.0         193.5         39.5
+SS      flops                       22,161         262.5         301.8         39.3
+SS      SRAM clock pins (estimate)      19         273.8         302.4         28.6
+SS      all sinks (estimate)        22,180         262.5         302.4         39.8
+FF      flops                       22,161         158.8         194.5         35.7
+FF      SRAM clock pins (estimate)      19         164.4         185.3         20.9
+FF      all sinks (estimate)        22,180         158.8         194.5         35.7
 ======  ==========================  ======  ============  ============  ===========
 
 The tree holds 120 clock gates (ICGx4, LVT), one in each SRAM's path between
 its clock buffer and its clock pin, 64 for the ingest's staging entries and 37
 for the walkers, the column builder and the column buffer. The SRAM clock pins
-therefore see the edge after a gate, 285.7 to 321.3 ps at SS and 170.0 to
-193.5 ps at FF. Each row-buffer bank is clocked after the mean of its walker's
-registers, by 16.9 to 44.9 ps at SS and 3.0 to 25.6 ps at FF. The flops
+therefore see the edge after a gate, 273.8 to 302.4 ps at SS and 164.4 to
+185.3 ps at FF. Each row-buffer bank is clocked after the mean of its walker's
+registers, by 14.4 to 28.7 ps at SS and 5.4 to 16.1 ps at FF. The flops
 include the 80 spare flops, which the tree reaches from nearby leaves like any
 other flop.
 
 4 Power
 =======
 
-The block draws 105.34 mW in ``func`` at TT on the reference workload in run
-r31, against 104.7 mW in release 1.1 (run r15) and 135.4 mW in release 1.0
+The block draws 105.08 mW in ``func`` at TT on the reference workload in run
+r32, against 104.7 mW in release 1.1 (run r15) and 135.4 mW in release 1.0
 (run r13). Of it, 51.5 mW is the specification's fixed macro power at full
-rate and 21.66 mW the SRAMs' Liberty power, which the SRAM clock gates of
+rate and 21.58 mW the SRAMs' Liberty power, which the SRAM clock gates of
 release 1.1 brought down from 48.8 mW in release 1.0 (run r13). The kit's
 Liberty charges an SRAM's internal power on every clock edge whatever its
 enable, where a real SRAM draws less while deselected, so that part of the
 saving rests on the kit's model and is an estimate. The logic cells draw
-32.19 mW (31.5 mW in r15, 35.1 mW in r13).
+32.00 mW (31.5 mW in r15, 35.1 mW in r13).
 
 ``make power-breakdown`` gives every logic cell a unit. Cells that synthesis
 or the layout flow named apart from the RTL are traced forward to the flops,
 SRAM pins and output ports that they reach, and their power is split over the
-units of those endpoints. The table below gives the split of run r31.
+units of those endpoints. The table below gives the split of run r32.
 
 ========================  ======  ======
 Unit                      Cells   mW
 ========================  ======  ======
-Walkers (four)            37,749  12.76
-Ingest                    14,176   7.63
-Column buffer             25,630   4.09
-Column builder            14,622   2.92
-Walk control               3,146   1.39
-Drain                      2,791   1.36
-Row buffer                 1,939   1.25
-Configuration              1,832   0.56
-Spare cells                1,054   0.17
-Schema store                 153   0.06
-Other                         54   0.01
+Walkers (four)            37,352  12.71
+Ingest                    14,437   7.76
+Column buffer             24,420   3.93
+Column builder            14,593   2.88
+Walk control               3,142   1.39
+Drain                      2,728   1.37
+Row buffer                 1,594   1.15
+Configuration              1,815   0.56
+Spare cells                1,059   0.19
+Schema store                 140   0.05
+Other                         35   0.01
 ========================  ======  ======
 
 The spare row holds the spare flops' clock and leakage. Other holds the reset
-synchronizers, the cells ahead of ``scan_out`` and 19 cells that reach no
-endpoint. 2.7 mW of the total comes from cells that reach
-more than one unit and is split between them.
+synchronizers and the cells ahead of ``scan_out``. Every traced cell reaches
+an endpoint. 2.6 mW of the total comes from cells that reach more than one unit
+and is split between them.
 
 5 Spare cells
 =============
@@ -125,7 +125,7 @@ more than one unit and is split between them.
 The 40 spare clusters (specification, section 10) are placed on the grid
 below, by name ``c<column>r<row>``, and fixed. Every cluster's centre lies
 within 0.05 um of its place. The walker strip's clusters c1r0 to c1r4 are
-small, and all others full. Every placed logic cell of run r31 lies within
+small, and all others full. Every placed logic cell of run r32 lies within
 28.2 um of a cluster.
 
 ======  ========  ====================  =====================
@@ -210,8 +210,8 @@ Release 1.5 is full-layer revision 1.5 (``REVISION`` 0x5232_1500) in the main
 flow: the RTL synthesized at 1,111 ps and laid out with release 1.2's outline,
 pins and settings (specification, section 10.4). It succeeds releases 1.2.1
 and 1.2, whose abstract and pin order it keeps byte for byte. Its final
-database is that of run r31 (final DEF sha256 c0735ad8...a0e5), and sections 2
-to 6 give its figures. In run r31 sign-off passed (SIGNOFF PASS, 29 checks),
+database is that of run r32 (final DEF sha256 9f7a42db...dc63), and sections 2
+to 6 give its figures. In run r32 sign-off passed (SIGNOFF PASS, 29 checks),
 and every own check of ``make base-final-checks`` passed, each bad input
 failing its check.
 
@@ -220,8 +220,8 @@ whole, with 820 spare gates, 80 spare flops and 150 tie cells, and the eight
 metal revision pairs whole at metal revision 0x00, as do those of releases
 1.6 and 1.7.
 
-The hold buffers of release 1.5 are 472 on scan links, 704 on SRAM inputs
-and 2,489 on functional paths, 295.4 um2 in all.
+The hold buffers of release 1.5 are 535 on scan links, 423 on SRAM inputs
+and 1,932 on functional paths, 228.9 um2 in all.
 
 9 Release 1.6
 =============
@@ -229,71 +229,71 @@ and 2,489 on functional paths, 295.4 um2 in all.
 Release 1.6 is the 1 GHz grade: the RTL with ``core_clk`` at 1,000 ps,
 synthesized and laid out anew in release 1.2's outline, pins and pin order
 (specification, section 11). It succeeds release 1.3 with the same outline,
-pins and abstract. Its final database is that of run r31 (final DEF sha256
-59622411...89c2). The figures below come from r31's own checks and its
-sign-off run. In run r31 every own check of ``make grade-final-checks``
+pins and abstract. Its final database is that of run r32 (final DEF sha256
+5246f36a...4bea). The figures below come from r32's own checks and its
+sign-off run. In run r32 every own check of ``make grade-final-checks``
 passed, each bad input failing its check, and sign-off passed (SIGNOFF PASS,
 30 checks).
 
 The table below gives the Vt mix of the final database against release
 1.5's, counted over every cell but fill, tap and macros. The limit on SLVT
-is 0. The 1,166 clock cells of release 1.6 are all LVT.
+is 0. The 997 clock cells of release 1.6 are all LVT.
 
 =====================  ==================  ==================
-Cells                  Release 1.5 (r31)   Release 1.6 (r31)
+Cells                  Release 1.5 (r32)   Release 1.6 (r32)
 =====================  ==================  ==================
-RVT                    94,893 (92.0 %)     79,045 (78.3 %)
-LVT                    8,234 (8.0 %)       21,889 (21.7 %)
+RVT                    93,430 (92.2 %)     86,917 (85.5 %)
+LVT                    7,866 (7.8 %)       14,751 (14.5 %)
 SLVT                   0                   0
-All                    103,127             100,934
-Hold buffers           3,665               3,246
+All                    101,296             101,668
+Hold buffers           2,890               3,966
 =====================  ==================  ==================
 
-The hold buffers of release 1.6 are 366 on scan links, 374 on SRAM inputs
-and 2,506 on functional paths, 265.1 um2 in all. A stage after routing takes
+The hold buffers of release 1.6 are 249 on scan links, 478 on SRAM inputs
+and 3,239 on functional paths, 325.3 um2 in all. A stage after routing takes
 out every one that sits on a setup-critical segment and that hold does
-without (specification, section 11.4), 15 in run r31, and the closest of
-those left lies 40.1 ps from the setup limit.
+without (specification, section 11.4), 6 in run r32, and the closest of
+those left lies 29.1 ps from the setup limit.
 
-The table below gives the arrival of ``core_clk`` at its sinks in run r31,
+The table below gives the arrival of ``core_clk`` at its sinks in run r32,
 measured as in section 3. The SRAM clock pins are estimates for the same
 reason.
 
 ======  ==========================  ======  ============  ============  ===========
 Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
 ======  ==========================  ======  ============  ============  ===========
-SS      flops                       22,161         278.4         320.5         42.1
-SS      SRAM clock pins (estimate)      19         298.7         327.7         29.0
-SS      all sinks (estimate)        22,180         278.4         327.7         49.3
-FF      flops                       22,161         166.9         201.5         34.5
-FF      SRAM clock pins (estimate)      19         177.2         200.3         23.1
-FF      all sinks (estimate)        22,180         166.9         201.5         34.5
+SS      flops                       22,161         269.6         304.3         34.7
+SS      SRAM clock pins (estimate)      19         304.6         336.1         31.5
+SS      all sinks (estimate)        22,180         269.6         336.1         66.5
+FF      flops                       22,161         161.2         182.4         21.2
+FF      SRAM clock pins (estimate)      19         174.6         197.8         23.2
+FF      all sinks (estimate)        22,180         161.2         197.8         36.6
 ======  ==========================  ======  ============  ============  ===========
 
 Each row-buffer bank is clocked after the mean of its walker's registers,
-by 15.8 to 33.5 ps at SS and 3.6 to 17.6 ps at FF.
+by 23.1 to 37.6 ps at SS and 7.9 to 20.2 ps at FF.
 
-The block draws 115.88 mW in ``func`` at TT on the reference workload in
-run r31, against the limit of 133.3 mW. Of it, 57.3 mW is the
-specification's fixed macro power at full rate at 1 GHz, 23.70 mW the SRAMs'
-Liberty power and 34.84 mW the logic cells (release 1.5: 51.5, 21.66 and
-32.19 mW). The figure rests on the SRAMs' typical-only Liberty and is an
-estimate. The table below gives the power breakdown of r31 by class, without
+The block draws 115.71 mW in ``func`` at TT on the reference workload in
+run r32, against the limit of 133.3 mW. Of it, 57.3 mW is the
+specification's fixed macro power at full rate at 1 GHz, 23.60 mW the SRAMs'
+Liberty power and 34.77 mW the logic cells (release 1.5: 51.5, 21.58 and
+32.00 mW). The figure rests on the SRAMs' typical-only Liberty and is an
+estimate. The table below gives the power breakdown of r32 by class, without
 the fixed macro power.
 
 =============  =======  =====
 Class          Cells    mW
 =============  =======  =====
-SRAMs          19       23.70
-Flops          22,265   17.11
-Clock tree     1,166    7.76
-Hold buffers   3,246    0.51
-Combinational  74,257   9.45
-All            100,953  58.54
+SRAMs          19       23.60
+Flops          22,266   17.04
+Clock tree     997      7.78
+Hold buffers   3,966    0.49
+Combinational  74,439   9.46
+All            101,687  58.37
 =============  =======  =====
 
-Of the 2.49 mW of leakage, 2.45 mW is in the SRAMs, 0.027 mW in LVT cells
-and 0.011 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
+Of the 2.48 mW of leakage, 2.45 mW is in the SRAMs, 0.020 mW in LVT cells
+and 0.012 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
 144.10 mW on the same workload, 108.86 mW of it in the macros.
 
 10 Release 1.7
@@ -302,48 +302,48 @@ and 0.011 mW in RVT cells. With ``sram_clock_on`` at 1 the block draws
 Release 1.7 is the compact derivative: release 1.5's netlist at 900 MHz, laid
 out anew in a die of 45,840 um2 with release 1.2's ports and pin order along
 each edge (specification, section 12). It succeeds release 1.4 with the same
-die, pins and abstract. Its final database is that of run r31 (final DEF
-sha256 9200400f...21cd). The figures below come from r31's own checks and its
-sign-off run. In run r31 every own check of ``make compact-final-checks``
-passed, each bad input failing its check, and sign-off's verdict is [r31:
-missing].
+die, pins and abstract. Its final database is that of run r32 (final DEF
+sha256 e8218385...1094). The figures below come from r32's own checks and its
+sign-off run. In run r32 every own check of ``make compact-final-checks``
+passed, each bad input failing its check. Its sign-off was not reached in
+run r32, which was stopped before it started.
 
 The table below gives the Vt mix of the final database against release
 1.5's, counted over every cell but fill, tap and macros. The limit on SLVT
-is 0. The 1,258 clock cells of release 1.7 are all LVT.
+is 0. The 1,011 clock cells of release 1.7 are all LVT.
 
 =====================  ==================  ==================
-Cells                  Release 1.5 (r31)   Release 1.7 (r31)
+Cells                  Release 1.5 (r32)   Release 1.7 (r32)
 =====================  ==================  ==================
-RVT                    94,893 (92.0 %)     97,073 (94.3 %)
-LVT                    8,234 (8.0 %)       5,826 (5.7 %)
+RVT                    93,430 (92.2 %)     90,445 (89.4 %)
+LVT                    7,866 (7.8 %)       10,770 (10.6 %)
 SLVT                   0                   0
-All                    103,127             102,899
-Hold buffers           3,665               3,755
+All                    101,296             101,215
+Hold buffers           2,890               3,196
 =====================  ==================  ==================
 
-The hold buffers of release 1.7 are 457 on scan links, 563 on SRAM inputs
-and 2,735 on functional paths, 306.6 um2 in all. None sits within 25 ps of
-the setup limit, and the closest lies 42.6 ps from it, on the W2 path from
-walker 2 to row bank 2.
+The hold buffers of release 1.7 are 344 on scan links, 552 on SRAM inputs
+and 2,300 on functional paths, 252.7 um2 in all. None sits within 25 ps of
+the setup limit, and the closest lies 71.2 ps from it, on the drain's paths
+from ``col_tready`` and ``core_rst_n`` to its ``col_tvalid`` register.
 
-The table below gives the arrival of ``core_clk`` at its sinks in run r31,
+The table below gives the arrival of ``core_clk`` at its sinks in run r32,
 measured as in section 3. The SRAM clock pins are estimates for the same
 reason.
 
 ======  ==========================  ======  ============  ============  ===========
 Corner  Sinks                        Count  Minimum (ps)  Maximum (ps)  Spread (ps)
 ======  ==========================  ======  ============  ============  ===========
-SS      flops                       22,161         260.9         288.9         28.0
-SS      SRAM clock pins (estimate)      19         275.0         320.1         45.1
-SS      all sinks (estimate)        22,180         260.9         320.1         59.2
-FF      flops                       22,161         160.0         180.6         20.6
-FF      SRAM clock pins (estimate)      19         166.6         191.2         24.6
-FF      all sinks (estimate)        22,180         160.0         191.2         31.2
+SS      flops                       22,161         267.3         301.8         34.6
+SS      SRAM clock pins (estimate)      19         299.0         321.4         22.4
+SS      all sinks (estimate)        22,180         267.3         321.4         54.2
+FF      flops                       22,161         160.5         192.6         32.1
+FF      SRAM clock pins (estimate)      19         176.0         196.9         20.9
+FF      all sinks (estimate)        22,180         160.5         196.9         36.4
 ======  ==========================  ======  ============  ============  ===========
 
 Each row-buffer bank is clocked after the mean of its walker's registers, by
-25.8 to 46.1 ps at SS and 10.8 to 22.4 ps at FF. The SRAM clock step of
+20.0 to 43.8 ps at SS and 10.6 to 28.0 ps at FF. The SRAM clock step of
 release 1.7 aims at 16 to 28 ps after the reference registers at SS and at
 least 15 ps at FF on the tree's estimates (specification, section 12.4).
 

@@ -742,11 +742,12 @@ takes 1.2.1's place at the top with new timing models only. It uses no spare
 cell. Its figures of the block's clock tree, Vt mix and power are given in
 the *r2c hand-off note*.
 
-Release 1.5 was signed off in run r31 with every applicable check passing
-(SIGNOFF PASS, 29 checks), at +50.0 ps of setup and +15.5 ps of hold over
-every corner and mode, 105.34 mW against the limit of 120.0 mW, a static drop
-of 1.52 % on VDD and 1.47 % on VSS, and no SLVT cell, with 92.0 % RVT and
-8.0 % LVT cells. With ``sram_clock_on`` at 1 the block draws 130.67 mW.
+Release 1.5's layout of run r32 passed sign-off in that run with every
+applicable check passing (SIGNOFF PASS, 29 checks), at +62.3 ps of setup
+and +12.5 ps of hold over every corner and mode, 105.08 mW against the
+limit of 120.0 mW, a static drop of 1.43 % on VDD and 1.15 % on VSS, and
+no SLVT cell, with 92.2 % RVT and 7.8 % LVT cells. Its power with
+``sram_clock_on`` at 1 was not reached in r32 (130.67 mW in run r31).
 
 
 11 Release 1.6: the 1 GHz grade
@@ -851,17 +852,17 @@ edge, between row banks 6 and 7, needed one track more than 15 % left.
 
 The table below gives the classes that failed on the first placed trial of
 the grade (run r22), and the same classes on release 1.6's final database in
-run r31, in ``func`` at SS on the flow's timing.
+run r32, in ``func`` at SS on the flow's timing.
 
 =====================================  =======================  ====================
-Class or path                          Placed trial, r22        Routed, r31
+Class or path                          Placed trial, r22        Routed, r32
 =====================================  =======================  ====================
-Ingest (row input)                     14 failing, -106.3 ps    0 failing, +44.5 ps
-Column buffer, bank queue entries      48 failing, -15.2 ps     0 failing, +34.8 ps
-Walker registers                       3 failing, -46.5 ps      0 failing, +42.6 ps
-Reset assertion to the stream ports    -6.8 ps after the tree   +44.0 ps
-W1, W2                                 +51.6, +64.3 ps          +62.1, +42.3 ps
-Setup, whole block                     -106.3 ps                +34.8 ps
+Ingest (row input)                     14 failing, -106.3 ps    0 failing, +29.1 ps
+Column buffer, bank queue entries      48 failing, -15.2 ps     0 failing, +39.2 ps
+Walker registers                       3 failing, -46.5 ps      0 failing, +31.0 ps
+Reset assertion to the stream ports    -6.8 ps after the tree   +56.9 ps
+W1, W2                                 +51.6, +64.3 ps          +56.2, +41.5 ps
+Setup, whole block                     -106.3 ps                +29.1 ps
 =====================================  =======================  ====================
 
 The flow's repair after the clock tree closed the ingest, queue and walker
@@ -878,37 +879,38 @@ the limit. After routing and before the ECO's repair, a stage removes every
 hold buffer whose worst setup path lies within 40 ps of the limit and whose
 hold paths keep 15 ps without its delay, routes its nets again and repeats
 until none can go. The 15 ps between the two margins covers the slack that the
-repair and the rerouted nets move. In run r31 the stage removed 15 hold
-buffers and kept 9 that hold needs. The closest of the 3,246 left lies 40.1 ps
-from the limit, a delay cell on the drain's path to the address of value bank
-2. By sign-off's timing of the release no path lies within 25 ps of its limit
+repair and the rerouted nets move. In run r32 the stage removed 6 hold
+buffers and kept 4 that hold needs. The closest of the 3,966 left lie 29.1 ps
+from the limit, two hold cells on the ingest's path from ``row_tvalid`` to a
+skid register. By sign-off's timing of the release no path lies within 25 ps of its limit
 either.
 
 The table below gives the clock figures of the release from the clock
-report of run r31 on extracted wires. Every row bank is clocked after its
+report of run r32 on extracted wires. Every row bank is clocked after its
 walker's registers.
 
 ===============================  ===========  ===========
 Figure                           SS           FF
 ===============================  ===========  ===========
-``core_clk`` insertion delay     327.7 ps     201.5 ps
-Skew over all sinks              49.3 ps      34.5 ps
-Skew over flops                  42.1 ps      34.5 ps
-Row banks after their walkers    15.8 to      3.6 to
-                                 33.5 ps      17.6 ps
+``core_clk`` insertion delay     336.1 ps     197.8 ps
+Skew over all sinks              66.5 ps      36.6 ps
+Skew over flops                  34.7 ps      21.2 ps
+Row banks after their walkers    23.1 to      7.9 to
+                                 37.6 ps      20.2 ps
 ===============================  ===========  ===========
 
-Release 1.6 holds 3,246 hold buffers against 3,665 in release 1.5, 374 of
-them on SRAM inputs against 704 (run r31). The SRAM clock step keeps its
+Release 1.6 holds 3,966 hold buffers against 2,890 in release 1.5, 478 of
+them on SRAM inputs against 423 (run r32). The SRAM clock step keeps its
 twelve sizing rounds: forty rounds gave release 1.3 953 fewer hold buffers
 but clocked row banks up to 29.3 ps before their walkers and raised the skew
 to 88.2 ps (run r24).
 
-Release 1.6 was signed off in run r31 with every applicable check passing
-(SIGNOFF PASS, 30 checks), at +37.5 ps of setup and +13.8 ps of hold over
-every corner and mode, 115.88 mW against the limit of 133.3 mW, a static drop
-of 2.02 % on VDD and 1.50 % on VSS, and no SLVT cell, with 78.3 % RVT and
-21.7 % LVT cells. With ``sram_clock_on`` at 1 the block draws 144.1 mW.
+Release 1.6's layout of run r32 passed sign-off in that run with every
+applicable check passing (SIGNOFF PASS, 30 checks), at +28.8 ps of setup
+and +13.1 ps of hold over every corner and mode, 115.71 mW against the
+limit of 133.3 mW, a static drop of 1.50 % on VDD and 1.70 % on VSS, and
+no SLVT cell, with 85.5 % RVT and 14.5 % LVT cells. Its power with
+``sram_clock_on`` at 1 was not reached in r32 (144.1 mW in run r31).
 
 12 Release 1.7: the compact derivative
 ======================================
@@ -964,9 +966,9 @@ columns, the walker strip at release 1.2's area and the other four strips,
 none narrower than the 14.04 um that a row needs for its taps, come to
 171.072 um. On this core the estimate above gives 62.6 %, and the floorplan
 check measured 64.5 % at the first placement (run r27), within the check's
-2 % of the target. On release 1.7's netlist the flow prints 15,364.3 um2 of
-standard cells and an estimate of 62.8 %, and the finished database holds
-66.0 % (run r31).
+2 % of the target. On release 1.7's netlist the flow prints 15,265.3 um2 of
+standard cells and an estimate of 62.6 %, and the finished database holds
+65.6 % (run r32).
 
 The data flow, the macro columns and their orientation are those of section
 7. A column of four 256x64 banks with a 128x64 bank on top (the two value
@@ -1051,25 +1053,26 @@ column near the AHB-Lite register logic.
 
 The derivative closed without an RTL change. The table below gives the flow's
 figures of release 1.7's layout at SS in ``func``, from its first placement
-to its final database in run r31. The placed and tree columns come from
-``make compact-classes`` on a working build whose final DEF equals r31's.
+to its final database in run r32. The placed and tree columns come from
+``make compact-classes`` on a working build whose databases equal r32's.
 
 ============================  ==============  ==============  ==========  ==========
 Figure                        Placed          Tree            Global      Routed
                                                               route       (final)
 ============================  ==============  ==============  ==========  ==========
-Setup WNS                     -46.3 ps        +6.0 ps         +14.8 ps    +29.6 ps
-Failing endpoints             11              0               0           0
-W1                            +137.5 ps       +43.6 ps        +20.1 ps    +41.8 ps
-W2                            +113.8 ps       +20.7 ps        +16.2 ps    +42.6 ps
-Hold buffers                  0               2,165           3,520       3,755
-Within 100 ps of setup limit  0               160             350         235
+Setup WNS                     -31.8 ps        +7.7 ps         +50.5 ps    +68.2 ps
+Failing endpoints             68              0               0           0
+W1                            +124.2 ps       +73.1 ps        +87.4 ps    +97.4 ps
+W2                            +86.4 ps        +7.7 ps         +56.2 ps    +76.1 ps
+Hold buffers                  0               2,018           2,950       3,196
+Within 100 ps of setup limit  0               192             168         123
 ============================  ==============  ==============  ==========  ==========
 
 Global routing left no edge over capacity and detailed routing no marker.
 The hold stage found no hold buffer within 40 ps of the setup limit, and the
-ECO's repair after routing added 235. The closest of the 3,755 left lies
-42.6 ps from the limit, on W2 from walker 2 to row bank 2, so none sits on a
+ECO's repair after routing added 246. The closest of the 3,196 left lies
+71.2 ps from the limit, on the drain's paths from ``col_tready`` and
+``core_rst_n`` to its ``col_tvalid`` register, so none sits on a
 setup-critical segment.
 
 The SRAM clock step of release 1.2 aims at 12 to 24 ps after the reference
@@ -1078,8 +1081,8 @@ registers at SS and at least 8 ps at FF on the tree's estimates. On release
 its walker at both corners, more than release 1.2's layout had shown, and one
 layout clocked it 1.0 ps before its walker at FF (run r28). The derivative
 therefore aims at 16 to 28 ps at SS and at least 15 ps at FF. On the final
-database of run r31 every row bank is clocked after its walker, by 25.8 to
-46.1 ps at SS and by 10.8 to 22.4 ps at FF, bank 7 being the closest at FF.
+database of run r32 every row bank is clocked after its walker, by 20.0 to
+43.8 ps at SS and by 10.6 to 28.0 ps at FF, bank 2 being the closest at FF.
 
 The flow's own timing is pessimistic on setup against sign-off's. On release
 1.4's final database (run r29) it read 2.3 to 11.5 ps worse than sign-off on
