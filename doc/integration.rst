@@ -176,14 +176,14 @@ once and can be written while rows flow. It is cleared by a core reset,
 together with ``enable``, so software that uses it must write ``CONTROL`` =
 0x3 after each core reset, and 0x1 in normal use. The table below gives its
 cost on the reference workload, measured by sign-off's power check on the same
-workload with ``CONTROL`` written 0x3 (run r31). The limit of 120 mW applies
+workload with ``CONTROL`` written 0x3 (run r32). The limit of 120 mW applies
 with the bit at 0.
 
 ======================  ==========  ==============
 ``sram_clock_on``       Power       SRAM macros
 ======================  ==========  ==============
 0 (reset value)         105.08 mW   73.08 mW
-1                       130.67 mW   98.11 mW
+1                       130.34 mW   97.94 mW
 ======================  ==========  ==============
 
 The macro column holds the specification's fixed 51.5 mW. The static drop
@@ -346,7 +346,7 @@ Reset bound (section 4)        1,111 ps                   1,000 ps
 Crossings                      1,111 ps                   1,000 ps
 Timing models                  ``views/``                 ``views/release_1.6``
 Power, func at TT              105.08 mW (r32)            115.71 mW (r32)
-Power with the bit at 1        130.67 mW (r31)            144.10 mW (r31)
+Power with the bit at 1        130.34 mW (r32)            144.10 mW (r31)
 Limit on power                 120.0 mW                   133.3 mW
 =============================  =========================  =========================
 
@@ -425,7 +425,7 @@ Column output pins             east edge above the        east edge from the
                                value column stack         validity bank up
 Timing models                  ``views/``                 ``views/release_1.7``
 Power, func at TT              105.08 mW (r32)            105.31 mW (r31)
-Power with the bit at 1        130.67 mW (r31)            130.64 mW (r31)
+Power with the bit at 1        130.34 mW (r32)            130.64 mW (r31)
 Worst rail drop                1.43 %                     1.27 %
 =============================  =========================  ===============================
 

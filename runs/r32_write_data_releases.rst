@@ -144,8 +144,9 @@ twelve jobs. The sign-off runs of 1.5 and 1.6 passed::
   SIGNOFF PASS r2c: 29 passed; not applicable: frozen, antenna, levels, faults, record
   SIGNOFF PASS r2c_1g: 30 passed; not applicable: antenna, levels, faults, record
 
-The run was stopped at the end of the working session while 1.5's power
-checks ran, before 1.7's sign-off had started, so it gave no verdict of its
+Release 1.5's power checks passed (``base-power: PASS``, 130.34 mW with
+``sram_clock_on`` at 1). The run was stopped at the end of the working
+session, before 1.7's sign-off had started, so it gave no verdict of its
 own and its ``runs/signoff.csv`` was not taken.
 
 5 Figures
@@ -193,9 +194,9 @@ proofs passed in the same run.
 ==============
 
 The whole ``make signoff`` of the three releases did not reach a verdict,
-so none of them is signed off. Not reached in r32: the power checks of 1.5
-and 1.6 (power with ``sram_clock_on`` at 1 and by unit) and the whole
-sign-off and power checks of 1.7. The release bars were not run. The cause of the shift models' extra
+so none of them is signed off. Not reached in r32: the power checks of 1.6
+(power with ``sram_clock_on`` at 1 and by unit) and the whole sign-off and
+power checks of 1.7. The release bars were not run. The cause of the shift models' extra
 hold of ``col_tready`` in 1.6 was not traced. The unit benches in
 ``tests/unit`` other than the skew bench were not run and do not pass on
 this RTL (README). The reset-path probe of section 2 is not committed and

@@ -33,8 +33,9 @@ the three releases out again from the mended RTL in a fresh clone of commit
 the sign-off runs of 1.5 and 1.6 passed (`SIGNOFF PASS r2c: 29 passed`,
 `SIGNOFF PASS r2c_1g: 30 passed`). The run ran its sign-off runs in two
 lanes, 1.5 and then 1.7 beside 1.6, which took over two and a half hours
-each, and it was stopped at the end of the working session while 1.5's
-power checks ran, before 1.7's sign-off had started, so it gave no verdict
+each, and 1.5's power checks passed (`base-power: PASS`). The run was
+stopped at the end of the working session, before 1.7's sign-off had
+started, so it gave no verdict
 of its own. `make signoff` now runs the three sign-off runs one after
 another on every core. The
 open item is one `make signoff` from a clean checkout that signs all three
@@ -72,7 +73,7 @@ sign-off item that run r32 did not finish.
 | Hold buffers                          | about 3,000 (plan)       | 3,966                               | 2,890                               | 3,196                               |
 | Static IR drop, worst rail            | at most 3 %              | 1.70 % (estimate)                   | 1.43 % (estimate)                   | not reached                         |
 | Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.7 mW (estimate)                 | 105.1 mW (estimate)                 | not reached                         |
-| Power with `sram_clock_on` at 1       | stated, not held         | not reached                         | not reached                         | not reached                         |
+| Power with `sram_clock_on` at 1       | stated, not held         | not reached                         | 130.3 mW (estimate)                 | not reached                         |
 | Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                    | PASS (29 checks)                    | not reached                         |
 
 The release bars (`signoff run ... --release`) were not run in r32. The
