@@ -24,8 +24,10 @@ smaller die (section 11). They succeed releases 1.2.1, 1.3 and 1.4, whose
 abstracts and pin orders they keep byte for byte, so each takes the place of
 its predecessor at the top without a change of floorplan or routing, with new
 timing models. Releases 1.0 to 1.4, 1.2.1 included, are withdrawn, because
-they carry three faults that full-layer revision 1.5 mends (*r2c block
-specification*, section 10). Figures of the routed block in this note are
+they carry four faults that full-layer revision 1.5 mends (*r2c block
+specification*, section 10). The layouts of releases 1.5, 1.6 and 1.7 in run
+r31 carry the fourth and are withdrawn too; this note describes those of run
+r32, which are not yet signed off as a set (the README's status). Figures of the routed block in this note are
 those of release 1.5 in run r32 unless a section names another release.
 
 2 Clocks
@@ -371,12 +373,12 @@ database 85.5 % are RVT and 14.5 % LVT, with no SLVT (*r2c hand-off note*,
 section 9).
 
 The block draws 115.71 mW in ``func`` at TT on the reference workload (run
-r32), of which 80.94 mW is in the macros, with ``sram_clock_on`` at 0. With
-the bit at 1, measured as in section 6, the block draws 144.10 mW, 108.86 mW
-of it in the macros. The
-limit of 133.3 mW applies with the bit at 0 only, and the drop was analysed
-with the bit at 0 only. The table below gives the static drop of run r32 and
-what it leaves of the 3 % to the top at 0.7 V.
+r32), of which 80.94 mW is in the macros, with ``sram_clock_on`` at 0. Run
+r32 stopped before the power with the bit at 1. Measured as in section 6 on
+run r31's layout, the block drew 144.10 mW with the bit at 1, 108.86 mW of it
+in the macros. The limit of 133.3 mW applies with the bit at 0 only, and the
+drop was analysed with the bit at 0 only. The table below gives the static
+drop of run r32 and what it leaves of the 3 % to the top at 0.7 V.
 
 =====  ===============  ===============
 Rail   Block (run r32)  Left to the top
@@ -426,21 +428,22 @@ Column output pins             east edge above the        east edge from the
 Timing models                  ``views/``                 ``views/release_1.7``
 Power, func at TT              105.08 mW (r32)            105.31 mW (r31)
 Power with the bit at 1        130.34 mW (r32)            130.64 mW (r31)
-Worst rail drop                1.43 %                     1.27 %
+Worst rail drop                1.43 % (r32)               1.27 % (r31)
 =============================  =========================  ===============================
 
-The table below gives the arrival of ``core_clk`` in run r31, measured as
-in section 2, with the mean at the ``core_clk`` port registers from
-sign-off's clock check, at which the DMA and filter engines must clock
-their stream registers.
+The table below gives the arrival of ``core_clk`` in run r32, measured as
+in section 2. The DMA and filter engines must clock their stream registers
+at the mean at the ``core_clk`` port registers from sign-off's clock check.
+Run r32 stopped before that check on release 1.7, so the means are those of
+run r31's layout.
 
 ======  ======================  ==========================  =============================
 Corner  Flops (ps)              SRAM clock pins (ps,        Mean at the port registers
-                                estimate)                   (ps)
+                                estimate)                   (ps, run r31)
 ======  ======================  ==========================  =============================
-SS      260.9 to 288.9          275.0 to 320.1              268.6
+SS      267.3 to 301.8          299.0 to 321.4              268.6
 TT      not reported            not reported                203.2
-FF      160.0 to 180.6          166.6 to 191.2              167.4
+FF      160.5 to 192.6          176.0 to 196.9              167.4
 ======  ======================  ==========================  =============================
 
 The insertion delay of ``core_clk`` is 321.4 ps at SS and 196.9 ps at FF,
@@ -448,8 +451,9 @@ with 54.2 ps and 36.4 ps of skew over all sinks. Of the cells of the final
 database 89.4 % are RVT and 10.6 % LVT, with no SLVT (*r2c hand-off note*,
 section 10).
 
-The static drop of run r31 is 1.27 % on VSS and 1.26 % on VDD, which
-leaves 1.73 % (12.1 mV at 0.7 V) of the 3 % to the top on the worse rail.
+Run r32 stopped before the drop analysis of release 1.7. On run r31's layout
+the static drop was 1.27 % on VSS and 1.26 % on VDD, which left 1.73 %
+(12.1 mV at 0.7 V) of the 3 % to the top on the worse rail.
 The drop was analysed with ``sram_clock_on`` at 0 only. The limit of
 120.0 mW applies with the bit at 0.
 

@@ -639,11 +639,14 @@ the same RTL: release 1.5 at 900 MHz in release 1.2's outline (this section),
 release 1.6 at 1 GHz in the same outline (section 11) and release 1.7 at
 900 MHz in a smaller die (section 12). They succeed releases 1.2.1, 1.3 and
 1.4. Releases 1.0 to 1.4, 1.2.1 included, are withdrawn, because they carry
-three faults that revision 1.5 mends: closes of one lane in consecutive
+four faults that revision 1.5 mends: closes of one lane in consecutive
 cycles could overwrite a bank just closed (section 3.5), a row could open a
-group before an accepted configuration write had acted (section 3.5), and a
+group before an accepted configuration write had acted (section 3.5), a
 reset at the launch or decode edge could raise the request or acknowledge
-over a partly loaded transfer or answer (section 2).
+over a partly loaded transfer or answer, and a write took its data from
+``ahb_hwdata`` in the edge that raised the request, so an AHB reset could
+write the bus manager's reset data (section 2). The layouts of run r31 mend
+the first three only and are withdrawn; those of run r32 mend all four.
 
 Once a release is handed off, its base layers are taken as fixed, and a
 later change of its function is made in the metal layers only, from the
