@@ -53,7 +53,7 @@ COMPACT_EXPECT_FAIL = expect_fail() { \
   fi; \
 }
 
-.PHONY: compact-views compact-views-update compact-pin-order compact-check-input compact-final-checks compact-power \
+.PHONY: compact-reset-paths compact-reset-paths-bad compact-views compact-views-update compact-pin-order compact-check-input compact-final-checks compact-power \
   compact-clock-report compact-slvt-count compact-utilization compact-hold-buffers compact-hold-classes \
   compact-floorplan-check compact-spares-check compact-scan-flush compact-scan-capture compact-sram-clocks \
   compact-revision compact-xcheck compact-views-check compact-structure-checks-bad compact-gate-checks-bad \
@@ -138,9 +138,10 @@ compact-pin-order:
 # that ends without one fails here.
 COMPACT_FINAL_CHECKS := compact-clock-report compact-slvt-count compact-utilization compact-hold-buffers \
   compact-hold-classes compact-floorplan-check compact-spares-check compact-scan-flush compact-scan-capture \
-  compact-sram-clocks compact-revision compact-xcheck compact-pin-order compact-views-check \
+  compact-sram-clocks compact-revision compact-xcheck compact-reset-paths compact-pin-order compact-views-check \
   compact-floorplan-check-bad compact-structure-checks-bad compact-gate-checks-bad compact-views-check-bad \
-  compact-pin-order-bad
+  compact-pin-order-bad \
+  compact-reset-paths-bad
 
 compact-final-checks:
 	@$(MAKE) --no-print-directory compact-check-input || { echo "compact-final-checks: FAIL no copy of the derivative's layout"; exit 1; }
@@ -293,6 +294,25 @@ compact-floorplan-check-bad:
 	  "FAIL core 2.160 2.160 191.808 287.280, frozen outline 2.160 2.160 173.232 259.200" \
 	  ", target 64.0%"; \
 	echo "compact-floorplan-check-bad: $$([ $$status = 0 ] && echo PASS every bad input failed its check || echo FAIL)"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Reset assertion through the synchronizer clears, and its bad input
+#------------------------------------------------------------------------------
+compact-reset-paths:
+	@status=0; $(MAKE) --no-print-directory -s reset-paths RESET_PATHS_ODB=$(COMPACT_INPUT)/6_final.odb \
+	  RESET_PATHS_SDC=$(COMPACT_SDC_STEM)_func.sdc RESET_PATHS_REPORT=$(COMPACT_CHECKS)/reset_paths/reset_paths.txt || status=1; \
+	echo "compact-reset-paths: $(compact_verdict) SS func on extracted wires, clear arcs followed"; exit $$status
+
+# A slow hclk reset tree: 40 buffers after the hresetn synchronizer
+compact-reset-paths-bad:
+	@status=0; $(COMPACT_EXPECT_FAIL); \
+	$(MAKE) --no-print-directory -s reset-paths RESET_PATHS_ODB=$(COMPACT_INPUT)/6_final.odb \
+	  RESET_PATHS_SDC=$(COMPACT_SDC_STEM)_func.sdc RESET_PATHS_REPORT=$(COMPACT_CHECKS)/reset_paths_bad/reset_paths.txt \
+	  RESET_PATHS_CASE=tests/cases/reset_paths_bad.tcl > /dev/null 2>&1; \
+	expect_fail reset_paths_bad $(COMPACT_CHECKS)/reset_paths_bad/reset_paths.log \
+	  "reset_paths: FAIL" "hresetn: u_ahb.request_q" "over the set_max_delay"; \
+	echo "compact-reset-paths-bad: $$([ $$status = 0 ] && echo PASS the bad input failed its check || echo FAIL)"; \
 	exit $$status
 
 #------------------------------------------------------------------------------

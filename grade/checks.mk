@@ -45,7 +45,7 @@ GRADE_EXPECT_FAIL = expect_fail() { \
   fi; \
 }
 
-.PHONY: grade-views grade-views-update grade-pin-order grade-check-input grade-final-checks grade-power \
+.PHONY: grade-reset-paths grade-reset-paths-bad grade-views grade-views-update grade-pin-order grade-check-input grade-final-checks grade-power \
   grade-clock-report grade-slvt-count grade-utilization grade-hold-buffers grade-hold-classes \
   grade-floorplan-check grade-spares-check grade-scan-flush grade-scan-capture grade-sram-clocks \
   grade-revision grade-xcheck grade-views-check grade-structure-checks-bad grade-gate-checks-bad \
@@ -111,8 +111,9 @@ grade-check-input:
 # that ends without one fails here.
 GRADE_FINAL_CHECKS := grade-clock-report grade-slvt-count grade-utilization grade-hold-buffers grade-hold-classes \
   grade-floorplan-check grade-spares-check grade-scan-flush grade-scan-capture grade-sram-clocks grade-revision \
-  grade-xcheck grade-pin-order grade-views-check grade-structure-checks-bad grade-gate-checks-bad \
-  grade-views-check-bad grade-pin-order-bad
+  grade-xcheck grade-reset-paths grade-pin-order grade-views-check grade-structure-checks-bad grade-gate-checks-bad \
+  grade-views-check-bad grade-pin-order-bad \
+  grade-reset-paths-bad
 
 grade-final-checks:
 	@$(MAKE) --no-print-directory grade-check-input || { echo "grade-final-checks: FAIL no copy of the grade's layout"; exit 1; }
@@ -241,6 +242,25 @@ grade-pin-order-bad:
 	  GRADE_PIN_ORDER_DIFF=$$bad/pin_order.diff > $$bad/check.log 2>&1; \
 	expect_fail "swapped ports" $$bad/check.log "grade-pin-order: FAIL" ",row_tvalid,input" ",row_tready,output"; \
 	echo "grade-pin-order-bad: $$([ $$status = 0 ] && echo PASS the check failed on the bad input || echo FAIL)"; \
+	exit $$status
+
+#------------------------------------------------------------------------------
+# Reset assertion through the synchronizer clears, and its bad input
+#------------------------------------------------------------------------------
+grade-reset-paths:
+	@status=0; $(MAKE) --no-print-directory -s reset-paths RESET_PATHS_ODB=$(GRADE_INPUT)/6_final.odb \
+	  RESET_PATHS_SDC=$(GRADE_SDC_STEM)_func.sdc RESET_PATHS_REPORT=$(GRADE_CHECKS)/reset_paths/reset_paths.txt || status=1; \
+	echo "grade-reset-paths: $(grade_verdict) SS func on extracted wires, clear arcs followed"; exit $$status
+
+# A slow hclk reset tree: 40 buffers after the hresetn synchronizer
+grade-reset-paths-bad:
+	@status=0; $(GRADE_EXPECT_FAIL); \
+	$(MAKE) --no-print-directory -s reset-paths RESET_PATHS_ODB=$(GRADE_INPUT)/6_final.odb \
+	  RESET_PATHS_SDC=$(GRADE_SDC_STEM)_func.sdc RESET_PATHS_REPORT=$(GRADE_CHECKS)/reset_paths_bad/reset_paths.txt \
+	  RESET_PATHS_CASE=tests/cases/reset_paths_bad.tcl > /dev/null 2>&1; \
+	expect_fail reset_paths_bad $(GRADE_CHECKS)/reset_paths_bad/reset_paths.log \
+	  "reset_paths: FAIL" "hresetn: u_ahb.request_q" "over the set_max_delay"; \
+	echo "grade-reset-paths-bad: $$([ $$status = 0 ] && echo PASS the bad input failed its check || echo FAIL)"; \
 	exit $$status
 
 #------------------------------------------------------------------------------

@@ -38,7 +38,7 @@ BASE_EXPECT_FAIL = expect_fail() { \
   fi; \
 }
 
-.PHONY: base-check-input base-final-checks base-power base-clock-report base-slvt-count base-utilization \
+.PHONY: base-reset-paths base-reset-paths-bad base-check-input base-final-checks base-power base-clock-report base-slvt-count base-utilization \
   base-hold-buffers base-routed-timing base-floorplan-check base-spares-check base-scan-flush base-scan-capture \
   base-sram-clocks base-revision base-xcheck base-pin-order base-views-check base-spares-check-bad \
   base-structure-checks-bad base-gate-checks-bad base-views-check-bad base-pin-order-bad
@@ -70,8 +70,9 @@ base-check-input:
 # ends without one fails here.
 BASE_FINAL_CHECKS := base-clock-report base-slvt-count base-utilization base-hold-buffers base-routed-timing \
   base-floorplan-check base-spares-check base-scan-flush base-scan-capture base-sram-clocks base-revision \
-  base-xcheck base-pin-order base-views-check base-spares-check-bad base-structure-checks-bad \
-  base-gate-checks-bad base-views-check-bad base-pin-order-bad
+  base-xcheck base-reset-paths base-pin-order base-views-check base-spares-check-bad base-structure-checks-bad \
+  base-gate-checks-bad base-views-check-bad base-pin-order-bad \
+  base-reset-paths-bad
 
 base-final-checks:
 	@$(MAKE) --no-print-directory base-check-input || { echo "base-final-checks: FAIL no copy of release 1.5's layout"; exit 1; }
@@ -184,6 +185,25 @@ base-xcheck:
 	$(CHECK_PIN) python3 scripts/xcheck.py --simulate $(SIMULATE) --work $(BASE_CHECKS)/xcheck_final \
 	  --netlist $(BASE_INPUT)/r2c.v || status=1; \
 	echo "base-xcheck: $(base_verdict) RTL, synthesized and final netlist"; exit $$status
+
+#------------------------------------------------------------------------------
+# Reset assertion through the synchronizer clears, and its bad input
+#------------------------------------------------------------------------------
+base-reset-paths:
+	@status=0; $(MAKE) --no-print-directory -s reset-paths RESET_PATHS_ODB=$(BASE_INPUT)/6_final.odb \
+	  RESET_PATHS_SDC=constraints/r2c_func.sdc RESET_PATHS_REPORT=$(BASE_CHECKS)/reset_paths/reset_paths.txt || status=1; \
+	echo "base-reset-paths: $(base_verdict) SS func on extracted wires, clear arcs followed"; exit $$status
+
+# A slow hclk reset tree: 40 buffers after the hresetn synchronizer
+base-reset-paths-bad:
+	@status=0; $(BASE_EXPECT_FAIL); \
+	$(MAKE) --no-print-directory -s reset-paths RESET_PATHS_ODB=$(BASE_INPUT)/6_final.odb \
+	  RESET_PATHS_SDC=constraints/r2c_func.sdc RESET_PATHS_REPORT=$(BASE_CHECKS)/reset_paths_bad/reset_paths.txt \
+	  RESET_PATHS_CASE=tests/cases/reset_paths_bad.tcl > /dev/null 2>&1; \
+	expect_fail reset_paths_bad $(BASE_CHECKS)/reset_paths_bad/reset_paths.log \
+	  "reset_paths: FAIL" "hresetn: u_ahb.request_q" "over the set_max_delay"; \
+	echo "base-reset-paths-bad: $$([ $$status = 0 ] && echo PASS the bad input failed its check || echo FAIL)"; \
+	exit $$status
 
 #------------------------------------------------------------------------------
 # Pin order and abstract of release 1.2

@@ -9,7 +9,7 @@ CHECK_PIN   := taskset -c $(CHECK_CPUS)
 SIMULATE    ?= $(R2C_ROOT)/tools/simulate.sh
 export R2C_SIM_THREADS := 4
 
-.PHONY: own-checks scan-flush xcheck checks-bad-inputs
+.PHONY: own-checks scan-flush xcheck checks-bad-inputs reset-paths
 
 own-checks:
 	@scan=PASS; x=PASS; \
@@ -75,6 +75,22 @@ xcheck:
 	verdict=$$([ $$rtl$$netlist$$start = PASSPASSPASS ] && echo PASS || echo FAIL); \
 	echo "xcheck: $$verdict RTL $$rtl, synthesized netlist $$netlist, RTL from BUS_WAIT $$start"; \
 	[ $$verdict = PASS ]
+
+#------------------------------------------------------------------------------
+# Reset assertion through the synchronizer clears, SS on extracted wires
+#------------------------------------------------------------------------------
+RESET_PATHS_ODB    ?= $(RESULTS)/6_final.odb
+RESET_PATHS_SDC    ?= constraints/r2c_func.sdc
+RESET_PATHS_REPORT ?= $(CHECKS)/reset_paths.txt
+RESET_PATHS_CASE   ?=
+
+reset-paths: $(LIBRARY_LISTS)
+	@mkdir -p $(dir $(RESET_PATHS_REPORT))
+	@R2C_ODB=$(RESET_PATHS_ODB) R2C_SDC=$(RESET_PATHS_SDC) R2C_REPORT=$(RESET_PATHS_REPORT) \
+	  $(if $(RESET_PATHS_CASE),R2C_CASE=$(RESET_PATHS_CASE)) \
+	  R2C_LIBS="$$($(MAKE) -s -f $(LIBRARY_LISTS) -f flow/lists.mk slow-libs)" \
+	  $(CHECK_PIN) $(PNR_EXE) $(PNR_FLAGS) scripts/reset_paths.tcl > $(RESET_PATHS_REPORT:.txt=.log) 2>&1; \
+	status=$$?; grep "^reset_paths:" $(RESET_PATHS_REPORT:.txt=.log) || status=1; exit $$status
 
 #------------------------------------------------------------------------------
 # Bad inputs, each of which must fail its check
