@@ -120,7 +120,9 @@ set_input_delay  {*}$ahb_reference  -min 0 [get_ports hresetn]
 # The resets assert asynchronously and are released through two-stage
 # synchronizers; core_rst_n also forces row_tready and col_tvalid low through
 # gates, so it reaches those ports too.
-# Bound the whole assertion path to one core_clk period, not a clock edge.
+# Bound the assertion to one core_clk period, not a clock edge. The timer
+# ends it at the synchronizers' clear pins; the own reset-paths check follows
+# the clear arcs to every register (specification, section 2).
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}]
 # No hold or removal check on an asynchronous assertion.
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]

@@ -111,9 +111,13 @@ within the transition and capacitance limits that the models give.
 released inside the block through a two-stage synchronizer of its own domain.
 Each must be held low for at least 8 ``hclk`` cycles and 16 ``core_clk``
 cycles, with both clocks running, so that the other domain sees it. The
-assertion path from either port is bounded inside the block by a maximum
-delay of one ``core_clk`` period (1111 ps) that ignores clock latency, with no
-hold or removal check.
+assertion is bounded inside the block by a maximum delay of one ``core_clk``
+period (1111 ps, 1000 ps in release 1.6) that ignores clock latency, with no
+hold or removal check. Sign-off times that bound up to the synchronizers'
+clear pins and the gates of ``row_tready`` and ``col_tvalid``. Past the clear,
+the own check ``reset-paths`` holds every hclk register to the same bound and
+every core register to two ``core_clk`` periods (*r2c block specification*,
+section 2).
 
 The table below gives what a reset of one domain alone does at the ports. The
 values while each reset is low and the behaviour after its release are given

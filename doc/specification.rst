@@ -100,11 +100,10 @@ that the other is about to sample. A read's request rises at the edge that
 loads the transfer, since its address and control come from the address
 phase registers. A write's request rises one hclk edge later, because
 ``ahb_hwdata`` is taken from the port at that edge, and a manager in reset
-may change it as soon as ``hresetn`` falls. The ``set_max_delay`` of one
-core_clk period on the reset ports, less than one hclk cycle, bounds the
-path from ``hresetn`` through the synchronizer's clear to the input of every
-hclk register, so a fall before the data edge clears the request before it
-can rise. The registers cross as qualified data under
+may change it as soon as ``hresetn`` falls. A fall before the data edge
+must therefore reach the input of every hclk register within one hclk cycle,
+less setup, so that it clears the request before it can rise. The registers
+cross as qualified data under
 ``set_max_delay`` of one core_clk period. A
 synchronized copy of the core reset tells the hclk side to answer ERROR while
 the core is in reset.
@@ -112,6 +111,21 @@ the core is in reset.
 The minimum reset length (8 hclk and 16 core_clk cycles) covers the two
 synchronizer stages of the own domain, the two stages of the status copy in
 the other domain, and the return of any handshake to zero.
+
+The reset ports carry a ``set_max_delay`` of one core_clk period that ignores
+clock latency. The timer ends a path at a register's clear pin unless it is
+told to follow the clear arc, so sign-off holds this bound only up to the
+synchronizers' clear pins, the test bypass and the gates of ``row_tready``
+and ``col_tvalid``. The own check ``reset-paths`` in the final checks of
+every release follows the clear arcs at SS in ``func`` on extracted wires. It
+holds every input that ``hresetn`` reaches to the same ``set_max_delay``,
+which lies inside one hclk cycle, and every input that ``core_rst_n`` reaches
+past its synchronizer to two core_clk periods from the port. The core needs
+no tighter bound. A core register that takes the reset one edge later may
+take one more beat or step first, which the reset then clears, because the
+raw ``core_rst_n`` already holds ``row_tready`` and ``col_tvalid`` low, and
+the descriptors, which the reset keeps, are written only from registers that
+it does not change.
 
 3 Units
 =======

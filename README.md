@@ -237,16 +237,14 @@ Open, and listed here rather than in sign-off:
   RTL.
 - The skew bench's bus-reset writes model the manager's write data going to
   0 20 ps after `hresetn` falls and the unit's hclk flops seeing the reset
-  100 ps after the fall, all at once. The mend rests on the asserted reset
-  reaching the input of every hclk register within the reset ports'
-  `set_max_delay` of one core_clk period (specification, section 2). The
-  timer follows that path through the synchronizer's clear only with its
-  preset and clear arcs enabled, which are off by default, so sign-off's
-  timing may end it at the synchronizer. A probe in the timer with the arcs
-  on, on each release's r32 database at SS with the func constraints, not
-  committed, gave at most 551.6 ps from `hresetn` to an hclk register
-  (`request_q` 467.3 ps) in 1.5, 426.8 ps (369.3 ps) in 1.6 and 514.7 ps
-  (452.7 ps) in 1.7, all within the bound.
+  100 ps after the fall, all at once. How far apart the flops see it in a
+  layout is bounded by the own check `reset-paths` (specification,
+  section 2), not simulated.
+- `reset-paths` bounds the core reset past its synchronizer by two
+  `core_clk` periods, not one, on the reasoning of the specification,
+  section 2, which no bench tests. Against one period, as the port's
+  `set_max_delay` reads when the clear arcs are followed, 1.6 lacks
+  92.6 ps and 1.7 15.2 ps at SS on the r32 layouts (1.5 +0.1 ps).
 - The hold stage (`grade/hold_moves.tcl`) only considers hold buffers of
   the `BUF` kind, so a delay cell (`HB*`) on a setup-critical segment would
   stay. In 1.6 the closest to the setup limit is `hold18031` (BUF, +29.1
