@@ -133,7 +133,8 @@ close $channel
 foreach line $lines {
   puts "reset_paths: $line"
 }
-foreach fault [lrange $faults 0 19] {
+# hresetn's few dozen faults come first, so all of them are printed.
+foreach fault [lrange $faults 0 99] {
   puts "reset_paths: fault: $fault"
 }
 if {[llength $faults] > 0} {

@@ -3,15 +3,18 @@
 #==============================================================================
 # Sourced by scripts/reset_paths.tcl through R2C_CASE, on a good final
 # database. A chain of 40 buffers after the hresetn synchronizer's output
-# delays the reset to every hclk register by some 600 ps at SS, past the
+# delays the reset to every hclk register by about 1 ns at SS, past the
 # bound, while the path to the clear pin stays as it was.
 
 set block  [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
+# The tie cells of the flop's unused pins share its name, so the register
+# is picked by its master.
 set sync ""
 foreach inst [$block getInsts] {
-  if {[string match {u_ahb_reset.stage2_q*} [string map {\\ ""} [$inst getName]]]} {
+  if {[string match {u_ahb_reset.stage2_q*} [string map {\\ ""} [$inst getName]]]
+      && [string match DFF* [[$inst getMaster] getName]]} {
     set sync $inst
   }
 }
