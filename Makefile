@@ -346,15 +346,17 @@ release-checks:
 	$(MAKE) --no-print-directory base-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of the releases one after another on every core. A lane is a
-# comma-separated list of releases run in turn on its cores, and lanes run
-# side by side. Three runs side by side with five jobs each ran out of
-# memory in the router's check, and two lanes with six jobs each took over
-# two hours a release, against about an hour alone with twelve jobs (runs
-# r31 and r32). The power checks of each release follow its sign-off run on
-# the same cores, as those of 1.5 and 1.6 read that run's activity.
-SIGNOFF_JOBS  ?= 12
-SIGNOFF_LANES ?= 1.5:r2c:base,1.6:r2c_1g:grade,1.7:r2c_compact:compact@0-14
+# Sign-off of the releases side by side. A lane is a comma-separated list
+# of releases run in turn on its cores, and lanes run side by side. Alone
+# with twelve jobs a sign-off run kept only 4 to 12 cores busy and took
+# over an hour, so one after another the three did not end within a working
+# session (run r33). Three runs with five jobs each once ran out of memory
+# in the router's check (run r32), so each lane has four jobs and five
+# cores, and the release run needs the machine to itself. The power checks
+# of each release follow its sign-off run on the same cores, as those of
+# 1.5 and 1.6 read that run's activity.
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_LANES ?= 1.5:r2c:base@0-4 1.6:r2c_1g:grade@5-9 1.7:r2c_compact:compact@10-14
 
 release-signoff:
 	@status=0; runs=""; \
