@@ -349,8 +349,8 @@ release-checks:
 # Sign-off of the releases side by side. A lane is a comma-separated list
 # of releases run in turn on its cores, and lanes run side by side. Alone
 # with twelve jobs a sign-off run kept only 4 to 12 cores busy and took
-# over an hour, so one after another the three did not end within a working
-# session (run r33). Three runs with five jobs each once ran out of memory
+# over an hour, so one after another the three would not end within a
+# working session (run r33). Three runs with five jobs each once ran out of memory
 # in the router's check (run r32), so each lane has four jobs and five
 # cores, and the release run needs the machine to itself. The power checks
 # of each release follow its sign-off run on the same cores, as those of
