@@ -27,25 +27,25 @@ run r31 take a write's data from the AHB port in the edge that raises the
 request, so an AHB reset can write the manager's reset data into
 `CONTROL` or a descriptor (section Releases). They are withdrawn, and so
 are releases 1.0 to 1.4. Run r32 (`runs/r32_write_data_releases.rst`) laid
-the three releases out again from the mended RTL in a fresh clone of commit
-58f16e1, with `make signoff SIGNOFF_FLAGS=--record`, and their views are in
-`views/`. Every own check of the three releases passed in that run, and
-the sign-off runs of 1.5 and 1.6 passed (`SIGNOFF PASS r2c: 29 passed`,
-`SIGNOFF PASS r2c_1g: 30 passed`). The run ran its sign-off runs in two
-lanes, 1.5 and then 1.7 beside 1.6, which took over two and a half hours
-each, and 1.5's power checks passed (`base-power: PASS`). The run was
-stopped at the end of the working session, before 1.7's sign-off had
-started, so it gave no verdict
-of its own. `make signoff` now runs the three sign-off runs one after
-another on every core. The
-open item is one `make signoff` from a clean checkout that signs all three
-off. Nothing else is open in sign-off, so neither `signoff/pending` nor
-`tb/pending` exists.
+the three releases out again from the mended RTL, and their views are in
+`views/`. In r32 every own check of the three releases passed, and the
+sign-off runs of 1.5 and 1.6 passed (`SIGNOFF PASS r2c: 29 passed`,
+`SIGNOFF PASS r2c_1g: 30 passed`). The third release run of r33
+(`runs/r33_reset_bound_release_run.rst`), `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 9dcc475, built the same
+three final DEFs and passed every own check of the three releases, among
+them the new check of the reset assertion through the synchronizer clears
+(`reset-paths`, specification, section 2). Its three sign-off runs, side by
+side, had not ended when the working session did, so it gave no verdict.
+The open item is one `make signoff` from a clean checkout that signs all
+three off, which takes more than three hours after its layouts. Nothing
+else is open in sign-off, so neither `signoff/pending` nor `tb/pending`
+exists.
 
 ## Targets and results
 
 Each figure names the run that made it: r32 for every release unless
-another run is named beside it. Runs r03 to r32 are recorded in `runs/`
+another run is named beside it. Runs r03 to r33 are recorded in `runs/`
 (table in `runs/README.rst`). The limits are 1.6's where they differ
 (1.5's in brackets, 1.7's in braces). "Not reached" marks a figure of a
 sign-off item that run r32 did not finish.
@@ -268,10 +268,12 @@ Open, and listed here rather than in sign-off:
   SRAMs to keep a smaller reserve there, took capacity away instead (228
   edges over, run r27) and was not used.
 - CI does not reach the requirements' 20 minutes. A clean clone of
-  9c9bf0b with an empty HOME passed 10 of 10 steps in 2,746 s on cores 0
-  to 14 at the lowest priority, beside the layouts and sign-off runs of
-  r32, so that time holds their load; its longest lane is the testbench
-  with coverage and mutants (2,742 s on ten cores). Before, on eight cores
+  a98a582 with an empty HOME passed 10 of 10 steps in 2,726 s on cores 0
+  to 14 at the lowest priority, beside the layouts and the first sign-off
+  run of r33, so that time holds their load; its longest lane is the
+  testbench with coverage and mutants (2,721 s on ten cores). The later
+  commits change only the reset-path check and the release sign-off,
+  which CI does not run. Before, on eight cores
   alone, a clean clone of 8ecc61e passed in 848 s, and on four cores one of
   fd9090f in 27.2 minutes.
   Checks that left CI and the targets that still run them: the flow to
