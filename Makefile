@@ -346,32 +346,26 @@ release-checks:
 	$(MAKE) --no-print-directory base-final-checks $(RELEASE_CHECK_VARS) > $(RELEASE_LOGS)/checks_1.5.txt 2>&1 || status=1; \
 	exit $$status
 
-# Sign-off of the releases side by side. A lane is a comma-separated list
-# of releases run in turn on its cores, and lanes run side by side. Alone
-# with twelve jobs a sign-off run kept only 4 to 12 cores busy and took
-# over an hour, so one after another the three would not end within a
-# working session (run r33). Three runs with five jobs each once ran out of memory
-# in the router's check (run r32), so each lane has four jobs and five
-# cores, and the release run needs the machine to itself. The power checks
-# of each release follow its sign-off run on the same cores, as those of
-# 1.5 and 1.6 read that run's activity.
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_LANES ?= 1.5:r2c:base@0-4 1.6:r2c_1g:grade@5-9 1.7:r2c_compact:compact@10-14
+# Sign-off of the releases one after another, each run with SIGNOFF_JOBS
+# jobs on SIGNOFF_CPUS. Three runs side by side ran out of memory in run r34
+# and two of them were killed: each run's own process holds up to 8.9 GB,
+# and in its timing checks each job holds about 2.6 GB more. The power
+# checks of a release read its sign-off run's activity, so they start when
+# that run ends, on POWER_CPUS beside the next run.
+SIGNOFF_JOBS  ?= 11
+SIGNOFF_CPUS  ?= 0-10
+POWER_CPUS    ?= 11-14
+SIGNOFF_ORDER ?= 1.7:r2c_compact:compact 1.6:r2c_1g:grade 1.5:r2c:base
 
 release-signoff:
-	@status=0; runs=""; \
-	for lane in $(SIGNOFF_LANES); do \
-	  cpus=$${lane#*@}; \
-	  { verdict=0; \
-	    for release in $$(echo $${lane%@*} | tr , ' '); do \
-	      name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
-	      taskset -c $$cpus signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	        > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || verdict=1; \
-	      $(MAKE) --no-print-directory $$kind-power CPUS=$$cpus THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 || verdict=1; \
-	    done; \
-	    exit $$verdict; } & runs="$$runs $$!"; \
+	@status=0; powers=""; \
+	for release in $(SIGNOFF_ORDER); do \
+	  name=$${release%%:*}; rest=$${release#*:}; config=$${rest%%:*}; kind=$${rest#*:}; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    > $(RELEASE_LOGS)/signoff_$$name.txt 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory $$kind-power CPUS=$(POWER_CPUS) THREADS=4 > $(RELEASE_LOGS)/power_$$name.txt 2>&1 & powers="$$powers $$!"; \
 	done; \
-	for run in $$runs; do wait $$run || status=1; done; \
+	for run in $$powers; do wait $$run || status=1; done; \
 	exit $$status
 
 signoff:
