@@ -348,10 +348,10 @@ release-checks:
 
 # Sign-off of the releases one after another, each run with SIGNOFF_JOBS
 # jobs on SIGNOFF_CPUS. Three runs side by side ran out of memory in run r34
-# and two of them were killed: each run's own process holds up to 8.9 GB,
-# and in its timing checks each job holds about 2.6 GB more. The power
-# checks of a release read its sign-off run's activity, so they start when
-# that run ends, on POWER_CPUS beside the next run.
+# and two of them were killed: each run's own process holds 9 to 11 GB, a
+# job of its timing checks about 2.7 GB and one of its routing check up to
+# 8 GB. The power checks of a release read its sign-off run's activity, so
+# they start when that run ends, on POWER_CPUS beside the next run.
 SIGNOFF_JOBS  ?= 11
 SIGNOFF_CPUS  ?= 0-10
 POWER_CPUS    ?= 11-14
