@@ -293,9 +293,8 @@ All            101,687  58.37
 =============  =======  =====
 
 Of the 2.48 mW of leakage, 2.45 mW is in the SRAMs, 0.020 mW in LVT cells
-and 0.012 mW in RVT cells. Run r32 stopped before the power with
-``sram_clock_on`` at 1. On run r31's layout the block drew 144.10 mW with the
-bit at 1 on the same workload, 108.86 mW of it in the macros.
+and 0.012 mW in RVT cells. With ``sram_clock_on`` at 1 the block drew
+143.79 mW on the same workload, 108.62 mW of it in the macros (run r34).
 
 10 Release 1.7
 ==============
@@ -305,9 +304,10 @@ out anew in a die of 45,840 um2 with release 1.2's ports and pin order along
 each edge (specification, section 12). It succeeds release 1.4 with the same
 die, pins and abstract. Its final database is that of run r32 (final DEF
 sha256 e8218385...1094). The figures below come from r32's own checks,
-except the power figures, which are r31's. In run r32 every own check of
-``make compact-final-checks`` passed, each bad input failing its check. Its
-sign-off was not reached in run r32, which was stopped before it started.
+except the power figures, which are run r34's. In runs r32 and r34 every
+own check of ``make compact-final-checks`` passed, each bad input failing
+its check. Its one whole sign-off run, on run r34's build apart from ``make
+signoff``, passed every check but the record (30 checks).
 
 The table below gives the Vt mix of the final database against release
 1.5's, counted over every cell but fill, tap and macros. The limit on SLVT
@@ -348,29 +348,27 @@ Each row-buffer bank is clocked after the mean of its walker's registers, by
 release 1.7 aims at 16 to 28 ps after the reference registers at SS and at
 least 15 ps at FF on the tree's estimates (specification, section 12.4).
 
-Run r32 stopped before the power checks of release 1.7, so the power figures
-below are those of run r31's layout. The block drew 105.31 mW in ``func`` at
-TT on the reference workload in run r31, against the limit of 120.0 mW. Of
-it, 51.5 mW is the specification's fixed macro power, 21.66 mW the SRAMs'
-Liberty power and 32.15 mW the logic cells (release 1.5 in run r31: 51.5,
-21.66 and 32.19 mW). The figure rests on the SRAMs' typical-only Liberty and
-is an estimate. The table below gives the power breakdown of r31 by class,
-without the fixed macro power.
+The block drew 104.40 mW in ``func`` at TT on the reference workload in run
+r34, against the limit of 120.0 mW. Of it, 51.5 mW is the specification's
+fixed macro power, 21.58 mW the SRAMs' Liberty power and 31.32 mW the logic
+cells (release 1.5: 51.5, 21.58 and 32.00 mW). The figure rests on the SRAMs'
+typical-only Liberty and is an estimate. The table below gives the power
+breakdown of r34 by class, without the fixed macro power.
 
 =============  =======  =====
 Class          Cells    mW
 =============  =======  =====
-SRAMs          19       21.66
-Flops          22,265   15.46
-Clock tree     1,258    7.41
-Hold buffers   3,755    0.63
-Combinational  75,621   8.65
-All            102,918  53.81
+SRAMs          19       21.58
+Flops          22,266   15.41
+Clock tree     1,011    6.81
+Hold buffers   3,196    0.52
+Combinational  74,742   8.58
+All            101,234  52.90
 =============  =======  =====
 
-Of the 2.47 mW of leakage in run r31, 2.45 mW is in the SRAMs, 0.011 mW in
-the 5,826 LVT cells of that layout and 0.014 mW in its RVT cells. ``make
-power-breakdown`` gives the LVT cells and their leakage by unit: most were in
-the column buffer (2,535 cells, 3.2 uW), the column builder (993, 2.1 uW) and
-the ingest (709, 2.5 uW). With ``sram_clock_on`` at 1 the block drew
-130.64 mW on the same workload, 98.12 mW of it in the macros (run r31).
+Of the 2.48 mW of leakage, 2.45 mW is in the SRAMs, 0.016 mW in the 10,770
+LVT cells and 0.013 mW in the RVT cells. ``make power-breakdown`` gives the
+LVT cells and their leakage by unit: most are in the column buffer (5,126
+cells, 5.7 uW), the column builder (2,017, 3.6 uW) and the ingest (907,
+2.5 uW). With ``sram_clock_on`` at 1 the block drew 129.61 mW on the same
+workload, 97.94 mW of it in the macros (run r34).

@@ -352,7 +352,7 @@ Reset bound (section 4)        1,111 ps                   1,000 ps
 Crossings                      1,111 ps                   1,000 ps
 Timing models                  ``views/``                 ``views/release_1.6``
 Power, func at TT              105.08 mW (r32)            115.71 mW (r32)
-Power with the bit at 1        130.34 mW (r32)            144.10 mW (r31)
+Power with the bit at 1        130.34 mW (r32)            143.79 mW (r34)
 Limit on power                 120.0 mW                   133.3 mW
 =============================  =========================  =========================
 
@@ -377,10 +377,9 @@ database 85.5 % are RVT and 14.5 % LVT, with no SLVT (*r2c hand-off note*,
 section 9).
 
 The block draws 115.71 mW in ``func`` at TT on the reference workload (run
-r32), of which 80.94 mW is in the macros, with ``sram_clock_on`` at 0. Run
-r32 stopped before the power with the bit at 1. Measured as in section 6 on
-run r31's layout, the block drew 144.10 mW with the bit at 1, 108.86 mW of it
-in the macros. The limit of 133.3 mW applies with the bit at 0 only, and the
+r32), of which 80.94 mW is in the macros, with ``sram_clock_on`` at 0.
+Measured as in section 6, the block drew 143.79 mW with the bit at 1,
+108.62 mW of it in the macros (run r34). The limit of 133.3 mW applies with the bit at 0 only, and the
 drop was analysed with the bit at 0 only. The table below gives the static
 drop of run r32 and what it leaves of the 3 % to the top at 0.7 V.
 
@@ -430,24 +429,23 @@ Pin order                      ``views/r2c_pin_order``    same edges and order,
 Column output pins             east edge above the        east edge from the
                                value column stack         validity bank up
 Timing models                  ``views/``                 ``views/release_1.7``
-Power, func at TT              105.08 mW (r32)            105.31 mW (r31)
-Power with the bit at 1        130.34 mW (r32)            130.64 mW (r31)
-Worst rail drop                1.43 % (r32)               1.27 % (r31)
+Power, func at TT              105.08 mW (r32)            104.40 mW (r34)
+Power with the bit at 1        130.34 mW (r32)            129.61 mW (r34)
+Worst rail drop                1.43 % (r32)               1.30 % (r34)
 =============================  =========================  ===============================
 
 The table below gives the arrival of ``core_clk`` in run r32, measured as
 in section 2. The DMA and filter engines must clock their stream registers
-at the mean at the ``core_clk`` port registers from sign-off's clock check.
-Run r32 stopped before that check on release 1.7, so the means are those of
-run r31's layout.
+at the mean at the ``core_clk`` port registers from sign-off's clock check
+of run r34.
 
 ======  ======================  ==========================  =============================
 Corner  Flops (ps)              SRAM clock pins (ps,        Mean at the port registers
-                                estimate)                   (ps, run r31)
+                                estimate)                   (ps, run r34)
 ======  ======================  ==========================  =============================
-SS      267.3 to 301.8          299.0 to 321.4              268.6
-TT      not reported            not reported                203.2
-FF      160.5 to 192.6          176.0 to 196.9              167.4
+SS      267.3 to 301.8          299.0 to 321.4              277.4
+TT      not reported            not reported                207.9
+FF      160.5 to 192.6          176.0 to 196.9              169.8
 ======  ======================  ==========================  =============================
 
 The insertion delay of ``core_clk`` is 321.4 ps at SS and 196.9 ps at FF,
@@ -455,9 +453,8 @@ with 54.2 ps and 36.4 ps of skew over all sinks. Of the cells of the final
 database 89.4 % are RVT and 10.6 % LVT, with no SLVT (*r2c hand-off note*,
 section 10).
 
-Run r32 stopped before the drop analysis of release 1.7. On run r31's layout
-the static drop was 1.27 % on VSS and 1.26 % on VDD, which left 1.73 %
-(12.1 mV at 0.7 V) of the 3 % to the top on the worse rail.
+The static drop of run r34 was 1.30 % on VDD and 1.27 % on VSS, which leaves
+1.70 % (11.9 mV at 0.7 V) of the 3 % to the top on the worse rail.
 The drop was analysed with ``sram_clock_on`` at 0 only. The limit of
 120.0 mW applies with the bit at 0.
 

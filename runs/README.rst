@@ -42,7 +42,11 @@ three counts the router's markers, as the sign-off deck had not run.
 The r33 row covers the release runs with the check of the reset assertion
 through the synchronizer clears, on the same three final DEFs as r32. They
 passed every own check and gave no sign-off verdict, so the row has no
-timing or DRC figures of its own.
+timing or DRC figures of its own. The r34 rows are the release run that ran
+out of memory, again on the same final DEFs: the 1.5 row gives its
+sign-off run's figures, the 1.6 row none, as that run was killed, and the
+1.7 row the figures of release 1.7's sign-off run alone on the same build,
+which failed only the record.
 The r24 row is a trial of more SRAM clock sizing rounds, which was not
 kept, and the r25 row is r23's layout with the hold-buffer stage. Neither
 was signed off, so their rows give the flow's own figures of the final
@@ -98,6 +102,9 @@ r32    1.5, write mend     GDS        +62.3   0        +12.5  0          0      
 r32    1.5, 1 GHz grade    GDS        +28.8   0        +13.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r32_write_data_releases.rst`_
 r32    1.5, compact        GDS        +67.6   0        +12.6  0          0       core 171.1 x 257.0 um, 65.6 %     `r32_write_data_releases.rst`_
 r33    1.5 to 1.7, reset   checks     n/a     n/a      n/a    0          n/a     as r32                            `r33_reset_bound_release_run.rst`_
+r34    1.5, write mend     sign-off   +62.3   0        +12.5  0          0       core 189.6 x 285.1 um, 53.5 %     `r34_release_run_memory.rst`_
+r34    1.5, 1 GHz grade    checks     n/a     n/a      n/a    0          n/a     as r32                            `r34_release_run_memory.rst`_
+r34    1.5, compact        sign-off   +66.7   0        +12.7  0          0       core 171.1 x 257.0 um, 65.6 %     `r34_release_run_memory.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -133,6 +140,7 @@ r33    1.5 to 1.7, reset   checks     n/a     n/a      n/a    0          n/a    
 .. _r31_mended_releases.rst: r31_mended_releases.rst
 .. _r32_write_data_releases.rst: r32_write_data_releases.rst
 .. _r33_reset_bound_release_run.rst: r33_reset_bound_release_run.rst
+.. _r34_release_run_memory.rst: r34_release_run_memory.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and

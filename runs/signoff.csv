@@ -9,19 +9,19 @@ r2c,bench_window_group_first_okay_ps,3
 r2c,bench_window_group_last_error_ps,-3
 r2c,bench_window_read_first_okay_ps,3
 r2c,bench_window_read_last_error_ps,-3
-r2c,cell_area_um2,16719.1
+r2c,cell_area_um2,16584.6
 r2c,core_area_um2,54072.4
 r2c,die_area_um2,56142.1
-r2c,excepted_endpoints,8128
+r2c,excepted_endpoints,7488
 r2c,exceptions,7
-r2c,hold_slack_ns,0.015488
+r2c,hold_slack_ns,0.012454
 r2c,max_delays_ns,1.111
 r2c,period_ns,1.111
-r2c,power_mw,105.342
-r2c,setup_slack_ns,0.049974
-r2c,synth_cells,88950
-r2c,timed_endpoints,92403
-r2c,wire_length_um,955958
+r2c,power_mw,105.082
+r2c,setup_slack_ns,0.062289
+r2c,synth_cells,87370
+r2c,timed_endpoints,92409
+r2c,wire_length_um,949653
 r2c_1g,bench_cycles_per_row,4
 r2c_1g,bench_reads_per_row,8
 r2c_1g,bench_window_control_first_okay_ps,3

@@ -22,33 +22,33 @@ the spare clusters (green) and the metal revision bits (purple). Release
 1.6's pictures are `runs/r32_1g_routed.png` and `runs/r32_1g_cells.png`,
 release 1.7's `runs/r32_compact_routed.png` and `runs/r32_compact_cells.png`.
 
-**Status: not signed off.** The layouts of releases 1.5, 1.6 and 1.7 in
-run r31 take a write's data from the AHB port in the edge that raises the
-request, so an AHB reset can write the manager's reset data into
-`CONTROL` or a descriptor (section Releases). They are withdrawn, and so
-are releases 1.0 to 1.4. Run r32 (`runs/r32_write_data_releases.rst`) laid
-the three releases out again from the mended RTL, and their views are in
-`views/`. In r32 every own check of the three releases passed, and the
-sign-off runs of 1.5 and 1.6 passed (`SIGNOFF PASS r2c: 29 passed`,
-`SIGNOFF PASS r2c_1g: 30 passed`). The third release run of r33
-(`runs/r33_reset_bound_release_run.rst`), `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 9dcc475, built the same
-three final DEFs and passed every own check of the three releases, among
-them the new check of the reset assertion through the synchronizer clears
-(`reset-paths`, specification, section 2). Its three sign-off runs, side by
-side, had not ended when the working session did, so it gave no verdict.
-The open item is one `make signoff` from a clean checkout that signs all
-three off, which takes more than three hours after its layouts. Nothing
-else is open in sign-off, so neither `signoff/pending` nor `tb/pending`
-exists.
+**Status: not signed off.** Releases 1.0 to 1.4 and the r31 layouts of
+1.5, 1.6 and 1.7 are withdrawn (section Releases). The present layouts of
+releases 1.5, 1.6 and 1.7 are those of run r32, and their views are in
+`views/`. The last release run, r34 (`runs/r34_release_run_memory.rst`),
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 25f3392,
+rebuilt the same three final DEFs and passed every own check of the three,
+`reset-paths` included. The last sign-off runs of 1.5 and 1.6 passed:
+1.5's in r34's release run (`SIGNOFF PASS r2c: 29 passed`) and 1.6's in
+r32's release run, of commit 58f16e1 (`SIGNOFF PASS r2c_1g: 30 passed`).
+Release 1.7's layout has one whole sign-off run, of its configuration
+alone on r34's build, outside `make signoff` and without `--record`. It
+passed 30 checks and failed the record only, which compared its figures
+with those that `runs/signoff.csv` still holds of 1.7's withdrawn r31
+layout (`SIGNOFF FAIL r2c_compact: 30 passed; failed: record`). Not
+reached: one `make signoff` that ends with `releases: PASS`. In r34 the
+three sign-off runs side by side ran the machine out of memory and those
+of 1.6 and 1.7 were killed. `make signoff` now runs them one after
+another (commit 63da9ba), which has not run yet. Nothing else is open in
+sign-off, so neither `signoff/pending` nor `tb/pending` exists.
 
 ## Targets and results
 
 Each figure names the run that made it: r32 for every release unless
-another run is named beside it. Runs r03 to r33 are recorded in `runs/`
-(table in `runs/README.rst`). The limits are 1.6's where they differ
-(1.5's in brackets, 1.7's in braces). "Not reached" marks a figure of a
-sign-off item that run r32 did not finish.
+another run is named beside it. Run r34 gave the same figures wherever it
+measured them again on the same layouts. Runs r03 to r34 are recorded in
+`runs/` (table in `runs/README.rst`). The limits are 1.6's where they
+differ (1.5's in brackets, 1.7's in braces).
 
 | Target                                | Limit                    | Release 1.6, 1 GHz                  | Release 1.5, 900 MHz                | Release 1.7, compact                |
 |---------------------------------------|--------------------------|-------------------------------------|-------------------------------------|-------------------------------------|
@@ -57,9 +57,9 @@ sign-off item that run r32 did not finish.
 | Testbench runs                        | all pass                 | 12 of 12 and 4 extra, any clock phase | 12 of 12 and 4 extra, any clock phase | as 1.5 (1.5's RTL)                |
 | Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | 99.9 %, 98.8 %                      | as 1.5 (1.5's RTL)                  |
 | Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | 28 of 30, 20 of 20                  | as 1.5 (1.5's RTL)                  |
-| Setup and hold, every corner and mode | slack at least 0         | +28.8 ps, +13.1 ps                  | +62.3 ps, +12.5 ps                  | not reached (flow: +67.6, +12.6 ps) |
-| W1 and W2 (walker and row bank) at SS | slack at least 0         | +54.3 ps, +51.5 ps (flow: +56.2, +41.5) | +69.8 ps, +64.5 ps (flow: +67.9, +60.2) | flow: +97.4, +76.1 ps          |
-| Hold buffers within 25 ps of setup    | none                     | none (closest +29.1 ps, flow)       | none (closest +62.0 ps), not held   | none (closest +71.2 ps, flow)       |
+| Setup and hold, every corner and mode | slack at least 0         | +28.8 ps, +13.1 ps                  | +62.3 ps, +12.5 ps                  | +66.7 ps, +12.7 ps (r34)            |
+| W1 and W2 (walker and row bank) at SS | slack at least 0         | +54.3 ps, +51.5 ps (flow: +56.2, +41.5) | +69.8 ps, +64.5 ps (flow: +67.9, +60.2) | +97.0 ps, +83.2 ps (r34; flow: +97.4, +76.1) |
+| Hold buffers within 25 ps of setup    | none                     | none (closest +29.1 ps, flow)       | none (closest +62.0 ps), not held   | none (closest +65.7 ps, r34)        |
 | core_clk insertion delay, SS and FF   | at most 350 ps           | 336.1 ps, 197.8 ps                  | 302.4 ps, 194.5 ps                  | 321.4 ps, 196.9 ps                  |
 | core_clk skew, SS and FF              | at most 80 ps            | 66.5 ps, 36.6 ps                    | 39.8 ps, 35.7 ps                    | 54.2 ps, 36.4 ps                    |
 | SLVT instances                        | 0                        | 0 (RVT 85.5 %, LVT 14.5 %)          | 0 (RVT 92.2 %, LVT 7.8 %)           | 0 (RVT 89.4 %, LVT 10.6 %)          |
@@ -71,17 +71,17 @@ sign-off item that run r32 did not finish.
 | Spare cells and their reach           | about 1 % of the logic, 30 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, none used, 28.2 um | 900 in 40 clusters, none used, 27.3 um |
 | Metal revision bits                   | in place                 | 8 pairs, revision 0x00              | 8 pairs, revision 0x00              | 8 pairs, revision 0x00              |
 | Hold buffers                          | about 3,000 (plan)       | 3,966                               | 2,890                               | 3,196                               |
-| Static IR drop, worst rail            | at most 3 %              | 1.70 % (estimate)                   | 1.43 % (estimate)                   | not reached                         |
-| Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.7 mW (estimate)                 | 105.1 mW (estimate)                 | not reached                         |
-| Power with `sram_clock_on` at 1       | stated, not held         | not reached                         | 130.3 mW (estimate)                 | not reached                         |
-| Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                    | PASS (29 checks)                    | not reached                         |
+| Static IR drop, worst rail            | at most 3 %              | 1.70 % (estimate)                   | 1.43 % (estimate)                   | 1.30 % (estimate, r34)              |
+| Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.7 mW (estimate)                 | 105.1 mW (estimate)                 | 104.4 mW (estimate, r34)            |
+| Power with `sram_clock_on` at 1       | stated, not held         | 143.8 mW (estimate, r34)            | 130.3 mW (estimate)                 | 129.6 mW (estimate, r34)            |
+| Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                    | PASS (29 checks, r34)               | FAIL on the record only (30 passed, r34) |
 
-The release bars (`signoff run ... --release`) were not run in r32. The
-CI trial is the test command on a clean clone of commit 9c9bf0b (section
+The release bars (`signoff run ... --release`) were not run. The CI
+trial is the test command on a clean clone of commit a98a582 (section
 Open). W1 and W2 come from the flow's timer by path class on sign-off's SS
-parasitics of run r32, whose worst setup slack lies within 0.4 ps of
-sign-off's; "flow" gives the same timer on the flow's own extraction, the
-only one for 1.7. The power and drop figures of earlier runs rest on the SRAMs' typical-only Liberty and are
+parasitics of run r32 (1.7: r34), whose worst setup slack lies within 0.4
+ps (1.7: 1.0 ps) of sign-off's; "flow" gives the same timer on the flow's
+own extraction. The power and drop figures of earlier runs rest on the SRAMs' typical-only Liberty and are
 estimates. Each holds the specification's fixed macro power (51.5 mW at
 900 MHz, 57.3 mW scaled to 1 GHz) and the SRAM power of the kit's Liberty,
 which charges an SRAM's internal power on every clock edge whatever its
