@@ -131,6 +131,10 @@ Power with ``sram_clock_on`` at 1      130.34 mW           143.79 mW           1
 Worst drop (estimate)                  1.43 %              not reached         1.30 % (VDD)
 =====================================  ==================  ==================  ==================
 
+CI on a clean clone of eaaf0af, with an empty HOME, passed 10 of 10 steps
+in 2,033 s with the machine to itself, its bench lane taking 2,029 s on
+ten cores.
+
 Release 1.7's power and drop come from its power checks in the release run
 (``signoff run signoff/r2c_compact.toml --only power,ir``): 104.40 mW, 73.08
 mW of it in the macros, and 1.30 % on VDD and 1.27 % on VSS.

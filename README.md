@@ -77,7 +77,7 @@ differ (1.5's in brackets, 1.7's in braces).
 | Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                    | PASS (29 checks, r34)               | FAIL on the record only (30 passed, r34) |
 
 The release bars (`signoff run ... --release`) were not run. The CI
-trial is the test command on a clean clone of commit a98a582 (section
+trial is the test command on a clean clone of commit eaaf0af (section
 Open). W1 and W2 come from the flow's timer by path class on sign-off's SS
 parasitics of run r32 (1.7: r34), whose worst setup slack lies within 0.4
 ps (1.7: 1.0 ps) of sign-off's; "flow" gives the same timer on the flow's
@@ -268,12 +268,11 @@ Open, and listed here rather than in sign-off:
   SRAMs to keep a smaller reserve there, took capacity away instead (228
   edges over, run r27) and was not used.
 - CI does not reach the requirements' 20 minutes. A clean clone of
-  a98a582 with an empty HOME passed 10 of 10 steps in 2,726 s on cores 0
-  to 14 at the lowest priority, beside the layouts and the first sign-off
-  run of r33, so that time holds their load; its longest lane is the
-  testbench with coverage and mutants (2,721 s on ten cores). The later
-  commits change only the reset-path check and the release sign-off,
-  which CI does not run. Before, on eight cores
+  eaaf0af with an empty HOME passed 10 of 10 steps in 2,033 s on cores 0
+  to 14 with the machine to itself (run r34); its longest lane is the
+  testbench with coverage and mutants (2,029 s on ten cores). A clean
+  clone of a98a582 took 2,726 s at the lowest priority beside the layouts
+  and a sign-off run of r33. Before, on eight cores
   alone, a clean clone of 8ecc61e passed in 848 s, and on four cores one of
   fd9090f in 27.2 minutes.
   Checks that left CI and the targets that still run them: the flow to
