@@ -44,14 +44,16 @@ sdc  = ["constraints/r2c_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Runs beyond the bench's twelve
 # ----------------------------------------------------------------------------
-# The same testbench with the runs of the lane writer's closes and of
-# configuration writes racing a row, which the twelve-run cap of the main
-# bench leaves out. Coverage and mutants run them; tb/run.sh and make bench
-# run them with the others.
+# The same testbench with the runs of the lane writer's closes, of
+# configuration writes racing a row, and of both resets in the middle of
+# the nine-pass case with a multi-pass case after them, which the twelve-run
+# cap of the main bench leaves out. Coverage and mutants run them; tb/run.sh
+# and make bench run them with the others.
 [[extra_bench]]
 top      = "r2c_tb"
 files    = ["tb/r2c_tb_checks.sv", "tb/r2c_tb.sv"]
-plusargs = ["+test=lane_close", "+test=lane_close +seed=2", "+test=config_race", "+test=config_race +seed=2"]
+plusargs = ["+test=lane_close", "+test=lane_close +seed=2", "+test=config_race", "+test=config_race +seed=2",
+            "+test=both_reset +case=wide,deep"]
 
 # ----------------------------------------------------------------------------
 # Macros
