@@ -364,6 +364,7 @@ The sign-off mutant check on the bench before these tests caught 26 of the 30
 mutants drawn over all modules and 19 of the 20 drawn in control logic. The
 table below lists the five survivors by their number in the draw, with the
 case that each shows, its severity, and the test or proof that now covers it.
+Its last row is a lost reset outside the draw that every run passed.
 Each proof in tests/proofs/ is run by its script together with a control that
 must fail, and no proof was left undecided. The results come from that script
 and from the sign-off check of bench, coverage and mutants on this testbench,
@@ -438,6 +439,30 @@ on the 1.2 RTL.
      - Caught by ``test=ahb`` in the sign-off check and on a copy of
        the RTL with the mutation. On the RTL 21 writes end in OKAY and 3 in
        ERROR, each agreeing with the register.
+   * - none
+     - Walk control's record of the takers of the offered pass is not
+       cleared by a core reset or a schema write. After a reset in
+       mid-traffic the takers that had the withdrawn pass stay marked, and
+       the first offer after the reset can end before they take it. They
+       then start with the next pass, one pass apart from the other takers,
+       and the column beats are wrong from the first block. The one-pass
+       ``batch16`` case, the only traffic that the twelve runs cut with a
+       core reset, hides it, because the next offer carries an equal pass.
+     - high
+     - ``test=both_reset +case=wide,deep`` in the extra bench: at seed 1
+       the fourth reset cuts the nine-pass ``wide`` case after the four walkers took
+       its fifth pass and before the builder did, and the ``deep`` case
+       must follow with the model's beats (specification, sections 3.3
+       and 9). The clear at a schema write cannot show at a port, because
+       such a write acts only while idle, when no taker holds the offer.
+       This rests on reasoning only.
+     - On a copy of the RTL without the clear, with the assertion on the
+       record blanked as the mutant check reads it, the run fails at seeds
+       1 to 5 at 1.111 ns and 1 to 3 at 1.000 ns, each with 10 errors, the
+       bench's limit, on the first column blocks of ``deep``. A trace at
+       seed 1 showed the builder alone taking that case's first pass. On
+       the RTL the run passes at both periods from a start of zeros, of
+       ones and three random ones.
 
 6 Review of release 1.2.1
 =========================

@@ -310,7 +310,9 @@ schema (the first ``COLUMNS`` descriptors), the first pass follows for the next
 group. A walker with no row in a group still takes each of the group's
 passes, so every taker sees the same sequence. An accepted write of a
 descriptor or of ``COLUMNS`` is only possible while idle and restarts the
-sequence at the first pass.
+sequence at the first pass. A core reset withdraws the offer and clears the
+record of which takers have it, so the first offer after the reset waits for
+all five, even where some had taken the withdrawn pass.
 
 3.4 Column build and drain
 --------------------------
@@ -629,13 +631,20 @@ order and checks that exactly the expected set arrives.
 ``DISCARDS``, ``ERRORS``, ``BLOCKS`` and ``READS``.
 
 The design description lists the testbench's twelve runs, the most that
-sign-off takes. Four more runs, ``lane_close`` and ``config_race`` with two
-seeds each, build their cases in the testbench from the model's walk for
-schemas of depth-1 field leaves: a lane's part of several groups closing in
-consecutive cycles, and ``GROUP``, ``COLUMNS`` and descriptor writes against
-the first beat of a row at every ``core_clk`` spacing. They are the sign-off
-configurations' extra bench, which coverage and mutants run, and
-``tb/run.sh`` runs all sixteen. ``tests/unit/ahb_skew_tb.sv`` drives two
+sign-off takes. Five more runs are the sign-off configurations' extra bench,
+which coverage and mutants run, and ``tb/run.sh`` runs all seventeen. Four
+of them, ``lane_close`` and ``config_race`` with two seeds each, build their
+cases in the testbench from the model's walk for schemas of depth-1 field
+leaves: a lane's part of several groups closing in consecutive cycles, and
+``GROUP``, ``COLUMNS`` and descriptor writes against the first beat of a row
+at every ``core_clk`` spacing. The fifth is ``both_reset`` with the nine-pass
+``wide`` case as the traffic that the resets cut and the ``deep`` case after
+them. At seed 1 its fourth reset falls while the walkers have taken a pass
+that the column builder has not, so the first pass after the resets must
+reach all five takers (section 3.3). The twelve runs reset the core in
+mid-traffic only in the one-pass ``batch16`` case, where a taker that missed
+that pass would take an equal one from the next offer.
+``tests/unit/ahb_skew_tb.sv`` drives two
 copies of the AHB unit whose reset falls just before and just after the
 edge that raises the request or the acknowledge, and requires the copies'
 transfer and answer registers to agree (``make unit-skew``). The same bench

@@ -173,9 +173,12 @@ each release's own checks (`make base-final-checks`, `grade-final-checks`,
   against `core_clk` moves through the whole period in every run, and near
   edges are decided from the simulated order with a 25 ps window at a
   synchronizer (interface, section 6.1). The bench keeps the twelve runs
-  that sign-off allows; its four runs of the mends are the sign-off
-  configurations' extra bench, which coverage and mutants run (not at a
-  release), and `tb/run.sh` and `make bench` run all sixteen.
+  that sign-off allows. Five more runs are the sign-off configurations'
+  extra bench, which coverage and mutants run (not at a release): the four
+  of the mends, and `both_reset` with the nine-pass `wide` case cut by the
+  resets and the `deep` case after them, which needs the first pass after a
+  core reset to reach every walker and the builder (specification, section
+  3.3). `tb/run.sh` and `make bench` run all seventeen.
 - Own checks on each final database, each with its bad inputs: clock
   report, Vt mix and SLVT count, utilization, hold buffers, floorplan and
   scan targets, spares and metal revision bits, scan flush and capture,
@@ -297,6 +300,11 @@ Open, and listed here rather than in sign-off:
   generation is run. `CONTROL.sram_clock_on` is the field work-around for a
   faulty SRAM gate enable, and the gate-level SRAM clock check of each
   release shows that it reaches all 19 macro clocks.
+- Walk control clears its record of the pass's takers at a core reset and
+  at a schema write. The extra bench's `both_reset` run on `wide` and `deep`
+  fails without the clear at a reset; the clear at a schema write has no
+  test, because such a write acts only while idle, when no taker holds the
+  offer, which is reasoning only (design review, section 5).
 - Mutants 14 and 16 of the draw were set aside by sign-off's own rule and
   drawn again. The survivors 19 and 28 have proofs in `tests/proofs`, which
   run on `rtl/` with the schema store's `sram_clock_on` tied to 0, so the
@@ -386,7 +394,7 @@ result goes under `build/`.
 | Command        | What it does |
 |----------------|--------------|
 | `make ci`      | the test command, in lanes side by side on cores of their own: model self-test and cases, the testbench with coverage and mutants on `signoff/r2c.toml`, the 1 GHz grade's testbench, release 1.7's flow to global placement with its floorplan check, equivalence of its placed netlist with the RTL and its early sign-off, the mutant proofs and the AHB reset skew bench; each step's time goes to `build/ci/times.txt` |
-| `make bench`   | every testbench run in Verilator, the extra bench's four runs included |
+| `make bench`   | every testbench run in Verilator, the extra bench's five runs included |
 | `make place`   | synthesis, floorplan and placement of release 1.5 |
 | `make signoff` | every current release in one run: synthesizes once, lays out 1.5, 1.6 and 1.7, writes their views, runs each release's own checks, `signoff run` on `signoff/r2c.toml`, `r2c_1g.toml` and `r2c_compact.toml`, and the power checks, with a verdict per release and one overall |
 | `make signoff-1.5`, `signoff-1.6`, `signoff-1.7` | one release alone; 1.6 and 1.7 build 1.5's layout first for their start DEF |
