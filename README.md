@@ -271,9 +271,11 @@ Open, and listed here rather than in sign-off:
   SRAMs to keep a smaller reserve there, took capacity away instead (228
   edges over, run r27) and was not used.
 - CI does not reach the requirements' 20 minutes. A clean clone of
-  eaaf0af with an empty HOME passed 10 of 10 steps in 2,033 s on cores 0
-  to 14 with the machine to itself (run r34); its longest lane is the
-  testbench with coverage and mutants (2,029 s on ten cores). A clean
+  8d39dbb, with the extra bench's fifth run, and an empty HOME passed 10
+  of 10 steps in 1,570 s on cores 0 to 14 with the machine to itself; its
+  longest lane is the testbench with coverage and mutants (1,567 s on ten
+  cores, 28 of 30 and 20 of 20 mutants caught). A clean clone of eaaf0af
+  passed in 2,033 s the same way (run r34). A clean
   clone of a98a582 took 2,726 s at the lowest priority beside the layouts
   and a sign-off run of r33. Before, on eight cores
   alone, a clean clone of 8ecc61e passed in 848 s, and on four cores one of
