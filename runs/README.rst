@@ -47,6 +47,8 @@ out of memory, again on the same final DEFs: the 1.5 row gives its
 sign-off run's figures, the 1.6 row none, as that run was killed, and the
 1.7 row the figures of release 1.7's sign-off run alone on the same build,
 which failed only the record.
+The r35 rows are the release run that signed the three releases off in
+one run, again on r32's final DEFs, and give its sign-off runs' figures.
 The r24 row is a trial of more SRAM clock sizing rounds, which was not
 kept, and the r25 row is r23's layout with the hold-buffer stage. Neither
 was signed off, so their rows give the flow's own figures of the final
@@ -105,6 +107,9 @@ r33    1.5 to 1.7, reset   checks     n/a     n/a      n/a    0          n/a    
 r34    1.5, write mend     sign-off   +62.3   0        +12.5  0          0       core 189.6 x 285.1 um, 53.5 %     `r34_release_run_memory.rst`_
 r34    1.5, 1 GHz grade    checks     n/a     n/a      n/a    0          n/a     as r32                            `r34_release_run_memory.rst`_
 r34    1.5, compact        sign-off   +66.7   0        +12.7  0          0       core 171.1 x 257.0 um, 65.6 %     `r34_release_run_memory.rst`_
+r35    1.5, write mend     release    +62.3   0        +12.5  0          0       core 189.6 x 285.1 um, 53.5 %     `r35_release_run_signed_off.rst`_
+r35    1.5, 1 GHz grade    release    +28.8   0        +13.1  0          0       core 189.6 x 285.1 um, 53.4 %     `r35_release_run_signed_off.rst`_
+r35    1.5, compact        release    +66.7   0        +12.7  0          0       core 171.1 x 257.0 um, 65.6 %     `r35_release_run_signed_off.rst`_
 =====  ==================  =========  ======  =======  =====  =========  ======  ================================  ==========================================
 
 .. _r01_value_banks.rst: r01_value_banks.rst
@@ -141,6 +146,7 @@ r34    1.5, compact        sign-off   +66.7   0        +12.7  0          0      
 .. _r32_write_data_releases.rst: r32_write_data_releases.rst
 .. _r33_reset_bound_release_run.rst: r33_reset_bound_release_run.rst
 .. _r34_release_run_memory.rst: r34_release_run_memory.rst
+.. _r35_release_run_signed_off.rst: r35_release_run_signed_off.rst
 
 The table below gives the clock and size figures of the routed runs, from
 the own checks on the final database with extracted wires (insertion and
