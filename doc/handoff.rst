@@ -14,9 +14,11 @@ with RVT and LVT cells only. Its views and what the top must meet are given in
 the *r2c integration* note. Three releases are handed off, each a full layout
 of full-layer revision 1.5: release 1.5 at 900 MHz in release 1.2's outline,
 release 1.6 at 1 GHz in the same outline and release 1.7 at 900 MHz in a
-smaller die. The figures of sections 2 to 6 are those of release 1.5's final
-database in run r32, from its own checks and its sign-off run. Sections 8 to
-10 give what each release is, and the figures of releases 1.6 and 1.7.
+smaller die. Release run r35 rebuilt the three final databases of run r32
+and signed them off. The figures of sections 2 to 6 are those of
+release 1.5's final database in run r32, from its own checks and its
+sign-off run. Sections 8 to 10 give what each release is, and the figures of
+releases 1.6 and 1.7.
 
 2 Vt mix
 ========
@@ -304,10 +306,10 @@ out anew in a die of 45,840 um2 with release 1.2's ports and pin order along
 each edge (specification, section 12). It succeeds release 1.4 with the same
 die, pins and abstract. Its final database is that of run r32 (final DEF
 sha256 e8218385...1094). The figures below come from r32's own checks,
-except the power figures, which are run r34's. In runs r32 and r34 every
-own check of ``make compact-final-checks`` passed, each bad input failing
-its check. Its one whole sign-off run, on run r34's build apart from ``make
-signoff``, passed every check but the record (30 checks).
+except the power figures, which are run r34's. In runs r32, r34 and r35
+every own check of ``make compact-final-checks`` passed, each bad input
+failing its check, and in release run r35 sign-off passed (SIGNOFF PASS, 29
+checks) with the same figures.
 
 The table below gives the Vt mix of the final database against release
 1.5's, counted over every cell but fill, tap and macros. The limit on SLVT

@@ -27,7 +27,7 @@ timing models. Releases 1.0 to 1.4, 1.2.1 included, are withdrawn, because
 they carry four faults that full-layer revision 1.5 mends (*r2c block
 specification*, section 10). The layouts of releases 1.5, 1.6 and 1.7 in run
 r31 carry the fourth and are withdrawn too; this note describes those of run
-r32, which are not yet signed off as a set (the README's status). Figures of the routed block in this note are
+r32, which release run r35 signed off. Figures of the routed block in this note are
 those of release 1.5 in run r32 unless a section names another release.
 
 2 Clocks

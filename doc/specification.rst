@@ -773,8 +773,8 @@ applicable check passing (SIGNOFF PASS, 29 checks), at +62.3 ps of setup
 and +12.5 ps of hold over every corner and mode, 105.08 mW against the
 limit of 120.0 mW, a static drop of 1.43 % on VDD and 1.15 % on VSS, and
 no SLVT cell, with 92.2 % RVT and 7.8 % LVT cells. With ``sram_clock_on``
-at 1 the block draws 130.34 mW. Run r34 rebuilt the same layout and its
-sign-off run passed again with the same figures.
+at 1 the block draws 130.34 mW. Runs r34 and r35 rebuilt the same layout,
+and their sign-off runs passed again with the same figures.
 
 
 11 Release 1.6: the 1 GHz grade
@@ -936,7 +936,9 @@ applicable check passing (SIGNOFF PASS, 30 checks), at +28.8 ps of setup
 and +13.1 ps of hold over every corner and mode, 115.71 mW against the
 limit of 133.3 mW, a static drop of 1.50 % on VDD and 1.70 % on VSS, and
 no SLVT cell, with 85.5 % RVT and 14.5 % LVT cells. With
-``sram_clock_on`` at 1 the block draws 143.79 mW (run r34).
+``sram_clock_on`` at 1 the block draws 143.79 mW (run r34). Release run r35
+rebuilt the same layout, and its sign-off run passed again with the same
+figures.
 
 12 Release 1.7: the compact derivative
 ======================================
@@ -1119,5 +1121,5 @@ that sign-off uses on the same DEF (run r27 traced 8.9 of the AHB path's
 9.8 ps to the parasitics). Every stage of the flow that decides on its own
 timing therefore keeps some margin on setup. In run r31 the flow gave
 release 1.7 +29.6 ps of setup at SS and sign-off +40.0 ps. On the final
-database of run r32 the flow gives +68.2 ps and sign-off +66.7 ps (run
-r34).
+database of run r32 the flow gives +68.2 ps and sign-off +66.7 ps (runs
+r34 and r35). Release run r35 signed that layout off.

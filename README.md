@@ -22,31 +22,25 @@ the spare clusters (green) and the metal revision bits (purple). Release
 1.6's pictures are `runs/r32_1g_routed.png` and `runs/r32_1g_cells.png`,
 release 1.7's `runs/r32_compact_routed.png` and `runs/r32_compact_cells.png`.
 
-**Status: not signed off.** Releases 1.0 to 1.4 and the r31 layouts of
-1.5, 1.6 and 1.7 are withdrawn (section Releases). The present layouts of
-releases 1.5, 1.6 and 1.7 are those of run r32, and their views are in
-`views/`. The last release run, r34 (`runs/r34_release_run_memory.rst`),
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 25f3392,
-rebuilt the same three final DEFs and passed every own check of the three,
-`reset-paths` included. The last sign-off runs of 1.5 and 1.6 passed:
-1.5's in r34's release run (`SIGNOFF PASS r2c: 29 passed`) and 1.6's in
-r32's release run, of commit 58f16e1 (`SIGNOFF PASS r2c_1g: 30 passed`).
-Release 1.7's layout has one whole sign-off run, of its configuration
-alone on r34's build, outside `make signoff` and without `--record`. It
-passed 30 checks and failed the record only, which compared its figures
-with those that `runs/signoff.csv` still holds of 1.7's withdrawn r31
-layout (`SIGNOFF FAIL r2c_compact: 30 passed; failed: record`). Not
-reached: one `make signoff` that ends with `releases: PASS`. In r34 the
-three sign-off runs side by side ran the machine out of memory and those
-of 1.6 and 1.7 were killed. `make signoff` now runs them one after
-another (commit 63da9ba), which has not run yet. Nothing else is open in
-sign-off, so neither `signoff/pending` nor `tb/pending` exists.
+**Status: signed off.** Release run r35
+(`runs/r35_release_run_signed_off.rst`), `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 1bec318 with an empty
+HOME, rebuilt the r32 layouts of releases 1.5, 1.6 and 1.7 byte for byte,
+passed every own check of the three, `reset-paths` included, and ended
+with `SIGNOFF PASS` for each (`r2c` 28 checks, `r2c_1g` and `r2c_compact`
+29 each) and `releases: PASS`. The clone stood apart from the locked copy
+of the limits and testbench, so the lock check of its sign-off runs was not
+applicable; `signoff run signoff/NAME.toml --only lock` passed for the
+three configurations in the working checkout at the same commit. Releases
+1.0 to 1.4 and the r31 layouts of 1.5, 1.6 and 1.7 are withdrawn (section
+Releases), and the views of the r32 layouts are in `views/`. Nothing is
+open in sign-off, so neither `signoff/pending` nor `tb/pending` exists.
 
 ## Targets and results
 
 Each figure names the run that made it: r32 for every release unless
-another run is named beside it. Run r34 gave the same figures wherever it
-measured them again on the same layouts. Runs r03 to r34 are recorded in
+another run is named beside it. Runs r34 and r35 gave the same figures
+wherever they measured them again on the same layouts. Runs r03 to r35 are recorded in
 `runs/` (table in `runs/README.rst`). The limits are 1.6's where they
 differ (1.5's in brackets, 1.7's in braces).
 
@@ -54,7 +48,7 @@ differ (1.5's in brackets, 1.7's in braces).
 |---------------------------------------|--------------------------|-------------------------------------|-------------------------------------|-------------------------------------|
 | Rate on the reference workload        | at most 4.0 cycles/row   | 4.0 cycles/row                      | 4.0 cycles/row                      | 4.0 cycles/row (1.5's RTL)          |
 | Walker reads per reference row        | 8                        | 8.0                                 | 8.0                                 | 8.0 (1.5's RTL)                     |
-| Testbench runs                        | all pass                 | 12 of 12 and 4 extra, any clock phase | 12 of 12 and 4 extra, any clock phase | as 1.5 (1.5's RTL)                |
+| Testbench runs                        | all pass                 | 12 of 12 and 5 extra, any clock phase (r35) | 12 of 12 and 5 extra, any clock phase (r35) | as 1.5 (1.5's RTL)          |
 | Line and branch coverage              | at least 90 % and 1.2's  | 99.9 %, 98.8 %                      | 99.9 %, 98.8 %                      | as 1.5 (1.5's RTL)                  |
 | Mutants caught, all and control       | 26 of 30, 14 of 20       | 28 of 30, 20 of 20                  | 28 of 30, 20 of 20                  | as 1.5 (1.5's RTL)                  |
 | Setup and hold, every corner and mode | slack at least 0         | +28.8 ps, +13.1 ps                  | +62.3 ps, +12.5 ps                  | +66.7 ps, +12.7 ps (r34)            |
@@ -74,10 +68,10 @@ differ (1.5's in brackets, 1.7's in braces).
 | Static IR drop, worst rail            | at most 3 %              | 1.70 % (estimate)                   | 1.43 % (estimate)                   | 1.30 % (estimate, r34)              |
 | Power, func at TT on the workload     | at most 133.3 mW (120.0) {120.0} | 115.7 mW (estimate)                 | 105.1 mW (estimate)                 | 104.4 mW (estimate, r34)            |
 | Power with `sram_clock_on` at 1       | stated, not held         | 143.8 mW (estimate, r34)            | 130.3 mW (estimate)                 | 129.6 mW (estimate, r34)            |
-| Whole sign-off run                    | SIGNOFF PASS             | PASS (30 checks)                    | PASS (29 checks, r34)               | FAIL on the record only (30 passed, r34) |
+| Whole sign-off run                    | SIGNOFF PASS             | PASS (29 checks, r35)               | PASS (28 checks, r35)               | PASS (29 checks, r35)               |
 
 The release bars (`signoff run ... --release`) were not run. The CI
-trial is the test command on a clean clone of commit eaaf0af (section
+trial is the test command on a clean clone of commit 8d39dbb (section
 Open). W1 and W2 come from the flow's timer by path class on sign-off's SS
 parasitics of run r32 (1.7: r34), whose worst setup slack lies within 0.4
 ps (1.7: 1.0 ps) of sign-off's; "flow" gives the same timer on the flow's
@@ -114,8 +108,8 @@ below and are withdrawn. The layouts of releases 1.5, 1.6 and 1.7 in run
 r31 mend the first three and carry the fourth, and are withdrawn too. Run
 r32 laid the three releases out again from the mended RTL, under the same
 names and the same `REVISION`, so that register does not tell an r31 layout
-from an r32 one. The r32 layouts are not signed off yet (section Status),
-and the table gets their rows once they are. Each keeps the abstract and
+from an r32 one. Run r35 signed the r32 layouts off, and the table's last
+three rows are theirs. Each keeps the abstract and
 pin order of the release that it succeeds (1.5 for 1.0 to 1.2.1, 1.6 for
 1.3, 1.7 for 1.4) byte for byte, and its timing models are in `views/`:
 
@@ -398,7 +392,7 @@ result goes under `build/`.
 | `make ci`      | the test command, in lanes side by side on cores of their own: model self-test and cases, the testbench with coverage and mutants on `signoff/r2c.toml`, the 1 GHz grade's testbench, release 1.7's flow to global placement with its floorplan check, equivalence of its placed netlist with the RTL and its early sign-off, the mutant proofs and the AHB reset skew bench; each step's time goes to `build/ci/times.txt` |
 | `make bench`   | every testbench run in Verilator, the extra bench's five runs included |
 | `make place`   | synthesis, floorplan and placement of release 1.5 |
-| `make signoff` | every current release in one run: synthesizes once, lays out 1.5, 1.6 and 1.7, writes their views, runs each release's own checks, `signoff run` on `signoff/r2c.toml`, `r2c_1g.toml` and `r2c_compact.toml`, and the power checks, with a verdict per release and one overall |
+| `make signoff` | every current release in one run: synthesizes once, lays out 1.5, 1.6 and 1.7, writes their views, runs each release's own checks, `signoff run` on `signoff/r2c.toml`, `r2c_1g.toml` and `r2c_compact.toml`, and the power checks, with a verdict per release and one overall; the three sign-off runs go one after another, and the whole took 3 h 9 min on 15 cores and up to 28.1 GB (run r35) |
 | `make signoff-1.5`, `signoff-1.6`, `signoff-1.7` | one release alone; 1.6 and 1.7 build 1.5's layout first for their start DEF |
 | `make base-final-checks` | every own check on release 1.5's final database, with its bad inputs (part of `make signoff`) |
 | `make base-power` | release 1.5's power by unit and sign-off's power with `sram_clock_on` at 1 (after `make signoff`) |
