@@ -86,8 +86,8 @@ at 1 every SRAM is clocked in every cycle.
 ## Releases
 
 Each release is named by the commit of its figures and the commit of its
-documents. Tags are not used. The commits after 0533da4, 2516481, 6e05b71
-and 19e1143 only write their names into this table.
+documents. Tags are not used. The commits after 0533da4, 2516481, 6e05b71,
+19e1143 and 69cade6 only write their names into this table.
 
 | Release | Figures of | Documents of | Run | Power    | What changed                                                                                                                              |
 |---------|------------|--------------|-----|----------|-------------------------------------------------------------------------------------------------------------------------------------------|
@@ -102,6 +102,9 @@ and 19e1143 only write their names into this table.
 | 1.5     | e52fea4 | 19e1143 | r31 | 105.3 mW | full-layer revision 1.5: 1.2.1's function with the first three mends below, laid out anew at 900 MHz in 1.2's outline and pins; successor of 1.2.1; withdrawn (fourth fault) |
 | 1.6     | e52fea4 | 19e1143 | r31 | 115.9 mW | the 1 GHz grade of revision 1.5, in 1.3's outline and pins; successor of 1.3; withdrawn (fourth fault) |
 | 1.7     | e52fea4 | 19e1143 | r31 | 105.3 mW | the compact derivative of revision 1.5, in 1.4's die and pin order; successor of 1.4; withdrawn (fourth fault) |
+| 1.5     | 4385944 | 69cade6 | r35 | 105.1 mW | full-layer revision 1.5 with all four mends below, laid out again in run r32 and signed off with 1.6 and 1.7 in one release run; successor of 1.2.1 |
+| 1.6     | 4385944 | 69cade6 | r35 | 115.7 mW | the 1 GHz grade of revision 1.5 with all four mends, laid out again in run r32; successor of 1.3 |
+| 1.7     | 4385944 | 69cade6 | r35 | 104.4 mW | the compact derivative of revision 1.5 with all four mends, laid out again in run r32; successor of 1.4 |
 
 Releases 1.0 to 1.4, 1.2.1 included, share the four faults of the RTL
 below and are withdrawn. The layouts of releases 1.5, 1.6 and 1.7 in run
