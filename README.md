@@ -71,7 +71,7 @@ differ (1.5's in brackets, 1.7's in braces).
 | Whole sign-off run                    | SIGNOFF PASS             | PASS (29 checks, r35)               | PASS (28 checks, r35)               | PASS (29 checks, r35)               |
 
 The release bars (`signoff run ... --release`) were not run. The CI
-trial is the test command on a clean clone of commit 8d39dbb (section
+trial is the test command on a clean clone of commit 1c951d9 (section
 Open). W1 and W2 come from the flow's timer by path class on sign-off's SS
 parasitics of run r32 (1.7: r34), whose worst setup slack lies within 0.4
 ps (1.7: 1.0 ps) of sign-off's; "flow" gives the same timer on the flow's
@@ -268,10 +268,11 @@ Open, and listed here rather than in sign-off:
   SRAMs to keep a smaller reserve there, took capacity away instead (228
   edges over, run r27) and was not used.
 - CI does not reach the requirements' 20 minutes. A clean clone of
-  8d39dbb, with the extra bench's fifth run, and an empty HOME passed 10
-  of 10 steps in 1,570 s on cores 0 to 14 with the machine to itself; its
-  longest lane is the testbench with coverage and mutants (1,567 s on ten
-  cores, 28 of 30 and 20 of 20 mutants caught). A clean clone of eaaf0af
+  1c951d9 and an empty HOME passed 10 of 10 steps in 1,465 s on cores 0
+  to 14 with the machine to itself; its longest lane is the testbench with
+  coverage and mutants (1,464 s on ten cores). A clean clone of 8d39dbb,
+  the first with the extra bench's fifth run, passed in 1,570 s the same
+  way (28 of 30 and 20 of 20 mutants caught). A clean clone of eaaf0af
   passed in 2,033 s the same way (run r34). A clean
   clone of a98a582 took 2,726 s at the lowest priority beside the layouts
   and a sign-off run of r33. Before, on eight cores
